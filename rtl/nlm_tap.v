@@ -1,0 +1,178 @@
+// Test access port
+
+module nlm_tap (
+    input  wire        tap_tck,
+    input  wire        tap_trst_n,
+    input  wire        tap_tms,
+    input  wire        tap_tdi,
+    output reg         tap_tdo,
+    output reg         tap_tdo_en,
+
+    output reg         start_level,
+    input  wire        mbist_done,
+    input  wire [10:0] mbist_pass,
+    input  wire        config_error
+);
+
+    localparam TEST_LOGIC_RESET = 4'd0;
+    localparam RUN_TEST_IDLE    = 4'd1;
+    localparam SELECT_DR        = 4'd2;
+    localparam CAPTURE_DR       = 4'd3;
+    localparam SHIFT_DR         = 4'd4;
+    localparam EXIT1_DR         = 4'd5;
+    localparam PAUSE_DR         = 4'd6;
+    localparam EXIT2_DR         = 4'd7;
+    localparam UPDATE_DR        = 4'd8;
+    localparam SELECT_IR        = 4'd9;
+    localparam CAPTURE_IR       = 4'd10;
+    localparam SHIFT_IR         = 4'd11;
+    localparam EXIT1_IR         = 4'd12;
+    localparam PAUSE_IR         = 4'd13;
+    localparam EXIT2_IR         = 4'd14;
+    localparam UPDATE_IR        = 4'd15;
+
+    localparam IDCODE       = 4'b0001;
+    localparam MBIST_CTRL   = 4'b0100;
+    localparam MBIST_STATUS = 4'b0101;
+
+    localparam [31:0] ID_VALUE = 32'h14E4C001;
+
+    // controller state
+    reg [3:0] state;
+    reg [3:0] state_next;
+
+    always @(*) begin
+        case (state)
+            TEST_LOGIC_RESET: state_next = tap_tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+            RUN_TEST_IDLE:    state_next = tap_tms ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_DR:        state_next = tap_tms ? SELECT_IR : CAPTURE_DR;
+            CAPTURE_DR:       state_next = tap_tms ? EXIT1_DR : SHIFT_DR;
+            SHIFT_DR:         state_next = tap_tms ? EXIT1_DR : SHIFT_DR;
+            EXIT1_DR:         state_next = tap_tms ? UPDATE_DR : PAUSE_DR;
+            PAUSE_DR:         state_next = tap_tms ? EXIT2_DR : PAUSE_DR;
+            EXIT2_DR:         state_next = tap_tms ? UPDATE_DR : SHIFT_DR;
+            UPDATE_DR:        state_next = tap_tms ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_IR:        state_next = tap_tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+            CAPTURE_IR:       state_next = tap_tms ? EXIT1_IR : SHIFT_IR;
+            SHIFT_IR:         state_next = tap_tms ? EXIT1_IR : SHIFT_IR;
+            EXIT1_IR:         state_next = tap_tms ? UPDATE_IR : PAUSE_IR;
+            PAUSE_IR:         state_next = tap_tms ? EXIT2_IR : PAUSE_IR;
+            EXIT2_IR:         state_next = tap_tms ? UPDATE_IR : SHIFT_IR;
+            default:          state_next = tap_tms ? SELECT_DR : RUN_TEST_IDLE;
+        endcase
+    end
+
+    always @(posedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n)
+            state <= TEST_LOGIC_RESET;
+        else
+            state <= state_next;
+    end
+
+    // instruction register
+    reg [3:0] ir_shift;
+    reg [3:0] instruction;
+
+    always @(posedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n) begin
+            ir_shift    <= 4'b0001;
+            instruction <= IDCODE;
+        end else begin
+            if (state == CAPTURE_IR)
+                ir_shift <= 4'b0001;
+            else if (state == SHIFT_IR)
+                ir_shift <= {tap_tdi, ir_shift[3:1]};
+            if (state == TEST_LOGIC_RESET)
+                instruction <= IDCODE;
+            else if (state == UPDATE_IR)
+                instruction <= ir_shift;
+        end
+    end
+
+    wire select_id     = (instruction == IDCODE);
+    wire select_ctrl   = (instruction == MBIST_CTRL);
+    wire select_status = (instruction == MBIST_STATUS);
+
+    // bring done and the error flag over from clk
+    wire done_sync;
+    wire error_sync;
+
+    nlm_sync #(.WIDTH(1)) done_crossing (
+        .clk (tap_tck),
+        .d   (mbist_done),
+        .q   (done_sync)
+    );
+
+    nlm_sync #(.WIDTH(1)) error_crossing (
+        .clk (tap_tck),
+        .d   (config_error),
+        .q   (error_sync)
+    );
+
+    // own copies of done and the pass flags
+    reg        done_prev;
+    reg        done_copy;
+    reg [10:0] pass_copy;
+    reg [31:0] dr_shift;
+
+    wire new_start = (state == UPDATE_DR) & select_ctrl & dr_shift[0] & ~start_level;
+    wire done_rise = done_sync & ~done_prev;
+
+    // The pass flags are stable in clk once done is set, so they are sampled here without a synchronizer.
+    always @(posedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n) begin
+            done_prev <= 1'b1;
+            done_copy <= 1'b0;
+            pass_copy <= 11'd0;
+        end else begin
+            done_prev <= done_sync;
+            if (new_start) begin
+                done_copy <= 1'b0;
+                pass_copy <= 11'd0;
+            end else if (done_rise) begin
+                done_copy <= 1'b1;
+                pass_copy <= mbist_pass;
+            end
+        end
+    end
+
+    // data registers
+    always @(posedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n) begin
+            dr_shift    <= 32'd0;
+            start_level <= 1'b0;
+        end else begin
+            if (state == CAPTURE_DR) begin
+                if (select_id)
+                    dr_shift <= ID_VALUE;
+                else if (select_status)
+                    dr_shift <= {19'd0, error_sync, pass_copy, done_copy};
+                else if (select_ctrl)
+                    dr_shift <= {31'd0, start_level};
+                else
+                    dr_shift <= 32'd0;
+            end else if (state == SHIFT_DR) begin
+                if (select_id)
+                    dr_shift <= {tap_tdi, dr_shift[31:1]};
+                else if (select_status)
+                    dr_shift[12:0] <= {tap_tdi, dr_shift[12:1]};
+                else
+                    dr_shift[0] <= tap_tdi;
+            end
+            if (state == UPDATE_DR && select_ctrl)
+                start_level <= dr_shift[0];
+        end
+    end
+
+    // drive tdo on the falling edge
+    always @(negedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n) begin
+            tap_tdo    <= 1'b0;
+            tap_tdo_en <= 1'b0;
+        end else begin
+            tap_tdo    <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+            tap_tdo_en <= (state == SHIFT_IR) | (state == SHIFT_DR);
+        end
+    end
+
+endmodule
