@@ -132,6 +132,19 @@ def binary_tile(rng, width):
     return frames
 
 
+def spike_tile(rng, width, density):
+    # Sparse spikes on a flat level make most distances multiples of the spike height, so
+    # many candidates tie at the end of the list
+    columns = model.PIXELS_PER_BEAT * width
+    frames = np.full((model.FRAMES, model.ROWS, columns), 300, dtype=np.int64)
+    for f in range(model.FRAMES):
+        for r in range(model.ROWS):
+            for c in range(columns):
+                if rng.below(density) == 0:
+                    frames[f, r, c] += 600
+    return frames
+
+
 # Beats
 
 def config_beat(width, k, offset, junk=0, tuser=1, tlast=1):
@@ -236,10 +249,15 @@ def corner_case():
     beats += tile_beats(flat_tile(3, 512))
     beats += tile_beats(flat_tile(3, model.PIXEL_MAX))
 
+    # Ties at the end of the list between candidates that arrive out of number order
+    beats.append(config_beat(6, 0, 0))
+    beats += tile_beats(spike_tile(rng, 6, 20))
+    beats += tile_beats(spike_tile(rng, 6, 5))
+
     # Full-swing pixels, for the widest distances and products
     beats.append(config_beat(3, 255, 0))
     beats += tile_beats(binary_tile(rng, 3))
-    beats.append(config_beat(3, 1, 0))
+    beats.append(config_beat(3, 0, 0))
     beats += tile_beats(binary_tile(rng, 3))
     return finish(beats)
 
@@ -301,9 +319,11 @@ def check_properties(name, state, results):
 def main():
     parser = argparse.ArgumentParser(description="write the bench cases")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     args = parser.parse_args()
     directory = Path(args.out)
     directory.mkdir(parents=True, exist_ok=True)
+    stale = []
 
     for name, build in CASES.items():
         beats = build()
@@ -311,10 +331,26 @@ def main():
         for r in results:
             model.check_target(r)
         check_properties(name, state, results)
-        model.write_hex(directory / f"{name}.in.hex", [model.input_word(*beat) for beat in beats], GENERATOR)
-        model.write_hex(directory / f"{name}.out.hex", [model.output_word(*beat) for beat in out], GENERATOR)
+        files = {
+            f"{name}.in.hex": model.hex_text([model.input_word(*beat) for beat in beats], GENERATOR),
+            f"{name}.out.hex": model.hex_text([model.output_word(*beat) for beat in out], GENERATOR),
+        }
+
+        # Write the files, or compare them with the committed ones
+        for file_name, text in files.items():
+            path = directory / file_name
+            if not args.check:
+                path.write_text(text)
+            elif not path.exists() or path.read_text() != text:
+                stale.append(file_name)
         print(f"{name}: {len(state.tiles)} tiles, {len(beats)} beats in, {len(out)} beats out, "
               f"config_error {int(state.config_error)}")
+
+    if args.check:
+        for file_name in stale:
+            print(f"FAIL {file_name} differs from its generator")
+        print(f"cases: {2 * len(CASES) - len(stale)} passed, {len(stale)} failed")
+        return 1 if stale else 0
     return 0
 
 
