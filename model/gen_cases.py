@@ -41,7 +41,7 @@ def clamp(value):
     return max(0, min(model.PIXEL_MAX, value))
 
 
-# Scenes
+# Draw scenes
 
 class Scene:
     def __init__(self, rng, columns, features=True):
@@ -49,7 +49,7 @@ class Scene:
         self.gx = rng.between(-300, 300)
         self.gy = rng.between(-1200, 1200)
 
-        # Edges through the tile
+        # Place edges through the tile
         self.edges = []
         for _ in range(rng.between(1, 3) if features else 0):
             px = rng.below(columns)
@@ -59,7 +59,7 @@ class Scene:
             step = rng.between(60, 240) * (1 if rng.below(2) else -1)
             self.edges.append((px, py, a, b, step))
 
-        # Texture patch
+        # Place a texture patch
         self.texture_left = rng.below(columns)
         self.texture_right = self.texture_left + rng.between(24, 96)
         self.period = rng.between(5, 13)
@@ -145,7 +145,7 @@ def spike_tile(rng, width, density):
     return frames
 
 
-# Beats
+# Build beats
 
 def config_beat(width, k, offset, junk=0, tuser=1, tlast=1):
     return ((junk & ~0xFFFF_FFFF) | ((offset & 0xFFFF) << 16) | ((k & 0xFF) << 8) | (width & 0x1F)
@@ -182,7 +182,7 @@ def finish(beats):
     return [tuple(beat) for beat in beats]
 
 
-# Cases
+# Build cases
 
 def workload_case():
     rng = Generator(0x5017)
@@ -196,7 +196,7 @@ def config_case():
     rng = Generator(0xC0F1)
     beats = [stray_beat(rng), stray_beat(rng)]
 
-    # W = 3, then W = 16 with a configuration beat and a stray first-beat flag inside it
+    # Send W = 3, then W = 16 with a configuration beat and a stray first-beat flag inside it
     beats.append(config_beat(3, 20, 100, junk=(rng.next() << 32) | 0xE0))
     beats += tile_beats(natural_tile(rng, 3), rng)
     beats.append(config_beat(16, 7, 400))
@@ -204,11 +204,11 @@ def config_case():
     tile[200][1] = 2
     beats += tile[:300] + [config_beat(14, 40, 300, tuser=3, tlast=0)] + tile[300:]
 
-    # W = 17 is dropped, so the next tile still runs with W = 14
+    # Drop W = 17, so the next tile still runs with W = 14
     beats.append(config_beat(17, 1, 9999))
     beats += tile_beats(natural_tile(rng, 14), rng)
 
-    # W = 5 with stray data beats before the tile and tlast in the wrong place
+    # Send W = 5 with stray data beats before the tile and tlast in the wrong place
     beats.append(config_beat(5, 255, 0))
     beats += [stray_beat(rng), stray_beat(rng)]
     tile = tile_beats(natural_tile(rng, 5), rng)
@@ -216,7 +216,7 @@ def config_case():
     tile[100][2] = 1
     beats += tile
 
-    # W = 2 is dropped, so the next tile keeps W = 3
+    # Drop W = 2, so the next tile keeps W = 3
     beats.append(config_beat(3, 0, 0))
     beats.append(config_beat(2, 100, 7))
     beats += tile_beats(natural_tile(rng, 3), rng)
@@ -239,22 +239,22 @@ def corner_case():
     rng = Generator(0xC042)
     beats = []
 
-    # Seven matches on rows 6 to 9, with a plain mean, a steep k and a large offset
+    # Put seven matches on rows 6 to 9, with a plain mean, a steep k and a large offset
     for width, k, offset in ((16, 0, 0), (6, 255, 0), (6, 1, 1200), (4, 200, 65535)):
         beats.append(config_beat(width, k, offset))
         beats += tile_beats(row_tile(rng, width))
 
-    # Flat tiles, where every distance ties at zero and the self match drops out of the list
+    # Tie every distance at zero, so that the self match drops out of the list
     beats.append(config_beat(3, 16, 0))
     beats += tile_beats(flat_tile(3, 512))
     beats += tile_beats(flat_tile(3, model.PIXEL_MAX))
 
-    # Ties at the end of the list between candidates that arrive out of number order
+    # Tie candidates that arrive out of number order at the end of the list
     beats.append(config_beat(6, 0, 0))
     beats += tile_beats(spike_tile(rng, 6, 20))
     beats += tile_beats(spike_tile(rng, 6, 5))
 
-    # Full-swing pixels, for the widest distances and products
+    # Swing pixels fully, for the widest distances and products
     beats.append(config_beat(3, 255, 0))
     beats += tile_beats(binary_tile(rng, 3))
     beats.append(config_beat(3, 0, 0))
@@ -291,7 +291,7 @@ CASES = {
 }
 
 
-# Case properties
+# Check case properties
 
 def check_properties(name, state, results):
     widths = [tile.width for tile in state.tiles]

@@ -25,7 +25,7 @@ RECIPROCAL_SHIFT = 38
 OUTPUT_SHIFT = 30
 HEX_DIGITS = 34
 
-# Candidate numbering c = 25*f + 5*(dy+2) + (dx+2)
+# Number candidates as c = 25*f + 5*(dy+2) + (dx+2)
 CANDIDATES = [(f, dy, dx) for f in range(FRAMES) for dy in range(-2, 3) for dx in range(-2, 3)]
 SELF_CANDIDATE = 12
 
@@ -105,7 +105,7 @@ class StreamState:
         self.tile_count = 0
 
     def accept(self, tdata, tuser, tlast):
-        # Configuration beats, also inside a tile
+        # Take configuration beats, also inside a tile
         if tuser & 1:
             width = tdata & 0x1F
             k = (tdata >> 8) & 0xFF
@@ -117,7 +117,7 @@ class StreamState:
                 self.dropped_config += 1
             return
 
-        # Data beats
+        # Drop data beats outside a tile, start a tile on tuser[1]
         if self.partial is None:
             if not tuser & 2:
                 self.dropped_data += 1
@@ -162,17 +162,17 @@ def run_target(tile, j, select=None):
     column = 4 * j + 2
     target = frames[0, 2:10, column:column + 8]
 
-    # Distances of all 75 candidates
+    # Compute all 75 distances
     distances = []
     for c, (f, dy, dx) in enumerate(CANDIDATES):
         patch = frames[f, 2 + dy:10 + dy, column + dx:column + dx + 8]
         distances.append((int(np.abs(target - patch).sum()), c))
 
-    # Eight smallest by (D, c)
+    # Keep the eight smallest by (D, c)
     chosen = select(distances) if select else sorted(distances)[:LIST_LENGTH]
     d0 = chosen[0][0]
 
-    # Weights
+    # Weight the list
     entries = []
     for distance, c in chosen:
         f, dy, dx = CANDIDATES[c]
@@ -182,7 +182,7 @@ def run_target(tile, j, select=None):
     total = sum(e["weight"] for e in entries)
     recip = reciprocal(total)
 
-    # Aggregation over the 4x4 centre blocks
+    # Accumulate the 4x4 centre blocks
     sums = []
     pixels = []
     for y in range(4):
@@ -228,7 +228,7 @@ def run_stream(beats, select=None):
     return state, results, out
 
 
-# Hex files
+# Read and write hex files
 
 def read_hex(path):
     values = []
@@ -267,7 +267,7 @@ def read_input(path):
     return [split_input_word(word) for word in read_hex(path)]
 
 
-# Debug dump
+# Dump targets for debugging
 
 def dump_text(state, results, distances=False):
     lines = []
@@ -291,7 +291,7 @@ def dump_text(state, results, distances=False):
     return "\n".join(lines) + "\n"
 
 
-# Invariants
+# Check invariants
 
 class CheckError(Exception):
     pass
@@ -307,7 +307,7 @@ def check_target(r):
     entries = r["entries"]
     keys = [(e["D"], e["c"]) for e in entries]
 
-    # List order and distance range
+    # Check list order and distances
     require(len(entries) == LIST_LENGTH, f"{where}: list has {len(entries)} entries")
     require(keys == sorted(keys) and len(set(keys)) == LIST_LENGTH, f"{where}: list not sorted by (D, c)")
     require(all(0 <= d <= 64 * PIXEL_MAX for d, _ in r["distances"]), f"{where}: distance out of range")
@@ -316,7 +316,7 @@ def check_target(r):
     if SELF_CANDIDATE not in [e["c"] for e in entries]:
         require(keys[-1][0] == 0 and keys[-1][1] < SELF_CANDIDATE, f"{where}: self match missing")
 
-    # Weights and sums
+    # Check weights and sums
     require(entries[0]["weight"] == WEIGHT_ONE, f"{where}: first weight {entries[0]['weight']}")
     require(all(0 <= e["weight"] <= WEIGHT_ONE for e in entries), f"{where}: weight out of range")
     require(all(e["x"] < (1 << 16) and e["p"] < (1 << 24) for e in entries), f"{where}: x or p too wide")
@@ -325,7 +325,7 @@ def check_target(r):
     require(WEIGHT_ONE <= r["S"] <= (1 << 22), f"{where}: S {r['S']} out of range")
     require((1 << 16) <= r["R"] <= (1 << 19), f"{where}: R {r['R']} out of range")
 
-    # Output pixels against exact division
+    # Compare output pixels with exact division
     for a, pixel in zip(r["A"], r["out"]):
         require(0 <= a < (1 << 32), f"{where}: A {a} too wide")
         require(0 <= pixel <= PIXEL_MAX, f"{where}: output {pixel} above {PIXEL_MAX}")
