@@ -5,10 +5,10 @@ import argparse
 import sys
 from pathlib import Path
 
-import numpy as np
-
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import nlm_model as model
+
+import numpy as np
 
 MASK = (1 << 64) - 1
 GENERATOR = "model/gen_cases.py"

@@ -2,10 +2,15 @@
 # Solingen-NLM reference model
 
 import argparse
+import os
 import random
 import sys
 from fractions import Fraction
 from pathlib import Path
+
+# Pin numpy to one thread, since its arrays here are tiny
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
 
 import numpy as np
 
