@@ -1,0 +1,727 @@
+==========================
+Solingen-NLM specification
+==========================
+
+Solingen-NLM is the non-local-means denoise engine of one image pipe. It reads
+search tiles of the current frame and the two previous frames from a 128-bit
+AXI4-Stream, compares every 8x8 target patch against 75 candidate patches,
+keeps the eight best matches and writes the weighted 4x4 centre block of each
+target to a second 128-bit AXI4-Stream. The engine is one flat block in ASAP7
+at 850 MHz, with about 50,000 standard cells and eleven SRAM macros. The top
+module and the sign-off level are both named ``nlm``.
+
+The ports, the stream formats, the registers and the behaviour at each reset
+are given in the Solingen-NLM interface specification. This document gives
+the function, the structure and the budgets behind them.
+
+
+Function
+========
+
+Tiles
+-----
+
+A tile is 12 rows by 12W pixels of each of three frames. Frame 0 is the
+current frame, frames 1 and 2 are the previous ones. W counts twelve-pixel
+words and is set between 3 and 16 by a configuration beat, together with the
+filter strength ``k`` and the distance ``offset``. Tile n after reset is
+stored in bank half n mod 2. Each half has its own configuration slot, which
+the first beat of the tile loads from the pending set, and every target
+carries its half bit through the pipeline. Every unit therefore uses the
+configuration of the tile that it is working on, however the configuration
+changes in the stream.
+
+Targets and candidates
+----------------------
+
+A tile has 3W-2 targets, j = 0 to 3W-3, which are processed in order. Target
+j is the 8x8 patch of frame 0 at tile rows 2 to 9 and columns 4j+2 to 4j+9.
+Candidate (f, dy, dx), with f from 0 to 2 and dy and dx from -2 to 2, is the
+8x8 patch of frame f at rows 2+dy to 9+dy and columns 4j+2+dx to 4j+9+dx. The
+candidate number is::
+
+   c = 25*f + 5*(dy+2) + (dx+2)          0 <= c <= 74
+
+The distance D(c) is the sum of the absolute differences of the 64 pixel
+pairs. It is at most 64 * 1023 = 65,472 and fits 16 bits. Candidate 12
+(frame 0, dy = dx = 0) is the target itself and always has D = 0.
+
+Selection
+---------
+
+The match list of a target holds the eight candidates with the smallest
+(D, c) in lexicographic order, sorted ascending. A tie in distance goes to the
+lower candidate number. The first entry always has D = 0. The self match
+(c = 12) is in the list unless eight frame-0 candidates with lower numbers
+also have D = 0, as in a flat region, and none of those lies at dy = 2.
+
+Weights
+-------
+
+Each entry gets a 20-bit weight from its distance D, the distance d0 of the
+first entry and the tile's ``k`` (8 bits, unsigned) and ``offset`` (16 bits).
+Since the first entry always has D = 0, d0 is 0 in every list::
+
+   x      = max(D - d0 - offset, 0)             16 bits
+   p      = k * x                               24 bits
+   n      = p >> 4
+   f      = p & 15
+   weight = (n >= 20) ? 0 : (LUT[f] >> n)       20 bits
+
+LUT[f] is round(2^19 * 2^(-f/16)), rounded half up. The weight is therefore
+2^19 * 2^(-k*x/16), truncated, and halves for every 16/k units of x. The first
+entry always has weight 524,288.
+
+.. list-table:: Exponent table
+   :header-rows: 1
+
+   * - f
+     - LUT[f]
+     - f
+     - LUT[f]
+   * - 0
+     - 524288
+     - 8
+     - 370728
+   * - 1
+     - 502060
+     - 9
+     - 355010
+   * - 2
+     - 480774
+     - 10
+     - 339959
+   * - 3
+     - 460391
+     - 11
+     - 325546
+   * - 4
+     - 440872
+     - 12
+     - 311744
+   * - 5
+     - 422180
+     - 13
+     - 298527
+   * - 6
+     - 404281
+     - 14
+     - 285870
+   * - 7
+     - 387141
+     - 15
+     - 273750
+
+An entry is stored as a 28-bit word.
+
+.. list-table:: Match-list entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:26
+     - frame f
+   * - 25:23
+     - dy + 2
+   * - 22:20
+     - dx + 2
+   * - 19:0
+     - weight
+
+Aggregation and output pixel
+----------------------------
+
+Output position (y, x), with y and x from 0 to 3, is tile row 4+y and column
+4j+4+x, the centre 4x4 of the target. With entry m holding frame f_m, offsets
+dy_m and dx_m and weight w_m, and P_f the tile of frame f::
+
+   A(y,x) = sum over m of w_m * P_fm[4+dy_m+y][4j+4+dx_m+x]     32 bits
+   S      = sum over m of w_m                                   23 bits
+   R      = floor(2^38 / S)                                     20 bits
+   A'     = A >> 8                                              24 bits
+   out    = (A' * R + 2^29) >> 30                               10 bits
+
+Because 2^19 <= S <= 2^22, R lies between 2^16 and 2^19. A is at most
+1023 * S, below 2^32, and A' * R is at most 1023 * 2^30, so ``out`` never
+exceeds 1023 and no clamp is needed.
+
+The products of target j use tile rows 2 to 9 and columns 4j+2 to 4j+9 of each
+frame. Those columns are words floor((4j+2)/12) to floor((4j+9)/12) of each
+row, which is one word when j mod 3 = 0 and two words otherwise.
+
+
+Units and pipeline
+==================
+
+The flop and cell counts below are the planning estimates. Measured counts
+are listed under Figures from the runs.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Flops
+     - Cells
+   * - ``nlm_loader``
+     - input pin registers, pending set and slots, bank writes, four-beat
+       write FIFO, error flag
+     - 700
+     - 2,500
+   * - ``nlm_window``
+     - three 12x12 frame windows with a 12x4 staging column each
+     - 5,760
+     - 12,000
+   * - ``nlm_slot`` (2)
+     - 8x12 band register per slot, dy shift and dx select
+     - 1,920
+     - 10,000
+   * - ``nlm_lane`` (``LANES``)
+     - absolute differences and row sum of one patch row a cycle
+     - 1,600
+     - 8,000
+   * - ``nlm_select``
+     - sorted list of eight, two inserts a cycle
+     - 250
+     - 2,000
+   * - ``nlm_weight``
+     - two exponent units
+     - 300
+     - 2,500
+   * - ``nlm_aggregate``
+     - entry register, central-row reads, eight multipliers, reciprocal,
+       normalization
+     - 1,400
+     - 6,500
+   * - ``nlm_output``
+     - output block buffer, output pin registers
+     - 300
+     - 1,000
+   * - ``nlm_mbist`` and collars
+     - March C- on all eleven macros
+     - 500
+     - 4,500
+   * - ``nlm_tap`` and synchronizers
+     - IEEE 1149.1 controller, MBIST registers
+     - 150
+     - 700
+   * - Total
+     -
+     - 12,900
+     - 49,500
+
+Placement adds hold buffers that synthesis does not count. About five are
+expected on each of the 1,314 macro inputs (9 x 138 on the 256x128 macros and
+2 x 36 on the 64x28 macros), or about 6,600, and about 3,400 on the shift
+paths between neighbouring scan flops. About 59,500 cells are therefore
+placed, well within the specification's ceiling of 100,000.
+
+Matching
+--------
+
+The parameter ``LANES`` (12 or 16, default 16) sets the size. A lane computes
+the absolute differences and the row sum of one patch row a cycle, so eight
+lanes finish one candidate a cycle. Slot A feeds lanes 0 to 7 and slot B the
+rest. Lane r in either slot compares against target row r, which is frame 0
+window row r+2, columns 2 to 9.
+
+The three frame windows hold tile columns 4j to 4j+11 of rows 0 to 11 for
+target j. A slot loads its band with window rows dy+2 to dy+9 of one frame,
+selects eight pixels at column dx+2 for each of the five dx offsets, and then
+shifts in the next row for the next dy. At a target boundary every window
+shifts left by four pixels and takes in its staging column, which was read
+from the banks during the previous target. The bands load at the same edge
+from the shifted view, so no bubble is needed. At a tile start every window
+row is loaded whole from word 0.
+
+The lane pipeline is band and dx select, absolute differences (register), row
+sum (register), candidate sum over eight lanes (register) and selection
+insert. ``nlm_select`` inserts both new distances of a cycle into its sorted
+list in one cycle. After the 75th distance the list is passed on and the next
+target starts with an empty list.
+
+Weights and aggregation
+-----------------------
+
+The two exponent units of ``nlm_weight`` pass the entries, two a cycle,
+straight into the eight-entry register of ``nlm_aggregate`` when that unit is
+free. Every list is also written into the 64x28 buffer of its target's parity
+(L0 or L1, eight lists each), with the target's half bit and index in a
+16-entry side FIFO. When aggregation is still busy, it later reads the list
+back from the buffer.
+
+Aggregation starts when the eighth weight is out. It reads each central row
+(tile rows 2 to 9, one or two words) of each frame once, from that frame's C
+macro, with the three C macros in parallel, and accumulates every match that
+covers the row with eight pipelined multipliers. It forms the reciprocal of
+the weight sum while the products accumulate and scales the sixteen sums at
+the end. ``nlm_output`` sends the block as two beats.
+
+Latency
+-------
+
+From the last distance of a target entering selection to that target's last
+output beat, at most 48 clk cycles pass, provided that ``m_axis_tready`` has
+been high since the previous target's last beat and no list is waiting in L0
+or L1. An immediate assertion in the RTL checks this bound in every
+simulation. The budget is:
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - list final
+     - 2
+   * - eight exponents, two a cycle
+     - 6
+   * - central rows and accumulation, worst case
+     - 28
+   * - reciprocal scaling and rounding
+     - 3
+   * - two output beats
+     - 2
+   * - Total
+     - 41
+
+This leaves 7 cycles of margin. The read count of the row step is the same
+wherever the matches lie, but the products bunch on the rows of the matches.
+The step is budgeted for matches on rows 6 to 9, which are read last. At most
+seven of the eight matches can lie there (see Selection), so the 28 cycles
+are an upper bound.
+
+Throughput
+----------
+
+A target costs 75 candidates of 8 rows, or 600 lane-cycles. At 16 lanes two
+candidates finish a cycle. Slot A runs the 25 offsets of frame 0 and then the
+first 13 of frame 2, slot B runs frame 1 and then the last 12 of frame 2, so a
+target takes 38 cycles and slot B is idle in the last one. At 12 lanes slot
+B's four lanes take two cycles a candidate, slot A runs frames 0 and 1 and
+slot B runs frame 2, in 50 cycles.
+
+The tile start costs 8 to 16 cycles a tile. At W = 16 (46 targets) that gives
+(46 * 38 + 16) / 46 = 38.35 cycles a target, and about 40.3 at W = 3. The
+specification's goal of 38.5 cycles a target on the sustained workload
+(W = 16) therefore leaves 23 cycles a tile for the tile start and any stall.
+Each target yields 16 pixels, so 38 cycles are 358 Mpixel/s at 850 MHz and
+38.35 cycles are 355 Mpixel/s. At 12 lanes the engine delivers 272 Mpixel/s,
+above 4K30 (249 Mpixel/s).
+
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Content
+   * - ``A0 B0 A1 B1 A2 B2``
+     - ``fakeram_256x128``
+     - frame f, even rows (A) and odd rows (B), for matching
+   * - ``C0 C1 C2``
+     - ``fakeram_256x128``
+     - frame f, rows 2 to 9, for aggregation
+   * - ``L0 L1``
+     - ``fakeram7_64x28``
+     - match lists of even and odd targets
+
+Layout
+------
+
+Each 256x128 macro holds two tiles, one in each half of its address space, so
+the loader can write tile n+1 while the engine reads tile n. Row r, word w of
+frame f is written to A_f (r even) or B_f (r odd) at address
+``{half, (r>>1)*W + w}``, and rows 2 to 9 also to C_f at
+``{half, (r-2)*W + w}``. The low part of each address is 7 bits. Bits 119:0
+of the macro word hold the twelve pixels, pixel 0 in bits 9:0, and bits
+127:120 are written 0. L0 and L1 hold eight lists of eight entries each, and
+the writer selects the list's slot.
+
+Every macro is single-port, with a read latency of one cycle. The wrapper
+(``nlm_sram_256x128`` or ``nlm_sram_64x28``) selects between the functional
+port and the BIST collar and forces the chip enable low while ``scan_en`` is
+high. The project keeps its own behavioural models of both macros, because
+the kit's 64x28 model is empty and its 256x128 model ORs writes into the
+stored word. The kit's timing views of the macros are typical-only, so every
+timing and power figure that involves a macro is an estimate.
+
+Access order and release
+------------------------
+
+In each cycle a macro serves one request, in this order of precedence: MBIST,
+window reads, aggregation reads, loader writes. On L0 and L1 the weight
+unit's list writes go ahead of aggregation read-back, so the newest list is
+never held up. The loader keeps up to four beats in its write FIFO while it
+waits for a free cycle.
+
+A half of the A and B macros is released by the windows' last read of its
+tile. A half of the C macros, together with its configuration slot, is
+released by the aggregation unit's last read of its tile. The loader accepts
+the first beat of a tile only when both parts of the half that the tile goes
+to are released, and both halves are free after reset. The lanes therefore
+run at most one tile ahead of aggregation, and fewer than 16 lists can wait
+at small W.
+
+Bandwidth
+---------
+
+At 16 lanes a target takes 38 cycles. The table gives the accesses of one
+macro in that time.
+
+.. list-table:: Macro accesses a target
+   :header-rows: 1
+
+   * - Macro
+     - Reads
+     - Writes, W = 16
+     - Writes, W = 3
+     - Busy cycles, at most
+   * - A_f, B_f
+     - 6 (staging column), 12 at a tile start
+     - 2.1
+     - 2.6
+     - 9 of 38
+   * - C_f
+     - 8 (j mod 3 = 0) or 16
+     - 2.8
+     - 3.4
+     - 20 of 38
+   * - L0, L1
+     - 8 when a list is read back
+     - 8 for a target of its parity
+     - 8 for a target of its parity
+     - 16 of 38
+
+The writes follow from 6W words a tile in each A or B macro and 8W in each C
+macro, over 3W-2 targets. Since no macro is busy for more than about half of
+a target, the writes always find free cycles, and the loader can run ahead of
+the engine until it reaches a half that has not been released.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - core, in ``func`` and ``mbist``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 4 ns, rising edges at 0, 1, 2 and 3 ns in shift, all at 0 in capture
+     - scan group 0 to 3, in ``shift`` and ``capture``
+   * - ``tap_tck``
+     - 40 ns, asynchronous to the others
+     - TAP, in every mode
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Core clocked by
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``
+   * - ``mbist``
+     - 0
+     - 0
+     - ``clk``, with the BIST controller driving the macros
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clkN`` for group N, staggered
+   * - ``capture``
+     - 1
+     - 0
+     - all four scan clocks together
+
+Each mode has its own SDC. Four signals cross between ``clk`` and
+``tap_tck``, each through a two-flop synchronizer (``nlm_sync``) or qualified
+by one.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - MBIST start level
+     - ``tap_tck``
+     - ``clk``
+     - two-flop synchronizer, arm rule after a core reset
+   * - MBIST done
+     - ``clk``
+     - ``tap_tck``
+     - two-flop synchronizer
+   * - MBIST pass flags
+     - ``clk``
+     - ``tap_tck``
+     - data, loaded on the synchronized rise of done
+   * - configuration error flag
+     - ``clk``
+     - ``tap_tck``
+     - two-flop synchronizer
+
+``rst_n`` is synchronized on both edges by ``nlm_reset_sync`` on ``clk``. The
+synchronized reset clears the ``s_axis_tready`` and ``m_axis_tvalid`` pin
+registers one cycle ahead of the rest of the core logic, and on release the
+core logic leaves reset one cycle ahead of the pin registers, so no port takes
+a transfer while the logic behind it is in reset. There is no asynchronous
+path from ``rst_n``, and core flops use the reset synchronously, because no
+ASAP7 scan flop has an asynchronous reset. In ``scan_mode`` the synchronizer
+is bypassed and ``rst_n`` drives the core reset directly. ``tap_trst_n``
+resets the TAP-domain flops asynchronously and nothing else. The cycle-level
+behaviour and the minimum lengths are given in the interface specification,
+section Resets.
+
+
+Test
+====
+
+Scan
+----
+
+Scan is inserted by the flow's own script, because OpenROAD's scan
+replacement fails on ASAP7. The script swaps every core flop to ``SDFHx*``,
+assigns the flops to four groups as vertical stripes of equal flop count from
+west to east, inserts four test clock multiplexers at the southwest clock
+entry (``scan_mode`` selects ``scan_clkN`` for group N), clones clock gates so
+that none feeds two groups, and stitches four chains per group by location,
+balanced to one flop. Chains never cross groups. The TAP-domain flops and the
+reset synchronizer stages stay out of the chains, and the scan-chain
+description lists them with the reason. With about 12,750 scan flops a chain
+holds about 800 flops.
+
+Every clock gate is ``nlm_clock_gate``, a wrapper around
+``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``.
+
+Functional paths still cross between groups. In shift the groups' edges are
+1 ns apart, so a path from group k to group k+1 would be timed in 1 ns. The
+shift SDC therefore sets ``scan_en`` to 1, which removes the D-pin checks of
+the scan flops (the SDFH Liberty conditions them on SE), and cuts the
+clock-gate enable and macro input checks, each with a written reason. In
+capture the four scan clocks share one waveform, are timed together as
+related clocks, and carry a source latency of 0 to 25 ps each, which covers
+the skew allowed between their pins. The capture SDC also times ``scan_en`` to every load. The
+flow's repair SDC leaves ``scan_en`` free, so that hold is repaired on shift
+paths behind clock gates as well.
+
+MBIST
+-----
+
+``nlm_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
+r1 w0; up r0) on all eleven macros in parallel at 850 MHz, one operation a
+cycle on whole 128-bit or 28-bit words, with all-0 and all-1 backgrounds. A
+run takes 2,560 cycles on the 256-word macros and 640 on the 64-word ones. It
+keeps one pass flag per macro, cleared at reset and at the start and set only
+when a complete run found no error in that macro, and a done flag. Mission
+traffic is held off while MBIST runs, and MBIST leaves every macro cleared
+and the engine empty.
+
+The start request is a level in the TAP that crosses to ``clk`` through a
+two-flop synchronizer. After a core reset the core ignores the synchronizer
+output for 3 cycles, until it has refilled from the TAP level, and then arms
+only when it sees the request low. It starts MBIST on a high request while
+armed and while the engine is idle, and disarms at the start. A reset of
+either domain therefore never starts MBIST. Done and the pass flags cross
+back to ``tap_tck``, where the TAP keeps its own copies, so a core reset
+cannot make a run read as a pass that it did not find.
+
+TAP
+---
+
+``nlm_tap`` is an IEEE 1149.1 controller with a 4-bit instruction register
+and the instructions BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS. The block
+has no boundary-scan register, because chip boundary scan belongs to the SoC.
+The instructions and registers are given in the interface specification,
+section TAP.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 1.3:1 rectangle sized for 53% utilization at the floorplan,
+counting synthesized cells, taps and macros. The macros take
+9 * 16.72 * 84 = 12,640 um2 plus 2 * 14.63 * 6 = 176 um2, or 12,816 um2. With
+the planned 7,000 um2 of cells the core is (7,000 + 12,816) / 0.53 =
+37,400 um2, which is 221 by 170 um. The outline is fixed at RTL freeze from
+the measured cell area. Each 1,000 um2 of cells adds about 1,900 um2 of core,
+or about 5.6 um of width. Note that 12,900 ``SDFHx1`` flops alone take about
+4,700 um2, so the measured area may well exceed 7,000 um2. The macro row needs
+about 204 um of width, so below about 4,200 um2 of cells the macro row and not
+the utilization sets the outline. The hold buffers (about 10,000 at 0.058 um2)
+raise the utilization after placement by about 1.5 points.
+
+Macro row and channels
+----------------------
+
+The nine 256x128 macros (16.72 by 84 um) stand in one row along the north
+edge, in data-flow order from west to east: A0 B0 A1 B1 A2 B2 C0 C1 C2. They
+are mirrored in pairs (MY and R0), so that each pair's pins face a shared
+10 um channel, and C2 faces a channel of its own. Nine macros and five
+channels give about 204 um. No macro is rotated by 90 degrees, because their
+pins are on M4. A channel holds the inputs of the read-word registers, the
+combinational part of the BIST collars and the hold buffers. The clocked
+collar registers stay in the logic band, close to the clock tree.
+
+Logic band
+----------
+
+The logic band below the macro row is about 83 um high and follows the same
+flow: the loader at the west edge, then one compact matching core of the
+three windows, both slots and the lanes under A1 to B2, then selection and
+weights, then L0, L1 and aggregation under C0 to C2, and the output stage at
+the east edge. The windows sit together beside the slots, because a band
+load draws on all 4,320 window bits at once and those wires must stay short.
+Only registered bank words (120 bits a macro) travel from the channels.
+
+Pins
+----
+
+The input stream pins are on the west edge and the output stream pins on the
+east edge, both below the macro row. Scan and TAP pins are on the south edge,
+with each group's scan ports under its stripe. All clock pins and ``rst_n``
+are at the southwest corner.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps over the whole core (M5
+reaches the macros' M4 supply pins), M7 straps and an M8 and M9 mesh over the
+whole block. Signals use M1 to M7 only. The bumps of each rail are on a 50 um
+grid, VDD at (25+50i, 25+50j) um and VSS at (50+50i, 50+50j) um from the die
+origin, each a 16 um pad that feeds the M9 straps under it. This bump map is
+an assumption that chip integration must confirm. The die's corners and edge
+bands lie up to 70 um from a bump of one rail and are fed from one side only,
+so the M8 and M9 mesh is sized for the corners rather than the interior. The
+starting point is 1.6 um straps every 10 um per rail on both layers. The IR
+script reports the worst drop in each corner of the die.
+
+
+Clocking
+========
+
+The four test clock multiplexers sit at the clock entry, so the four group
+trees below them serve every mode. Each group's tree spans its own stripe,
+which keeps shift skew within a group. For ``clk`` the four trees are
+balanced to each other by delay at the roots of the nearer groups, and the
+farthest stripe and the far SRAM clock pins set the insertion delay. The
+clock path uses fast cells, because ASAP7 has no multiplexer cell and its RVT
+clock gate alone takes 54 to 86 ps at the slow corner.
+
+.. list-table:: Insertion budget, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Delay
+   * - test clock multiplexer
+     - SLVT ``AO22``
+     - 35 ps
+   * - trunk on M5 to the east stripe
+     - LVT ``BUFx12f``
+     - 115 ps
+   * - clock gate
+     - LVT ``ICGx4``
+     - 37 ps
+   * - local tree
+     - LVT buffers
+     - 120 ps
+   * - Total
+     -
+     - 307 ps
+
+The specification allows 350 ps of insertion delay and 80 ps of skew for
+``clk`` and for each scan group, which leaves 43 ps of insertion margin.
+
+
+Figures from the runs
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - cells after synthesis
+     - 49,500
+     - to be measured
+   * - cells after placement
+     - 59,500
+     - to be measured
+   * - cell area after synthesis
+     - 7,000 um2
+     - to be measured
+   * - core outline
+     - 221 by 170 um
+     - to be measured
+   * - utilization after placement
+     - 54.5%
+     - to be measured
+   * - worst setup and hold slack per mode and corner
+     - 0 ps or more
+     - to be measured
+   * - insertion delay and skew per clock and group
+     - 307 ps, 80 ps
+     - to be measured
+   * - SLVT share of instances
+     - at most 28%
+     - to be measured
+   * - static IR drop, workload and shift
+     - at most 3%
+     - to be measured
+   * - cycles a target on the sustained workload
+     - 38.35
+     - to be measured
+   * - worst latency, last distance to last beat
+     - 41 cycles
+     - to be measured
+
+
+Changes from the reviewed plan
+==============================
+
+Four points differ from the plan as first reviewed. The cases behind them are
+listed in the Solingen-NLM design review.
+
+Resets
+   The reviewed plan asserted ``rst_n`` asynchronously and gated
+   ``s_axis_tready`` and ``m_axis_tvalid`` with the synchronizer output. The
+   pins then fell at any phase of the cycle, inside the setup window of the
+   source or sink, and that path could not be timed against the port budget.
+   Both edges are now synchronized, and the pin registers are cleared
+   synchronously one cycle ahead of the logic (case S1).
+
+MBIST flags
+   The reviewed plan kept fail flags. A core reset between done and the TAP's
+   copy cleared them, and the run read as a pass. Pass flags are set only by
+   a complete run without error, so a cleared flag reads as a failure (case
+   S2).
+
+Arm rule
+   The reviewed plan armed on any low request seen after a core reset. Right
+   after the reset the synchronizer can still show a low that the TAP no
+   longer holds, so a request held high would start MBIST in mid-traffic. The
+   core now ignores the synchronizer for 3 cycles after a core reset (case
+   S5).
+
+Latency worst case
+   The reviewed plan budgeted all eight matches on rows 6 to 9. That case
+   cannot occur, because the self match, or the frame-0 candidates with lower
+   numbers that displace it, lie at dy of 0 or less. The 28-cycle step is
+   kept as an upper bound, and the directed latency case uses seven matches
+   at dy = 2.
