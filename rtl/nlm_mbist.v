@@ -3,6 +3,7 @@
 module nlm_mbist (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
 
     input  wire          start_level,
     input  wire          engine_idle,
@@ -15,13 +16,13 @@ module nlm_mbist (
     output wire [8:0]    bank_we,
     output wire [71:0]   bank_addr,
     output wire [1151:0] bank_wdata,
-    input  wire [1151:0] bank_word,
+    input  wire [1151:0] bank_rdata,
 
     output wire [1:0]    list_ce,
     output wire [1:0]    list_we,
     output wire [11:0]   list_addr,
     output wire [55:0]   list_wdata,
-    input  wire [55:0]   list_word
+    input  wire [55:0]   list_rdata
 );
 
     localparam IDLE    = 2'd0;
@@ -171,7 +172,7 @@ module nlm_mbist (
         end
     end
 
-    // The read word is registered at the bank, so the compare runs two cycles after the operation.
+    // capture the read word a cycle after the operation, compare it a cycle later
     reg [1:0] check_bank;
     reg [1:0] check_list;
     reg [1:0] expect_delay;
@@ -200,6 +201,7 @@ module nlm_mbist (
             ) collar (
                 .clk        (clk),
                 .rst        (rst),
+                .scan_en    (scan_en),
                 .clear      (clear),
                 .op_ce      (op_ce),
                 .op_we      (op_we),
@@ -209,9 +211,10 @@ module nlm_mbist (
                 .bist_we    (bank_we[i]),
                 .bist_addr  (bank_addr[8*i +: 8]),
                 .bist_wdata (bank_wdata[128*i +: 128]),
+                .capture    (check_bank[0]),
                 .check      (check_bank[1]),
                 .expect_bit (expect_delay[1]),
-                .word       (bank_word[128*i +: 128]),
+                .rdata      (bank_rdata[128*i +: 128]),
                 .fail       (fail[i])
             );
         end
@@ -222,6 +225,7 @@ module nlm_mbist (
             ) collar (
                 .clk        (clk),
                 .rst        (rst),
+                .scan_en    (scan_en),
                 .clear      (clear),
                 .op_ce      (op_ce & op_list),
                 .op_we      (op_we),
@@ -231,9 +235,10 @@ module nlm_mbist (
                 .bist_we    (list_we[i]),
                 .bist_addr  (list_addr[6*i +: 6]),
                 .bist_wdata (list_wdata[28*i +: 28]),
+                .capture    (check_list[0]),
                 .check      (check_list[1]),
                 .expect_bit (expect_delay[1]),
-                .word       (list_word[28*i +: 28]),
+                .rdata      (list_rdata[28*i +: 28]),
                 .fail       (fail[9+i])
             );
         end

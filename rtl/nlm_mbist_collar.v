@@ -6,6 +6,7 @@ module nlm_mbist_collar #(
 ) (
     input  wire                  clk,
     input  wire                  rst,
+    input  wire                  scan_en,
     input  wire                  clear,
 
     input  wire                  op_ce,
@@ -17,9 +18,10 @@ module nlm_mbist_collar #(
     output wire [ADDR_WIDTH-1:0] bist_addr,
     output wire [WIDTH-1:0]      bist_wdata,
 
+    input  wire                  capture,
     input  wire                  check,
     input  wire                  expect_bit,
-    input  wire [WIDTH-1:0]      word,
+    input  wire [WIDTH-1:0]      rdata,
     output reg                   fail
 );
 
@@ -29,7 +31,22 @@ module nlm_mbist_collar #(
     assign bist_addr  = op_addr;
     assign bist_wdata = {WIDTH{op_data}};
 
-    // compare the registered read word with the background
+    // register the read word at the macro
+    wire            word_clk;
+    reg [WIDTH-1:0] word;
+
+    nlm_clock_gate word_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word <= rdata;
+    end
+
+    // compare the read word with the background
     wire mismatch = |(word ^ {WIDTH{expect_bit}});
 
     always @(posedge clk) begin
