@@ -402,15 +402,19 @@ TAP:
    1 and pass Update-DR. The core arms on the low level and starts on the
    high one.
 4. Load MBIST_STATUS, and capture and shift it until bit 0 reads 1. A run
-   takes 2,560 ``clk`` cycles (3.01 us) from the start, and done reaches the
-   TAP about two ``tap_tck`` periods later.
+   takes about 2,570 ``clk`` cycles (3.0 us) from the request, and done
+   reaches the TAP about two ``tap_tck`` periods later.
 5. Read the pass flags. A fault-free run with no configuration error reads
    ``13'h0FFF``.
 6. Shift 0 into MBIST_CTRL before you ask for another run.
 
-``s_axis_tready`` is low from the edge after the start until the run ends.
-MBIST leaves every macro cleared and the engine empty, and the stream can
-then resume with a new tile.
+When the armed core sees the request with the engine idle, it first holds
+``s_axis_tready`` low for four cycles. MBIST starts only if the engine is
+still idle and the request still high after them. Otherwise
+``s_axis_tready`` is released and the core waits for the engine to become
+idle again. Once MBIST has started, ``s_axis_tready`` stays low until the
+run ends. MBIST leaves every macro cleared and the engine empty, and the
+stream can then resume with a new tile.
 
 
 Resets
@@ -511,10 +515,10 @@ buffer or register, or states that their order is free.
    * - first beat while the target half is still in use
      - ``s_axis_tready`` stays low until both parts of the half are released.
    * - start request while the engine is busy
-     - The request waits, armed, and MBIST starts at the first edge at which
-       the engine is idle. The engine goes on taking tiles, so you must stop
-       the stream. A beat taken at the edge at which MBIST starts is
-       dropped.
+     - The request waits, armed, while the engine goes on taking tiles, so
+       you must stop the stream for MBIST to start. A beat taken before
+       ``s_axis_tready`` falls for the four-cycle check is processed as
+       usual and makes the core wait again, so no beat is lost.
    * - start request while MBIST runs
      - No second run starts until the first has ended. If the core saw the
        level low during the run, a high level then starts a new run.
@@ -536,6 +540,6 @@ buffer or register, or states that their order is free.
    * - TAP reset while MBIST runs
      - The run goes on, and the TAP loads its copies when done rises at the
        end of the run.
-   * - TAP reset after a run has ended
-     - The order is free. MBIST_STATUS bits 11:0 read either 0 or the result
-       of that run, depending on whether the TAP sees done rise again.
+   * - TAP reset around the end of a run
+     - The order is free. MBIST_STATUS bits 11:0 read 0 if done reached the
+       TAP before the reset, and the run's result if it arrives after it.

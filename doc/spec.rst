@@ -522,7 +522,8 @@ MBIST
 ``nlm_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
 r1 w0; up r0) on all eleven macros in parallel at 850 MHz, one operation a
 cycle on whole 128-bit or 28-bit words, with all-0 and all-1 backgrounds. A
-run takes 2,560 cycles on the 256-word macros and 640 on the 64-word ones. It
+run takes 2,560 cycles, and the 64-word macros take their 640 operations at
+the first 64 addresses of each element. It
 keeps one pass flag per macro, cleared at reset and at the start and set only
 when a complete run found no error in that macro, and a done flag. Mission
 traffic is held off while MBIST runs, and MBIST leaves every macro cleared
@@ -532,7 +533,8 @@ The start request is a level in the TAP that crosses to ``clk`` through a
 two-flop synchronizer. After a core reset the core ignores the synchronizer
 output for 3 cycles, until it has refilled from the TAP level, and then arms
 only when it sees the request low. It starts MBIST on a high request while
-armed and while the engine is idle, and disarms at the start. A reset of
+armed and while the engine is idle, after a short check with the input held
+off, and disarms at the start. A reset of
 either domain therefore never starts MBIST. Done and the pass flags cross
 back to ``tap_tck``, where the TAP keeps its own copies, so a core reset
 cannot make a run read as a pass that it did not find.
