@@ -41,8 +41,9 @@ with it at the fast corner. A larger skew between the scan clock pins is not
 covered by sign-off.
 
 The block's insertion delay, up to the specification's 350 ps for ``clk``,
-is part of its Liberty model as the clock latency to the port registers.
-Balance the SoC's clock tree to the neighbouring registers with it.
+is part of its Liberty model as the clock latency to the port registers. The
+port budgets below count from that arrival, so balance the SoC's clock tree
+to the neighbouring registers against it.
 
 
 Resets
@@ -67,8 +68,9 @@ acts like any other test input.
 Port timing
 ===========
 
-The budgets below are the specification's. Input and output delays are
-relative to the clock edge at the block's own clock pin, and the minimum
+The budgets below are the specification's. Input and output delays count
+from the mean clock arrival at the block's port registers, not from its clock
+pin, and sign-off holds every port register close to that mean. The minimum
 input delay is 0 on every port. Every port is modelled with a
 ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
 
