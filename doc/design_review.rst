@@ -30,8 +30,8 @@ case whose test or run does not exist yet is marked planned.
      - A and B halves are released by the windows' last read of a tile, C
        halves by the aggregation unit's last read. Lists carry their half
        and index in a side FIFO.
-     - bench run ``backpressure``: W = 3 and W = 16 tiles back to back with
-       long ``m_axis_tready`` gaps, every block checked against the model
+     - bench run ``backpressure`` (W = 3 and W = 16 tiles back to back with
+       long ``m_axis_tready`` gaps, every block checked against the model)
      - planned
    * - R2
      - A configuration beat between tile 19 (W = 16) and tile 20 (W = 14)
@@ -41,13 +41,13 @@ case whose test or run does not exist yet is marked planned.
      - The first beat of a tile copies the pending set into the slot of its
        half, and every target carries its half bit. A beat with W outside 3
        to 16 is dropped and sets a sticky error flag.
-     - bench run ``config``: W, k and offset changed between every pair of
-       tiles, and one W = 17 beat
+     - bench run ``config`` (W, k and offset changed between every pair of
+       tiles, and one W = 17 beat)
      - planned
    * - R3
-     - Target j = 2 with all matches on rows 6 to 9: the 16-cycle row step
-       took 27 cycles, and the latency reached 48 to 49 cycles against a
-       bound of 48.
+     - With all matches of target j = 2 on rows 6 to 9, the 16-cycle row
+       step took 27 cycles, and the latency reached 48 to 49 cycles against
+       a bound of 48.
      - serious
      - Entries pass straight from the exponent units into an eight-entry
        register. The row step is budgeted at 28 cycles, for 41 in all. At
@@ -93,8 +93,8 @@ case whose test or run does not exist yet is marked planned.
        the synchronous pin clear of S1. Both sides of every handshake now
        agree, and beats taken before the clear are discarded with the rest
        of the engine and resent from a tile boundary.
-     - bench run ``reset_core``: ``rst_n`` at a random phase in
-       mid-transfer, handshakes checked in every cycle of the reset
+     - bench run ``reset_core`` (``rst_n`` at a random phase in
+       mid-transfer, handshakes checked in every cycle of the reset)
      - planned
    * - R8
      - In shift the D-pin checks of the SDFH flops stayed enabled, so a
@@ -112,8 +112,8 @@ case whose test or run does not exist yet is marked planned.
      - minor
      - The TAP keeps its own copies, loaded on the synchronized rise of
        done (see also S2).
-     - bench run ``mbist``: planted macro fault, core reset, immediate
-       status read
+     - bench run ``mbist`` (planted macro fault, core reset, immediate
+       status read)
      - planned
    * - R10
      - After 600 cycles of back-pressure about twelve targets took more than
@@ -203,9 +203,9 @@ case whose test or run does not exist yet is marked planned.
        the ``scan_en`` timing in the capture SDC
      - planned
    * - S5
-     - A core reset with the TAP request still high: for its first cycles
-       after the reset the request synchronizer could show a low that the
-       TAP no longer held, so the core armed and then started MBIST in
+     - After a core reset with the TAP request still high, the request
+       synchronizer could show a low that the TAP no longer held for its
+       first cycles, so the core armed and then started MBIST in
        mid-traffic.
      - serious
      - The core ignores the synchronizer for 3 cycles after a core reset

@@ -250,7 +250,7 @@ from 10 bits.
      - 1 when j = 3W-3
 
 out(y, x) is the output pixel at tile row 4+y and column 4j+4+x. The usual
-AXI4-Stream rules hold: once ``m_axis_tvalid`` is high it stays high, with
+AXI4-Stream rules hold, so once ``m_axis_tvalid`` is high it stays high, with
 stable data, until ``m_axis_tready`` is sampled high. Beats and blocks can be
 separated by cycles with ``m_axis_tvalid`` low. The only exception to the
 rule is a core reset (see Resets).
