@@ -262,32 +262,34 @@ module nlm #(
     );
 
     // output stream
-    wire output_idle;
+    wire back_idle;
 
     nlm_output out (
-        .clk           (clk),
-        .rst           (rst),
-        .pin_rst       (pin_rst),
-        .scan_en       (scan_en),
-        .block_start   (block_start),
-        .block_first   (block_first),
-        .block_last    (block_last),
-        .block_direct  (block_direct),
-        .block_stamp   (block_stamp),
-        .block_free    (block_free),
-        .row_valid     (row_valid),
-        .row_index     (row_index),
-        .row_pixels    (row_pixels),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (m_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tuser  (m_axis_tuser),
-        .output_idle   (output_idle)
+        .clk            (clk),
+        .rst            (rst),
+        .pin_rst        (pin_rst),
+        .block_start    (block_start),
+        .block_first    (block_first),
+        .block_last     (block_last),
+        .block_direct   (block_direct),
+        .block_stamp    (block_stamp),
+        .block_free     (block_free),
+        .row_valid      (row_valid),
+        .row_index      (row_index),
+        .row_pixels     (row_pixels),
+        .select_idle    (select_idle),
+        .weight_idle    (weight_idle),
+        .aggregate_idle (aggregate_idle),
+        .back_idle      (back_idle),
+        .m_axis_tvalid  (m_axis_tvalid),
+        .m_axis_tready  (m_axis_tready),
+        .m_axis_tdata   (m_axis_tdata),
+        .m_axis_tlast   (m_axis_tlast),
+        .m_axis_tuser   (m_axis_tuser)
     );
 
     // memory BIST
-    wire          engine_idle = loader_idle & front_idle & select_idle & weight_idle & aggregate_idle & output_idle;
+    wire          engine_idle = loader_idle & front_idle & back_idle;
     wire          bist_select;
     wire          mbist_done;
     wire [10:0]   mbist_pass;
