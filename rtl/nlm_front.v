@@ -32,6 +32,8 @@ module nlm_front #(
     wire        read_fill;
     wire [5:0]  read_pair;
     wire [2:0]  read_position;
+    wire        advance_ready;
+    wire        launch_ready;
     wire        advance;
     wire        launch;
     wire [1:0]  band_load_second;
@@ -42,6 +44,8 @@ module nlm_front #(
     wire [4:0]  dx_select_b;
     wire        row_half;
     wire        sum_accumulate;
+
+    wire        band_start = advance | launch;
 
     wire [4319:0] window_view;
     wire [959:0]  staging_view;
@@ -62,6 +66,8 @@ module nlm_front #(
         .read_pair        (read_pair),
         .read_position    (read_position),
         .ab_release       (ab_release),
+        .advance_ready    (advance_ready),
+        .launch_ready     (launch_ready),
         .advance          (advance),
         .launch           (launch),
         .band_load_second (band_load_second),
@@ -131,8 +137,9 @@ module nlm_front #(
         .first_staging (staging0),
         .second_frame  ((LANES == 16) ? frame2 : frame1),
         .target_rows   (target_rows),
-        .load_shifted  (advance),
-        .load_first    (launch),
+        .start         (band_start),
+        .start_shifted (advance_ready),
+        .start_first   (launch_ready),
         .load_second   (band_load_second[0]),
         .shift         (band_shift[0]),
         .insert_select (insert_select_a),
@@ -154,8 +161,9 @@ module nlm_front #(
         .first_staging ((LANES == 16) ? staging1 : staging2),
         .second_frame  (frame2),
         .target_rows   (target_rows),
-        .load_shifted  (advance),
-        .load_first    (launch),
+        .start         (band_start),
+        .start_shifted (advance_ready),
+        .start_first   (launch_ready),
         .load_second   (band_load_second[1]),
         .shift         (band_shift[1]),
         .insert_select (insert_select_b),

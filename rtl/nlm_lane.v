@@ -8,8 +8,11 @@ module nlm_lane (
     output reg  [12:0]  row_sum
 );
 
-    // select the candidate row and take absolute differences
-    reg [79:0] difference;
+    // Register candidate - target - 1 inverted when the candidate is not
+    // greater, and add the greater flags in the row sum. The sum of both is
+    // the sum of absolute differences, without an incrementer per pixel.
+    reg [79:0] folded;
+    reg [7:0]  greater;
 
     genvar i;
     generate
@@ -19,25 +22,21 @@ module nlm_lane (
                                  | ({10{dx_select[2]}} & band_row[10*(i+2) +: 10])
                                  | ({10{dx_select[3]}} & band_row[10*(i+3) +: 10])
                                  | ({10{dx_select[4]}} & band_row[10*(i+4) +: 10]);
-            wire [9:0] target = target_row[10*i +: 10];
-            wire [9:0] magnitude = (candidate > target) ? (candidate - target) : (target - candidate);
+            wire [10:0] partial = {1'b0, candidate} + {1'b0, ~target_row[10*i +: 10]};
 
             always @(posedge clk) begin
-                difference[10*i +: 10] <= magnitude;
+                folded[10*i +: 10] <= partial[9:0] ^ {10{~partial[10]}};
+                greater[i]         <= partial[10];
             end
         end
     endgenerate
 
-    // sum the row as a balanced tree
-    wire [10:0] pair0 = difference[9:0] + difference[19:10];
-    wire [10:0] pair1 = difference[29:20] + difference[39:30];
-    wire [10:0] pair2 = difference[49:40] + difference[59:50];
-    wire [10:0] pair3 = difference[69:60] + difference[79:70];
-    wire [11:0] quad0 = pair0 + pair1;
-    wire [11:0] quad1 = pair2 + pair3;
-
+    // sum the row
     always @(posedge clk) begin
-        row_sum <= quad0 + quad1;
+        row_sum <= folded[9:0] + folded[19:10] + folded[29:20] + folded[39:30]
+                 + folded[49:40] + folded[59:50] + folded[69:60] + folded[79:70]
+                 + greater[0] + greater[1] + greater[2] + greater[3]
+                 + greater[4] + greater[5] + greater[6] + greater[7];
     end
 
 endmodule

@@ -16,6 +16,8 @@ module nlm_match_control #(
     output reg  [2:0]  read_position,
     output reg  [1:0]  ab_release,
 
+    output reg         advance_ready,
+    output reg         launch_ready,
     output wire        advance,
     output wire        launch,
     output reg  [1:0]  band_load_second,
@@ -50,8 +52,6 @@ module nlm_match_control #(
     reg [5:0] last_index;
     reg [4:0] column_word;
     reg [2:0] column_position;
-    reg       advance_ready;
-    reg       launch_ready;
 
     // next tile fill
     reg       next_half;

@@ -14,8 +14,9 @@ module nlm_slot #(
     input  wire [1439:0]            second_frame,
     input  wire [639:0]             target_rows,
 
-    input  wire                     load_shifted,
-    input  wire                     load_first,
+    input  wire                     start,
+    input  wire                     start_shifted,
+    input  wire                     start_first,
     input  wire                     load_second,
     input  wire                     shift,
     input  wire [7:0]               insert_select,
@@ -26,7 +27,10 @@ module nlm_slot #(
 );
 
     wire [959:0] band;
-    wire         band_enable = load_shifted | load_first | load_second | shift;
+
+    // Only the clock enable waits for list space. The load selects come
+    // straight from registers, so the wide band mux stays off that path.
+    wire         band_enable = start | load_second | shift;
 
     // pick the row that enters at the bottom on a dy step
     wire [119:0] first_insert = ({120{insert_select[0]}} & first_frame[8*120 +: 120])
@@ -77,8 +81,8 @@ module nlm_slot #(
                 assign from_second = 120'd0;
             end
 
-            wire [119:0] next_row = ({120{load_shifted}} & shifted_view)
-                                  | ({120{load_first}} & first_frame[120*r +: 120])
+            wire [119:0] next_row = ({120{start_shifted}} & shifted_view)
+                                  | ({120{start_first}} & first_frame[120*r +: 120])
                                   | ({120{shift}} & from_below)
                                   | from_second;
 

@@ -115,10 +115,10 @@ module nlm_window (
                 reg [39:0]  even_staging;
                 reg [39:0]  odd_staging;
 
-                // shift left by four pixels, or take a whole word at a tile start
+                // take a whole word at a tile start, else shift left by four pixels
                 always @(posedge window_clk) begin
-                    even_row <= window_shift ? {even_staging, even_row[119:40]} : even_word;
-                    odd_row  <= window_shift ? {odd_staging, odd_row[119:40]} : odd_word;
+                    even_row <= fill_write[k] ? even_word : {even_staging, even_row[119:40]};
+                    odd_row  <= fill_write[k] ? odd_word : {odd_staging, odd_row[119:40]};
                 end
 
                 always @(posedge staging_clk) begin
