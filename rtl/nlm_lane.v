@@ -11,8 +11,9 @@ module nlm_lane (
     // Register candidate - target - 1 inverted when the candidate is not
     // greater, and add the greater flags in the row sum. The sum of both is
     // the sum of absolute differences, without an incrementer per pixel.
-    reg [79:0] folded;
-    reg [7:0]  greater;
+    reg [79:0]  folded;
+    reg [7:0]   greater;
+    wire [103:0] widened;
 
     genvar i;
     generate
@@ -28,15 +29,17 @@ module nlm_lane (
                 folded[10*i +: 10] <= partial[9:0] ^ {10{~partial[10]}};
                 greater[i]         <= partial[10];
             end
+
+            assign widened[13*i +: 13] = {3'b000, folded[10*i +: 10]};
         end
     endgenerate
 
     // sum the row
     always @(posedge clk) begin
-        row_sum <= folded[9:0] + folded[19:10] + folded[29:20] + folded[39:30]
-                 + folded[49:40] + folded[59:50] + folded[69:60] + folded[79:70]
-                 + greater[0] + greater[1] + greater[2] + greater[3]
-                 + greater[4] + greater[5] + greater[6] + greater[7];
+        row_sum <= widened[12:0] + widened[25:13] + widened[38:26] + widened[51:39]
+                 + widened[64:52] + widened[77:65] + widened[90:78] + widened[103:91]
+                 + {12'd0, greater[0]} + {12'd0, greater[1]} + {12'd0, greater[2]} + {12'd0, greater[3]}
+                 + {12'd0, greater[4]} + {12'd0, greater[5]} + {12'd0, greater[6]} + {12'd0, greater[7]};
     end
 
 endmodule
