@@ -146,16 +146,21 @@ module nlm_aggregate (
     reg  [6:0] read_base;
     reg        read_ce;
     reg  [7:0] read_addr;
-    reg        read_bank;
+    reg  [1:0] read_bank;
+    reg  [1:0] read_slot;
+    reg  [1:0] pick_slot;
     reg        read_part;
     reg        read_end;
-    reg  [1:0] bank_busy;
-    reg  [1:0] bank_full;
+    reg  [2:0] bank_busy;
+    reg  [2:0] bank_full;
     wire       row_done;
-    wire [2:0] pick_row;
 
-    wire [1:0] bank_free = ~bank_busy | ({2{row_done}} & {pick_row[0], ~pick_row[0]});
-    wire       issue_next = read_active & (read_word | bank_free[read_row[0]]);
+    // rows rotate over three banks, so reads can run two rows ahead of the products
+    wire [2:0] pick_bank  = {pick_slot == 2'd2, pick_slot == 2'd1, pick_slot == 2'd0};
+    wire [2:0] read_target = {read_slot == 2'd2, read_slot == 2'd1, read_slot == 2'd0};
+    wire [2:0] bank_free  = ~bank_busy | ({3{row_done}} & pick_bank);
+    wire       issue_next = read_active & (read_word | (|(bank_free & read_target)));
+    wire [1:0] slot_next  = (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
     wire       issue_end  = issue_next & (read_word | ~two_words);
     wire       issue_last = issue_end & (read_row == 3'd7);
 
@@ -180,7 +185,8 @@ module nlm_aggregate (
     always @(posedge clk) begin
         if (start_valid) begin
             read_addr <= {start_half, 3'd0, start_phase[5:2]};
-            read_bank <= 1'b0;
+            read_bank <= 2'd0;
+            read_slot <= (start_phase[1:0] == 2'd0) ? 2'd1 : 2'd0;
             read_part <= 1'b0;
             read_end <= start_phase[1:0] == 2'd0;
             read_row <= (start_phase[1:0] == 2'd0) ? 3'd1 : 3'd0;
@@ -189,11 +195,12 @@ module nlm_aggregate (
                                                     : {3'd0, start_phase[5:2]};
         end else if (issue_next) begin
             read_addr <= {target_half, read_base + {6'd0, read_word}};
-            read_bank <= read_row[0];
+            read_bank <= read_slot;
             read_part <= read_word;
             read_end <= issue_end;
             if (issue_end) begin
                 read_row <= read_row + 3'd1;
+                read_slot <= slot_next;
                 read_word <= 1'b0;
                 read_base <= read_base + {2'd0, width};
             end else begin
@@ -207,7 +214,7 @@ module nlm_aggregate (
 
     // register the read words right at the macro outputs
     reg          return_valid;
-    reg          return_bank;
+    reg  [1:0]   return_bank;
     reg          return_part;
     reg          return_end;
     reg  [119:0] read_word_q [0:2];
@@ -241,10 +248,10 @@ module nlm_aggregate (
 
     // gather the eight row pixels of columns 4j+2..4j+9 into a bank
     reg        gather_valid;
-    reg        gather_bank;
+    reg  [1:0] gather_bank;
     reg        gather_part;
     reg        gather_end;
-    reg [79:0] row_store [0:5];
+    reg [79:0] row_store [0:8];
 
     always @(posedge clk) begin
         if (rst)
@@ -280,7 +287,6 @@ module nlm_aggregate (
     reg  [7:0] row_rest;
     reg        scale_pending;
 
-    assign pick_row = row_number;
 
     wire [7:0] row_mask;
     genvar g;
@@ -295,7 +301,7 @@ module nlm_aggregate (
     wire [7:0] after_first = remaining & ~pick_first;
     wire [7:0] pick_second = after_first & (~after_first + 8'd1);
     wire [7:0] after_both  = after_first & ~pick_second;
-    wire       pick_go     = busy & entries_full & bank_full[row_number[0]] & ~scale_pending;
+    wire       pick_go     = busy & entries_full & (|(bank_full & pick_bank)) & ~scale_pending;
 
     assign row_done = pick_go & (after_both == 8'd0);
     wire   products_done = row_done & (row_number == 3'd7);
@@ -304,14 +310,17 @@ module nlm_aggregate (
         if (rst) begin
             busy <= 1'b0;
             row_number <= 3'd0;
+            pick_slot <= 2'd0;
             row_fresh <= 1'b1;
         end else if (start_valid) begin
             busy <= 1'b1;
             row_number <= 3'd0;
+            pick_slot <= 2'd0;
             row_fresh <= 1'b1;
         end else if (pick_go) begin
             if (row_done) begin
                 row_number <= row_number + 3'd1;
+                pick_slot <= (pick_slot == 2'd2) ? 2'd0 : pick_slot + 2'd1;
                 row_fresh <= 1'b1;
                 if (row_number == 3'd7)
                     busy <= 1'b0;
@@ -329,17 +338,17 @@ module nlm_aggregate (
     // row bank flags
     always @(posedge clk) begin
         if (rst) begin
-            bank_busy <= 2'b00;
-            bank_full <= 2'b00;
+            bank_busy <= 3'b000;
+            bank_full <= 3'b000;
         end else begin
             if (row_done) begin
-                bank_busy[row_number[0]] <= 1'b0;
-                bank_full[row_number[0]] <= 1'b0;
+                bank_busy[pick_slot] <= 1'b0;
+                bank_full[pick_slot] <= 1'b0;
             end
             if (start_valid)
                 bank_busy[0] <= 1'b1;
             else if (issue_next && !read_word)
-                bank_busy[read_row[0]] <= 1'b1;
+                bank_busy[read_slot] <= 1'b1;
             if (gather_valid && gather_end)
                 bank_full[gather_bank] <= 1'b1;
         end
@@ -476,8 +485,8 @@ module nlm_aggregate (
             reg [2:0]  column0;
             reg [2:0]  column1;
             reg [31:0] sum;
-            source0 = row_store[3 * row_number[0] + match_frame[0]];
-            source1 = row_store[3 * row_number[0] + match_frame[1]];
+            source0 = row_store[3 * pick_slot + match_frame[0]];
+            source1 = row_store[3 * pick_slot + match_frame[1]];
             column0 = match_dx[0] + x[2:0];
             column1 = match_dx[1] + x[2:0];
             sum = accumulator[32 * (4 * scale_now + x) +: 32];

@@ -55,8 +55,11 @@ module nlm_output (
     reg         pin_second;
     reg         pin_check;
     reg  [7:0]  pin_mark;
+    // a beat may also leave in the cycle its second row arrives, taking that row straight from aggregation
+    wire        row_closes = row_valid & row_index[0] & (row_index[1] == beat_next);
     wire        pin_open = ~m_axis_tvalid | m_axis_tready;
-    wire        pin_load = pin_open & beat_ready[beat_next] & ~pin_rst;
+    wire        pin_load = pin_open & (beat_ready[beat_next] | row_closes) & ~pin_rst;
+    wire [79:0] pin_next = beat_ready[beat_next] ? beat_data[beat_next] : {row_pixels, beat_data[beat_next][39:0]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -88,7 +91,7 @@ module nlm_output (
 
     always @(posedge clk) begin
         if (pin_load) begin
-            pin_data <= beat_data[beat_next];
+            pin_data <= pin_next;
             m_axis_tuser <= ~beat_next & block_tuser;
             m_axis_tlast <= beat_next & block_tlast;
             pin_second <= beat_next;
@@ -113,9 +116,11 @@ module nlm_output (
             back_idle <= select_idle & weight_idle & aggregate_idle & ~block_held & ~m_axis_tvalid;
     end
 
-    // latency bound: 48 cycles from the last distance to the last beat, checked for
-    // targets that went straight to aggregation while m_axis_tready stayed high
+    // latency bound: 48 cycles from the last distance to the last beat, checked for targets
+    // that went straight to aggregation. A stall after the last distance also delays a target
+    // behind the previous block, so m_axis_tready must have stayed high since both events.
     reg [7:0] cycle_count;
+    reg [7:0] ready_run;
     reg       ready_held;
     wire      last_beat = m_axis_tvalid & m_axis_tready & pin_check;
     wire [7:0] latency = cycle_count - pin_mark;
@@ -123,9 +128,14 @@ module nlm_output (
     always @(posedge clk) begin
         if (rst) begin
             cycle_count <= 8'd0;
+            ready_run <= 8'd0;
             ready_held <= 1'b1;
         end else begin
             cycle_count <= cycle_count + 8'd1;
+            if (!m_axis_tready)
+                ready_run <= 8'd0;
+            else if (ready_run != 8'hff)
+                ready_run <= ready_run + 8'd1;
             if (m_axis_tvalid && m_axis_tready && pin_second)
                 ready_held <= 1'b1;
             else if (!m_axis_tready)
@@ -134,7 +144,7 @@ module nlm_output (
     end
 
     always @(posedge clk) begin
-        if (!rst && last_beat && ready_held)
+        if (!rst && last_beat && ready_held && ready_run >= latency)
             assert (latency <= 8'd48) else $error("nlm_output: target latency %0d cycles exceeds 48", latency);
     end
 
