@@ -36,15 +36,15 @@ module nlm_aggregate (
     output wire         aggregate_idle
 );
 
-    // target word and column phase, j/3 and j mod 3 (j*171 >> 9 equals j/3 for j < 64)
+    // target word and column phase, j/3 and j mod 3 (j*171 >> 9 equals j/3 for j < 48)
     function [5:0] column_phase;
         input [5:0] j;
-        reg [14:0] scaled;
-        reg [5:0]  rest;
+        reg [12:0] scaled;
+        reg [1:0]  rest;
         begin
-            scaled = {9'd0, j} * 15'd171;
-            rest = j - {scaled[12:9], 1'b0} - {2'b00, scaled[12:9]};
-            column_phase = {scaled[12:9], rest[1:0]};
+            scaled = {7'd0, j} * 13'd171;
+            rest = j[1:0] - {scaled[9], 1'b0} - scaled[10:9];
+            column_phase = {scaled[12:9], rest};
         end
     endfunction
 
@@ -484,17 +484,17 @@ module nlm_aggregate (
             reg [79:0] source1;
             reg [2:0]  column0;
             reg [2:0]  column1;
-            reg [31:0] sum;
+            reg [23:0] sum;
             source0 = row_store[3 * pick_slot + match_frame[0]];
             source1 = row_store[3 * pick_slot + match_frame[1]];
             column0 = match_dx[0] + x[2:0];
             column1 = match_dx[1] + x[2:0];
-            sum = accumulator[32 * (4 * scale_now + x) +: 32];
+            sum = accumulator[32 * (4 * scale_now + x) + 8 +: 24];
             if (scale_issue) begin
                 op_weight[x] <= quotient;
                 op_weight[4 + x] <= quotient;
-                op_pixel[x] <= sum[19:8];
-                op_pixel[4 + x] <= sum[31:20];
+                op_pixel[x] <= sum[11:0];
+                op_pixel[4 + x] <= sum[23:12];
             end else begin
                 op_weight[x] <= match_weight[0];
                 op_weight[4 + x] <= match_weight[1];
@@ -593,7 +593,7 @@ module nlm_aggregate (
     // rounded output row: (A' * R + 2^29) >> 30 from the two half sums
     generate
         for (g = 0; g < 4; g = g + 1) begin : round
-            wire [31:0] total = {12'd0, pr_value[g][31:12]} + pr_value[4 + g] + 32'h0002_0000;
+            wire [27:0] total = {8'd0, pr_value[g][31:12]} + pr_value[4 + g][27:0] + 28'h002_0000;
             assign row_pixels[10 * g +: 10] = total[27:18];
         end
     endgenerate
@@ -603,10 +603,10 @@ module nlm_aggregate (
 
     // reciprocal R = floor(2^38 / S), one quotient bit a cycle
     reg [22:0] divisor;
-    reg [23:0] remainder;
+    reg [22:0] remainder;
     reg  [4:0] divide_count;
 
-    wire [23:0] shifted = {remainder[22:0], 1'b0};
+    wire [23:0] shifted = {remainder, 1'b0};
     wire [24:0] trial   = {1'b0, shifted} - {2'b00, divisor};
 
     always @(posedge clk) begin
@@ -640,14 +640,14 @@ module nlm_aggregate (
     always @(posedge clk) begin
         if (divide_state == 2'd0) begin
             divisor <= weight_sum;
-            remainder <= 24'h040000;
+            remainder <= 23'h040000;
             quotient <= 20'd0;
         end else if (divide_state == 2'd1) begin
             if (!trial[24]) begin
-                remainder <= trial[23:0];
+                remainder <= trial[22:0];
                 quotient <= {quotient[18:0], 1'b1};
             end else begin
-                remainder <= shifted;
+                remainder <= shifted[22:0];
                 quotient <= {quotient[18:0], 1'b0};
             end
         end

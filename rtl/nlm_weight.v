@@ -67,13 +67,13 @@ module nlm_weight (
         reg [1:0] f;
         reg [6:0] rest;
         reg [2:0] dy;
-        reg [6:0] dx;
+        reg [2:0] five_dy;
         begin
             f = (c >= 7'd50) ? 2'd2 : (c >= 7'd25) ? 2'd1 : 2'd0;
             rest = c - ((c >= 7'd50) ? 7'd50 : (c >= 7'd25) ? 7'd25 : 7'd0);
             dy = (rest >= 7'd20) ? 3'd4 : (rest >= 7'd15) ? 3'd3 : (rest >= 7'd10) ? 3'd2 : (rest >= 7'd5) ? 3'd1 : 3'd0;
-            dx = rest - {2'b00, dy, 2'b00} - {4'b0000, dy};
-            candidate_offset = {f, dy, dx[2:0]};
+            five_dy = {dy[0], 2'b00} + dy;
+            candidate_offset = {f, dy, rest[2:0] - five_dy};
         end
     endfunction
 
@@ -122,7 +122,7 @@ module nlm_weight (
     // stage 0: distance above the best one, less the offset
     wire [15:0] best     = list_keys[22:7];
     wire [15:0] offset   = half ? cfg_offset[31:16] : cfg_offset[15:0];
-    reg  [1:0]  s0_valid;
+    reg         s0_valid;
     reg  [1:0]  s0_pair;
     reg  [8:0]  s0_x [0:1];
     reg  [1:0]  s0_far;
@@ -132,9 +132,9 @@ module nlm_weight (
     integer lane;
     always @(posedge clk) begin
         if (rst)
-            s0_valid <= 2'b00;
+            s0_valid <= 1'b0;
         else
-            s0_valid <= {issue, issue};
+            s0_valid <= issue;
     end
 
     always @(posedge clk) begin
@@ -153,7 +153,7 @@ module nlm_weight (
 
     // stage 1: partial products of k and x
     wire [7:0]  k_value = s0_half ? cfg_k[15:8] : cfg_k[7:0];
-    reg  [1:0]  s1_valid;
+    reg         s1_valid;
     reg  [1:0]  s1_pair;
     reg  [12:0] s1_low [0:1];
     reg  [12:0] s1_high [0:1];
@@ -162,7 +162,7 @@ module nlm_weight (
 
     always @(posedge clk) begin
         if (rst)
-            s1_valid <= 2'b00;
+            s1_valid <= 1'b0;
         else
             s1_valid <= s0_valid;
     end
@@ -178,7 +178,7 @@ module nlm_weight (
     end
 
     // stage 2: product, table lookup and shift count
-    reg  [1:0]  s2_valid;
+    reg         s2_valid;
     reg  [1:0]  s2_pair;
     reg  [19:0] s2_mantissa [0:1];
     reg  [4:0]  s2_shift [0:1];
@@ -187,7 +187,7 @@ module nlm_weight (
 
     always @(posedge clk) begin
         if (rst)
-            s2_valid <= 2'b00;
+            s2_valid <= 1'b0;
         else
             s2_valid <= s1_valid;
     end
@@ -225,7 +225,7 @@ module nlm_weight (
 
     nlm_clock_gate buffer_gate (
         .clk         (clk),
-        .enable      (s2_valid[0]),
+        .enable      (s2_valid),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
     );
@@ -251,7 +251,7 @@ module nlm_weight (
             write_ce <= 1'b0;
         end else begin
             write_ce <= writing & ~write_count[3];
-            if (s2_valid[0] && s2_pair == 2'd0)
+            if (s2_valid && s2_pair == 2'd0)
                 writing <= 1'b1;
             else if (write_done)
                 writing <= 1'b0;
@@ -374,7 +374,7 @@ module nlm_weight (
     assign start_stamp  = list_stamp;
 
     // entries: two a cycle when direct, one a cycle on read-back
-    wire direct_out = s2_valid[0] & cur_direct;
+    wire direct_out = s2_valid & cur_direct;
     assign entry_valid = direct_out ? 2'b11 : {1'b0, readback_valid};
     assign entry_slot  = direct_out ? {s2_pair, 1'b0} : readback_slot;
     assign entry_data  = direct_out ? {weight_entry[1], weight_entry[0]} : {28'd0, readback_data};
