@@ -46,8 +46,11 @@ module nlm_output (
             block_check <= block_direct;
             block_mark <= block_stamp;
         end
-        if (row_valid)
-            beat_data[row_index[1]][40 * row_index[0] +: 40] <= row_pixels;
+        // write each row half with a fixed part-select; a computed base reads as negative in Yosys
+        if (row_valid & ~row_index[0])
+            beat_data[row_index[1]][39:0] <= row_pixels;
+        if (row_valid & row_index[0])
+            beat_data[row_index[1]][79:40] <= row_pixels;
     end
 
     // pin registers; tvalid leaves reset one cycle after the core
