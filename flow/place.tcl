@@ -1,0 +1,72 @@
+# Placement
+source flow/kit.tcl
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $build/place $build/ci $reports
+read_db $build/scan/$::env(DESIGN).odb
+source flow/setup.tcl
+read_sdc constraints/flow.sdc
+
+# Place globally, driven by timing
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# For CI, legalize the global placement and stop
+if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
+    detailed_placement
+    write_db $build/ci/$::env(DESIGN).odb
+    exit
+}
+
+# Buffer the ports. buffer_ports skips an input under case analysis, so scan_mode is freed meanwhile.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_mode]
+
+# Repair slew, capacitance, fanout and long wires, then legalize. Gain-based buffering
+# builds trees on the high-fanout nets (scan_en, core reset) in place of long chains.
+repair_design -buffer_gain 4.0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at the slow corner, with OCV and uncertainty from the SDC
+set summary [open $reports/place_summary.rpt w]
+puts $summary "stage place"
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+puts $summary "instances [llength [$block getInsts]]"
+puts $summary [format "cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
+    $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+foreach corner {slow fast} {
+    puts $summary [format "%s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+close $summary
+report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.rpt
+report_checks -corner slow -path_delay max -group_path_count 100 -format end -digits 1 \
+    > $reports/place_setup_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+check_setup -verbose > $reports/place_check_setup.rpt
+
+write_db $build/place/$::env(DESIGN).odb
+
+# Route globally for the overflow figures. The track derating is set only now, since the
+# placer reads it too and would inflate the cells for it.
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt

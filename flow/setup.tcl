@@ -1,0 +1,19 @@
+# Design setup
+
+# parasitic estimates
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate clock wires on M5, where the trunk runs, in place of the kit's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# Give M8 and M9 the extraction rules' resistance, which the kit leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+# Keep repair off the cells that synthesis also avoids
+foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+}
+
+# routing layers, signals on M2 to M7
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
