@@ -290,7 +290,7 @@ module nlm #(
 
     // memory BIST
     wire          engine_idle = loader_idle & front_idle & back_idle;
-    wire          bist_select;
+    wire [10:0]   bist_select;
     wire          mbist_done;
     wire [10:0]   mbist_pass;
     wire          start_level;
@@ -344,7 +344,7 @@ module nlm #(
     nlm_sram_256x128 A0 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[0]),
         .ce          (ab_read_ce[0] | ab_write_ce[0]),
         .we          (ab_write_ce[0]),
         .addr        (ab_read_ce[0] ? ab_read_addr : ab_write_addr),
@@ -359,7 +359,7 @@ module nlm #(
     nlm_sram_256x128 B0 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[1]),
         .ce          (ab_read_ce[1] | ab_write_ce[1]),
         .we          (ab_write_ce[1]),
         .addr        (ab_read_ce[1] ? ab_read_addr : ab_write_addr),
@@ -374,7 +374,7 @@ module nlm #(
     nlm_sram_256x128 A1 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[2]),
         .ce          (ab_read_ce[2] | ab_write_ce[2]),
         .we          (ab_write_ce[2]),
         .addr        (ab_read_ce[2] ? ab_read_addr : ab_write_addr),
@@ -389,7 +389,7 @@ module nlm #(
     nlm_sram_256x128 B1 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[3]),
         .ce          (ab_read_ce[3] | ab_write_ce[3]),
         .we          (ab_write_ce[3]),
         .addr        (ab_read_ce[3] ? ab_read_addr : ab_write_addr),
@@ -404,7 +404,7 @@ module nlm #(
     nlm_sram_256x128 A2 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[4]),
         .ce          (ab_read_ce[4] | ab_write_ce[4]),
         .we          (ab_write_ce[4]),
         .addr        (ab_read_ce[4] ? ab_read_addr : ab_write_addr),
@@ -419,7 +419,7 @@ module nlm #(
     nlm_sram_256x128 B2 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[5]),
         .ce          (ab_read_ce[5] | ab_write_ce[5]),
         .we          (ab_write_ce[5]),
         .addr        (ab_read_ce[5] ? ab_read_addr : ab_write_addr),
@@ -434,7 +434,7 @@ module nlm #(
     nlm_sram_256x128 C0 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[6]),
         .ce          (c_read_ce[0] | c_write_ce[0]),
         .we          (c_write_ce[0]),
         .addr        (c_read_ce[0] ? c_read_addr[7:0] : c_write_addr),
@@ -449,7 +449,7 @@ module nlm #(
     nlm_sram_256x128 C1 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[7]),
         .ce          (c_read_ce[1] | c_write_ce[1]),
         .we          (c_write_ce[1]),
         .addr        (c_read_ce[1] ? c_read_addr[15:8] : c_write_addr),
@@ -464,7 +464,7 @@ module nlm #(
     nlm_sram_256x128 C2 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[8]),
         .ce          (c_read_ce[2] | c_write_ce[2]),
         .we          (c_write_ce[2]),
         .addr        (c_read_ce[2] ? c_read_addr[23:16] : c_write_addr),
@@ -479,7 +479,7 @@ module nlm #(
     nlm_sram_64x28 L0 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[9]),
         .ce          (l_ce[0]),
         .we          (l_we[0]),
         .addr        (l_addr[5:0]),
@@ -494,7 +494,7 @@ module nlm #(
     nlm_sram_64x28 L1 (
         .clk         (clk),
         .scan_en     (scan_en),
-        .bist_select (bist_select),
+        .bist_select (bist_select[10]),
         .ce          (l_ce[1]),
         .we          (l_we[1]),
         .addr        (l_addr[11:6]),

@@ -8,7 +8,7 @@ module nlm_mbist (
     input  wire          start_level,
     input  wire          engine_idle,
     output reg           hold,
-    output reg           bist_select,
+    output wire [10:0]   bist_select,
     output reg           done,
     output reg  [10:0]   pass,
 
@@ -60,12 +60,13 @@ module nlm_mbist (
     reg       op_ce;
     reg       op_we;
     reg [7:0] op_addr;
-    reg       op_data;
     reg       op_list;
     reg       clear;
+    reg       background_flip;
 
     wire launch = (state == IDLE) & armed & request & engine_idle;
     wire commit = (state == QUIESCE) & (wait_count == 3'd0) & request & engine_idle;
+    wire select_leave = (state == DRAIN) & (wait_count == 3'd0);
 
     always @(posedge clk) begin
         if (rst)
@@ -80,8 +81,6 @@ module nlm_mbist (
     wire two_ops   = (element >= 3'd1) & (element <= 3'd4);
     wire going_up  = (element != 3'd3) & (element != 3'd4);
     wire is_read   = (element != 3'd0) & ~second;
-    wire read_bit  = (element == 3'd2) | (element == 3'd4);
-    wire write_bit = (element == 3'd1) | (element == 3'd3);
     wire last_addr = going_up ? (address == 8'd255) : (address == 8'd0);
     wire step_addr = ~two_ops | second;
     wire last_op   = (element == 3'd5) & last_addr;
@@ -91,7 +90,6 @@ module nlm_mbist (
             state       <= IDLE;
             wait_count  <= 3'd0;
             hold        <= 1'b0;
-            bist_select <= 1'b0;
             done        <= 1'b0;
             clear       <= 1'b0;
             element     <= 3'd0;
@@ -112,7 +110,6 @@ module nlm_mbist (
                         wait_count <= wait_count - 3'd1;
                     end else if (commit) begin
                         state       <= RUN;
-                        bist_select <= 1'b1;
                         done        <= 1'b0;
                         clear       <= 1'b1;
                         element     <= 3'd0;
@@ -147,7 +144,6 @@ module nlm_mbist (
                     end else begin
                         state       <= IDLE;
                         hold        <= 1'b0;
-                        bist_select <= 1'b0;
                         done        <= 1'b1;
                     end
                 end
@@ -161,31 +157,35 @@ module nlm_mbist (
             op_ce   <= 1'b0;
             op_we   <= 1'b0;
             op_addr <= 8'd0;
-            op_data <= 1'b0;
             op_list <= 1'b0;
         end else begin
             op_ce   <= (state == RUN);
             op_we   <= ~is_read;
             op_addr <= address;
-            op_data <= is_read ? read_bit : write_bit;
             op_list <= (address[7:6] == 2'b00);
         end
+    end
+
+    // Flip the collars' write background as the element steps. It follows
+    // the element one cycle late, like the operation registers.
+    always @(posedge clk) begin
+        if (rst)
+            background_flip <= 1'b0;
+        else
+            background_flip <= (state == RUN) & step_addr & last_addr;
     end
 
     // capture the read word a cycle after the operation, compare it a cycle later
     reg [1:0] check_bank;
     reg [1:0] check_list;
-    reg [1:0] expect_delay;
 
     always @(posedge clk) begin
         if (rst) begin
-            check_bank   <= 2'b00;
-            check_list   <= 2'b00;
-            expect_delay <= 2'b00;
+            check_bank <= 2'b00;
+            check_list <= 2'b00;
         end else begin
-            check_bank   <= {check_bank[0], op_ce & ~op_we};
-            check_list   <= {check_list[0], op_ce & ~op_we & op_list};
-            expect_delay <= {expect_delay[0], op_data};
+            check_bank <= {check_bank[0], op_ce & ~op_we};
+            check_list <= {check_list[0], op_ce & ~op_we & op_list};
         end
     end
 
@@ -196,50 +196,54 @@ module nlm_mbist (
     generate
         for (i = 0; i < 9; i = i + 1) begin : bank
             nlm_mbist_collar #(
-                .WIDTH      (128),
-                .ADDR_WIDTH (8)
+                .WIDTH           (128),
+                .ADDR_WIDTH      (8)
             ) collar (
-                .clk        (clk),
-                .rst        (rst),
-                .scan_en    (scan_en),
-                .clear      (clear),
-                .op_ce      (op_ce),
-                .op_we      (op_we),
-                .op_addr    (op_addr),
-                .op_data    (op_data),
-                .bist_ce    (bank_ce[i]),
-                .bist_we    (bank_we[i]),
-                .bist_addr  (bank_addr[8*i +: 8]),
-                .bist_wdata (bank_wdata[128*i +: 128]),
-                .capture    (check_bank[0]),
-                .check      (check_bank[1]),
-                .expect_bit (expect_delay[1]),
-                .rdata      (bank_rdata[128*i +: 128]),
-                .fail       (fail[i])
+                .clk             (clk),
+                .rst             (rst),
+                .scan_en         (scan_en),
+                .clear           (clear),
+                .select_enter    (commit),
+                .select_leave    (select_leave),
+                .background_flip (background_flip),
+                .bist_select     (bist_select[i]),
+                .op_ce           (op_ce),
+                .op_we           (op_we),
+                .op_addr         (op_addr),
+                .bist_ce         (bank_ce[i]),
+                .bist_we         (bank_we[i]),
+                .bist_addr       (bank_addr[8*i +: 8]),
+                .bist_wdata      (bank_wdata[128*i +: 128]),
+                .capture         (check_bank[0]),
+                .check           (check_bank[1]),
+                .rdata           (bank_rdata[128*i +: 128]),
+                .fail            (fail[i])
             );
         end
         for (i = 0; i < 2; i = i + 1) begin : list
             nlm_mbist_collar #(
-                .WIDTH      (28),
-                .ADDR_WIDTH (6)
+                .WIDTH           (28),
+                .ADDR_WIDTH      (6)
             ) collar (
-                .clk        (clk),
-                .rst        (rst),
-                .scan_en    (scan_en),
-                .clear      (clear),
-                .op_ce      (op_ce & op_list),
-                .op_we      (op_we),
-                .op_addr    (op_addr[5:0]),
-                .op_data    (op_data),
-                .bist_ce    (list_ce[i]),
-                .bist_we    (list_we[i]),
-                .bist_addr  (list_addr[6*i +: 6]),
-                .bist_wdata (list_wdata[28*i +: 28]),
-                .capture    (check_list[0]),
-                .check      (check_list[1]),
-                .expect_bit (expect_delay[1]),
-                .rdata      (list_rdata[28*i +: 28]),
-                .fail       (fail[9+i])
+                .clk             (clk),
+                .rst             (rst),
+                .scan_en         (scan_en),
+                .clear           (clear),
+                .select_enter    (commit),
+                .select_leave    (select_leave),
+                .background_flip (background_flip),
+                .bist_select     (bist_select[9+i]),
+                .op_ce           (op_ce & op_list),
+                .op_we           (op_we),
+                .op_addr         (op_addr[5:0]),
+                .bist_ce         (list_ce[i]),
+                .bist_we         (list_we[i]),
+                .bist_addr       (list_addr[6*i +: 6]),
+                .bist_wdata      (list_wdata[28*i +: 28]),
+                .capture         (check_list[0]),
+                .check           (check_list[1]),
+                .rdata           (list_rdata[28*i +: 28]),
+                .fail            (fail[9+i])
             );
         end
     endgenerate

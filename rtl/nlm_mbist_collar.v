@@ -9,10 +9,14 @@ module nlm_mbist_collar #(
     input  wire                  scan_en,
     input  wire                  clear,
 
+    input  wire                  select_enter,
+    input  wire                  select_leave,
+    input  wire                  background_flip,
+    output reg                   bist_select,
+
     input  wire                  op_ce,
     input  wire                  op_we,
     input  wire [ADDR_WIDTH-1:0] op_addr,
-    input  wire                  op_data,
     output wire                  bist_ce,
     output wire                  bist_we,
     output wire [ADDR_WIDTH-1:0] bist_addr,
@@ -20,16 +24,41 @@ module nlm_mbist_collar #(
 
     input  wire                  capture,
     input  wire                  check,
-    input  wire                  expect_bit,
     input  wire [WIDTH-1:0]      rdata,
     output reg                   fail
 );
+
+    // Keep a copy of the port select and of the write background in every
+    // collar, so that no flop drives the muxes of all eleven macros. Both
+    // copies depend on their own state, which keeps synthesis from merging them.
+    reg background;
+    reg background_delay;
+    reg background_check;
+
+    always @(posedge clk) begin
+        if (rst)
+            bist_select <= 1'b0;
+        else
+            bist_select <= bist_select ? ~select_leave : select_enter;
+    end
+
+    always @(posedge clk) begin
+        if (rst | clear)
+            background <= 1'b0;
+        else if (background_flip)
+            background <= ~background;
+    end
+
+    always @(posedge clk) begin
+        background_delay <= background;
+        background_check <= background_delay;
+    end
 
     // drive the macro's BIST port
     assign bist_ce    = op_ce;
     assign bist_we    = op_we;
     assign bist_addr  = op_addr;
-    assign bist_wdata = {WIDTH{op_data}};
+    assign bist_wdata = {WIDTH{background}};
 
     // register the read word at the macro
     wire            word_clk;
@@ -46,8 +75,8 @@ module nlm_mbist_collar #(
         word <= rdata;
     end
 
-    // compare the read word with the background
-    wire mismatch = |(word ^ {WIDTH{expect_bit}});
+    // every read expects the inverse of the element's write background
+    wire mismatch = |(word ^ {WIDTH{~background_check}});
 
     always @(posedge clk) begin
         if (rst | clear)
