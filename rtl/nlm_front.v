@@ -40,8 +40,10 @@ module nlm_front #(
     wire [1:0]  band_shift;
     wire [7:0]  insert_select_a;
     wire [7:0]  insert_select_b;
-    wire [4:0]  dx_select_a;
-    wire [4:0]  dx_select_b;
+    wire        dx_restart;
+    wire        dx_step_a;
+    wire        dx_step_b;
+    wire        dx_jump_b;
     wire        row_half;
     wire        sum_accumulate;
 
@@ -74,8 +76,10 @@ module nlm_front #(
         .band_shift       (band_shift),
         .insert_select_a  (insert_select_a),
         .insert_select_b  (insert_select_b),
-        .dx_select_a      (dx_select_a),
-        .dx_select_b      (dx_select_b),
+        .dx_restart       (dx_restart),
+        .dx_step_a        (dx_step_a),
+        .dx_step_b        (dx_step_b),
+        .dx_jump_b        (dx_jump_b),
         .row_half         (row_half),
         .sum_accumulate   (sum_accumulate),
         .cand_valid       (cand_valid),
@@ -182,7 +186,9 @@ module nlm_front #(
                 .clk        (clk),
                 .band_row   (band_a[120*r +: 120]),
                 .target_row (target_a[80*r +: 80]),
-                .dx_select  (dx_select_a),
+                .dx_restart (dx_restart),
+                .dx_step    (dx_step_a),
+                .dx_jump    (1'b0),
                 .row_sum    (row_sums_a[13*r +: 13])
             );
         end
@@ -192,7 +198,9 @@ module nlm_front #(
                 .clk        (clk),
                 .band_row   (band_b[120*r +: 120]),
                 .target_row (target_b[80*r +: 80]),
-                .dx_select  (dx_select_b),
+                .dx_restart (dx_restart),
+                .dx_step    (dx_step_b),
+                .dx_jump    (dx_jump_b),
                 .row_sum    (row_sums_b[13*r +: 13])
             );
         end

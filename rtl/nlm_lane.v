@@ -4,9 +4,24 @@ module nlm_lane (
     input  wire         clk,
     input  wire [119:0] band_row,
     input  wire [79:0]  target_row,
-    input  wire [4:0]   dx_select,
+    input  wire         dx_restart,
+    input  wire         dx_step,
+    input  wire         dx_jump,
     output reg  [12:0]  row_sum
 );
+
+    // Each lane keeps its own dx offset, so that no select flop drives
+    // the pixel muxes of a whole slot.
+    reg [4:0] dx_select;
+
+    always @(posedge clk) begin
+        if (dx_restart)
+            dx_select <= 5'b00001;
+        else if (dx_jump)
+            dx_select <= 5'b01000;
+        else if (dx_step)
+            dx_select <= {dx_select[3:0], dx_select[4]};
+    end
 
     // Register candidate - target - 1 inverted when the candidate is not
     // greater, and add the greater flags in the row sum. The sum of both is

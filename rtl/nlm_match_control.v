@@ -24,8 +24,10 @@ module nlm_match_control #(
     output reg  [1:0]  band_shift,
     output reg  [7:0]  insert_select_a,
     output reg  [7:0]  insert_select_b,
-    output reg  [4:0]  dx_select_a,
-    output reg  [4:0]  dx_select_b,
+    output wire        dx_restart,
+    output wire        dx_step_a,
+    output wire        dx_step_b,
+    output wire        dx_jump_b,
     output wire        row_half,
     output wire        sum_accumulate,
 
@@ -312,22 +314,12 @@ module nlm_match_control #(
         insert_select_b <= insert_b_ahead;
     end
 
-    // dx offset of the candidate in each band
-    wire [4:0] dx_rotate_a = {dx_select_a[3:0], dx_select_a[4]};
-    wire [4:0] dx_rotate_b = {dx_select_b[3:0], dx_select_b[4]};
-
-    always @(posedge clk) begin
-        if (launch | advance) begin
-            dx_select_a <= 5'b00001;
-            dx_select_b <= 5'b00001;
-        end else if (continuing) begin
-            dx_select_a <= dx_rotate_a;
-            if (LANES == 16)
-                dx_select_b <= (step == 6'd24) ? 5'b01000 : dx_rotate_b;
-            else if (step[0])
-                dx_select_b <= dx_rotate_b;
-        end
-    end
+    // Step the dx offsets held in the lanes. They may restart while a start
+    // waits for list space, since no lane uses them before the start.
+    assign dx_restart = advance_ready | launch_ready;
+    assign dx_step_a  = continuing;
+    assign dx_step_b  = (LANES == 16) ? continuing : continuing & step[0];
+    assign dx_jump_b  = (LANES == 16) & continuing & (step == 6'd24);
 
     assign row_half = step[0];
 
