@@ -79,6 +79,7 @@ module nlm_weight (
 
     // list in progress
     reg        busy;
+    reg        issuing;
     reg  [1:0] issue_pair;
     reg        cur_half;
     reg  [5:0] cur_index;
@@ -89,21 +90,23 @@ module nlm_weight (
 
     wire       direct_now;
     wire       write_done;
-    wire       issue = list_valid | (busy & (issue_pair != 2'd0));
-    wire [1:0] pair  = list_valid ? 2'd0 : issue_pair;
-    wire       half  = list_valid ? list_half : cur_half;
 
+    // issue the four pairs in the cycles after the list arrives
     always @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
+            issuing <= 1'b0;
             issue_pair <= 2'd0;
             list_number <= 4'd0;
         end else if (list_valid) begin
             busy <= 1'b1;
-            issue_pair <= 2'd1;
+            issuing <= 1'b1;
+            issue_pair <= 2'd0;
             list_number <= list_number + 4'd1;
-        end else if (issue_pair != 2'd0) begin
+        end else if (issuing) begin
             issue_pair <= issue_pair + 2'd1;
+            if (issue_pair == 2'd3)
+                issuing <= 1'b0;
         end else if (write_done) begin
             busy <= 1'b0;
         end
@@ -119,14 +122,22 @@ module nlm_weight (
         end
     end
 
-    // stage 0: distance above the best one, less the offset
-    wire [15:0] best     = list_keys[22:7];
-    wire [15:0] offset   = half ? cfg_offset[31:16] : cfg_offset[15:0];
+    // best distance plus offset, formed as the list arrives
+    wire [15:0] best   = list_keys[22:7];
+    wire [15:0] offset = list_half ? cfg_offset[31:16] : cfg_offset[15:0];
+    reg  [16:0] threshold;
+
+    always @(posedge clk) begin
+        if (list_valid)
+            threshold <= {1'b0, best} + {1'b0, offset};
+    end
+
+    // stage 0: distance above the threshold, split at bit 9 to keep the borrow chain short
     reg         s0_valid;
     reg  [1:0]  s0_pair;
     reg  [8:0]  s0_x [0:1];
     reg  [1:0]  s0_far;
-    reg  [7:0]  s0_place [0:1];
+    reg  [6:0]  s0_id [0:1];
     reg         s0_half;
 
     integer lane;
@@ -134,21 +145,27 @@ module nlm_weight (
         if (rst)
             s0_valid <= 1'b0;
         else
-            s0_valid <= issue;
+            s0_valid <= issuing;
     end
 
     always @(posedge clk) begin
         for (lane = 0; lane < 2; lane = lane + 1) begin : stage0
             reg [22:0] key;
-            reg [17:0] excess;
-            key = list_keys[23 * (2 * pair + lane) +: 23];
-            excess = {2'b00, key[22:7]} - {2'b00, best} - {2'b00, offset};
-            s0_x[lane] <= excess[17] ? 9'd0 : excess[8:0];
-            s0_far[lane] <= ~excess[17] & (|excess[16:9]);
-            s0_place[lane] <= candidate_offset(key[6:0]);
+            reg [9:0]  low;
+            reg [8:0]  high_plain;
+            reg [8:0]  high_borrow;
+            reg [8:0]  high;
+            key = list_keys[23 * (2 * issue_pair + lane) +: 23];
+            low = {1'b0, key[15:7]} - {1'b0, threshold[8:0]};
+            high_plain = {2'b00, key[22:16]} - {1'b0, threshold[16:9]};
+            high_borrow = {2'b00, key[22:16]} - {1'b0, threshold[16:9]} - 9'd1;
+            high = low[9] ? high_borrow : high_plain;
+            s0_x[lane] <= high[8] ? 9'd0 : low[8:0];
+            s0_far[lane] <= ~high[8] & (|high[7:0]);
+            s0_id[lane] <= key[6:0];
         end
-        s0_pair <= pair;
-        s0_half <= half;
+        s0_pair <= issue_pair;
+        s0_half <= cur_half;
     end
 
     // stage 1: partial products of k and x
@@ -172,7 +189,7 @@ module nlm_weight (
             s1_low[lane] <= {9'd0, k_value[3:0]} * {4'd0, s0_x[lane]};
             s1_high[lane] <= {9'd0, k_value[7:4]} * {4'd0, s0_x[lane]};
             s1_zero[lane] <= s0_far[lane] & (|k_value);
-            s1_place[lane] <= s0_place[lane];
+            s1_place[lane] <= candidate_offset(s0_id[lane]);
         end
         s1_pair <= s0_pair;
     end
