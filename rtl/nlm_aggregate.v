@@ -48,6 +48,59 @@ module nlm_aggregate (
         end
     endfunction
 
+    // sum in four carry-select blocks of eight bits; one wide adder maps to a long ripple chain
+    function [31:0] split_add;
+        input [31:0] a;
+        input [31:0] b;
+        input        carry_in;
+        reg [8:0] block0;
+        reg [8:0] block1;
+        reg [8:0] block2;
+        reg [7:0] block3;
+        begin
+            block0 = {1'b0, a[7:0]} + {1'b0, b[7:0]} + {8'd0, carry_in};
+            block1 = block0[8] ? {1'b0, a[15:8]} + {1'b0, b[15:8]} + 9'd1 : {1'b0, a[15:8]} + {1'b0, b[15:8]};
+            block2 = block1[8] ? {1'b0, a[23:16]} + {1'b0, b[23:16]} + 9'd1 : {1'b0, a[23:16]} + {1'b0, b[23:16]};
+            block3 = block2[8] ? a[31:24] + b[31:24] + 8'd1 : a[31:24] + b[31:24];
+            split_add = {block3, block2[7:0], block1[7:0], block0[7:0]};
+        end
+    endfunction
+
+    // reduce three addends to sum and carry
+    function [63:0] carry_save;
+        input [31:0] a;
+        input [31:0] b;
+        input [31:0] c;
+        reg [31:0] majority;
+        begin
+            majority = (a & b) | (a & c) | (b & c);
+            carry_save = {majority[30:0], 1'b0, a ^ b ^ c};
+        end
+    endfunction
+
+    // weight times a six-bit pixel part, rows reduced in carry-save form
+    function [25:0] multiply;
+        input [19:0] weight;
+        input [5:0]  part;
+        reg [31:0] row [0:5];
+        reg [63:0] first;
+        reg [63:0] second;
+        reg [63:0] third;
+        reg [63:0] fourth;
+        reg [31:0] product;
+        integer r;
+        begin
+            for (r = 0; r < 6; r = r + 1)
+                row[r] = part[r] ? {12'd0, weight} << r : 32'd0;
+            first = carry_save(row[0], row[1], row[2]);
+            second = carry_save(row[3], row[4], row[5]);
+            third = carry_save(first[31:0], first[63:32], second[31:0]);
+            fourth = carry_save(third[31:0], third[63:32], second[63:32]);
+            product = split_add(fourth[31:0], fourth[63:32], 1'b0);
+            multiply = product[25:0];
+        end
+    endfunction
+
     // target in the read and product phase
     reg        busy;
     reg        target_half;
@@ -120,12 +173,36 @@ module nlm_aggregate (
     wire [19:0] add_first  = entry_valid[0] ? entry_data[19:0] : 20'd0;
     wire [19:0] add_second = entry_valid[1] ? entry_data[47:28] : 20'd0;
     wire [3:0]  count_next = entry_count + {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]};
+    wire        entries_full = entry_count[3];
+
+    // register the new pair of weights, then add it a cycle later
+    reg        pair_valid;
+    reg        pair_closes;
+    reg [19:0] pair_first;
+    reg [19:0] pair_second;
+    wire [63:0] pair_reduced = carry_save({9'd0, weight_sum}, {12'd0, pair_first}, {12'd0, pair_second});
+    wire [31:0] sum_next = split_add(pair_reduced[31:0], pair_reduced[63:32], 1'b0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pair_valid <= 1'b0;
+            pair_closes <= 1'b0;
+        end else begin
+            pair_valid <= |entry_valid;
+            pair_closes <= ~start_valid & ~entries_full & count_next[3];
+        end
+    end
+
+    always @(posedge clk) begin
+        pair_first <= add_first;
+        pair_second <= add_second;
+    end
 
     always @(posedge clk) begin
         if (start_valid)
             weight_sum <= 23'd0;
-        else if (|entry_valid)
-            weight_sum <= weight_sum + {3'd0, add_first} + {3'd0, add_second};
+        else if (pair_valid)
+            weight_sum <= sum_next[22:0];
     end
 
     always @(posedge clk) begin
@@ -137,7 +214,6 @@ module nlm_aggregate (
             entry_count <= count_next;
     end
 
-    wire entries_full = entry_count[3];
 
     // central-row reads, rows 2..9 of all three frames
     reg        read_active;
@@ -303,7 +379,11 @@ module nlm_aggregate (
     wire [7:0] after_both  = after_first & ~pick_second;
     wire       pick_go     = busy & entries_full & (|(bank_full & pick_bank)) & ~scale_pending;
 
-    assign row_done = pick_go & (after_both == 8'd0);
+    // a row closes when at most two matches remain; counted directly, off the priority chain
+    wire [3:0] remaining_count = {3'd0, remaining[0]} + {3'd0, remaining[1]} + {3'd0, remaining[2]} + {3'd0, remaining[3]}
+                               + {3'd0, remaining[4]} + {3'd0, remaining[5]} + {3'd0, remaining[6]} + {3'd0, remaining[7]};
+
+    assign row_done = pick_go & (remaining_count <= 4'd2);
     wire   products_done = row_done & (row_number == 3'd7);
 
     always @(posedge clk) begin
@@ -386,6 +466,36 @@ module nlm_aggregate (
         end
     end
 
+    // pick stage: register the two selected matches
+    reg        pk_product;
+    reg  [1:0] pk_valid;
+    reg  [1:0] pk_slot;
+    reg  [1:0] pk_y [0:1];
+    reg [19:0] pk_weight [0:1];
+    reg  [1:0] pk_frame [0:1];
+    reg  [2:0] pk_dx [0:1];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pk_product <= 1'b0;
+            pk_valid <= 2'b00;
+        end else begin
+            pk_product <= pick_go & (remaining != 8'd0);
+            pk_valid <= {pick_go & (after_first != 8'd0), pick_go & (remaining != 8'd0)};
+        end
+    end
+
+    integer q;
+    always @(posedge clk) begin
+        pk_slot <= pick_slot;
+        for (q = 0; q < 2; q = q + 1) begin
+            pk_y[q] <= row_number[1:0] - match_dy[q][1:0];
+            pk_weight[q] <= match_weight[q];
+            pk_frame[q] <= match_frame[q];
+            pk_dx[q] <= match_dx[q];
+        end
+    end
+
     // scaling of the finished target
     reg        scale_active;
     reg  [1:0] scale_row;
@@ -422,7 +532,7 @@ module nlm_aggregate (
     wire [511:0] accumulator;
     reg  [3:0] accumulator_clear;
 
-    wire pipe_empty = ~op_product & ~mp_product & ~pr_product;
+    wire pipe_empty = ~pk_product & ~op_product & ~mp_product & ~pr_product;
     wire scale_go   = scale_pending & ~scale_active & pipe_empty & (divide_state == 2'd2) & block_free;
     wire scale_issue = scale_active | scale_go;
     wire [1:0] scale_now = scale_active ? scale_row : 2'd0;
@@ -469,26 +579,26 @@ module nlm_aggregate (
             op_valid <= 2'b00;
             op_scale <= 1'b0;
         end else begin
-            op_product <= pick_go & (remaining != 8'd0);
-            op_valid <= {pick_go & (after_first != 8'd0), pick_go & (remaining != 8'd0)};
+            op_product <= pk_product;
+            op_valid <= pk_valid;
             op_scale <= scale_issue;
         end
     end
 
     always @(posedge clk) begin
         op_row <= scale_now;
-        op_y[0] <= row_number[1:0] - match_dy[0][1:0];
-        op_y[1] <= row_number[1:0] - match_dy[1][1:0];
+        op_y[0] <= pk_y[0];
+        op_y[1] <= pk_y[1];
         for (x = 0; x < 4; x = x + 1) begin : operand
             reg [79:0] source0;
             reg [79:0] source1;
             reg [2:0]  column0;
             reg [2:0]  column1;
             reg [23:0] sum;
-            source0 = row_store[3 * pick_slot + match_frame[0]];
-            source1 = row_store[3 * pick_slot + match_frame[1]];
-            column0 = match_dx[0] + x[2:0];
-            column1 = match_dx[1] + x[2:0];
+            source0 = row_store[3 * pk_slot + pk_frame[0]];
+            source1 = row_store[3 * pk_slot + pk_frame[1]];
+            column0 = pk_dx[0] + x[2:0];
+            column1 = pk_dx[1] + x[2:0];
             sum = accumulator[32 * (4 * scale_now + x) + 8 +: 24];
             if (scale_issue) begin
                 op_weight[x] <= quotient;
@@ -496,8 +606,8 @@ module nlm_aggregate (
                 op_pixel[x] <= sum[11:0];
                 op_pixel[4 + x] <= sum[23:12];
             end else begin
-                op_weight[x] <= match_weight[0];
-                op_weight[4 + x] <= match_weight[1];
+                op_weight[x] <= pk_weight[0];
+                op_weight[4 + x] <= pk_weight[1];
                 op_pixel[x] <= {2'b00, source0[10 * column0 +: 10]};
                 op_pixel[4 + x] <= {2'b00, source1[10 * column1 +: 10]};
             end
@@ -523,8 +633,8 @@ module nlm_aggregate (
         mp_y[1] <= op_y[1];
         mp_row <= op_row;
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            mp_low[lane] <= {6'd0, op_weight[lane]} * {20'd0, op_pixel[lane][5:0]};
-            mp_high[lane] <= {6'd0, op_weight[lane]} * {20'd0, op_pixel[lane][11:6]};
+            mp_low[lane] <= multiply(op_weight[lane], op_pixel[lane][5:0]);
+            mp_high[lane] <= multiply(op_weight[lane], op_pixel[lane][11:6]);
         end
     end
 
@@ -547,7 +657,7 @@ module nlm_aggregate (
         pr_y[1] <= mp_y[1];
         pr_row <= mp_row;
         for (k = 0; k < 8; k = k + 1)
-            pr_value[k] <= {6'd0, mp_low[k]} + {mp_high[k], 6'd0};
+            pr_value[k] <= split_add({6'd0, mp_low[k]}, {mp_high[k], 6'd0}, 1'b0);
     end
 
     // accumulate into the sums of output rows y
@@ -572,8 +682,9 @@ module nlm_aggregate (
                 wire [31:0] base = accumulator_clear[g] ? 32'd0 : sum;
                 wire [31:0] add0 = hit0 ? pr_value[h] : 32'd0;
                 wire [31:0] add1 = hit1 ? pr_value[4 + h] : 32'd0;
+                wire [63:0] reduced = carry_save(base, add0, add1);
                 always @(posedge sum_clk)
-                    sum <= base + add0 + add1;
+                    sum <= split_add(reduced[31:0], reduced[63:32], 1'b0);
                 assign accumulator[128 * g + 32 * h +: 32] = sum;
             end
         end
@@ -593,7 +704,8 @@ module nlm_aggregate (
     // rounded output row: (A' * R + 2^29) >> 30 from the two half sums
     generate
         for (g = 0; g < 4; g = g + 1) begin : round
-            wire [27:0] total = {8'd0, pr_value[g][31:12]} + pr_value[4 + g][27:0] + 28'h002_0000;
+            wire [63:0] reduced = carry_save({12'd0, pr_value[g][31:12]}, {4'd0, pr_value[4 + g][27:0]}, 32'h0002_0000);
+            wire [31:0] total = split_add(reduced[31:0], reduced[63:32], 1'b0);
             assign row_pixels[10 * g +: 10] = total[27:18];
         end
     endgenerate
@@ -606,8 +718,9 @@ module nlm_aggregate (
     reg [22:0] remainder;
     reg  [4:0] divide_count;
 
-    wire [23:0] shifted = {remainder, 1'b0};
-    wire [24:0] trial   = {1'b0, shifted} - {2'b00, divisor};
+    wire [23:0] shifted    = {remainder, 1'b0};
+    wire [31:0] difference = split_add({8'd0, shifted}, ~{9'd0, divisor}, 1'b1);
+    wire [24:0] trial      = {difference[31], difference[23:0]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -617,7 +730,7 @@ module nlm_aggregate (
         end else begin
             if (start_valid)
                 sum_ready <= 1'b0;
-            else if (!entries_full && count_next[3])
+            else if (pair_closes)
                 sum_ready <= 1'b1;
             else if (divide_state == 2'd0 && sum_ready)
                 sum_ready <= 1'b0;
