@@ -175,8 +175,7 @@ module nlm_aggregate (
     wire [3:0]  count_next = entry_count + {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]};
     wire        entries_full = entry_count[3];
 
-    // register the new pair of weights, then add it a cycle later
-    reg        pair_valid;
+    // register the new pair of weights, then add it a cycle later; an idle cycle adds zeros
     reg        pair_closes;
     reg [19:0] pair_first;
     reg [19:0] pair_second;
@@ -184,13 +183,10 @@ module nlm_aggregate (
     wire [31:0] sum_next = split_add(pair_reduced[31:0], pair_reduced[63:32], 1'b0);
 
     always @(posedge clk) begin
-        if (rst) begin
-            pair_valid <= 1'b0;
+        if (rst)
             pair_closes <= 1'b0;
-        end else begin
-            pair_valid <= |entry_valid;
+        else
             pair_closes <= ~start_valid & ~entries_full & count_next[3];
-        end
     end
 
     always @(posedge clk) begin
@@ -201,7 +197,7 @@ module nlm_aggregate (
     always @(posedge clk) begin
         if (start_valid)
             weight_sum <= 23'd0;
-        else if (pair_valid)
+        else
             weight_sum <= sum_next[22:0];
     end
 
