@@ -68,7 +68,8 @@ $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(call run,images,openroad -gui -no_init -threads $(THREADS) flow/images.tcl)
-	@grep -A12 "Final congestion report" $(BUILD)/place/place.log | grep "Layer\|^M\|Total"
+	@grep -A12 "Final congestion report" $(BUILD)/place/place.log | grep "Layer\|^M\|Total" || \
+		echo "no congestion report in $(BUILD)/place/place.log"
 	@cat $(BUILD)/reports/place_summary.rpt
 place: $(BUILD)/place/$(DESIGN).odb
 

@@ -9,7 +9,6 @@ link_design $::env(DESIGN)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
-proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # Sum the synthesized cells and the macros
 set cell_area 0.0
@@ -63,15 +62,21 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source flow/setup.tcl
+
+# The core ends on the last whole row, 30 nm below the macro height above its base, so
+# extend it to the full height, which the bank row will fill flush
+set core [$block getCoreArea]
+set full [odb::Rect]
+$full init [$core xMin] [$core yMin] [$core xMax] [expr {round(($margin + $height) * $dbu)}]
+$block setCoreArea $full
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
-set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $width $height]
 
 # Place the bank row flush with the north edge, in data-flow order. Each pair is
-# mirrored (MY, R0) so that both pin edges face one channel; C2 has its own channel.
+# mirrored (MY, R0) so that both pin edges face one channel, and C2 faces its own.
 set channel $::env(CHANNEL)
 set row {A0 MY 0 B0 R0 1 A1 MY 0 B1 R0 1 A2 MY 0 B2 R0 1 C0 MY 0 C1 R0 1 C2 R0 1}
 set row_width [expr {9 * $macro_width + 5 * $channel}]

@@ -26,6 +26,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # Repair slew, capacitance, fanout and long wires, then legalize. Gain-based buffering
 # builds trees on the high-fanout nets (scan_en, core reset) in place of long chains.
 repair_design -buffer_gain 4.0
+
+# Recover setup with the cheap moves only (buffer removal, LVT for RVT, upsizing, pin
+# swaps), leaving new buffers and clones to the repair after the tree
+repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap" -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -69,4 +73,4 @@ write_db $build/place/$::env(DESIGN).odb
 # Route globally for the overflow figures. The track derating is set only now, since the
 # placer reads it too and would inflate the cells for it.
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -84,7 +84,7 @@ foreach {name orient} $row {
     set ok [expr {[$inst getOrient] eq $orient && [$inst isFixed]}]
     set flush [near [um [$box yMax]] $core_top 0.001]
     set on_grid [expr {([$box xMin] - [$core xMin]) % 54 == 0 && ([$box yMin] - [$core yMin]) % 270 == 0}]
-    set in_order [expr {$previous eq "" || [$box xMin] >= [[dict get $macros_by_name $previous] getBBox] xMax]}]
+    set in_order [expr {$previous eq "" || [$box xMin] >= [[[dict get $macros_by_name $previous] getBBox] xMax]}]
     result [expr {$ok && $flush && $on_grid && $in_order}] macro_$name \
         "[$inst getOrient] (want $orient), [expr {$flush ? "flush" : "not flush"}] with the north edge,\
         [expr {$on_grid ? "on" : "off"}] the placement grid, [expr {$in_order ? "in" : "out of"}] order"
@@ -198,6 +198,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
+            if {[$box isVia]} continue
             set supply_top [expr {max($supply_top, [[$box getTechLayer] getRoutingLevel])}]
         }
     }
