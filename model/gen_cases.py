@@ -145,6 +145,21 @@ def spike_tile(rng, width, density):
     return frames
 
 
+def quiet_tile(rng, width):
+    # A flat level with sparse small steps in every frame puts the tail of most lists at
+    # distances of 1 to 6, where each bit of k and of the offset moves some output pixel
+    columns = model.PIXELS_PER_BEAT * width
+    frames = np.zeros((model.FRAMES, model.ROWS, columns), dtype=np.int64)
+    level = rng.between(200, 800)
+    for f in range(model.FRAMES):
+        for r in range(model.ROWS):
+            for c in range(columns):
+                density, amplitude = (16, 2) if c < columns // 2 else (24, 3)
+                step = rng.between(-amplitude, amplitude) if rng.below(density) == 0 else 0
+                frames[f, r, c] = level + step
+    return frames
+
+
 # Build beats
 
 def config_beat(width, k, offset, junk=0, tuser=1, tlast=1):
@@ -273,6 +288,12 @@ def weights_case():
     return finish(beats)
 
 
+def defaults_case():
+    # No configuration beat, so the tile runs on the reset values of the pending set
+    rng = Generator(0xDEF0)
+    return finish(tile_beats(quiet_tile(rng, 16)))
+
+
 def small_case():
     rng = Generator(0x5A11)
     beats = [config_beat(3, 2, 600)]
@@ -288,12 +309,17 @@ CASES = {
     "corner": corner_case,
     "weights": weights_case,
     "small": small_case,
+    "defaults": defaults_case,
 }
+
+# Pending sets one bit away from the reset values, each of which the defaults case must tell apart
+NEAR_DEFAULTS = ([(model.RESET_PENDING[0], k, 0) for k in (0, 15, 17, 18, 20, 24, 48, 80, 144)]
+                 + [(model.RESET_PENDING[0], model.RESET_PENDING[1], 1 << i) for i in range(16)])
 
 
 # Check case properties
 
-def check_properties(name, state, results):
+def check_properties(name, beats, state, results, out):
     widths = [tile.width for tile in state.tiles]
     if name == "workload":
         assert widths == [16] * 4
@@ -313,6 +339,11 @@ def check_properties(name, state, results):
         shifts = {e["p"] >> 4 for r in results for e in r["entries"][1:]}
         assert fractions == set(range(16)), sorted(fractions)
         assert set(range(21)) <= shifts, sorted(shifts)
+    if name == "defaults":
+        assert widths == [16] and not state.config_error
+        for width, k, offset in NEAR_DEFAULTS:
+            _, _, other = model.run_stream([config_beat(width, k, offset)] + beats)
+            assert other != out, (width, k, offset)
     assert not state.partial
 
 
@@ -330,7 +361,7 @@ def main():
         state, results, out = model.run_stream(beats)
         for r in results:
             model.check_target(r)
-        check_properties(name, state, results)
+        check_properties(name, beats, state, results, out)
         files = {
             f"{name}.in.hex": model.hex_text([model.input_word(*beat) for beat in beats], GENERATOR),
             f"{name}.out.hex": model.hex_text([model.output_word(*beat) for beat in out], GENERATOR),
