@@ -285,7 +285,24 @@ def weights_case():
     for k, offset in ((1, 0), (3, 100), (5, 150), (7, 160), (11, 165), (1, 165), (90, 172), (255, 170)):
         beats.append(config_beat(4, k, offset))
         beats += tile_beats(natural_tile(rng, 4, half_width=2, features=False))
+
+    # Two tiles from seeds whose output sums land just past a half, within 2^-10 of a whole pixel after
+    # rounding, so that a lost carry in the rounding add changes a pixel
+    for seed in (0x3EBD, 0x3F04):
+        rng = Generator(seed)
+        frames = natural_tile(rng, 4, half_width=2, features=False)
+        beats.append(config_beat(4, rng.between(1, 255), rng.between(150, 180)))
+        beats += tile_beats(frames)
     return finish(beats)
+
+
+def rounding_margins(results):
+    # (A' * R + 2^29) mod 2^30 for every output pixel, the part that rounding drops
+    margins = []
+    for r in results:
+        for accumulator in r["A"]:
+            margins.append(((accumulator >> 8) * r["R"] + (1 << 29)) % (1 << model.OUTPUT_SHIFT))
+    return margins
 
 
 def defaults_case():
@@ -339,6 +356,8 @@ def check_properties(name, beats, state, results, out):
         shifts = {e["p"] >> 4 for r in results for e in r["entries"][1:]}
         assert fractions == set(range(16)), sorted(fractions)
         assert set(range(21)) <= shifts, sorted(shifts)
+        near_whole = sum(margin < (1 << 20) for margin in rounding_margins(results))
+        assert near_whole >= 30, near_whole
     if name == "defaults":
         assert widths == [16] and not state.config_error
         for width, k, offset in NEAR_DEFAULTS:
