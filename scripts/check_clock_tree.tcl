@@ -1,0 +1,132 @@
+# Clock insertion delay and skew
+
+set failures 0
+proc result {ok name detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+proc finish {} {
+    if {$::failures} {
+        puts "check_clock_tree $::mode $::corner: FAIL ($::failures)"
+        exit 1
+    }
+    puts "check_clock_tree $::mode $::corner: PASS"
+    exit 0
+}
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set insertion_max $::env(INSERTION_MAX_PS)
+set skew_max $::env(SKEW_MAX_PS)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+switch $mode {
+    func { set clocks {clk} }
+    shift { set clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3} }
+    default {
+        result 0 setup "unknown mode $mode"
+        finish
+    }
+}
+if {$corner ni {SS FF}} {
+    result 0 setup "unknown corner $corner"
+    finish
+}
+if {![file exists $::env(CLOCK_ODB)]} {
+    result 0 setup "database $::env(CLOCK_ODB) is missing"
+    finish
+}
+
+# Load the layout and the views of one corner only, since a second corner in the same
+# session mixes their clock latencies
+puts "Reading $::env(CLOCK_ODB), mode $mode, corner $corner"
+read_db $::env(CLOCK_ODB)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {L R SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] 0]
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
+read_sdc constraints/$mode.sdc
+
+# Report nominal latency, without the constraints' on-chip variation derates
+unset_timing_derate
+
+# Parasitics: the layout's own extraction where given, else an estimate from placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+        result 0 parasitics "$::env(SPEF) is missing"
+        finish
+    }
+    puts "Reading parasitics from $::env(SPEF)"
+    read_spef $::env(SPEF)
+} else {
+    puts "No extracted parasitics given: estimating wires from placement (M5 for clock nets)"
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# Latency of every sink: register and macro clock pins that the clock reaches, from the
+# arrival of its rising edge
+set table [open $out_dir/sinks_${mode}_$corner.tsv w]
+puts $table "clock\tpin\tlatency_ps"
+foreach clock $clocks {
+    set clock_object [sta::find_clock $clock]
+    if {$clock_object eq "NULL"} {
+        result 0 ${clock}_sinks "clock $clock is not defined in constraints/$mode.sdc"
+        continue
+    }
+    set edge [lindex [$clock_object waveform] 0]
+    set sinks [all_registers -clock_pins -clock $clock]
+    if {[llength $sinks] == 0} {
+        result 0 ${clock}_sinks "$clock reaches no register or macro clock pin"
+        continue
+    }
+    set latest -1e30
+    set earliest 1e30
+    set macros 0
+    set macro_latest -1e30
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e20} continue
+        set latency [expr {$arrival - $edge}]
+        set name [get_full_name $pin]
+        puts $table [format "%s\t%s\t%.1f" $clock $name $latency]
+        if {$latency > $latest} {
+            set latest $latency
+            set latest_pin $name
+        }
+        if {$latency < $earliest} {
+            set earliest $latency
+            set earliest_pin $name
+        }
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr macros
+            if {$latency > $macro_latest} {
+                set macro_latest $latency
+                set macro_pin $name
+            }
+        }
+    }
+    puts [format "  %s: %d sinks (%d macro clock pins), latency %.1f to %.1f ps" \
+        $clock [llength $sinks] $macros $earliest $latest]
+    puts "    latest $latest_pin, earliest $earliest_pin"
+    if {$macros} {
+        puts [format "    latest macro %s at %.1f ps" $macro_pin $macro_latest]
+    }
+    result [expr {$latest <= $insertion_max}] ${clock}_insertion \
+        [format "%.1f ps at %s, at most %s ps" $latest $latest_pin $insertion_max]
+    result [expr {$latest - $earliest <= $skew_max}] ${clock}_skew \
+        [format "%.1f ps, at most %s ps" [expr {$latest - $earliest}] $skew_max]
+}
+close $table
+finish
