@@ -102,6 +102,109 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -j 2 --early $< --out build/signoff-early
 
+# ---- Own sign-off scripts: the targets that the signoff command does not measure ----
+# Each script prints PASS or FAIL lines and exits non-zero on a miss. The -bad targets show
+# each check failing on a broken input.
+OWNCHECK       := build/owncheck
+FINAL_ODB      ?= $(BUILD)/final/$(DESIGN).odb
+FINAL_NETLIST  ?= $(BUILD)/final/$(DESIGN).v
+RESET_NETLIST  ?= $(FINAL_NETLIST)
+SLVT_NETLIST   ?= $(FINAL_NETLIST)
+CLOCK_ODB      ?= $(FINAL_ODB)
+CLOCK_PARASITICS ?= extract
+IR_ODB         ?= $(FINAL_ODB)
+SHIFT_VCD      ?= $(BUILD)/dft/shift.vcd
+SHIFT_VCD_SCOPE ?= scan_shift_tb/dut
+WORKLOAD_VCD   ?= $(OWNCHECK)/ir/workload.vcd
+WORKLOAD_VCD_SCOPE ?= nlm_tb/dut
+IR_STANDIN     ?= 0
+OWN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
+
+.PHONY: own-checks check-reset-rtl check-reset-netlist check-reset-bad check-clock-tree \
+	check-clock-tree-bad check-slvt check-slvt-bad check-start-chains check-start-chains-bad \
+	check-ir-shift check-ir-func check-ir-bad
+own-checks: check-reset-rtl check-reset-netlist check-clock-tree check-slvt check-start-chains \
+	check-ir-shift check-ir-func
+
+# four-state reset simulation, on the RTL and on a netlist
+check-reset-rtl:
+	scripts/reset_sim.sh $(OWNCHECK)/reset/rtl rtl
+check-reset-netlist:
+	scripts/reset_sim.sh $(OWNCHECK)/reset/netlist $(RESET_NETLIST)
+
+# The reset simulation must fail on an RTL copy whose core reset never asserts
+check-reset-bad:
+	@rm -rf $(OWNCHECK)/reset/bad && mkdir -p $(OWNCHECK)/reset/bad/rtl
+	cp rtl/*.v $(OWNCHECK)/reset/bad/rtl/
+	sed -i 's/wire core_hold = stage2 & stage3;/wire core_hold = 1'"'"'b0;/' $(OWNCHECK)/reset/bad/rtl/nlm_reset_sync.v
+	@if scripts/reset_sim.sh $(OWNCHECK)/reset/bad rtl $(OWNCHECK)/reset/bad/rtl > $(OWNCHECK)/reset/bad.log; then \
+		echo "reset_sim passed an RTL without a core reset"; exit 1; fi
+	@grep "unknown: \|^FAIL" $(OWNCHECK)/reset/bad.log | head -8
+	@grep -q "unknown: loader.pending_w" $(OWNCHECK)/reset/bad.log
+	@echo "reset_sim failed on the RTL without a core reset, as it must"
+
+# clock insertion delay and skew, one session for each mode and corner
+check-clock-tree:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+		$(OWN_ENV) CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+		PARASITICS=$(CLOCK_PARASITICS) INSERTION_MAX_PS=350 SKEW_MAX_PS=80 OUT_DIR=$(OWNCHECK)/clock \
+		openroad -no_init -exit -threads 1 scripts/check_clock_tree.tcl > $(OWNCHECK)/clock_$${mode}_$$corner.log 2>&1 \
+		|| status=1; grep "^  \|^PASS\|^FAIL\|^check_clock_tree\|parasitics\|Estimating\|Extracting" \
+		$(OWNCHECK)/clock_$${mode}_$$corner.log; done; done; exit $$status
+
+# The clock check must fail on the placed database, which has no clock tree yet
+check-clock-tree-bad:
+	@mkdir -p $(OWNCHECK)
+	@if $(OWN_ENV) CLOCK_ODB=$(BUILD)/place/$(DESIGN).odb CLOCK_MODE=func CLOCK_CORNER=SS PARASITICS=estimate \
+		INSERTION_MAX_PS=350 SKEW_MAX_PS=80 OUT_DIR=$(OWNCHECK)/clock-bad \
+		openroad -no_init -exit -threads 1 scripts/check_clock_tree.tcl > $(OWNCHECK)/clock_bad.log 2>&1; then \
+		echo "check_clock_tree passed a database without a clock tree"; exit 1; fi
+	@grep "^FAIL" $(OWNCHECK)/clock_bad.log
+	@grep -q "^FAIL clk_insertion" $(OWNCHECK)/clock_bad.log
+	@echo "check_clock_tree failed on the database without a clock tree, as it must"
+
+# SLVT share of the instances, at most 28%
+check-slvt:
+	tclsh scripts/check_slvt.tcl $(SLVT_NETLIST) 28
+
+# The SLVT check must fail on a copy of the synthesized netlist with every LVT cell made SLVT
+check-slvt-bad: $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(OWNCHECK)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $< > $(OWNCHECK)/slvt_bad.v
+	@if tclsh scripts/check_slvt.tcl $(OWNCHECK)/slvt_bad.v 28; then \
+		echo "check_slvt passed a netlist over the limit"; exit 1; fi
+	@echo "check_slvt failed on the netlist over the limit, as it must"
+
+# starting utilization (53%) and chain balance
+check-start-chains:
+	$(OWN_ENV) FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb START_UTIL=$(CORE_UTIL) START_UTIL_TOLERANCE=0.5 \
+		CHAIN_DESCRIPTION='doc/scan_chains.*' SCAN_CHAINS=16 openroad -no_init -exit -threads 1 scripts/check_start_chains.tcl
+
+# The check must fail on the placed database in place of the floorplan and on unbalanced chains
+check-start-chains-bad:
+	@mkdir -p $(OWNCHECK)
+	@{ for chain in $$(seq 0 15); do echo "chain $$chain length $$(( chain == 5 ? 802 : 800 ))"; done; } \
+		> $(OWNCHECK)/scan_chains_bad.txt
+	@if $(OWN_ENV) FLOORPLAN_ODB=$(BUILD)/place/$(DESIGN).odb START_UTIL=$(CORE_UTIL) START_UTIL_TOLERANCE=0.5 \
+		CHAIN_DESCRIPTION=$(OWNCHECK)/scan_chains_bad.txt SCAN_CHAINS=16 \
+		openroad -no_init -exit -threads 1 scripts/check_start_chains.tcl > $(OWNCHECK)/start_chains_bad.log 2>&1; then \
+		echo "check_start_chains passed a bad input"; exit 1; fi
+	@grep "^FAIL" $(OWNCHECK)/start_chains_bad.log
+	@grep -q "^FAIL start_utilization" $(OWNCHECK)/start_chains_bad.log && grep -q "^FAIL chain_balance" $(OWNCHECK)/start_chains_bad.log
+	@echo "check_start_chains failed on both bad inputs, as it must"
+
+# static IR drop in shift (3% a rail), and the maps of both workloads
+check-ir-shift:
+	$(OWN_ENV) IR_WORKLOAD=shift IR_MODE=shift IR_ODB=$(IR_ODB) IR_VCD=$(SHIFT_VCD) IR_VCD_SCOPE=$(SHIFT_VCD_SCOPE) \
+		IR_STANDIN=$(IR_STANDIN) IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir \
+		openroad -gui -no_init -threads 3 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_shift.log; \
+		grep -q "^ir_drop shift: PASS" $(OWNCHECK)/ir_shift.log
+check-ir-func:
+	$(OWN_ENV) IR_WORKLOAD=func IR_MODE=func IR_ODB=$(IR_ODB) IR_VCD=$(WORKLOAD_VCD) IR_VCD_SCOPE=$(WORKLOAD_VCD_SCOPE) \
+		IR_STANDIN=0 IR_LIMIT_PCT=2.4 OUT_DIR=$(OWNCHECK)/ir \
+		openroad -gui -no_init -threads 3 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_func.log; \
+		grep -q "^ir_drop func: PASS" $(OWNCHECK)/ir_func.log
+
 clean:
 	rm -rf $(BUILD)
 

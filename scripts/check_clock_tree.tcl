@@ -59,19 +59,23 @@ read_sdc constraints/$mode.sdc
 # Report nominal latency, without the constraints' on-chip variation derates
 unset_timing_derate
 
-# Parasitics: the layout's own extraction where given, else an estimate from placement
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {![file exists $::env(SPEF)]} {
-        result 0 parasitics "$::env(SPEF) is missing"
-        finish
-    }
-    puts "Reading parasitics from $::env(SPEF)"
-    read_spef $::env(SPEF)
-} else {
-    puts "No extracted parasitics given: estimating wires from placement (M5 for clock nets)"
+# Parasitics: extracted from the routed layout, read from a SPEF, or estimated from placement
+set parasitics $::env(PARASITICS)
+if {$parasitics eq "extract"} {
+    puts "Extracting parasitics from the routed layout"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {$parasitics eq "estimate"} {
+    puts "Estimating wires from placement (clock nets on M5): no routed layout yet"
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+} elseif {[file exists $parasitics]} {
+    puts "Reading parasitics from $parasitics"
+    read_spef $parasitics
+} else {
+    result 0 parasitics "no parasitics: $parasitics is neither extract, estimate nor a SPEF file"
+    finish
 }
 set_propagated_clock [all_clocks]
 
