@@ -196,14 +196,26 @@ check-start-chains-bad:
 # static IR drop in shift (3% a rail), and the maps of both workloads
 check-ir-shift:
 	$(OWN_ENV) IR_WORKLOAD=shift IR_MODE=shift IR_ODB=$(IR_ODB) IR_VCD=$(SHIFT_VCD) IR_VCD_SCOPE=$(SHIFT_VCD_SCOPE) \
-		IR_STANDIN=$(IR_STANDIN) IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir \
+		IR_STANDIN=$(IR_STANDIN) IR_STANDIN_PERIOD_PS=4000 IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir \
 		openroad -gui -no_init -threads 3 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_shift.log; \
 		grep -q "^ir_drop shift: PASS" $(OWNCHECK)/ir_shift.log
 check-ir-func:
 	$(OWN_ENV) IR_WORKLOAD=func IR_MODE=func IR_ODB=$(IR_ODB) IR_VCD=$(WORKLOAD_VCD) IR_VCD_SCOPE=$(WORKLOAD_VCD_SCOPE) \
-		IR_STANDIN=0 IR_LIMIT_PCT=2.4 OUT_DIR=$(OWNCHECK)/ir \
+		IR_STANDIN=0 IR_STANDIN_PERIOD_PS=4000 IR_LIMIT_PCT=2.4 OUT_DIR=$(OWNCHECK)/ir \
 		openroad -gui -no_init -threads 3 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_func.log; \
 		grep -q "^ir_drop func: PASS" $(OWNCHECK)/ir_func.log
+
+# The shift IR check must fail when the stand-in activity runs at ten times the shift rate
+check-ir-bad:
+	@mkdir -p $(OWNCHECK)
+	@if $(OWN_ENV) IR_WORKLOAD=shift IR_MODE=shift IR_ODB=$(BUILD)/place/$(DESIGN).odb IR_VCD=none \
+		IR_VCD_SCOPE=none IR_STANDIN=1 IR_STANDIN_PERIOD_PS=400 IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir-bad \
+		openroad -gui -no_init -threads 1 scripts/ir_drop.tcl > $(OWNCHECK)/ir_bad.log 2>&1 && \
+		grep -q "^ir_drop shift: PASS" $(OWNCHECK)/ir_bad.log; then \
+		echo "ir_drop passed ten times the shift power"; exit 1; fi
+	@grep "^FAIL\|^  V\|^Total" $(OWNCHECK)/ir_bad.log
+	@grep -q "^FAIL ir_shift_VDD" $(OWNCHECK)/ir_bad.log
+	@echo "ir_drop failed at ten times the shift power, as it must"
 
 clean:
 	rm -rf $(BUILD)

@@ -55,13 +55,13 @@ if {[file exists $vcd]} {
     read_vcd -scope $::env(IR_VCD_SCOPE) $vcd
     set activity "VCD $vcd"
 } elseif {$workload eq "shift" && $::env(IR_STANDIN) eq "1"} {
-    # Stand in for the shift simulation: every flop clocked at 250 MHz with scan_en high,
-    # and every other net toggling at 0.5 a shift cycle as random scan data would
-    create_clock -name shift_standin -period 4000 [get_ports clk]
+    # Stand in for the shift simulation: every flop clocked at the shift rate (4 ns) with
+    # scan_en high, and every other net toggling at 0.5 a cycle as random scan data would
+    create_clock -name shift_standin -period $::env(IR_STANDIN_PERIOD_PS) [get_ports clk]
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
-    set_power_activity -global -density 1.25e8 -duty 0.5
-    set activity "stand-in, 250 MHz shift clock on every flop, 0.5 toggles a cycle on every other net"
+    set_power_activity -global -activity 0.5 -duty 0.5
+    set activity "stand-in, a $::env(IR_STANDIN_PERIOD_PS) ps shift clock on every flop, 0.5 toggles a cycle on every other net"
     puts "No VCD at $vcd: using the $activity"
 } else {
     result 0 ir_$workload "no activity: $vcd is missing"

@@ -73,8 +73,8 @@ if {$netlist eq ""} {
     set file [open $netlist]
     set flops {}
     while {[gets $file line] >= 0} {
-        if {[regexp {^\s*(DFF\w+|SDF\w+)\s+\\(\S+)\s+\($} $line -> master name]} {
-            dict set flops [string map {\\ ""} $name] $master
+        if {[regexp {^\s*(DFF\w+|SDF\w+)\s+\\(\S+)\s+\(} $line -> master name]} {
+            dict set flops [string map {\\ ""} $name] $name
         }
     }
     close $file
@@ -84,7 +84,7 @@ if {$netlist eq ""} {
         set pattern "^[string map {. \\.} $register](\\\[\[0-9\]+\\\])?_reg\$"
         foreach name [lsort -dictionary [dict keys $flops]] {
             if {[regexp $pattern $name -> bit]} {
-                puts $probes "check_bit(\"$register$bit\", dut.\\$name .QN);"
+                puts $probes "check_bit(\"$register$bit\", dut.\\[dict get $flops $name] .QN);"
                 incr found
                 incr count
             }
