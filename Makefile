@@ -8,7 +8,8 @@ export QT_QPA_PLATFORM := offscreen
 
 # settings that every stage depends on, besides its files
 SETTINGS = $(DESIGN) $(LANES) $(VT_LIST) $(RTL_DIR)
-COMMON = flow/config.mk flow/kit.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+COMMON = flow/config.mk flow/kit.tcl flow/setup.tcl
+CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan pdn scan place ci-place signoff-early check-floorplan \
 	check-floorplan-bad clean FORCE
@@ -64,7 +65,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 
 # placement, with its pictures and congestion map
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,place,$(COMMON) flow/place.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
+	$(call stamp,place,$(COMMON) $(CONSTRAINTS) flow/place.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(call run,images,openroad -gui -no_init -threads $(THREADS) flow/images.tcl)
@@ -197,12 +198,12 @@ check-start-chains-bad:
 check-ir-shift:
 	$(OWN_ENV) IR_WORKLOAD=shift IR_MODE=shift IR_ODB=$(IR_ODB) IR_VCD=$(SHIFT_VCD) IR_VCD_SCOPE=$(SHIFT_VCD_SCOPE) \
 		IR_STANDIN=$(IR_STANDIN) IR_STANDIN_PERIOD_PS=4000 IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir \
-		openroad -gui -no_init -threads 3 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_shift.log; \
+		timeout 1800 openroad -gui -no_init -threads 2 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_shift.log; \
 		grep -q "^ir_drop shift: PASS" $(OWNCHECK)/ir_shift.log
 check-ir-func:
 	$(OWN_ENV) IR_WORKLOAD=func IR_MODE=func IR_ODB=$(IR_ODB) IR_VCD=$(WORKLOAD_VCD) IR_VCD_SCOPE=$(WORKLOAD_VCD_SCOPE) \
 		IR_STANDIN=0 IR_STANDIN_PERIOD_PS=4000 IR_LIMIT_PCT=2.4 OUT_DIR=$(OWNCHECK)/ir \
-		openroad -gui -no_init -threads 3 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_func.log; \
+		timeout 1800 openroad -gui -no_init -threads 2 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_func.log; \
 		grep -q "^ir_drop func: PASS" $(OWNCHECK)/ir_func.log
 
 # The shift IR check must fail when the stand-in activity runs at ten times the shift rate
@@ -210,7 +211,7 @@ check-ir-bad:
 	@mkdir -p $(OWNCHECK)
 	@if $(OWN_ENV) IR_WORKLOAD=shift IR_MODE=shift IR_ODB=$(BUILD)/place/$(DESIGN).odb IR_VCD=none \
 		IR_VCD_SCOPE=none IR_STANDIN=1 IR_STANDIN_PERIOD_PS=400 IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir-bad \
-		openroad -gui -no_init -threads 1 scripts/ir_drop.tcl > $(OWNCHECK)/ir_bad.log 2>&1 && \
+		timeout 1800 openroad -gui -no_init -threads 1 scripts/ir_drop.tcl > $(OWNCHECK)/ir_bad.log 2>&1 && \
 		grep -q "^ir_drop shift: PASS" $(OWNCHECK)/ir_bad.log; then \
 		echo "ir_drop passed ten times the shift power"; exit 1; fi
 	@grep "^FAIL\|^  V\|^Total" $(OWNCHECK)/ir_bad.log

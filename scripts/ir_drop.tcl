@@ -148,16 +148,18 @@ foreach net {VDD VSS} {
     }
 
     # Draw the map where a GUI is running
-    if {[ord::openroad_gui_is_enabled]} {
+    set map $out_dir/ir_${workload}_$net.png
+    if {[gui::enabled] && ![catch {
         gui::set_display_controls "*" visible false
         gui::set_display_controls "Heat Maps/IR Drop" visible true
         gui::set_heatmap IRDrop Net $net
         gui::set_heatmap IRDrop ShowLegend 1
         gui::set_heatmap IRDrop rebuild
-        save_image -area [list 0 0 $die_width $die_height] -width 1200 $out_dir/ir_${workload}_$net.png
-        puts "Wrote $out_dir/ir_${workload}_$net.png"
+        save_image -area [list 0 0 $die_width $die_height] -width 1200 $map
+    } message] && [file exists $map]} {
+        puts "Wrote $map"
     } else {
-        result 0 map_$net "no GUI in this session, so no IR map"
+        result 0 map_$net "no IR map: [expr {[gui::enabled] ? $message : "no GUI in this session"}]"
     }
 }
 puts "Activity: $activity"
