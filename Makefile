@@ -218,6 +218,45 @@ check-ir-bad:
 	@grep -q "^FAIL ir_shift_VDD" $(OWNCHECK)/ir_bad.log
 	@echo "ir_drop failed at ten times the shift power, as it must"
 
+# ---- DFT: scan groups, test clock muxes and chains, their description and the shift simulation ----
+# The stage runs on the placed database, ahead of the clock tree. SCAN_ODB and SCAN_NETLIST
+# can name a later database and its netlist, such as the final one.
+SCAN_ODB     ?= $(BUILD)/dft/$(DESIGN).odb
+SCAN_NETLIST ?= $(BUILD)/dft/$(DESIGN).v
+SCAN_SIM     := $(BUILD)/dft/scan-sim
+
+.PHONY: dft scan-chains scan-sim scan-sim-bad
+$(BUILD)/dft/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,dft,$(COMMON) flow/dft.tcl $(BUILD)/place/$(DESIGN).odb)
+$(BUILD)/dft/$(DESIGN).odb: $(BUILD)/dft/inputs.sha
+	$(call run,dft,$(OPENROAD) flow/dft.tcl)
+	@cat $(BUILD)/reports/dft_summary.rpt
+$(BUILD)/dft/$(DESIGN).v: $(BUILD)/dft/$(DESIGN).odb
+dft: $(BUILD)/dft/$(DESIGN).odb
+
+# scan-chain description, traced from the database; scan-chains also refreshes doc/
+$(BUILD)/dft/scan_chains.txt: $(SCAN_ODB) scripts/scan_chains.tcl
+	CHAINS_ODB=$(SCAN_ODB) CHAINS_OUT=$@ $(OPENROAD) scripts/scan_chains.tcl
+scan-chains: $(BUILD)/dft/scan_chains.txt
+	cp $< doc/scan_chains.txt
+
+# Flush two patterns through every chain, with one capture between them, and dump the
+# shift activity for the shift IR analysis
+scan-sim: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
+	tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt $(SCAN_SIM) $(BUILD)/dft/shift.vcd
+
+# The simulation must fail on a netlist in which two neighbours of chain 5 trade places
+scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
+	@mkdir -p $(SCAN_SIM)-bad
+	python3 tests/scan/swap_hop.py --netlist $(SCAN_NETLIST) --description $(BUILD)/dft/scan_chains.txt \
+		--chain 5 --position 100 --out $(SCAN_SIM)-bad/swapped.v
+	@if tests/scan/run.sh $(SCAN_SIM)-bad/swapped.v $(BUILD)/dft/scan_chains.txt $(SCAN_SIM)-bad \
+		$(SCAN_SIM)-bad/shift.vcd > $(SCAN_SIM)-bad/run.log 2>&1; then \
+		echo "the scan shift simulation passed a swapped hop"; exit 1; fi
+	@grep "^MISMATCH\|^scan shift simulation" $(SCAN_SIM)-bad/run.log
+	@grep -q "^MISMATCH load . chain 5 " $(SCAN_SIM)-bad/run.log
+	@echo "the scan shift simulation failed on the swapped hop, as it must"
+
 clean:
 	rm -rf $(BUILD)
 

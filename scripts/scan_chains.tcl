@@ -142,8 +142,8 @@ for {set c 0} {[$block findBTerm "scan_in\[$c\]"] ne "NULL"} {incr c} {
         puts "ERROR chain $c: ends at '$end', not scan_out\[$c\]"
         incr failures
     }
-    lappend chain_lines [format "chain %2d %-11s %-12s %d scan_clk%d %4d %s" $c "scan_in\[$c\]" $end \
-        $group $group $position [expr {$polarity ? "inverted" : "true"}]]
+    lappend chain_lines [format "chain %2d  %-11s  %-12s  group %d  clock scan_clk%d  length %4d  scan_out %s" $c \
+        "scan_in\[$c\]" $end $group $group $position [expr {$polarity ? "inverted" : "true"}]]
     puts [lindex $chain_lines end]
 }
 
@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
             append reason ", reset asynchronously by tap_trst_n"
         }
     } elseif {$inst in $reset_stages} {
-        set reason "reset synchronizer stage on clk, bypassed in scan_mode"
+        set reason "reset synchronizer stage, bypassed in scan_mode"
     } elseif {[$master findMTerm SI] ne "NULL"} {
         set reason "scan flop outside every chain"
         puts "ERROR [plain [$inst getName]] is a scan flop outside every chain"
@@ -213,7 +213,7 @@ puts $file "# output is QN, so a bit entering at scan_in is stored true or inver
 puts $file "# polarity column says, and leaves at scan_out true or inverted as the chain"
 puts $file "# line says. Positions count from scan_in."
 puts $file "#"
-puts $file "# chain index, scan_in, scan_out, group, clock, length, polarity at scan_out"
+puts $file "# chain index, ports, group, clock, length and polarity at scan_out"
 puts $file [join $chain_lines \n]
 puts $file "#"
 puts $file "# registers outside the chains: cell, instance, reason"

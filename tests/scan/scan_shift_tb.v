@@ -1,0 +1,243 @@
+// Scan shift testbench
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+    localparam PERIOD = 4;
+    localparam MARGIN = 24;
+    localparam SHOWN = 10;
+
+    reg          clk = 1'b0;
+    reg          rst_n = 1'b1;
+    reg  [3:0]   scan_clk = 4'b0000;
+    reg          tap_tck = 1'b0;
+    reg          scan_mode = 1'b1;
+    reg          scan_en = 1'b1;
+    reg  [15:0]  scan_in = 16'h0000;
+    wire [15:0]  scan_out;
+    reg          tap_trst_n = 1'b0;
+    wire         s_axis_tready;
+    wire         m_axis_tvalid;
+    wire [127:0] m_axis_tdata;
+    wire         m_axis_tlast;
+    wire [0:0]   m_axis_tuser;
+    wire         tap_tdo;
+    wire         tap_tdo_en;
+
+    nlm dut (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_clk0(scan_clk[0]),
+        .scan_clk1(scan_clk[1]),
+        .scan_clk2(scan_clk[2]),
+        .scan_clk3(scan_clk[3]),
+        .tap_tck(tap_tck),
+        .s_axis_tvalid(1'b0),
+        .s_axis_tready(s_axis_tready),
+        .s_axis_tdata(128'd0),
+        .s_axis_tlast(1'b0),
+        .s_axis_tuser(2'b00),
+        .m_axis_tvalid(m_axis_tvalid),
+        .m_axis_tready(1'b0),
+        .m_axis_tdata(m_axis_tdata),
+        .m_axis_tlast(m_axis_tlast),
+        .m_axis_tuser(m_axis_tuser),
+        .scan_mode(scan_mode),
+        .scan_en(scan_en),
+        .scan_in(scan_in),
+        .scan_out(scan_out),
+        .tap_trst_n(tap_trst_n),
+        .tap_tms(1'b1),
+        .tap_tdi(1'b0),
+        .tap_tdo(tap_tdo),
+        .tap_tdo_en(tap_tdo_en)
+    );
+
+    `include "chains.vh"
+
+    localparam SHIFTS = LONGEST + MARGIN;
+
+    reg     pattern [0:2*CHAINS*SHIFTS-1];
+    reg     loaded [0:CHAINS*(LONGEST+1)-1];
+    integer measured_length [0:CHAINS-1];
+    integer errors = 0;
+    integer checked = 0;
+    integer unknown = 0;
+    integer seed = 1;
+    integer vcd_first = 256;
+    integer vcd_cycles = 64;
+    reg [1023:0] vcd_file;
+    integer c;
+    integer p;
+    integer changed;
+
+    function automatic integer slot(input integer load, input integer chain, input integer bit_index);
+        slot = (load * CHAINS + chain) * SHIFTS + bit_index;
+    endfunction
+
+    task report_error(input string message);
+        begin
+            errors = errors + 1;
+            if (errors <= SHOWN)
+                $display("MISMATCH %0s", message);
+        end
+    endtask
+
+    // Compare scan_out of a group's chains after k shifts of a load
+    task observe(input integer load, input integer group, input integer shifts);
+        integer chain;
+        integer length;
+        reg expected;
+        begin
+            for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+                length = chain_length[chain];
+                if (chain_group[chain] == group) begin
+                    if (load == 0 && measured_length[chain] < 0 && scan_out[chain] !== 1'bx)
+                        measured_length[chain] = shifts;
+                    expected = 1'bx;
+                    if (shifts >= length)
+                        expected = pattern[slot(load, chain, shifts - length)] ^ out_inverted[chain];
+                    else if (load == 1)
+                        expected = flop_state[chain * (LONGEST + 1) + length - shifts]
+                            ^ flop_inverted[chain * (LONGEST + 1) + length - shifts] ^ out_inverted[chain];
+                    if (expected !== 1'bx) begin
+                        checked = checked + 1;
+                        if (scan_out[chain] !== expected)
+                            report_error($sformatf("load %0d chain %0d after %0d shifts: scan_out %b, expected %b",
+                                load, chain, shifts, scan_out[chain], expected));
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Shift a whole load. Group g rises at g ns of each 4 ns period and falls 2 ns
+    // later, when its scan_out is sampled and its next scan_in bit is driven.
+    task shift_load(input integer load);
+        integer time_step;
+        integer group;
+        integer chain;
+        integer shifts;
+        begin
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                scan_in[chain] = pattern[slot(load, chain, 0)];
+            for (group = 0; group < 4; group = group + 1)
+                observe(load, group, 0);
+            for (time_step = 0; time_step < PERIOD * SHIFTS + 2; time_step = time_step + 1) begin
+                for (group = 0; group < 4; group = group + 1) begin
+                    if (time_step >= group && (time_step - group) % PERIOD == 0 && (time_step - group) / PERIOD < SHIFTS)
+                        scan_clk[group] = 1'b1;
+                    if (time_step >= group + 2 && (time_step - group - 2) % PERIOD == 0) begin
+                        shifts = (time_step - group - 2) / PERIOD + 1;
+                        if (shifts <= SHIFTS) begin
+                            scan_clk[group] = 1'b0;
+                            observe(load, group, shifts);
+                            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                                if (chain_group[chain] == group && shifts < SHIFTS)
+                                    scan_in[chain] = pattern[slot(load, chain, shifts)];
+                        end
+                    end
+                end
+                if (load == 0 && time_step == PERIOD * vcd_first) begin
+                    $dumpfile(vcd_file);
+                    $dumpvars(1, dut);
+                    $display("dumping shift activity of %0d cycles to %0s", vcd_cycles, vcd_file);
+                end
+                if (load == 0 && time_step == PERIOD * (vcd_first + vcd_cycles))
+                    $dumpoff;
+                if (time_step % (PERIOD * 256) == 0 && time_step > 0) begin
+                    $display("load %0d: %0d of %0d shifts, %0d bits checked, %0d mismatches",
+                        load, time_step / PERIOD, SHIFTS, checked, errors);
+                    $fflush;
+                end
+                #1;
+            end
+        end
+    endtask
+
+    // Check every flop against the bit that the load left in it
+    task check_state(input integer load);
+        integer chain;
+        integer position;
+        reg expected;
+        begin
+            sample_state;
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                for (position = 1; position <= chain_length[chain]; position = position + 1) begin
+                    expected = pattern[slot(load, chain, SHIFTS - position)]
+                        ^ flop_inverted[chain * (LONGEST + 1) + position];
+                    checked = checked + 1;
+                    if (flop_state[chain * (LONGEST + 1) + position] !== expected)
+                        report_error($sformatf("load %0d chain %0d position %0d holds %b, expected %b",
+                            load, chain, position, flop_state[chain * (LONGEST + 1) + position], expected));
+                end
+            $display("load %0d: every flop holds its bit (%0d mismatches so far)", load, errors);
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("vcd=%s", vcd_file))
+            vcd_file = "shift.vcd";
+        if (!$value$plusargs("vcd_cycles=%d", vcd_cycles))
+            vcd_cycles = 64;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        for (c = 0; c < 2 * CHAINS * SHIFTS; c = c + 1)
+            pattern[c] = $random(seed);
+        for (c = 0; c < CHAINS; c = c + 1)
+            measured_length[c] = -1;
+        $display("scan shift: %0d chains, longest %0d flops, %0d shifts a load", CHAINS, LONGEST, SHIFTS);
+
+        // Enter shift with every clock low
+        #(2 * PERIOD);
+
+        // Load the first pattern and check every chain's length, output and content
+        shift_load(0);
+        for (c = 0; c < CHAINS; c = c + 1)
+            if (measured_length[c] != chain_length[c])
+                report_error($sformatf("chain %0d is %0d flops long at scan_out, described as %0d",
+                    c, measured_length[c], chain_length[c]));
+        #PERIOD;
+        check_state(0);
+        for (c = 0; c < CHAINS * (LONGEST + 1); c = c + 1)
+            loaded[c] = flop_state[c];
+
+        // Capture once with all groups pulsed together, a quiet period either side of scan_en
+        scan_en = 1'b0;
+        #PERIOD;
+        scan_clk = 4'b1111;
+        #(PERIOD / 2);
+        scan_clk = 4'b0000;
+        #PERIOD;
+        sample_state;
+        changed = 0;
+        for (c = 0; c < CHAINS; c = c + 1)
+            for (p = 1; p <= chain_length[c]; p = p + 1) begin
+                if (flop_state[c * (LONGEST + 1) + p] !== loaded[c * (LONGEST + 1) + p])
+                    changed = changed + 1;
+                if (flop_state[c * (LONGEST + 1) + p] === 1'bx)
+                    unknown = unknown + 1;
+            end
+        $display("capture: %0d flops changed, %0d hold an unknown value", changed, unknown);
+        if (changed == 0)
+            report_error("capture changed no flop");
+        scan_en = 1'b1;
+        #PERIOD;
+
+        // Unload the captured state while loading the second pattern
+        shift_load(1);
+        #PERIOD;
+        check_state(1);
+
+        for (c = 0; c < CHAINS; c = c + 1)
+            $display("chain %2d: group %0d, %0d flops, scan_out %0s", c, chain_group[c], measured_length[c],
+                out_inverted[c] ? "inverted" : "true");
+        if (errors == 0) begin
+            $display("scan shift simulation: PASS (%0d bits checked, %0d captured bits unknown)", checked, unknown);
+            $finish;
+        end
+        $display("scan shift simulation: FAIL (%0d mismatches in %0d bits checked)", errors, checked);
+        $fatal(1);
+    end
+
+endmodule
