@@ -92,11 +92,20 @@ module nlm_output (
             m_axis_tvalid <= 1'b0;
     end
 
+    // clear the framing flags with tvalid, so no output pin is unknown after reset
+    always @(posedge clk) begin
+        if (pin_rst) begin
+            m_axis_tuser <= 1'b0;
+            m_axis_tlast <= 1'b0;
+        end else if (pin_load) begin
+            m_axis_tuser <= ~beat_next & block_tuser;
+            m_axis_tlast <= beat_next & block_tlast;
+        end
+    end
+
     always @(posedge clk) begin
         if (pin_load) begin
             pin_data <= pin_next;
-            m_axis_tuser <= ~beat_next & block_tuser;
-            m_axis_tlast <= beat_next & block_tlast;
             pin_second <= beat_next;
             pin_check <= beat_next & block_check;
             pin_mark <= block_mark;
