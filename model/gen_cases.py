@@ -2,6 +2,7 @@
 # Bench case generator
 
 import argparse
+import copy
 import sys
 from pathlib import Path
 
@@ -311,6 +312,21 @@ def defaults_case():
     return finish(tile_beats(quiet_tile(rng, 16)))
 
 
+def restart_case():
+    # Frame 1 is frame 0 with light noise and frame 2 its negative, so every list holds frame-1
+    # matches and a frame-1 candidate computed on frame-2 rows would drop out of it
+    rng = Generator(0x5E57)
+    beats = [config_beat(3, 1, 80)]
+    for _ in range(2):
+        frames = natural_tile(rng, 3)
+        for r in range(model.ROWS):
+            for c in range(frames.shape[2]):
+                frames[1, r, c] = clamp(frames[0, r, c] + rng.noise(1))
+        frames[2] = model.PIXEL_MAX - frames[0]
+        beats += tile_beats(frames)
+    return finish(beats)
+
+
 def small_case():
     rng = Generator(0x5A11)
     beats = [config_beat(3, 2, 600)]
@@ -327,6 +343,7 @@ CASES = {
     "weights": weights_case,
     "small": small_case,
     "defaults": defaults_case,
+    "restart": restart_case,
 }
 
 # Pending sets one bit away from the reset values, each of which the defaults case must tell apart
@@ -358,6 +375,16 @@ def check_properties(name, beats, state, results, out):
         assert set(range(21)) <= shifts, sorted(shifts)
         near_whole = sum(margin < (1 << 20) for margin in rounding_margins(results))
         assert near_whole >= 30, near_whole
+    if name == "restart":
+        for r in results:
+            frame_one = [e for e in r["entries"] if e["f"] == 1 and e["weight"]]
+            assert any(e["dy"] == 0 and e["dx"] == 0 for e in frame_one), (r["tile"], r["j"])
+            assert all(e["f"] != 2 for e in r["entries"]), (r["tile"], r["j"])
+        for tile in state.tiles:
+            changed = copy.deepcopy(tile)
+            changed.frames[1] = changed.frames[2]
+            first = next(r for r in results if r["tile"] == tile.number and r["j"] == 0)
+            assert model.run_target(changed, 0)["out"] != first["out"], tile.number
     if name == "defaults":
         assert widths == [16] and not state.config_error
         for width, k, offset in NEAR_DEFAULTS:
