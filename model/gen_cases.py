@@ -270,6 +270,13 @@ def corner_case():
     beats += tile_beats(spike_tile(rng, 6, 20))
     beats += tile_beats(spike_tile(rng, 6, 5))
 
+    # Tie distances across the eighth place on a quiet tile, where the candidate number decides
+    # which of two different patches stays in the list
+    rng = Generator(0x5E97)
+    frames = quiet_tile(rng, 6)
+    beats.append(config_beat(6, rng.between(1, 40), 0))
+    beats += tile_beats(frames)
+
     # Swing pixels fully, for the widest distances and products
     beats.append(config_beat(3, 255, 0))
     beats += tile_beats(binary_tile(rng, 3))
@@ -368,6 +375,12 @@ def check_properties(name, beats, state, results, out):
                 assert len(dy_two) == 7, (r["tile"], r["j"], r["entries"])
         assert any(model.SELF_CANDIDATE not in [e["c"] for e in r["entries"]] for r in results)
         assert any(r["out"].count(model.PIXEL_MAX) == 16 for r in results)
+        boundary_ties = 0
+        for r in results:
+            ranked = sorted(r["distances"])
+            if ranked[7][0] == ranked[8][0] and r["width"] == 6 and r["k"] != 0:
+                boundary_ties += 1
+        assert boundary_ties >= 10, boundary_ties
     if name == "weights":
         fractions = {e["p"] & 15 for r in results for e in r["entries"][1:] if e["weight"]}
         shifts = {e["p"] >> 4 for r in results for e in r["entries"][1:]}
