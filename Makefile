@@ -245,13 +245,14 @@ scan-chains: $(BUILD)/dft/scan_chains.txt
 scan-sim: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 	tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt $(SCAN_SIM) $(BUILD)/dft/shift.vcd
 
-# The simulation must fail on a netlist in which two neighbours of chain 5 trade places
+# The simulation must fail on a netlist in which two neighbours of chain 5 trade places.
+# The first load shows it, so the run stops there.
 scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 	@mkdir -p $(SCAN_SIM)-bad
 	python3 tests/scan/swap_hop.py --netlist $(SCAN_NETLIST) --description $(BUILD)/dft/scan_chains.txt \
 		--chain 5 --position 100 --out $(SCAN_SIM)-bad/swapped.v
 	@if tests/scan/run.sh $(SCAN_SIM)-bad/swapped.v $(BUILD)/dft/scan_chains.txt $(SCAN_SIM)-bad \
-		$(SCAN_SIM)-bad/shift.vcd > $(SCAN_SIM)-bad/run.log 2>&1; then \
+		$(SCAN_SIM)-bad/shift.vcd +loads=1 > $(SCAN_SIM)-bad/run.log 2>&1; then \
 		echo "the scan shift simulation passed a swapped hop"; exit 1; fi
 	@grep "^MISMATCH\|^scan shift simulation" $(SCAN_SIM)-bad/run.log
 	@grep -q "^MISMATCH load . chain 5 " $(SCAN_SIM)-bad/run.log

@@ -41,7 +41,7 @@ sdc = ["constraints/mbist.sdc"]
 hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_clk*"]
 stage = "layout"
-reason = "the flow's scan script swaps in scan flops, stitches the chains and adds the test clock multiplexers after the power grid"
+reason = "the flow swaps in scan flops after the power grid, and its DFT stage adds the test clock multiplexers, clones clock gates per scan group and stitches the chains after placement"
 
 # core reset
 [[crossing]]

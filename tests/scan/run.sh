@@ -6,6 +6,7 @@ netlist=$1
 description=$2
 out=$3
 vcd=${4:-$out/shift.vcd}
+shift $(( $# < 4 ? $# : 4 ))
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for file in "$netlist" "$description" "$models"; do
     [ -e "$file" ] || { echo "scan shift simulation: FAIL (missing $file)"; exit 1; }
@@ -30,6 +31,6 @@ fi
 echo "compiled in $(( $(date +%s) - start )) s"
 
 # Run, and pass only on the testbench's own verdict
-stdbuf -oL vvp -n "$out/scan_shift.vvp" +vcd="$vcd" | tee "$out/scan_shift.log"
+stdbuf -oL vvp -n "$out/scan_shift.vvp" +vcd="$vcd" "$@" | tee "$out/scan_shift.log"
 echo "scan shift simulation took $(( $(date +%s) - start )) s"
 grep -q "^scan shift simulation: PASS" "$out/scan_shift.log"

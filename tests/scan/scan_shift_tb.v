@@ -66,6 +66,7 @@ module scan_shift_tb;
     integer seed = 1;
     integer vcd_first = 256;
     integer vcd_cycles = 64;
+    integer loads = 2;
     reg [1023:0] vcd_file;
     integer c;
     integer p;
@@ -138,12 +139,13 @@ module scan_shift_tb;
                         end
                     end
                 end
-                if (load == 0 && time_step == PERIOD * vcd_first) begin
+                // Dump while the second load shifts, when every flop holds a known bit
+                if (load == 1 && time_step == PERIOD * vcd_first) begin
                     $dumpfile(vcd_file);
                     $dumpvars(1, dut);
                     $display("dumping shift activity of %0d cycles to %0s", vcd_cycles, vcd_file);
                 end
-                if (load == 0 && time_step == PERIOD * (vcd_first + vcd_cycles))
+                if (load == 1 && time_step == PERIOD * (vcd_first + vcd_cycles))
                     $dumpoff;
                 if (time_step % (PERIOD * 256) == 0 && time_step > 0) begin
                     $display("load %0d: %0d of %0d shifts, %0d bits checked, %0d mismatches",
@@ -182,6 +184,8 @@ module scan_shift_tb;
             vcd_cycles = 64;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("loads=%d", loads))
+            loads = 2;
         for (c = 0; c < 2 * CHAINS * SHIFTS; c = c + 1)
             pattern[c] = $random(seed);
         for (c = 0; c < CHAINS; c = c + 1)
@@ -201,6 +205,16 @@ module scan_shift_tb;
         check_state(0);
         for (c = 0; c < CHAINS * (LONGEST + 1); c = c + 1)
             loaded[c] = flop_state[c];
+
+        // Stop after the first load where only the chain order is in question
+        if (loads == 1) begin
+            if (errors == 0) begin
+                $display("scan shift simulation: PASS, first load only (%0d bits checked)", checked);
+                $finish;
+            end
+            $display("scan shift simulation: FAIL (%0d mismatches in %0d bits checked)", errors, checked);
+            $fatal(1);
+        end
 
         // Capture once with all groups pulsed together, a quiet period either side of scan_en
         scan_en = 1'b0;
