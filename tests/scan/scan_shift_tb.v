@@ -124,6 +124,7 @@ module scan_shift_tb;
                 scan_in[chain] = pattern[slot(load, chain, 0)];
             for (group = 0; group < 4; group = group + 1)
                 observe(load, group, 0);
+            #(PERIOD / 2);
             for (time_step = 0; time_step < PERIOD * SHIFTS + 2; time_step = time_step + 1) begin
                 for (group = 0; group < 4; group = group + 1) begin
                     if (time_step >= group && (time_step - group) % PERIOD == 0 && (time_step - group) / PERIOD < SHIFTS)
@@ -186,8 +187,10 @@ module scan_shift_tb;
             seed = 1;
         if (!$value$plusargs("loads=%d", loads))
             loads = 2;
+        // Flush zeros in the first load, so that any two flops of opposite polarity that
+        // trade places show, and shift random bits in the second
         for (c = 0; c < 2 * CHAINS * SHIFTS; c = c + 1)
-            pattern[c] = $random(seed);
+            pattern[c] = c < CHAINS * SHIFTS ? 1'b0 : $random(seed);
         for (c = 0; c < CHAINS; c = c + 1)
             measured_length[c] = -1;
         $display("scan shift: %0d chains, longest %0d flops, %0d shifts a load", CHAINS, LONGEST, SHIFTS);
