@@ -84,7 +84,7 @@ module scan_shift_tb;
         end
     endtask
 
-    // Compare scan_out of a group's chains after k shifts of a load
+    // Compare scan_out of a group's chains after a number of shifts of a load
     task observe(input integer load, input integer group, input integer shifts);
         integer chain;
         integer length;
