@@ -20,6 +20,9 @@ set_clock_uncertainty -hold 8 [get_clocks tap_tck]
 # scan_mode is high in scan test, so each group's test clock mux passes its scan clock and rst_n drives the core reset directly.
 set_case_analysis 1 [get_ports scan_mode]
 
+# clk stays low in scan test, where the test clock muxes deselect it.
+set_case_analysis 0 [get_ports clk]
+
 source constraints/common.sdc
 set scan_period 4000
 set scan_budget [expr {0.45 * $scan_period}]

@@ -16,6 +16,9 @@ set_clock_uncertainty -hold 8 [get_clocks tap_tck]
 # scan_mode is high in scan test, so each group's test clock mux passes its scan clock and rst_n drives the core reset directly.
 set_case_analysis 1 [get_ports scan_mode]
 
+# clk stays low in scan test, where the test clock muxes deselect it.
+set_case_analysis 0 [get_ports clk]
+
 # scan_en is high throughout shift. The SDFH Liberty conditions the D-pin checks on SE low, so this removes them, and the functional paths between groups, whose edges are 1 ns apart, are not timed as if they had to settle in 1 ns.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -7,21 +7,28 @@ read_db $build/scan/$::env(DESIGN).odb
 source flow/setup.tcl
 read_sdc constraints/flow.sdc
 
-# Place globally, driven by timing
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-
-# For CI, legalize the global placement and stop
+# For CI, place globally without the timing-driven passes, which take most of the
+# stage's time and which its checks do not need, then legalize and stop
 if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
+    global_placement -density $::env(PLACE_DENSITY)
     detailed_placement
+    global_connect
     write_db $build/ci/$::env(DESIGN).odb
     exit
 }
+
+# Place globally, driven by timing
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Buffer the ports. buffer_ports skips an input under case analysis, so scan_mode is freed meanwhile.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_mode]
+
+# Give each constant load its own tie cell, since one tie cannot drive a net across the die
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
 # Repair slew, capacitance, fanout and long wires, then legalize. Gain-based buffering
 # builds trees on the high-fanout nets (scan_en, core reset) in place of long chains.
@@ -33,6 +40,9 @@ repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap" -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Connect the supply pins of the buffers and ties added since the power grid
+global_connect
 estimate_parasitics -placement
 
 # Report timing at the slow corner, with OCV and uncertainty from the SDC
