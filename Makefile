@@ -258,6 +258,37 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 	@grep -q "^MISMATCH load . chain 5 " $(SCAN_SIM)-bad/run.log
 	@echo "the scan shift simulation failed on the swapped hop, as it must"
 
+# ---- Clock tree, routing and the final views ----
+# global-route stops the routing stage after global routing, so that overflow and timing
+# can be judged before the long detailed route.
+.PHONY: cts global-route route final gds
+$(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
+	$(call stamp,cts,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/reports/cts_summary.rpt
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,route,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/reports/route_summary.rpt
+route: $(BUILD)/route/$(DESIGN).odb
+global-route: $(BUILD)/cts/$(DESIGN).odb
+	$(call run,global-route,env GLOBAL_ROUTE_ONLY=1 $(OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/reports/global_route_summary.rpt
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,final,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
+		$(BUILD)/route/$(DESIGN).odb)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call run,final,$(OPENROAD) flow/finish.tcl)
+	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
+	@cat $(BUILD)/reports/final_summary.rpt
+$(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+final gds: $(BUILD)/final/$(DESIGN).odb
+
 clean:
 	rm -rf $(BUILD)
 
