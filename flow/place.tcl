@@ -20,11 +20,11 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 # Place globally, driven by timing
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# Buffer the ports. buffer_ports skips an input under case analysis, so scan_mode is freed meanwhile.
+# Buffer the ports. buffer_ports and repair_design skip a net under case analysis, so
+# scan_mode stays free until the design repair is done.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports scan_mode]
 
 # Give each constant load its own tie cell, since one tie cannot drive a net across the die
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
@@ -33,6 +33,7 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0
 # Repair slew, capacitance, fanout and long wires, then legalize. Gain-based buffering
 # builds trees on the high-fanout nets (scan_en, core reset) in place of long chains.
 repair_design -buffer_gain 4.0
+set_case_analysis 0 [get_ports scan_mode]
 
 # Recover setup with the cheap moves only (buffer removal, LVT for RVT, upsizing, pin
 # swaps), leaving new buffers and clones to the repair after the tree
