@@ -293,3 +293,22 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ---- CI: the function checks with mutants, and the flow through global placement ----
+# The flow runs in a build tree of its own. The DFT stage then works on the legalized global
+# placement, so that early sign-off sees the test clocks and chains in every mode.
+CI_BUILD := build/ci-flow
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow
+
+ci-function:
+	python3 model/nlm_model.py check
+	python3 model/gen_cases.py --check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-flow:
+	$(MAKE) ci-place BUILD=$(CI_BUILD)
+	mkdir -p $(CI_BUILD)/place
+	cp $(CI_BUILD)/ci/$(DESIGN).odb $(CI_BUILD)/place/$(DESIGN).odb
+	BUILD=$(CI_BUILD) $(OPENROAD) flow/dft.tcl > $(CI_BUILD)/dft.log 2>&1 || { tail -20 $(CI_BUILD)/dft.log; exit 1; }
+	signoff run signoff/$(DESIGN).toml -j 2 --early $(CI_BUILD)/dft/$(DESIGN).odb --out build/ci/early
