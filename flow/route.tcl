@@ -14,21 +14,8 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-set summary [open $reports/global_route_summary.rpt w]
-puts $summary "before repair"
-write_stage_summary $summary global_route
-
-# Repair setup and hold on the global routes' parasitics, then route the changed nets again
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
-estimate_parasitics -global_routing
-
 # Report timing on the global routes
-puts $summary "after repair"
+set summary [open $reports/global_route_summary.rpt w]
 write_stage_summary $summary global_route
 write_clock_summary $summary $::env(SCAN_GROUPS)
 close $summary
