@@ -69,8 +69,10 @@ set_input_delay {*}$at_west 0 [get_ports rst_n]
 set_max_delay $scan_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The clock gates' test enable (scan_en, on SE of every ICG by construction of the clock-gate wrapper) holds them open through shift, so their functional enables do not matter. The scan shift simulation shifts every chain through the gated registers.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+# The clock gates' test enable (scan_en, on SE of every ICG by construction of the clock-gate wrapper) holds them open through shift, so their functional enables are not sampled. They keep a bound of one shift period, since some are driven from other scan groups, and have no hold check. The scan shift simulation shifts every chain through the gated registers.
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+set_max_delay $scan_period -ignore_clock_latency -to $gate_enables
+set_false_path -hold -to $gate_enables
 
 # Every macro's chip enable is forced low while scan_en is high (an AND in its wrapper), so its address, write enable and data inputs are not sampled in shift. They keep a bound of one shift period, since their drivers sit in other scan groups, and have no hold check.
 set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name != clk && name != ce_in"]
