@@ -31,8 +31,7 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
 }
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
-    -top_routing_layer $::env(MAX_LAYER) -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 write_db $build/route/$::env(DESIGN).odb
 
