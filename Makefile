@@ -312,3 +312,30 @@ ci-flow:
 	cp $(CI_BUILD)/ci/$(DESIGN).odb $(CI_BUILD)/place/$(DESIGN).odb
 	BUILD=$(CI_BUILD) $(OPENROAD) flow/dft.tcl > $(CI_BUILD)/dft.log 2>&1 || { tail -20 $(CI_BUILD)/dft.log; exit 1; }
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(CI_BUILD)/dft/$(DESIGN).odb --out build/ci/early
+
+# ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode ----
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_*.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc \
+		constraints/common.sdc constraints/tap.sdc $(HANDOFF)/
+	cp doc/scan_chains.txt $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# ---- Sign-off: the whole flow from a clean checkout, the sign-off command and the own scripts ----
+# Every step runs even when an earlier one fails; the target fails at the end if any did.
+FINAL := $(BUILD)/final/$(DESIGN)
+.PHONY: signoff
+signoff: $(FINAL).odb
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j 4 || failed="$$failed signoff"; \
+	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
+	$(MAKE) scan-sim SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v || failed="$$failed scan-sim"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
