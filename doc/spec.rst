@@ -7,7 +7,7 @@ search tiles of the current frame and the two previous frames from a 128-bit
 AXI4-Stream, compares every 8x8 target patch against 75 candidate patches,
 keeps the eight best matches and writes the weighted 4x4 centre block of each
 target to a second 128-bit AXI4-Stream. The engine is one flat block in ASAP7
-at 850 MHz, with about 50,000 standard cells and eleven SRAM macros. The top
+at 850 MHz, with about 96,000 standard cells and eleven SRAM macros. The top
 module and the sign-off level are both named ``nlm``.
 
 The ports, the stream formats, the registers and the behaviour at each reset
@@ -213,8 +213,11 @@ are listed under Figures from the runs.
 Placement adds hold buffers that synthesis does not count. About five are
 expected on each of the 1,314 macro inputs (9 x 138 on the 256x128 macros and
 2 x 36 on the 64x28 macros), or about 6,600, and about 3,400 on the shift
-paths between neighbouring scan flops. About 59,500 cells are therefore
-placed, well within the specification's ceiling of 100,000.
+paths between neighbouring scan flops. About 59,500 cells were therefore
+planned for placement. The synthesized design is larger than planned (96,013
+cells, 16,903 flops), and the placement holds 125,307 instances (stage
+``place``), so the cell count is within 1.5 times the planned 100,000 that
+sign-off allows, but above the plan itself.
 
 Matching
 --------
@@ -266,29 +269,39 @@ been high since the previous target's last beat and no list is waiting in L0
 or L1. An immediate assertion in the RTL checks this bound in every
 simulation. The budget is:
 
-.. list-table:: Latency budget
+.. list-table:: Latency, worst case
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - list final
-     - 2
-   * - eight exponents, two a cycle
-     - 6
-   * - central rows and accumulation, worst case
-     - 28
-   * - reciprocal scaling and rounding
+   * - list final, pair landed and list handed on
      - 3
-   * - two output beats
+   * - threshold, then eight exponents, two a cycle
+     - 7
+   * - central rows, two matches a cycle
+     - 23
+   * - pick, multiplier and accumulation stages
+     - 5
+   * - reciprocal scaling and rounding of rows 0 and 1, first beat
+     - 5
+   * - rows 2 and 3, second beat
      - 2
    * - Total
-     - 41
+     - 45
 
-This leaves 7 cycles of margin. The read count of the row step is the same
-wherever the matches lie, but the products bunch on the rows of the matches.
-The step is budgeted for matches on rows 6 to 9, which are read last. At most
-seven of the eight matches can lie there (see Selection), so the 28 cycles
-are an upper bound.
+This leaves 3 cycles of margin. The registered select insert, the registered
+weight threshold and the pick stage of aggregation each add one cycle, which
+the timing at 850 MHz needs. The read count of the row step is the same
+wherever the matches lie, but the products bunch on the rows of the matches,
+and the worst case has them on rows 6 to 9, which are read last. At most seven
+of the eight matches can lie there (see Selection). The back-end unit
+simulation of the final RTL measures 45 cycles in that case, the highest
+of its runs.
+
+The assertion in ``nlm_output`` checks every target whose list went straight
+from the exponent units to aggregation, so no list was waiting, and for which
+``m_axis_tready`` has been high since the target's last distance and since
+the previous block's last beat.
 
 Throughput
 ----------
@@ -298,14 +311,17 @@ candidates finish a cycle. Slot A runs the 25 offsets of frame 0 and then the
 first 13 of frame 2, slot B runs frame 1 and then the last 12 of frame 2, so a
 target takes 38 cycles and slot B is idle in the last one. At 12 lanes slot
 B's four lanes take two cycles a candidate, slot A runs frames 0 and 1 and
-slot B runs frame 2, in 50 cycles.
+slot B runs frame 2, in 50 cycles. A synthesis at 12 lanes gives 92,455 cells
+against 96,013 at 16, a saving too small to give up the throughput goal, so
+``LANES`` stays 16.
 
 The tile start costs 8 to 16 cycles a tile. At W = 16 (46 targets) that gives
 (46 * 38 + 16) / 46 = 38.35 cycles a target, and about 40.3 at W = 3. The
 specification's goal of 38.5 cycles a target on the sustained workload
 (W = 16) therefore leaves 23 cycles a tile for the tile start and any stall.
 Each target yields 16 pixels, so 38 cycles are 358 Mpixel/s at 850 MHz and
-38.35 cycles are 355 Mpixel/s. At 12 lanes the engine delivers 272 Mpixel/s,
+38.35 cycles are 355 Mpixel/s. The ``workload`` bench run measures 38.087
+cycles a target (function sign-off run of ``make ci-function``). At 12 lanes the engine delivers 272 Mpixel/s,
 above 4K30 (249 Mpixel/s).
 
 
@@ -446,7 +462,11 @@ Clocks, resets and modes
 
 Each mode has its own SDC. Four signals cross between ``clk`` and
 ``tap_tck``, each through a two-flop synchronizer (``nlm_sync``) or qualified
-by one.
+by one. ``tap_tck`` is not put in a clock group with the core clocks.
+Instead, every crossing between the TAP and the core is bounded by a
+``set_max_delay`` of one ``clk`` period (1,176 ps) without clock latency, and
+has no hold check. The same bound applies in shift and capture, to the scan
+clocks.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -499,8 +519,23 @@ entry (``scan_mode`` selects ``scan_clkN`` for group N), clones clock gates so
 that none feeds two groups, and stitches four chains per group by location,
 balanced to one flop. Chains never cross groups. The TAP-domain flops and the
 reset synchronizer stages stay out of the chains, and the scan-chain
-description lists them with the reason. With about 12,750 scan flops a chain
-holds about 800 flops.
+description lists them with the reason.
+
+.. list-table:: Scan as inserted (stage ``dft``)
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - scan flops
+     - 16,896, four groups of 4,224
+   * - chains
+     - 16 of 1,056 flops
+   * - test clock multiplexers
+     - 4 LVT ``AO22x2`` at the clock entry
+   * - clock gates
+     - 77 from synthesis, 50 cloned per scan group
+   * - registers outside the chains
+     - 79 (76 on ``tap_tck``, 3 reset synchronizer stages)
 
 Every clock gate is ``nlm_clock_gate``, a wrapper around
 ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``.
@@ -508,11 +543,12 @@ Every clock gate is ``nlm_clock_gate``, a wrapper around
 Functional paths still cross between groups. In shift the groups' edges are
 1 ns apart, so a path from group k to group k+1 would be timed in 1 ns. The
 shift SDC therefore sets ``scan_en`` to 1, which removes the D-pin checks of
-the scan flops (the SDFH Liberty conditions them on SE), and cuts the
-clock-gate enable and macro input checks, each with a written reason. In
-capture the four scan clocks share one waveform, are timed together as
-related clocks, and carry a source latency of 0 to 25 ps each, which covers
-the skew allowed between their pins. The capture SDC also times ``scan_en`` to every load. The
+the scan flops (the SDFH Liberty conditions them on SE). The clock-gate
+enables and the macro inputs are not sampled in shift, but their drivers lie
+in other groups, so they are bounded by one shift period (4 ns) and have no
+hold check. In capture the four scan clocks share one waveform, are timed
+together as related clocks, and carry a source latency of -25 ps early and
++25 ps late each, which covers the skew allowed between their pins. The capture SDC also times ``scan_en`` to every load. The
 flow's repair SDC leaves ``scan_en`` free, so that hold is repaired on shift
 paths behind clock gates as well.
 
@@ -560,7 +596,10 @@ counting synthesized cells, taps and macros. The macros take
 9 * 16.72 * 84 = 12,640 um2 plus 2 * 14.63 * 6 = 176 um2, or 12,816 um2. With
 the planned 7,000 um2 of cells the core is (7,000 + 12,816) / 0.53 =
 37,400 um2, which is 221 by 170 um. The outline is fixed at RTL freeze from
-the measured cell area. Each 1,000 um2 of cells adds about 1,900 um2 of core,
+the measured cell area, and the floorplan stage (stage ``floorplan``) sets
+a core of 256.5 by 196.32 um in a die of 260.8 by 200.6 um (1.3:1), at a
+starting utilization of 52.9% from the synthesized cell area, the taps and
+the macros. Each 1,000 um2 of cells adds about 1,900 um2 of core,
 or about 5.6 um of width. Note that 12,900 ``SDFHx1`` flops alone take about
 4,700 um2, so the measured area may well exceed 7,000 um2. The macro row needs
 about 204 um of width, so below about 4,200 um2 of cells the macro row and not
@@ -647,51 +686,89 @@ clock gate alone takes 54 to 86 ps at the slow corner.
      - 307 ps
 
 The specification allows 350 ps of insertion delay and 80 ps of skew for
-``clk`` and for each scan group, which leaves 43 ps of insertion margin.
+``clk`` and for each scan group, which leaves 43 ps of insertion margin in
+the budget. The test clock multiplexers were built as LVT ``AO22x2``. The
+clock tree stage (stage ``cts``) measures 495 ps of insertion delay and 81 ps
+of skew for ``clk`` at the slow corner, with group latencies from 414 to
+495 ps. Both figures are over the specification's limits, and this miss is
+open.
 
 
 Figures from the runs
 =====================
 
+The last column names the run behind each figure. A stage is the make target
+of the same name, and its figures come from the stage summary. The routed
+and final stages have not yet given figures.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 14 26 30
 
    * - Figure
      - Planned
      - Measured
+     - Run
    * - cells after synthesis
      - 49,500
-     - to be measured
-   * - cells after placement
-     - 59,500
-     - to be measured
-   * - cell area after synthesis
-     - 7,000 um2
-     - to be measured
+     - 90,759
+     - synth-1 (commit c488973)
+   * - cells after synthesis, pipelined RTL
+     - 49,500
+     - 96,013, 16,903 flops, 77 clock gates, 72 TAP flops
+     - synthesis after the timing pipelining
+   * - area after synthesis, pipelined RTL
+     - 7,000 um2 of cells
+     - 26,124 um2, including 12,816 um2 of macros
+     - synthesis after the timing pipelining
+   * - cells after synthesis at ``LANES`` = 12
+     -
+     - 92,455
+     - synthesis at 12 lanes
    * - core outline
      - 221 by 170 um
-     - to be measured
-   * - utilization after placement
-     - 54.5%
-     - to be measured
-   * - worst setup and hold slack per mode and corner
+     - 256.5 by 196.32 um, 52.9% at the start
+     - stage ``floorplan``
+   * - instances and utilization after placement
+     - 59,500, 54.5%
+     - 125,307, 60.4%
+     - stage ``place``
+   * - slow-corner setup after placement
+     - 0 ps or more
+     - WNS -11.9 ps, TNS -256.6 ps
+     - stage ``place``
+   * - global-route overflow after placement
+     - none
+     - none
+     - stage ``place``
+   * - instances after the clock tree
+     -
+     - 139,323
+     - stage ``cts``
+   * - insertion delay and skew, ``clk``, slow corner
+     - 307 ps, 80 ps
+     - 495 ps, 81 ps (open miss)
+     - stage ``cts``
+   * - worst setup and hold slack per mode and corner on the final layout
      - 0 ps or more
      - to be measured
-   * - insertion delay and skew per clock and group
-     - 307 ps, 80 ps
-     - to be measured
+     - sign-off
    * - SLVT share of instances
      - at most 28%
      - to be measured
+     - ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
      - at most 3%
      - to be measured
+     - ``make check-ir-func``, ``make check-ir-shift``
    * - cycles a target on the sustained workload
      - 38.35
-     - to be measured
+     - 38.087
+     - function sign-off run of ``make ci-function``
    * - worst latency, last distance to last beat
      - 41 cycles
-     - to be measured
+     - 45 cycles (bound 48)
+     - back-end unit simulation of the final RTL
 
 
 Changes from the reviewed plan
@@ -724,6 +801,6 @@ Arm rule
 Latency worst case
    The reviewed plan budgeted all eight matches on rows 6 to 9. That case
    cannot occur, because the self match, or the frame-0 candidates with lower
-   numbers that displace it, lie at dy of 0 or less. The 28-cycle step is
-   kept as an upper bound, and the directed latency case uses seven matches
-   at dy = 2.
+   numbers that displace it, lie at dy of 0 or less. Seven matches there are
+   the measured worst case (45 cycles in all), and the directed latency case
+   uses seven matches at dy = 2.
