@@ -8,8 +8,11 @@ changed the resets, the MBIST flags and arm rule, and the scan clock and
 ``scan_en`` timing. Each case was worked through step by step until it
 failed. The table gives the failing case, its severity, the fix
 that the Solingen-NLM specification now contains, and the test or run that
-covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench. A
-case whose test or run does not exist yet is marked planned.
+covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench,
+which pass in the function sign-off run of ``make ci-function``. A case is
+covered when its test exists and passes. A sign-off check or script that
+exists but has not yet passed on the final layout is marked so, and a case
+whose run has not been made is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ case whose test or run does not exist yet is marked planned.
        and index in a side FIFO.
      - bench run ``backpressure`` (W = 3 and W = 16 tiles back to back with
        long ``m_axis_tready`` gaps, every block checked against the model)
-     - planned
+     - covered
    * - R2
      - A configuration beat between tile 19 (W = 16) and tile 20 (W = 14)
        was taken while tile 18 was still in the lanes, so tiles 18 to 20
@@ -43,37 +46,39 @@ case whose test or run does not exist yet is marked planned.
        to 16 is dropped and sets a sticky error flag.
      - bench run ``config`` (W, k and offset changed between every pair of
        tiles, and one W = 17 beat)
-     - planned
+     - covered
    * - R3
      - With all matches of target j = 2 on rows 6 to 9, the 16-cycle row
        step took 27 cycles, and the latency reached 48 to 49 cycles against
        a bound of 48.
      - serious
      - Entries pass straight from the exponent units into an eight-entry
-       register. The row step is budgeted at 28 cycles, for 41 in all. At
-       most seven matches can lie on rows 6 to 9, so this is an upper bound.
+       register. At most seven matches can lie on rows 6 to 9. The worst
+       case is 45 cycles, with one cycle each added by the select insert,
+       the weight threshold and the pick stage of aggregation.
      - bench run ``latency`` with seven matches at dy = 2 for j mod 3 = 1
        and 2, and the RTL latency assertion in every run
-     - planned
+     - covered
    * - R4
      - At a tile start the staging column supplied only columns 0 to 3, and
        at a target boundary the bands would load pixels from before the
        shift.
      - minor
      - Windows load whole words at a tile start, and bands load from the
-       shifted view. Throughput is stated as about 38.3 cycles a target at
+       shifted view. The workload run measures 38.087 cycles a target at
        W = 16.
      - bench run ``workload`` (``FIGURE target_cycles``), and the first and
        last targets of every tile in every run
-     - planned
+     - covered
    * - R5
      - Aggregation read a list back from L1 while the weight unit wrote the
        next list into L1.
      - minor
      - The newest list is always captured in the entry register, and list
        writes go ahead of read-back.
-     - bench run ``backpressure``, with short gaps that force read-back
-     - planned
+     - bench runs ``backpressure`` and ``readback``, with short gaps that
+       force read-back
+     - covered
    * - R6
      - A ``tap_trst_n`` pulse in mid-traffic flipped the start toggle and
        ran MBIST, which cleared every bank. A core reset after a boot-time
@@ -83,7 +88,7 @@ case whose test or run does not exist yet is marked planned.
        engine is idle, so neither reset starts MBIST (see also S5).
      - bench runs ``reset_core`` and ``reset_tap``, after an earlier MBIST,
        with outputs checked
-     - planned
+     - covered
    * - R7
      - ``rst_n`` fell between edges with ``s_axis_tvalid`` and
        ``s_axis_tready`` high, and a beat was accepted and then dropped.
@@ -95,17 +100,18 @@ case whose test or run does not exist yet is marked planned.
        of the engine and resent from a tile boundary.
      - bench run ``reset_core`` (``rst_n`` at a random phase in
        mid-transfer, handshakes checked in every cycle of the reset)
-     - planned
+     - covered
    * - R8
      - In shift the D-pin checks of the SDFH flops stayed enabled, so a
        1.08 ns functional path from group 1 to group 2 was timed in the 1 ns
        between their edges and failed.
      - serious
      - The shift SDC sets ``scan_en`` to 1, which removes those checks, and
-       cuts the clock-gate enable and macro input checks, each with its
-       reason. The capture clocks are related.
-     - sign-off timing in shift and capture at both corners
-     - planned
+       bounds the clock-gate enables and macro inputs by one shift period
+       without a hold check. The capture clocks are related.
+     - sign-off timing in shift and capture at both corners (early sign-off
+       of ``make ci-flow`` on the placed design)
+     - run exists, not yet passed on the final layout
    * - R9
      - A core reset after a failed MBIST cleared done and the fail flags,
        and a TAP read within the next 80 ns saw done with no failure.
@@ -114,7 +120,7 @@ case whose test or run does not exist yet is marked planned.
        done (see also S2).
      - bench run ``mbist`` (planted macro fault, core reset, immediate
        status read)
-     - planned
+     - covered
    * - R10
      - After 600 cycles of back-pressure about twelve targets took more than
        48 cycles while ``m_axis_tready`` was high.
@@ -122,7 +128,7 @@ case whose test or run does not exist yet is marked planned.
      - The bound holds when ``m_axis_tready`` has been high since the
        previous target's last beat and no list is waiting.
      - the condition of the RTL latency assertion
-     - planned
+     - covered
    * - R11
      - With each rail's bumps on a 50 um grid, the southwest corner (VSS)
        dropped 7.8% and the northwest corner (VDD) 5.2% at 1.25 times the
@@ -131,33 +137,37 @@ case whose test or run does not exist yet is marked planned.
      - The M8 and M9 mesh covers the whole block and is sized for the
        corners. The IR script reports every corner, and the bump map is
        stated as an assumption.
-     - sign-off power and IR checks, and the project's shift IR script, with
-       figures per corner
-     - planned
+     - sign-off power and IR checks, and ``make check-ir-shift`` and
+       ``make check-ir-func``, with figures per corner
+     - script exists, not yet passed on the final layout
    * - R12
      - Windows spread under their banks ran 4,320 band-load wires across one
        line, using 97% of the M4 and M6 tracks there.
      - serious
      - The three windows sit together beside the slots, and bank words are
        registered in the channels.
-     - global-route congestion map of the first placement
-     - planned
+     - global-route congestion map of stage ``place``
+     - covered, no overflow
    * - R13
      - With RVT cells the test multiplexer (45 to 56 ps) and ICGx1 (54 to
        86 ps) put the east stripe at 364 to 396 ps of insertion, over 350.
      - serious
      - LVT or SLVT multiplexer, clock gates and trunk buffers, trunk on M5,
        clocked collar registers in the logic band. Budget 307 ps.
-     - the project's insertion and skew script, per clock and group at the
-       slow corner
-     - planned
+     - ``make check-clock-tree``, per clock and group at the slow corner.
+       Stage ``cts`` gives 495 ps and 81 ps for ``clk``, over 350 ps and
+       80 ps
+     - run exists, open miss
    * - R14
      - The cell budget left out about 6,500 macro-input and 3,400 shift hold
        buffers and undercounted the aggregation flops.
      - minor
-     - The budget gives about 59,500 placed cells.
-     - cell counts at synthesis and after placement in the runs table
-     - planned
+     - The budget gives about 59,500 placed cells. The measured counts are
+       96,013 cells after synthesis and 125,307 instances after placement.
+     - cell counts of run synth-1, the synthesis after the timing pipelining
+       and stage ``place``
+       in the specification's figures
+     - covered
    * - S1
      - ``rst_n`` asserted asynchronously dropped ``s_axis_tready`` and
        ``m_axis_tvalid`` at any phase of the cycle, inside the partner's
@@ -168,8 +178,11 @@ case whose test or run does not exist yet is marked planned.
      - Both edges of ``rst_n`` are synchronized. The pin registers are
        cleared synchronously one cycle ahead of the core logic and released
        one cycle after it.
-     - bench runs ``reset_core`` and ``reset_both``
-     - planned
+     - bench runs ``reset_core`` (random phase, core reset sweep, reset
+       in ``scan_mode`` with the synchronizer bypassed) and ``reset_both``
+       (reset sweep around the start level), and the four-state reset
+       simulation of ``make check-reset-rtl``
+     - covered
    * - S2
      - With fail flags, a core reset after done rose but before the TAP
        loaded its copies cleared the flags, and the TAP copied done with no
@@ -178,7 +191,7 @@ case whose test or run does not exist yet is marked planned.
      - Pass flags, set only by a complete run without error and cleared at
        reset and start. A cleared flag reads as a failure.
      - bench run ``mbist``
-     - planned
+     - covered
    * - S3
      - The capture SDC gave the four scan clocks one ideal waveform at
        their pins. A cross-group capture path with less hold slack than the
@@ -187,9 +200,9 @@ case whose test or run does not exist yet is marked planned.
      - Integration keeps the four scan clocks within 25 ps from pin to pin.
        The capture SDC models this as a source latency of 0 to 25 ps on
        each clock.
-     - source latency in the capture SDC, and hold repair in capture at the
-       fast corner
-     - planned
+     - source latency of -25 ps and +25 ps in the capture SDC, and hold
+       repair and sign-off in capture at the fast corner
+     - SDC done, hold not yet passed on the final layout
    * - S4
      - ``scan_en`` is constant in the shift SDC and was timed nowhere. With
        edges 1 ns apart, a change between the groups' last shift edges, or
@@ -199,9 +212,10 @@ case whose test or run does not exist yet is marked planned.
      - Every ``scan_en`` change lies in a gap of at least one 4 ns period
        without scan clock edges, and the capture SDC times ``scan_en`` to
        every load within it.
-     - the scan shift simulation, including the ``scan_en`` change, and
-       the ``scan_en`` timing in the capture SDC
-     - planned
+     - the shift SDC, the scan shift simulation of ``make scan-sim`` on the
+       netlist of stage ``dft`` (two loads around one capture, with the
+       ``scan_en`` changes), and the ``scan_en`` timing in the capture SDC
+     - simulation passes, timing not yet passed on the final layout
    * - S5
      - After a core reset with the TAP request still high, the request
        synchronizer could show a low that the TAP no longer held for its
@@ -211,4 +225,4 @@ case whose test or run does not exist yet is marked planned.
      - The core ignores the synchronizer for 3 cycles after a core reset
        and then arms only on a low request.
      - bench run ``reset_core``, core reset with the TAP request held high
-     - planned
+     - covered
