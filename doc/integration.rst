@@ -35,13 +35,15 @@ its own.
      - 25 MHz
      - asynchronous to the others
 
-The capture SDC models the 25 ps of pin-to-pin skew as a source latency from
-0 to 25 ps on each scan clock, and hold in capture is repaired and signed off
+The capture SDC models the 25 ps of pin-to-pin skew as a source latency of
+-25 ps early and +25 ps late on each scan clock, and hold in capture is repaired and signed off
 with it at the fast corner. A larger skew between the scan clock pins is not
 covered by sign-off.
 
-The block's insertion delay, up to the specification's 350 ps for ``clk``,
-is part of its Liberty model as the clock latency to the port registers. The
+The block's insertion delay is part of its Liberty model as the clock
+latency to the port registers. The specification allows 350 ps for ``clk``,
+but the clock tree stage measures 495 ps and 81 ps of skew at the slow corner
+(stage ``cts``), and this miss is open. The
 port budgets below count from that arrival, so balance the SoC's clock tree
 to the neighbouring registers against it.
 
@@ -119,11 +121,11 @@ Scan
 ====
 
 The block has 16 scan chains in four groups. Each group is a vertical stripe
-of the block with its own scan clock, and chains never cross groups. The
-chain lengths are balanced to one flop and are about 800 flops each. The
+of the block with its own scan clock, and chains never cross groups. Every
+chain holds 1,056 flops, for 16,896 scan flops in all. The
 scan-chain description gives each chain's flops in order, and lists the
-flops kept out of the chains (the TAP and the reset synchronizer stages) with
-the reason.
+79 registers kept out of the chains (76 on ``tap_tck`` and 3 reset
+synchronizer stages) with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +178,8 @@ tracks on M8 and M9 for SoC signals. Its own signals use M1 to M7.
 The bump map is an assumption that integration must confirm. VDD bumps are
 at (25+50i, 25+50j) um and VSS bumps at (50+50i, 50+50j) um from the die
 origin, each a 16 um pad that lands on the M9 straps of its rail under its
-footprint. On the planned outline of about 221 by 170 um these are 12 bumps
-of each rail. The IR analysis takes the pads as ideal sources, so a changed
-bump map needs a new IR run.
+footprint. The die is 260.8 by 200.6 um. The IR analysis takes the pads as
+ideal sources, so a changed bump map needs a new IR run.
 
 The specification's limit is a static drop of 3% per rail, in two cases: at
 1.25 times the peak functional power of the sustained workload (signed off as
@@ -194,30 +195,38 @@ each 64x28 macro, read every cycle, or 23.3 mW for the eleven macros.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. The figures in the Liberty and SPEF views that involve a
-macro rest on the kit's typical-only SRAM views and are estimates.
+The views are built by the flow's make targets into ``build/flow/``. No single
+target builds all of them, and the timing models and the abstract are not yet
+written by the flow. The figures in the views that involve a macro rest on
+the kit's typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Target
      - File
    * - layout
-     - ``nlm.gds``
-   * - abstract
-     - ``nlm.lef``
-   * - timing model at the slow, typical and fast corners
-     - ``nlm_SS.lib``, ``nlm_TT.lib``, ``nlm_FF.lib``
+     - ``make final`` (or ``make gds``)
+     - ``final/nlm.gds``
+   * - routed database and DEF
+     - ``make final``
+     - ``final/nlm.odb``, ``final/nlm.def``
    * - scan-inserted netlist
-     - ``nlm.v``
-   * - parasitics of the routed block
-     - ``nlm.spef``
+     - ``make final``
+     - ``final/nlm.v``
+   * - parasitics of the routed block, per corner
+     - ``make final``
+     - ``final/nlm_slow.spef``, ``final/nlm_fast.spef``
    * - constraints, one file per mode
-     - ``nlm_func.sdc``, ``nlm_shift.sdc``, ``nlm_capture.sdc``,
-       ``nlm_mbist.sdc``
+     - in the repository
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
+       ``mbist.sdc``
    * - scan-chain description
-     - ``nlm_scan_chains.txt``
+     - ``make scan-chains``
+     - ``dft/scan_chains.txt``, copied to the repository as
+       ``doc/scan_chains.txt``
 
-``make signoff`` produces the remaining deliverables along with the sign-off
-run: the MBIST simulation on the final netlist and the IR maps of both cases.
+``make scan-sim`` runs the scan shift simulation and writes the shift activity
+for ``make check-ir-shift``. The project's own checks on the final layout are
+run with ``make own-checks``.
