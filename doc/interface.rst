@@ -207,8 +207,9 @@ Beat b of a tile (b from 0) therefore carries frame b / (12W), row
 Pixel i (i from 0 to 11) of a data beat is ``s_axis_tdata[10*i+9:10*i]``, and
 pixel 0 is the leftmost column. ``s_axis_tdata[127:120]`` is ignored.
 
-``s_axis_tuser[1]`` on a later beat of the tile is ignored, and so is
-``s_axis_tlast``. Sources should still set ``s_axis_tlast`` on the last beat
+While ``s_axis_tvalid`` is low, the other input pins are ignored, whatever
+they carry. ``s_axis_tuser[1]`` on a later beat of the tile is ignored, and
+so is ``s_axis_tlast``. Sources should still set ``s_axis_tlast`` on the last beat
 of a tile. A data beat outside a tile, before any first beat, is taken and
 dropped.
 
