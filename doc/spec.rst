@@ -215,8 +215,8 @@ expected on each of the 1,314 macro inputs (9 x 138 on the 256x128 macros and
 2 x 36 on the 64x28 macros), or about 6,600, and about 3,400 on the shift
 paths between neighbouring scan flops. About 59,500 cells were therefore
 planned for placement. The synthesized design is larger than planned (96,013
-cells, 16,903 flops), and the placement holds 125,307 instances (stage
-``place``), so the cell count is within 1.5 times the planned 100,000 that
+cells, 16,903 flops), and the placement holds 125,307 instances (run
+place-2), so the cell count is within 1.5 times the planned 100,000 that
 sign-off allows, but above the plan itself.
 
 Matching
@@ -732,15 +732,15 @@ and final stages have not yet given figures.
    * - instances and utilization after placement
      - 59,500, 54.5%
      - 125,307, 60.4%
-     - stage ``place``
+     - run place-2
    * - slow-corner setup after placement
      - 0 ps or more
      - WNS -11.9 ps, TNS -256.6 ps
-     - stage ``place``
+     - run place-2
    * - global-route overflow after placement
      - none
      - none
-     - stage ``place``
+     - run place-2
    * - instances after the clock tree
      -
      - 139,323
