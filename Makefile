@@ -273,6 +273,9 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,route,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
+	@grep -A12 "Final congestion report" $(BUILD)/route/route.log | grep "^Total" | \
+		awk '{print "global route usage " $$4 ", overflow H/V/total " $$5 $$6 $$7 $$8 $$9}' \
+		>> $(BUILD)/reports/route_summary.rpt
 	@cat $(BUILD)/reports/route_summary.rpt
 route: $(BUILD)/route/$(DESIGN).odb
 global-route: $(BUILD)/cts/$(DESIGN).odb

@@ -10,10 +10,13 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
-# Fill every free site of every row, then tie the new cells to the supplies
+# Fill every free site of every row, then tie the new cells to the supplies. Decap cells
+# take the wide gaps, which adds decoupling and keeps the fill count down.
 set fillers {}
 foreach vt $::env(VT_LIST) {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fillers
 check_placement -verbose
