@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (SS) with 5% OCV and the specification's uncertainty; hold is the worse
+of the slow and fast corners. Areas are standard-cell areas without the
+macros (12,816 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - synth-1
+     - c488973
+     - synthesis
+     - -37.5 (ideal wires)
+     -
+     -
+     -
+     -
+     - 12,652
+     - 90,759
+   * - place-1
+     - c736b06
+     - placement
+     - -285.7
+     - -120,354
+     - 8.7
+     - 0
+     -
+     - 17,569
+     - 125,515 instances
+   * - place-2
+     - f3ddcfb
+     - placement
+     - -11.9
+     - -256.6
+     - 6.5
+     - 0
+     -
+     - 17,582
+     - 125,307 instances
+   * - route-1
+     - 71e46e0
+     - global route
+     - -37.8
+     - -2,800.5
+     - -40.2
+     - 0
+     -
+     - 19,071
+     - 139,323 instances

@@ -1,0 +1,86 @@
+# Solingen-NLM
+
+Solingen-NLM is the non-local-means denoise engine of one image pipe of a camera SoC. It takes
+search tiles of 10-bit luma from the current and the two previous frames on a 128-bit AXI4-Stream,
+matches every 8x8 target patch against 5x5 candidate offsets in each frame with sixteen SAD lanes,
+keeps the eight best matches, weights them by a normalized exponential of their distance and
+returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat, in ASAP7 at
+850 MHz, with eleven SRAM macros, MBIST on every macro and an IEEE 1149.1 TAP.
+
+![Placed layout](runs/images/layout_small.png)
+
+The design is **not signed off**. The table gives the state of each target and the run that
+measured it. Run records are in `runs/`, and `runs/README.rst` holds the table of all runs.
+
+| Target (the specification's) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -11.9 ps at placement (ideal clocks); -37.8 ps at global route | place-2 (f3ddcfb), route-1 |
+| Hold at SS and FF | slack >= 0 | -25.2 ps (SS), -40.2 ps (FF) at global route | route-1 |
+| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload` (CI) |
+| Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
+| Cells | about 50,000 planned, 150,000 ceiling | 96,013 synthesized | synth-1, place-2 |
+| Starting utilization, outline | 53%, 1.3:1 | 52.8%, core 256.5 x 196.32 um | place-2 |
+| Clock insertion delay, clk | <= 350 ps | 495 ps (CTS), 506 ps (global route) | cts-1 |
+| Clock skew, clk and each group | <= 80 ps | 81 ps (CTS), 86 ps (global route) | cts-1 |
+| SLVT share | <= 28% of instances | 0% | place-2 |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,056 flops | dft (doc/scan_chains.txt) |
+| Global-route overflow | none | none | place-2, route-1 |
+| Static IR drop, functional | <= 2.4% at the workload's power | not measured yet | |
+| Static IR drop, shift | <= 3% | 1.1% with a stand-in activity on the placed design | own script, estimate |
+| Sign-off | SIGNOFF PASS | functional checks pass (lock, design, bench, coverage, mutants); layout checks not run yet | CI |
+
+## What you need
+
+The flow uses the tools installed on the design machine: Yosys (with `read_slang`), OpenROAD,
+Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, GNU make, and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The sign-off command `signoff` is
+a tool that the project needs: it judges the design, and only its `SIGNOFF PASS` counts as signed
+off. The project's own scripts cover what the command does not measure.
+
+Make `build/` a link to a folder of your own outside the checkout before the first run, for
+example `ln -s /var/cache/nlm-build build`.
+
+## Test command
+
+`make ci` is the test command. CI runs it through `.ci/run`. It checks the model and the
+generated cases, runs `signoff run signoff/nlm.toml --only lock,design,bench,coverage,mutants`,
+and takes the flow through a legalized global placement and the DFT stage, with the
+constraint, macro, supply and floorplan checks and `signoff run --early` on that database. It takes
+about 20 minutes on 15 cores.
+
+## Flow
+
+| Target | Stage | Script |
+|---|---|---|
+| `make synth` | Yosys synthesis to ASAP7 LVT and RVT | flow/synth.tcl |
+| `make floorplan` | outline, macro row, pins, taps | flow/floorplan.tcl |
+| `make pdn` | M1 to M9 power grid | flow/pdn.tcl |
+| `make scan` | scan flop swap | flow/scan.tcl |
+| `make place` | timing-driven placement and repair | flow/place.tcl |
+| `make dft` | scan groups, test clock muxes, chains | flow/dft.tcl |
+| `make cts` | clock trees and repair | flow/cts.tcl |
+| `make route` | global and detailed routing | flow/route.tcl |
+| `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
+| `make handoff` | LEF, Liberty per corner and the views in build/flow/handoff | flow/views.tcl |
+| `make signoff` | the whole flow, the sign-off command, the own scripts and the views | |
+
+Each stage saves a database under `build/flow/` and reruns only when the content of its inputs
+changes.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan, clocking and the derived sizes
+- `doc/interface.rst`: ports, formats, registers, resets
+- `doc/integration.rst`: integration notes
+- `doc/design_review.rst`: the review table
+- `doc/scan_chains.txt`: the scan-chain description (generated)
+
+## Status
+
+Closed: the specification, the reference model, the full RTL at 16 lanes, the testbench with
+twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
+5% of the period at the slow corner.
+
+Open: the clock trees miss the insertion delay and skew limits, hold is not yet repaired after
+routing, and the full sign-off run on a routed layout has not been made. `signoff/pending` lists
+every open item with its figure.
