@@ -59,6 +59,9 @@ read_sdc constraints/$mode.sdc
 # Report nominal latency, without the constraints' on-chip variation derates
 unset_timing_derate
 
+# Propagate the clocks first, so that the wire estimate covers the clock nets too
+set_propagated_clock [all_clocks]
+
 # Parasitics: extracted from the routed layout, read from a SPEF, or estimated from placement
 set parasitics $::env(PARASITICS)
 if {$parasitics eq "extract"} {
@@ -77,7 +80,6 @@ if {$parasitics eq "extract"} {
     result 0 parasitics "no parasitics: $parasitics is neither extract, estimate nor a SPEF file"
     finish
 }
-set_propagated_clock [all_clocks]
 
 # Latency of every sink: register and macro clock pins that the clock reaches, from the
 # arrival of its rising edge
@@ -89,7 +91,8 @@ foreach clock $clocks {
         result 0 ${clock}_sinks "clock $clock is not defined in constraints/$mode.sdc"
         continue
     }
-    set edge [lindex [$clock_object waveform] 0]
+    # the waveform is held in seconds, the arrivals in the SDC's picoseconds
+    set edge [expr {[lindex [$clock_object waveform] 0] * 1e12}]
     set sinks [all_registers -clock_pins -clock $clock]
     if {[llength $sinks] == 0} {
         result 0 ${clock}_sinks "$clock reaches no register or macro clock pin"
