@@ -32,11 +32,15 @@ module fakeram_256x128 (
     // match this instance against the planted fault
     function automatic bit fault_here(input [7:0] address);
         string suffix;
+        string flat;
         fault_here = 1'b0;
         if (nlm_sram_fault::instance_name.len() != 0) begin
+            // a flattened netlist may prefix the wrapper name (u_A0.macro), so accept "_" too
             suffix = {".", nlm_sram_fault::instance_name, ".macro"};
+            flat = {"_", nlm_sram_fault::instance_name, ".macro"};
             if (path.len() >= suffix.len())
-                if (path.substr(path.len() - suffix.len(), path.len() - 1) == suffix)
+                if (path.substr(path.len() - suffix.len(), path.len() - 1) == suffix
+                    || path.substr(path.len() - flat.len(), path.len() - 1) == flat)
                     if (nlm_sram_fault::address < 0 || nlm_sram_fault::address == int'(address))
                         fault_here = 1'b1;
         end
