@@ -261,7 +261,7 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 # ---- Clock tree, routing and the final views ----
 # global-route stops the routing stage after global routing, so that overflow and timing
 # can be judged before the long detailed route.
-.PHONY: cts global-route route final gds
+.PHONY: cts global-route route eco final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
@@ -282,9 +282,20 @@ global-route: $(BUILD)/cts/$(DESIGN).odb
 	$(call run,global-route,env GLOBAL_ROUTE_ONLY=1 $(OPENROAD) flow/route.tcl)
 	@cat $(BUILD)/reports/global_route_summary.rpt
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,final,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
+# timing ECO on the extracted routed layout, rerouting only the changed nets
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,eco,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
 		$(BUILD)/route/$(DESIGN).odb)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(call run,eco-extract,env EXTRACT_ODB=$(BUILD)/route/$(DESIGN).odb EXTRACT_SPEF=$(BUILD)/eco/routed.spef \
+		$(OPENROAD) flow/extract.tcl)
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_summary.rpt
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,final,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
+		$(BUILD)/eco/$(DESIGN).odb)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call run,final,$(OPENROAD) flow/finish.tcl)
 	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)

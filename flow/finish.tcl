@@ -5,7 +5,7 @@ set build $::env(BUILD)
 set reports $build/reports
 set final $build/final
 file mkdir $final $reports
-read_db $build/route/$::env(DESIGN).odb
+read_db $build/eco/$::env(DESIGN).odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -43,9 +43,9 @@ foreach corner {slow fast} {
 set summary [open $reports/final_summary.rpt w]
 write_stage_summary $summary final
 write_clock_summary $summary $::env(SCAN_GROUPS)
-set route_summary [open $reports/route_summary.rpt]
-puts $summary [lsearch -inline [split [read $route_summary] "\n"] "router violations*"]
-close $route_summary
+set eco_summary [open $reports/eco_summary.rpt]
+puts $summary [lsearch -inline [split [read $eco_summary] "\n"] "router violations*"]
+close $eco_summary
 close $summary
 puts [read [open $reports/final_summary.rpt]]
 report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack \
