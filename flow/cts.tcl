@@ -82,7 +82,10 @@ foreach entry $macro_pins {
     }
     set macro [[$pin getInst] getName]
     set name clock_[string map {.macro ""} $macro]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+
+    # Name the buffer apart from its net, since a Verilog netlist cannot hold a cell and a
+    # net of one name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]

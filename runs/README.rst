@@ -51,11 +51,11 @@ macros (12,816 um2).
      - 125,307 instances
    * - route-1
      - 71e46e0
-     - global route
-     - -37.8
-     - -2,800.5
-     - -40.2
+     - GDS, sign-off run signoff-1
+     - -5.3 (func), -257.6 (shift)
+     - -18.7 (func)
+     - -38.5
      - 0
-     -
-     - 19,071
-     - 139,323 instances
+     - 0
+     - 18,846
+     - 139,312 cells and 147,159 fill

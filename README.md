@@ -14,20 +14,21 @@ measured it. Run records are in `runs/`, and `runs/README.rst` holds the table o
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -11.9 ps at placement (ideal clocks); -37.8 ps at global route | place-2 (f3ddcfb), route-1 |
-| Hold at SS and FF | slack >= 0 | -25.2 ps (SS), -40.2 ps (FF) at global route | route-1 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -11.9 ps at placement (ideal clocks); -5.3 ps after routing, extracted | place-2 (f3ddcfb), signoff-1 |
+| Hold at SS and FF | slack >= 0 | -24.6 ps (SS), -38.5 ps (FF) after routing | signoff-1 |
+| Shift mode setup | slack >= 0 | -258 ps between scan groups (review finding R8 open) | signoff-1 |
 | Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload` (CI) |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
 | Cells | about 50,000 planned, 150,000 ceiling | 96,013 synthesized | synth-1, place-2 |
 | Starting utilization, outline | 53%, 1.3:1 | 52.8%, core 256.5 x 196.32 um | place-2 |
-| Clock insertion delay, clk | <= 350 ps | 495 ps (CTS), 506 ps (global route) | cts-1 |
-| Clock skew, clk and each group | <= 80 ps | 81 ps (CTS), 86 ps (global route) | cts-1 |
+| Clock insertion delay, clk | <= 350 ps | 456 ps at SS on the routed layout (shift groups 413 to 447 ps) | route-1 |
+| Clock skew, clk and each group | <= 80 ps | 84 ps for clk, 51 to 65 ps per group | route-1 |
 | SLVT share | <= 28% of instances | 0% | place-2 |
 | Scan chains | 16, four per group, balanced | 16 chains of 1,056 flops | dft (doc/scan_chains.txt) |
-| Global-route overflow | none | none | place-2, route-1 |
+| Global-route overflow, DRC, LVS | none | none, DRC and LVS clean | route-1, signoff-1 |
 | Static IR drop, functional | <= 2.4% at the workload's power | not measured yet | |
 | Static IR drop, shift | <= 3% | 1.1% with a stand-in activity on the placed design | own script, estimate |
-| Sign-off | SIGNOFF PASS | functional checks pass (lock, design, bench, coverage, mutants); layout checks not run yet | CI |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; misses in signoff/pending | signoff-1 |
 
 ## What you need
 
@@ -81,6 +82,13 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Open: the clock trees miss the insertion delay and skew limits, hold is not yet repaired after
-routing, and the full sign-off run on a routed layout has not been made. `signoff/pending` lists
-every open item with its figure.
+Open: the first sign-off run (runs/signoff-1.rst) failed. The clock trees miss the insertion
+delay and skew limits, hold is not repaired after routing (the ECO stage has not finished a run),
+shift-mode timing between scan groups fails (review finding R8), and six logic and power checks
+could not read the final netlist because of a name clash that flow/cts.tcl now avoids.
+`signoff/pending` lists every open item with its figure.
+
+RTL freeze: the RTL of commit f3ddcfb (with the later model-only change to the macro fault
+hook) is frozen. Its synthesis gives 95,716 cells and 26,062 um2 including 12,816 um2 of macros,
+and the outline that follows at 53% starting utilization and 1.3:1 is a core of 256.5 x 196.32 um
+(die 260.8 x 200.6 um). Later RTL changes need a reason from a report, a review or a failing test.
