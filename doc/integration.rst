@@ -195,9 +195,11 @@ each 64x28 macro, read every cycle, or 23.3 mW for the eleven macros.
 Hand-off views
 ==============
 
-The views are built by the flow's make targets into ``build/flow/``. No single
-target builds all of them, and the timing models and the abstract are not yet
-written by the flow. The figures in the views that involve a macro rest on
+The views are built by the flow's make targets into ``build/flow/``. ``make
+handoff`` collects them in ``build/flow/handoff/`` and adds the abstract
+(``nlm.lef``) and one Liberty timing model per corner (``nlm_SS.lib``,
+``nlm_FF.lib``), each written in a session with that corner alone. The
+``handoff`` target has not yet been run on a signed-off layout. The figures in the views that involve a macro rest on
 the kit's typical-only SRAM views and are estimates.
 
 .. list-table::
