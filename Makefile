@@ -9,7 +9,8 @@ export QT_QPA_PLATFORM := offscreen
 # settings that every stage depends on, besides its files
 SETTINGS = $(DESIGN) $(LANES) $(VT_LIST) $(RTL_DIR)
 COMMON = flow/config.mk flow/kit.tcl flow/setup.tcl
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# the constraints that the flow reads: flow.sdc and the files it sources
+FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc constraints/common.sdc constraints/tap.sdc
 
 .PHONY: all synth floorplan pdn scan place ci-place signoff-early check-floorplan \
 	check-floorplan-bad clean FORCE
@@ -65,7 +66,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 
 # placement, with its pictures and congestion map
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,place,$(COMMON) $(CONSTRAINTS) flow/place.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
+	$(call stamp,place,$(COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(call run,images,openroad -gui -no_init -threads $(THREADS) flow/images.tcl)
@@ -123,9 +124,9 @@ OWN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)"
 
 .PHONY: own-checks check-reset-rtl check-reset-netlist check-reset-bad check-clock-tree \
 	check-clock-tree-bad check-slvt check-slvt-bad check-start-chains check-start-chains-bad \
-	check-ir-shift check-ir-func check-ir-bad
+	check-ir-shift check-ir-func check-ir-bad check-shift-exceptions check-shift-exceptions-bad
 own-checks: check-reset-rtl check-reset-netlist check-clock-tree check-slvt check-start-chains \
-	check-ir-shift check-ir-func
+	check-ir-shift check-ir-func check-shift-exceptions
 
 # four-state reset simulation, on the RTL and on a netlist
 check-reset-rtl:
@@ -163,6 +164,23 @@ check-clock-tree-bad:
 	@grep "^FAIL" $(OWNCHECK)/clock_bad.log
 	@grep -q "^FAIL clk_insertion" $(OWNCHECK)/clock_bad.log
 	@echo "check_clock_tree failed on the database without a clock tree, as it must"
+
+# shift exceptions: scan flops and clock gates in test state, macros disabled
+check-shift-exceptions:
+	$(OWN_ENV) EXCEPTIONS_ODB=$(FINAL_ODB) EXCEPTIONS_SDC=constraints/shift.sdc \
+		openroad -no_init -exit -threads 1 scripts/check_shift_exceptions.tcl 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This\|^Components"; \
+		exit $${PIPESTATUS[0]}
+
+# The exception check must fail with scan_en low in a copy of the shift SDC
+check-shift-exceptions-bad:
+	@mkdir -p $(OWNCHECK)
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]/set_case_analysis 0 [get_ports scan_en]/' \
+		constraints/shift.sdc > $(OWNCHECK)/shift_bad.sdc
+	@if $(OWN_ENV) EXCEPTIONS_ODB=$(FINAL_ODB) EXCEPTIONS_SDC=$(OWNCHECK)/shift_bad.sdc \
+		openroad -no_init -exit -threads 1 scripts/check_shift_exceptions.tcl > $(OWNCHECK)/shift_bad.log 2>&1; then \
+		echo "check_shift_exceptions passed with scan_en low"; exit 1; fi
+	@grep "^FAIL" $(OWNCHECK)/shift_bad.log
+	@echo "check_shift_exceptions failed with scan_en low, as it must"
 
 # SLVT share of the instances, at most 28%
 check-slvt:
@@ -227,7 +245,7 @@ SCAN_SIM     := $(BUILD)/dft/scan-sim
 
 .PHONY: dft scan-chains scan-sim scan-sim-bad
 $(BUILD)/dft/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,dft,$(COMMON) flow/dft.tcl $(BUILD)/place/$(DESIGN).odb)
+	$(call stamp,dft,$(COMMON) $(FLOW_CONSTRAINTS) flow/dft.tcl $(BUILD)/place/$(DESIGN).odb)
 $(BUILD)/dft/$(DESIGN).odb: $(BUILD)/dft/inputs.sha
 	$(call run,dft,$(OPENROAD) flow/dft.tcl)
 	@cat $(BUILD)/reports/dft_summary.rpt
@@ -263,14 +281,14 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 # can be judged before the long detailed route.
 .PHONY: cts global-route route eco final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
-	$(call stamp,cts,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
+	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_summary.rpt
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
+	$(call stamp,route,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 	@grep -A12 "Final congestion report" $(BUILD)/route/route.log | grep "^Total" | \
@@ -284,7 +302,7 @@ global-route: $(BUILD)/cts/$(DESIGN).odb
 
 # timing ECO on the extracted routed layout, rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,eco,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
+	$(call stamp,eco,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
 		$(BUILD)/route/$(DESIGN).odb)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco-extract,env EXTRACT_ODB=$(BUILD)/route/$(DESIGN).odb EXTRACT_SPEF=$(BUILD)/eco/routed.spef \
@@ -294,7 +312,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,final,$(COMMON) $(CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
+	$(call stamp,final,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
 		$(BUILD)/eco/$(DESIGN).odb)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call run,final,$(OPENROAD) flow/finish.tcl)

@@ -19,7 +19,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # clk stays low in scan test, where the test clock muxes deselect it.
 set_case_analysis 0 [get_ports clk]
 
-# scan_en is high throughout shift. The SDFH Liberty conditions the D-pin checks on SE low, so this removes them, and the functional paths between groups, whose edges are 1 ns apart, are not timed as if they had to settle in 1 ns.
+# scan_en is high throughout shift, so every scan flop and clock gate is in its test state.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
@@ -78,3 +78,8 @@ set_false_path -hold -to $gate_enables
 set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name != clk && name != ce_in"]
 set_max_delay $scan_period -ignore_clock_latency -to $macro_inputs
 set_false_path -hold -to $macro_inputs
+
+# With scan_en high every scan flop takes SI: the SDFH Liberty's next state is D with SE low and SI with SE high, so D is not sampled in shift. Besides its D checks conditioned on SE low, the Liberty has an unconditioned setup and hold arc on D, which would time the functional paths between groups, whose edges are 1 ns apart, as if they had to settle in 1 ns (-258 ps in run route-1). So the D inputs of the scan flops keep a bound of one shift period and have no hold check. The scan shift simulation loads random patterns into every chain, so that the functional logic toggles while it shifts, and compares each bit shifted out.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]
+set_max_delay $scan_period -ignore_clock_latency -to $scan_data_pins
+set_false_path -hold -to $scan_data_pins

@@ -39,11 +39,68 @@ set buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -apply_ndr none
 
-# Give each SRAM its own clock buffer beside its clock pin, driven by the parent net of the
-# nearest register leaf buffer of its group, so that the macro is clocked with the registers
 proc center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# The sink clustering can leave a few registers in a leaf cluster far from the rest, whose
+# clock pins then see a slow edge at the end of a long wire (141.6 ps against 60 at the
+# typical corner in run route-1). The registers on a clock buffer's net that lie more than
+# 45 um from it get a buffer of their own at their center, driven from that buffer's input
+# net, so that they are clocked at the same level.
+proc split_far_sinks {limit_um} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set limit [expr {int($limit_um * 1000)}]
+    set split 0
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [center [$driver getBBox]] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            set sink [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![$sink isSequential] || [$sink isBlock] || [$sink findMTerm GCLK] ne "NULL"} continue
+            lassign [center [[$iterm getInst] getBBox]] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [center [[$iterm getInst] getBBox]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block $master clock_split${split}_buffer]
+        set split_net [odb::dbNet_create $block clock_split$split]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $split_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+        incr moved [llength $far]
+    }
+    puts "Split $moved far clock sinks off $split clock nets"
+}
+split_far_sinks 45
+
+# Give each SRAM its own clock buffer beside its clock pin, driven by the parent net of the
+# nearest register leaf buffer of its group, so that the macro is clocked with the registers
 foreach entry $macro_pins {
     lassign $entry pin root_name
     set leaves {}
@@ -143,7 +200,9 @@ read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 report_clock_latency -clocks clk -include_internal_latency -digits 1 > $reports/cts_latency.rpt
 
-# Repair setup, then hold with a margin, at both corners
+# Repair the slews and loads of the signal nets, such as clock gate enables that the moved
+# gates have stretched, then setup, then hold with a margin, at both corners
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement

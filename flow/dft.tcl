@@ -88,6 +88,32 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "Found $flop_count scan flops"
 
+# The stream ports are timed in scan test against the scan clock of the group at their
+# edge (constraints/shift.sdc and capture.sdc), so their pin registers join that group:
+# each is sorted into the stripes at its port's x, wherever it was placed.
+set port_x {}
+foreach bterm [$block getBTerms] {
+    if {![string match {[sm]_axis_*} [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set registers [driver_through_buffers $net]
+    } else {
+        set registers [flops_fed_by $net]
+    }
+    foreach inst $registers {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+            dict set port_x [$inst getName] $x
+        }
+    }
+}
+set flops [lmap flop $flops {
+    set name [[lindex $flop 0] getName]
+    list {*}$flop [expr {[dict exists $port_x $name] ? [dict get $port_x $name] : [lindex $flop 1]}]
+}]
+puts "[dict size $port_x] stream port registers join the group at their port's edge"
+
 # Size the chains to within one flop. The longer chains are spread over the groups
 # first, so that the groups also differ by one flop at most.
 set base [expr {$flop_count / $chain_count}]
@@ -106,7 +132,7 @@ for {set group 0} {$group < $groups} {incr group} {
 # into one column a chain. A chain climbs the west half of its column and comes back
 # down the east half, row by row in alternate directions, so that both of its ends
 # are at the south edge with the group's scan ports.
-set by_x [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+set by_x [lsort -integer -index 3 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
 set start 0
 set chains {}
 for {set group 0} {$group < $groups} {incr group} {
@@ -223,6 +249,22 @@ set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] test_
 [$inverter findITerm Y] connect $mode_low
 $inverter setLocation $entry_x $entry_y
 $inverter setPlacementStatus PLACED
+# Buffer clk and each scan clock at its port, ahead of the muxes
+foreach port {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    set port_net [[$block findBTerm $port] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${port}_input]
+    set net [odb::dbNet_create $block ${port}_input]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $entry_x $entry_y
+    $buffer setPlacementStatus PLACED
+}
+set clock_net [$block findNet clk_input]
 set mux_master [$db findMaster AO22x2_ASAP7_75t_L]
 for {set group 0} {$group < $groups} {incr group} {
     set mux [odb::dbInst_create $block $mux_master test_clock_mux$group]
@@ -230,7 +272,7 @@ for {set group 0} {$group < $groups} {incr group} {
     $net setSigType CLOCK
     [$mux findITerm A1] connect $clock_net
     [$mux findITerm A2] connect $mode_low
-    [$mux findITerm B1] connect [[$block findBTerm scan_clk$group] getNet]
+    [$mux findITerm B1] connect [$block findNet scan_clk${group}_input]
     [$mux findITerm B2] connect $mode_net
     [$mux findITerm Y] connect $net
     $mux setLocation $entry_x $entry_y
@@ -243,6 +285,7 @@ for {set group 0} {$group < $groups} {incr group} {
 set clones 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
     if {[string match test_clock_mux* [$inst getName]]} continue
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
         $iterm disconnect

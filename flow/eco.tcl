@@ -22,6 +22,23 @@ puts $summary "before repair, routed layout extracted"
 write_stage_summary $summary route
 flush $summary
 
+# A routed layout that meets setup and hold at both corners goes on unchanged
+set clean 1
+foreach corner {slow fast} {
+    foreach side {max min} {
+        if {[sta::worst_slack -$side -corner $corner] < 0} {
+            set clean 0
+        }
+    }
+}
+if {$clean} {
+    puts $summary "setup and hold met at both corners: no repair, the routed layout goes on unchanged"
+    close $summary
+    puts [read [open $reports/eco_summary.rpt]]
+    write_db $eco/$::env(DESIGN).odb
+    exit
+}
+
 # Record each cell's master and status
 foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]

@@ -10,6 +10,16 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
+# Rename each net that shares its name with a cell, since a Verilog netlist or a SPEF
+# cannot hold both (the clock port buffers of the DFT stage and their nets)
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        puts "Net [$net getName] renamed [$net getName]_net"
+        $net rename "[$net getName]_net"
+    }
+}
+
 # Fill every free site of every row, then tie the new cells to the supplies. Decap cells
 # take the wide gaps, which adds decoupling and keeps the fill count down.
 set fillers {}

@@ -25,6 +25,38 @@ report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack \
 report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/global_route_hold_paths.rpt
 
+# Repair setup at the slow corner, then hold at both corners with a margin, on the global
+# routes, so that the routed layout needs little or no ECO. Only the new and resized cells
+# are legalized; every other cell is locked meanwhile and then given back its status.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus [lindex $cells([$inst getName]) 1]
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+estimate_parasitics -global_routing
+set summary [open $reports/global_route_summary.rpt a]
+puts $summary "after repair on the global routes"
+write_stage_summary $summary global_route_repaired
+close $summary
+puts [read [open $reports/global_route_summary.rpt]]
+
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
     write_db $build/route/global.odb
     exit
