@@ -106,11 +106,15 @@ whose run has not been made is marked planned.
        1.08 ns functional path from group 1 to group 2 was timed in the 1 ns
        between their edges and failed.
      - serious
-     - The shift SDC sets ``scan_en`` to 1, which removes those checks, and
-       bounds the clock-gate enables and macro inputs by one shift period
-       without a hold check. The capture clocks are related.
-     - sign-off timing in shift and capture at both corners (early sign-off
-       of ``make ci-flow`` on the placed design)
+     - The SDFH Liberty keeps an unconditioned D check beside the checks
+       conditioned on SE low, so setting ``scan_en`` to 1 does not remove it
+       (-258 ps in run route-1). The shift SDC bounds the scan flops' D
+       inputs, the clock-gate enables and the macro inputs by one shift
+       period without a hold check. ``make check-shift-exceptions`` proves
+       by constant propagation that every SE pin is 1 and every macro chip
+       enable 0 in shift. The capture clocks are related.
+     - sign-off timing in shift and capture at both corners, and
+       ``make check-shift-exceptions`` (fails with ``scan_en`` low)
      - run exists, not yet passed on the final layout
    * - R9
      - A core reset after a failed MBIST cleared done and the fail flags,

@@ -59,3 +59,13 @@ macros (12,816 um2).
      - 0
      - 18,846
      - 139,312 cells and 147,159 fill
+   * - route-2
+     - 45ce41b
+     - GDS, partial sign-off signoff-2
+     - 11.0 (flow), setup met in every mode (sign-off)
+     - 0
+     - -61.1 (capture FF), -14.3 (func FF)
+     - 0
+     - 0 (router)
+     - 19,498
+     - 145,481 cells and 145,000 fill

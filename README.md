@@ -60,7 +60,8 @@ about 20 minutes on 15 cores.
 | `make place` | timing-driven placement and repair | flow/place.tcl |
 | `make dft` | scan groups, test clock muxes, chains | flow/dft.tcl |
 | `make cts` | clock trees and repair | flow/cts.tcl |
-| `make route` | global and detailed routing | flow/route.tcl |
+| `make route` | global routing, repair on the global routes, detailed routing | flow/route.tcl |
+| `make eco` | extraction, then setup and hold repair and rerouting where the layout misses | flow/extract.tcl, flow/eco.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make handoff` | LEF, Liberty per corner and the views in build/flow/handoff | flow/views.tcl |
 | `make signoff` | the whole flow, the sign-off command, the own scripts and the views | |
@@ -82,11 +83,16 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Open: the first sign-off run (runs/signoff-1.rst) failed. The clock trees miss the insertion
-delay and skew limits, hold is not repaired after routing (the ECO stage has not finished a run),
-shift-mode timing between scan groups fails (review finding R8), and six logic and power checks
-could not read the final netlist because of a name clash that flow/cts.tcl now avoids.
+Open: the second full pass (runs/route-2.rst) reaches GDS with no router violations and meets
+setup in every mode and corner, including shift (review finding R8). Its sign-off checks were run
+in parts and are not all passed: hold misses at the fast corner (func -14.3 ps, capture -61.1 ps),
+18 slew misses, static IR 2.73% against 2.4%, and the rtl, crossings and structure checks. The clk
+tree meets the 350 ps insertion limit and misses the 80 ps skew limit (92.9 ps). gatesim, mutants,
+DRC and LVS were not run on this layout, and no full `signoff run` of it is on record yet.
 `signoff/pending` lists every open item with its figure.
+
+`make check-shift-exceptions` proves the shift-mode exceptions by constant propagation. It stands
+beside the own scripts that `make signoff` runs.
 
 RTL freeze: the RTL of commit f3ddcfb (with the later model-only change to the macro fault
 hook) is frozen. Its synthesis gives 95,716 cells and 26,062 um2 including 12,816 um2 of macros,
