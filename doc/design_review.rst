@@ -115,7 +115,8 @@ whose run has not been made is marked planned.
        enable 0 in shift. The capture clocks are related.
      - sign-off timing in shift and capture at both corners, and
        ``make check-shift-exceptions`` (fails with ``scan_en`` low)
-     - run exists, not yet passed on the final layout
+     - shift setup met on run route-2; shift hold (-4.6 ps FF) and capture
+       hold (-61.1 ps FF) open
    * - R9
      - A core reset after a failed MBIST cleared done and the fail flags,
        and a TAP read within the next 80 ns saw done with no failure.
@@ -143,7 +144,8 @@ whose run has not been made is marked planned.
        stated as an assumption.
      - sign-off power and IR checks, and ``make check-ir-shift`` and
        ``make check-ir-func``, with figures per corner
-     - script exists, not yet passed on the final layout
+     - open: 2.65% (VDD) and 2.73% (VSS) at sign-off on run route-2,
+       worst at macro L0
    * - R12
      - Windows spread under their banks ran 4,320 band-load wires across one
        line, using 97% of the M4 and M6 tracks there.
@@ -158,10 +160,9 @@ whose run has not been made is marked planned.
      - serious
      - LVT or SLVT multiplexer, clock gates and trunk buffers, trunk on M5,
        clocked collar registers in the logic band. Budget 307 ps.
-     - ``make check-clock-tree``, per clock and group at the slow corner.
-       Stage ``cts`` gives 495 ps and 81 ps for ``clk``, over 350 ps and
-       80 ps
-     - run exists, open miss
+     - ``make check-clock-tree``, per clock and group at the slow and fast
+       corners on the extracted final layout
+     - run route-2: insertion 339.3 ps passes, skew 92.9 ps open
    * - R14
      - The cell budget left out about 6,500 macro-input and 3,400 shift hold
        buffers and undercounted the aggregation flops.

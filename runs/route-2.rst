@@ -67,9 +67,11 @@ Sign-off checks run on this layout, in separate ``--only`` runs (signoff-2):
          shift FF -4.6 ps (5 SI endpoints), capture FF -61.1 ps (1,386 endpoints)
    OPEN  electrical: 18 pins over 320 ps slew at SS (worst 343 ps)
    OPEN  ir: 2.65% (VDD) and 2.73% (VSS) against 2.4%, at macro L0
-   OPEN  structure: zero output bits and ignored inputs had no [[allow]] entry
+   OPEN  structure: zero output bits and ignored inputs had no [[allow]] entry;
+         with the entries added, structure passes (signoff-2 rerun)
    OPEN  rtl: 2,424 of 16,516 registers and 1,174 macro inputs differ in next state
-   OPEN  crossings: the entries named registers without their _reg suffix
+   OPEN  crossings: the entries named registers without their _reg suffix;
+         with the names fixed, crossings passes (signoff-2 rerun)
 
 The capture hold misses come from the +/-25 ps skew between scan clocks, which
 the flow's repair SDC does not contain. The next pass repairs hold with that
