@@ -88,6 +88,13 @@ Own scripts on the final layout:
    check-slvt        PASS, 0.00% of 137,761 instances
    check-start-chains  PASS, 52.76% starting utilization, 16 chains of 1,056
    scan-sim          PASS on the final netlist, 49,892 bits checked, 363 s
+   check-ir-shift    PASS with the shift simulation's activity and the bump feed
+                     points: VDD 1.10%, VSS 1.13% (limit 3%), worst at macro L0
+
+The shift IR maps are images/route2_ir_shift_VDD.png and
+images/route2_ir_shift_VSS.png. The functional IR map was not drawn, since the
+gate-level workload activity that ``make check-ir-func`` reads was not written
+for this layout.
 
 Not run on this layout: gatesim, mutants, drc, lvs, routing, antenna, grid,
 placement and macros, and the full ``signoff run``.
