@@ -60,7 +60,11 @@ Sign-off checks run on this layout, in separate ``--only`` runs (signoff-2):
 
 .. code-block:: text
 
-   PASS  equiv, size, corners
+   PASS  equiv, size, corners, clocks (clock-pin slew 50.6 ps at TT against 60,
+         port skew within limits in every mode), sdc, constrained, exceptions,
+         parasitics
+   figures: setup_slack_ns=0.010961 hold_slack_ns=-0.061145 clock_latency_ns=0.430
+            clock_skew_ns=0.107 port_skew_ns=0.060 clock_slew_ps=50.606
    PASS  power (71.77 mW; failed only on a pending row that no longer applies)
    OPEN  slack: setup passes in every mode and corner. Hold misses:
          func/mbist FF -14.3 ps (94 endpoints, s_axis_tdata to loader.beat_data),
