@@ -86,8 +86,9 @@ twelve runs and its mutants and coverage, the constraints of the four modes, and
 Open: the second full pass (runs/route-2.rst) reaches GDS with no router violations and meets
 setup in every mode and corner, including shift (review finding R8). Its sign-off checks were run
 in parts and are not all passed: hold misses at the fast corner (func -14.3 ps, capture -61.1 ps),
-18 slew misses, static IR 2.73% against 2.4%, and the rtl, crossings and structure checks. The clk
-tree meets the 350 ps insertion limit and misses the 80 ps skew limit (92.9 ps). gatesim, mutants,
+18 slew misses, static IR 2.73% against 2.4%, and the rtl check. Clock-pin slew, port skew,
+equivalence, crossings and structure pass. The clk tree meets the 350 ps insertion limit and misses
+the 80 ps skew limit (92.9 ps). Shift IR with the shift simulation's activity is 1.13% (limit 3%). gatesim, mutants,
 DRC and LVS were not run on this layout, and no full `signoff run` of it is on record yet.
 `signoff/pending` lists every open item with its figure.
 
