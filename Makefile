@@ -11,6 +11,8 @@ SETTINGS = $(DESIGN) $(LANES) $(VT_LIST) $(RTL_DIR)
 COMMON = flow/config.mk flow/kit.tcl flow/setup.tcl
 # the constraints that the flow reads: flow.sdc and the files it sources
 FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc constraints/common.sdc constraints/tap.sdc
+# routing and the ECO repair hold in capture mode as well
+REPAIR_CONSTRAINTS = $(FLOW_CONSTRAINTS) constraints/capture.sdc
 
 .PHONY: all synth floorplan pdn scan place ci-place signoff-early check-floorplan \
 	check-floorplan-bad clean FORCE
@@ -288,7 +290,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
+	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 	@grep -A12 "Final congestion report" $(BUILD)/route/route.log | grep "^Total" | \
@@ -302,7 +304,7 @@ global-route: $(BUILD)/cts/$(DESIGN).odb
 
 # timing ECO on the extracted routed layout, rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,eco,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
+	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
 		$(BUILD)/route/$(DESIGN).odb)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco-extract,env EXTRACT_ODB=$(BUILD)/route/$(DESIGN).odb EXTRACT_SPEF=$(BUILD)/eco/routed.spef \

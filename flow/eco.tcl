@@ -22,21 +22,31 @@ puts $summary "before repair, routed layout extracted"
 write_stage_summary $summary route
 flush $summary
 
-# A routed layout that meets setup and hold at both corners goes on unchanged
-set clean 1
-foreach corner {slow fast} {
-    foreach side {max min} {
-        if {[sta::worst_slack -$side -corner $corner] < 0} {
-            set clean 0
+proc timing_clean {sides} {
+    foreach corner {slow fast} {
+        foreach side $sides {
+            if {[sta::worst_slack -$side -corner $corner] < 0} {
+                return 0
+            }
         }
     }
+    return 1
 }
-if {$clean} {
-    puts $summary "setup and hold met at both corners: no repair, the routed layout goes on unchanged"
-    close $summary
-    puts [read [open $reports/eco_summary.rpt]]
-    write_db $eco/$::env(DESIGN).odb
-    exit
+
+# Remove the signal wires and route the design globally again. On a routed database the
+# global router takes each net's route from its wires, and those reach only some pins of
+# some nets, so the repair stops on them (RSZ-0074). The extracted parasitics stay with
+# every net that the repair leaves alone. The tracks are derated as in the routing stage.
+proc reroute_globally {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+    global_route -congestion_iterations 100 -verbose
+    global_route -start_incremental
 }
 
 # Record each cell's master and status
@@ -44,23 +54,36 @@ foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Remove the signal wires and route the design globally again. On a routed database the
-# global router takes each net's route from its wires, and those reach only some pins of
-# some nets, so the repair stops on them (RSZ-0074). The extracted parasitics stay with
-# every net that the repair leaves alone. The tracks are derated as in the routing stage.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+# Mission mode: repair setup at the slow corner, then hold at both corners with a margin,
+# then slews and loads, which the hold buffers can break
+set rerouted 0
+if {![timing_clean {max min}]} {
+    reroute_globally $block
+    set rerouted 1
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
+    repair_design -slew_margin 10 -cap_margin 10
 }
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
-global_route -congestion_iterations 100 -verbose
-global_route -start_incremental
 
-# Repair setup at the slow corner, then hold at both corners with a margin
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Capture mode, whose scan clocks are skewed against each other at their pins: hold. The
+# session stays in capture mode from here; the final stage times mission mode.
+read_sdc constraints/capture.sdc
+foreach corner {slow fast} {
+    puts $summary [format "capture mode, %s hold WNS %.1f ps" $corner [sta::worst_slack -min -corner $corner]]
+}
+flush $summary
+if {!$rerouted && [timing_clean {min}]} {
+    puts $summary "setup and hold met at both corners in mission mode and hold in capture mode: no repair, the routed layout goes on unchanged"
+    close $summary
+    puts [read [open $reports/eco_summary.rpt]]
+    write_db $eco/$::env(DESIGN).odb
+    exit
+}
+if {!$rerouted} {
+    reroute_globally $block
+}
 repair_timing -hold -hold_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize the new and resized cells alone. Every other cell is locked meanwhile and then
 # given back its own status.
@@ -97,19 +120,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Write the database ahead of extraction, which drops the router's patches
 write_db $eco/$::env(DESIGN).odb
-
-# Report timing on the extracted ECO layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco/eco.spef
-file delete -force $::env(DESIGN).totCap
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco/eco.spef
-}
-puts $summary "after repair, rerouted layout extracted"
-write_stage_summary $summary eco
 puts $summary "cells added $added, resized $resized, removed $removed"
 puts $summary "router violations $violations"
 close $summary

@@ -50,9 +50,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the core's M5 straps to the macros' M4 supply pins
-define_pdn_grid -name sram -macro -cells $::env(MACROS) -voltage_domains CORE -halo {1 1 1 1}
+# Join the core's M5 straps to the large macros' M4 supply pins
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The small macros, 14.6 um wide, meet only two or three core M5 straps of each rail, and
+# the IR analysis feeds each macro's current in at one node of a 0.1 um wide M4 pin, whose
+# few vias made it the worst node of the die. They get M5 straps of their own at a fifth of
+# the core pitch, joined to the core's M6 straps.
+define_pdn_grid -name sram_small -macro -cells fakeram7_64x28 -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid sram_small -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sram_small -layers {M4 M5}
+add_pdn_connect -grid sram_small -layers {M5 M6}
 
 pdngen
 

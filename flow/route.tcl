@@ -33,9 +33,20 @@ foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+set summary [open $reports/global_route_summary.rpt a]
+puts $summary "after repair on the global routes, mission mode"
+write_stage_summary $summary global_route_repaired
+close $summary
+
+# Repair hold in capture mode too. Its scan clocks are skewed against each other at their
+# pins, so paths between groups need more hold than in mission mode, which has one clock.
+# The session stays in capture mode from here; the ECO and final stages time mission mode.
+read_sdc constraints/capture.sdc
+repair_timing -hold -hold_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -52,8 +63,8 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set summary [open $reports/global_route_summary.rpt a]
-puts $summary "after repair on the global routes"
-write_stage_summary $summary global_route_repaired
+puts $summary "after repair on the global routes, capture mode"
+write_stage_summary $summary global_route_capture
 close $summary
 puts [read [open $reports/global_route_summary.rpt]]
 
@@ -67,7 +78,8 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 write_db $build/route/$::env(DESIGN).odb
 
-# Report timing on the routed layout, with wires still estimated from the global routes
+# Report timing on the routed layout in capture mode, with wires still estimated from the
+# global routes
 estimate_parasitics -global_routing
 set summary [open $reports/route_summary.rpt w]
 write_stage_summary $summary route

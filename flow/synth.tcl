@@ -37,6 +37,13 @@ splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
+# Reduce every flop to a type that the kit has, and name the flops that this rebuilds (those
+# with a synchronous reset, for one) in the same way, so that dfflibmap maps every flop in
+# place under its register's name
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_N_} 01 -cell {$_DFFSR_PNN_} 01 \
+    -cell {$_DLATCH_P_} 01 -cell {$_DLATCH_N_} 01
+yosys rename -wire -suffix _reg t:*DFF* n:$* %i
+
 # Map flops to the primary Vt without DFFHQx4, which has no scan twin
 set dont_use {}
 foreach pattern $::env(DONT_USE) {
