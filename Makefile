@@ -279,8 +279,8 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 	@echo "the scan shift simulation failed on the swapped hop, as it must"
 
 # ---- Clock tree, routing and the final views ----
-# global-route stops the routing stage after global routing, so that overflow and timing
-# can be judged before the long detailed route.
+# global-route is the routing stage's first session, global routing and repair in mission
+# mode, so that overflow and timing can be judged before the long detailed route.
 .PHONY: cts global-route route eco final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
@@ -289,27 +289,35 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	@cat $(BUILD)/reports/cts_summary.rpt
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/route.tcl $(BUILD)/cts/$(DESIGN).odb)
+$(BUILD)/route-global/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/route_global.tcl \
+		$(BUILD)/cts/$(DESIGN).odb)
+$(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
+	$(call run,route-global,$(OPENROAD) flow/route_global.tcl)
+	@cat $(BUILD)/reports/global_route_summary.rpt
+global-route: $(BUILD)/route-global/$(DESIGN).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/route-global/$(DESIGN).odb FORCE
+	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/route.tcl \
+		$(BUILD)/route-global/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
-	@grep -A12 "Final congestion report" $(BUILD)/route/route.log | grep "^Total" | \
+	@grep -A12 "Final congestion report" $(BUILD)/route/route.log | grep "^Total" | tail -1 | \
 		awk '{print "global route usage " $$4 ", overflow H/V/total " $$5 $$6 $$7 $$8 $$9}' \
 		>> $(BUILD)/reports/route_summary.rpt
 	@cat $(BUILD)/reports/route_summary.rpt
 route: $(BUILD)/route/$(DESIGN).odb
-global-route: $(BUILD)/cts/$(DESIGN).odb
-	$(call run,global-route,env GLOBAL_ROUTE_ONLY=1 $(OPENROAD) flow/route.tcl)
-	@cat $(BUILD)/reports/global_route_summary.rpt
 
-# timing ECO on the extracted routed layout, rerouting only the changed nets
+# timing ECO on the extracted routed layout, in mission mode and then in capture mode,
+# rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
-		$(BUILD)/route/$(DESIGN).odb)
+		flow/eco_capture.tcl $(BUILD)/route/$(DESIGN).odb)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco-extract,env EXTRACT_ODB=$(BUILD)/route/$(DESIGN).odb EXTRACT_SPEF=$(BUILD)/eco/routed.spef \
 		$(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco-capture,$(OPENROAD) flow/eco_capture.tcl)
 	@cat $(BUILD)/reports/eco_summary.rpt
 eco: $(BUILD)/eco/$(DESIGN).odb
 

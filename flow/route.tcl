@@ -1,50 +1,30 @@
-# Routing
+# Hold repair in capture mode, then detailed routing
 source flow/kit.tcl
 source flow/summary.tcl
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $build/route $reports
-read_db $build/cts/$::env(DESIGN).odb
+read_db $build/route-global/$::env(DESIGN).odb
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 
-# Route globally on M2 to M7 and stop on any overflow. The tracks are derated as at placement.
+# Capture mode's scan clocks are skewed against each other at their pins, so paths between
+# groups need more hold than in mission mode, which has one clock. Its constraints cannot be
+# read on top of mission mode's, whose port delays name other reference pins, so this stage
+# is timed in capture mode alone; the ECO and final stages time mission mode.
+read_sdc constraints/capture.sdc
+
+# route globally again, as the mission-mode repair left it
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Report timing on the global routes
-set summary [open $reports/global_route_summary.rpt w]
-write_stage_summary $summary global_route
-write_clock_summary $summary $::env(SCAN_GROUPS)
-close $summary
-puts [read [open $reports/global_route_summary.rpt]]
-report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/global_route_setup_paths.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/global_route_hold_paths.rpt
-
-# Repair setup at the slow corner, then hold at both corners with a margin, on the global
-# routes, so that the routed layout needs little or no ECO. Only the new and resized cells
-# are legalized; every other cell is locked meanwhile and then given back its status.
+# hold repair in capture mode, then slews and loads
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
-set summary [open $reports/global_route_summary.rpt a]
-puts $summary "after repair on the global routes, mission mode"
-write_stage_summary $summary global_route_repaired
-close $summary
-
-# Repair hold in capture mode too. Its scan clocks are skewed against each other at their
-# pins, so paths between groups need more hold than in mission mode, which has one clock.
-# The session stays in capture mode from here; the ECO and final stages time mission mode.
-read_sdc constraints/capture.sdc
 repair_timing -hold -hold_margin 10 -verbose
 repair_design -slew_margin 10 -cap_margin 10
 set locked {}
@@ -63,15 +43,10 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set summary [open $reports/global_route_summary.rpt a]
-puts $summary "after repair on the global routes, capture mode"
+puts $summary "after hold repair on the global routes, capture mode"
 write_stage_summary $summary global_route_capture
 close $summary
 puts [read [open $reports/global_route_summary.rpt]]
-
-if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
-    write_db $build/route/global.odb
-    exit
-}
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
