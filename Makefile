@@ -220,11 +220,37 @@ check-ir-shift:
 		IR_STANDIN=$(IR_STANDIN) IR_STANDIN_PERIOD_PS=4000 IR_LIMIT_PCT=3 OUT_DIR=$(OWNCHECK)/ir \
 		timeout 1800 openroad -gui -no_init -threads 2 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_shift.log; \
 		grep -q "^ir_drop shift: PASS" $(OWNCHECK)/ir_shift.log
-check-ir-func:
+check-ir-func: $(WORKLOAD_VCD)
 	$(OWN_ENV) IR_WORKLOAD=func IR_MODE=func IR_ODB=$(IR_ODB) IR_VCD=$(WORKLOAD_VCD) IR_VCD_SCOPE=$(WORKLOAD_VCD_SCOPE) \
 		IR_STANDIN=0 IR_STANDIN_PERIOD_PS=4000 IR_LIMIT_PCT=2.4 OUT_DIR=$(OWNCHECK)/ir \
 		timeout 1800 openroad -gui -no_init -threads 2 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_func.log; \
 		grep -q "^ir_drop func: PASS" $(OWNCHECK)/ir_func.log
+
+# Gate-level workload run on the final netlist, which dumps 1,000 busy cycles for the functional
+# IR map. The netlist is named by its absolute path, so that make compares its date without
+# remaking the flow that built it.
+WORKLOAD_NETLIST ?= $(FINAL_NETLIST)
+WORKLOAD_SIM     := $(OWNCHECK)/workload
+WORKLOAD_SOURCES := tests/nlm_tb.sv tests/workload/run.sh tests/workload/workload_activity.v \
+	tests/scan/prepare.py sim/fakeram_256x128.v sim/fakeram7_64x28.v tests/cases/workload.in.hex \
+	tests/cases/workload.out.hex
+.PHONY: workload-vcd workload-vcd-bad
+workload-vcd: $(WORKLOAD_VCD)
+$(WORKLOAD_VCD): $(abspath $(WORKLOAD_NETLIST)) $(WORKLOAD_SOURCES)
+	tests/workload/run.sh $(WORKLOAD_NETLIST) $(WORKLOAD_SIM) $@
+
+# The workload run must fail on a netlist whose output bits 0 and 1 trade drivers. The first
+# block shows it, so the run stops there.
+workload-vcd-bad:
+	@mkdir -p $(WORKLOAD_SIM)-bad
+	sed -e 's/(m_axis_tdata\[0\])/(swapped_bit)/' -e 's/(m_axis_tdata\[1\])/(m_axis_tdata[0])/' \
+		-e 's/(swapped_bit)/(m_axis_tdata[1])/' $(WORKLOAD_NETLIST) > $(WORKLOAD_SIM)-bad/swapped.v
+	@if tests/workload/run.sh $(WORKLOAD_SIM)-bad/swapped.v $(WORKLOAD_SIM)-bad $(WORKLOAD_SIM)-bad/workload.vcd \
+		> $(WORKLOAD_SIM)-bad/run.log 2>&1; then \
+		echo "the workload run passed a netlist with swapped output bits"; exit 1; fi
+	@grep "ERROR\|^workload simulation" $(WORKLOAD_SIM)-bad/run.log
+	@grep -q "ERROR output beat 1 " $(WORKLOAD_SIM)-bad/run.log
+	@echo "the workload run failed on the swapped output bits, as it must"
 
 # The shift IR check must fail when the stand-in activity runs at ten times the shift rate
 check-ir-bad:
