@@ -14,7 +14,11 @@ proc finish {} {
         puts "ir_drop $::workload: FAIL ($::failures)"
         exit 1
     }
-    puts "ir_drop $::workload: PASS"
+    if {$::workload eq "shift"} {
+        puts "ir_drop $::workload: PASS"
+    } else {
+        puts "ir_drop $::workload: DONE (figures and maps written; the limit is judged by the sign-off ir check)"
+    }
     exit 0
 }
 

@@ -34,3 +34,11 @@ echo "compiled in $(( $(date +%s) - start )) s"
 stdbuf -oL vvp -n "$out/scan_shift.vvp" +vcd="$vcd" "$@" | tee "$out/scan_shift.log"
 echo "scan shift simulation took $(( $(date +%s) - start )) s"
 grep -q "^scan shift simulation: PASS" "$out/scan_shift.log"
+
+# Cut the dump at $dumpoff, which would set every net to x at the end of the window
+if [ -s "$vcd" ]; then
+    offset=$(grep -b -m1 '^\$dumpoff' "$vcd" | cut -d: -f1 || true)
+    if [ -n "$offset" ]; then
+        truncate -s "$offset" "$vcd"
+    fi
+fi

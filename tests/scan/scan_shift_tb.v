@@ -143,7 +143,7 @@ module scan_shift_tb;
                 // Dump while the second load shifts, when every flop holds a known bit
                 if (load == 1 && time_step == PERIOD * vcd_first) begin
                     $dumpfile(vcd_file);
-                    $dumpvars(1, dut);
+                    $dumpvars(2, dut);
                     $display("dumping shift activity of %0d cycles to %0s", vcd_cycles, vcd_file);
                 end
                 if (load == 1 && time_step == PERIOD * (vcd_first + vcd_cycles))
