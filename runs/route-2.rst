@@ -100,5 +100,23 @@ images/route2_ir_shift_VSS.png. The functional IR map was not drawn, since the
 gate-level workload activity that ``make check-ir-func`` reads was not written
 for this layout.
 
-Not run on this layout: gatesim, mutants, drc, lvs, routing, antenna, grid,
-placement and macros, and the full ``signoff run``.
+Later runs on this layout (signoff-2, ``--only`` runs of their own):
+
+.. code-block:: text
+
+   PASS  placement, grid, macros, lvs (traced to the cells' pins; the kit has
+         no LVS deck), routing (948 s), drc (1,729 s)
+   N/A   antenna (the kit has no antenna rules)
+   PASS  gatesim: every bench run passes on the synthesized and the final
+         netlist from three random starts and from all ones
+
+``make workload-vcd check-ir-func`` with the gate-level workload activity
+(1,000 cycles of tile output, 446,914 pins annotated) gave 2.52% (VDD) and
+2.58% (VSS), both at macro L0, which agrees with the sign-off ir check.
+
+Correction: the shift simulation dumped only the top level of the flat
+netlist, so the shift IR run above annotated the 311 port pins alone and its
+1.10% and 1.13% do not rest on the shift activity. The dump now reaches every
+cell pin.
+
+Not run on this layout: mutants and the full ``signoff run``.
