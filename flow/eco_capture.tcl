@@ -90,27 +90,80 @@ foreach inst [$block getInsts] {
 set removed [expr {[array size cells] + $added - [llength [$block getInsts]]}]
 puts $summary "cells added $added, resized $resized, removed $removed"
 
-# Destroy the wires of every net on a new, resized or moved cell, route them globally and
-# then in detail, where the router keeps the wires of the other nets
-set touched {}
-foreach inst [changed_cells $block] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
+# Route the changes. With few changed cells, only the nets on them and on their row
+# neighbours lose their wires, and the router keeps the rest. On route-2 the router then
+# stopped on a pin without access point elsewhere (DRT-1231), so with many changed cells,
+# or when that happens, every signal wire goes and the design is routed again from new
+# global routes.
+proc destroy_wires {block names} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
 }
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc signal_nets {insts} {
+    set names {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+proc reroute_all {block reports} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+        }
+    }
+    destroy_wires $block $names
+    global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt -verbose
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+set changed [changed_cells $block]
+if {[llength $changed] > 500} {
+    puts $summary "[llength $changed] cells changed: every net rerouted"
+    flush $summary
+    reroute_all $block $reports
+} else {
+    set bin 2000
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            lappend bins([$box yMin],$x) $inst
+        }
+    }
+    set neighbours {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        for {set x [expr {([$box xMin] - 500) / $bin}]} {$x <= ([$box xMax] + 500) / $bin} {incr x} {
+            if {![info exists bins([$box yMin],$x)]} continue
+            foreach other $bins([$box yMin],$x) {
+                set box2 [$other getBBox]
+                if {[$box2 xMax] >= [$box xMin] - 500 && [$box2 xMin] <= [$box xMax] + 500} {
+                    lappend neighbours $other
+                }
+            }
+        }
+    }
+    set names [signal_nets [concat $changed $neighbours]]
+    destroy_wires $block $names
+    puts $summary "nets rerouted [llength $names]"
+    flush $summary
+    global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt -verbose
+    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} error]} {
+        puts $summary "detailed routing of the changed nets stopped ($error): every net rerouted"
+        flush $summary
+        reroute_all $block $reports
     }
 }
-puts $summary "nets rerouted [dict size $touched]"
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
-global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 write_db $eco/$::env(DESIGN).odb
 puts $summary "router violations $violations"
