@@ -42,7 +42,10 @@ foreach corner {slow fast} {
     }
 }
 if {!$clean} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    # Rebuffering on a routed database crashes in the global router (signal 11 in
+    # getPinGridPositions), so setup is repaired by sizing, Vt swaps, pin swaps and the
+    # removal of buffers, which includes hold buffers that capture mode no longer needs.
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
     repair_timing -hold -hold_margin 10 -verbose
 
     # Legalize the new and resized cells alone
