@@ -16,6 +16,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $eco/routed.spef
 }
 
+# Estimate the nets that the repair changes from their placement
+est::set_parasitics_src placement
+
 # Report timing before the repair
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "before repair, routed layout extracted, mission mode"
@@ -42,11 +45,18 @@ foreach corner {slow fast} {
     }
 }
 if {!$clean} {
-    # Rebuffering on a routed database crashes in the global router (signal 11 in
-    # getPinGridPositions), so setup is repaired by sizing, Vt swaps, pin swaps and the
-    # removal of buffers, which includes hold buffers that capture mode no longer needs.
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
     repair_timing -hold -hold_margin 10 -verbose
+
+    # A cell swap crashes in the global router's callbacks unless it holds routes (signal 11
+    # in addDirtyNet), and the routes that it reads from a routed database reach only some
+    # pins, which stops rebuffering and buffer removal (RSZ-0074). Setup is therefore
+    # repaired after a global route, by sizing, Vt swaps and pin swaps alone.
+    if {[sta::worst_slack -max -corner slow] < 0} {
+        set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+        global_route -congestion_iterations 100 -verbose
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+            -skip_gate_cloning -verbose
+    }
 
     # Legalize the new and resized cells alone
     set locked {}

@@ -16,6 +16,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $eco/routed.spef
 }
 
+# Estimate the nets that the repair changes from their placement. Left to the global router,
+# whose routes a routed database lacks, rebuffering and buffer removal crash (signal 11 in
+# getPinGridPositions).
+est::set_parasitics_src placement
+
 # the routed layout's cells, as the mission-mode session found them
 set record [open $eco/route_cells.txt]
 while {[gets $record line] >= 0} {
