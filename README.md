@@ -60,8 +60,9 @@ about 20 minutes on 15 cores.
 | `make place` | timing-driven placement and repair | flow/place.tcl |
 | `make dft` | scan groups, test clock muxes, chains | flow/dft.tcl |
 | `make cts` | clock trees and repair | flow/cts.tcl |
-| `make route` | global routing, repair on the global routes, detailed routing | flow/route.tcl |
-| `make eco` | extraction, then setup and hold repair and rerouting where the layout misses | flow/extract.tcl, flow/eco.tcl |
+| `make global-route` | global routing and repair on the global routes in mission mode | flow/route_global.tcl |
+| `make route` | hold repair in capture mode on the global routes, detailed routing | flow/route.tcl |
+| `make eco` | extraction, then repair on the extracted parasitics in mission mode and hold repair in capture mode, and rerouting of the changes | flow/extract.tcl, flow/eco.tcl, flow/eco_capture.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make handoff` | LEF, Liberty per corner and the views in build/flow/handoff | flow/views.tcl |
 | `make signoff` | the whole flow, the sign-off command, the own scripts and the views | |
