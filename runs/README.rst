@@ -69,3 +69,13 @@ macros (12,816 um2).
      - 0 (router)
      - 19,498
      - 145,481 cells and 145,000 fill
+   * - route-3
+     - 27b4eb6
+     - GDS, sign-off signoff-3
+     - -17.7 (flow)
+     - -17.7
+     - -1.0 (flow, FF)
+     - 0
+     - 247 (router)
+     - 19,717
+     - 148,331 cells and 144,580 fill
