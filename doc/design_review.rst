@@ -115,8 +115,8 @@ whose run has not been made is marked planned.
        enable 0 in shift. The capture clocks are related.
      - sign-off timing in shift and capture at both corners, and
        ``make check-shift-exceptions`` (fails with ``scan_en`` low)
-     - shift setup met on run route-2; shift hold (-4.6 ps FF) and capture
-       hold (-61.1 ps FF) open
+     - run route-3: shift setup and hold met at both corners; capture hold
+       -13.6 ps at FF (53 endpoints) open, against -61.1 ps on route-2
    * - R9
      - A core reset after a failed MBIST cleared done and the fail flags,
        and a TAP read within the next 80 ns saw done with no failure.
@@ -144,8 +144,9 @@ whose run has not been made is marked planned.
        stated as an assumption.
      - sign-off power and IR checks, and ``make check-ir-shift`` and
        ``make check-ir-func``, with figures per corner
-     - open: 2.65% (VDD) and 2.73% (VSS) at sign-off on run route-2,
-       worst at macro L0
+     - closed on run route-3: 2.35% (VDD, at macro L1) and 2.07% (VSS)
+       at sign-off with the small SRAMs' own M5 straps; shift 1.01% and
+       0.90% (route-2 gave 2.65% and 2.73% at macro L0)
    * - R12
      - Windows spread under their banks ran 4,320 band-load wires across one
        line, using 97% of the M4 and M6 tracks there.
@@ -162,7 +163,8 @@ whose run has not been made is marked planned.
        clocked collar registers in the logic band. Budget 307 ps.
      - ``make check-clock-tree``, per clock and group at the slow and fast
        corners on the extracted final layout
-     - run route-2: insertion 339.3 ps passes, skew 92.9 ps open
+     - run route-3: insertion 342.1 ps passes, clk skew 114.0 ps at SS
+       open (92.9 ps on route-2); every scan group passes
    * - R14
      - The cell budget left out about 6,500 macro-input and 3,400 shift hold
        buffers and undercounted the aggregation flops.

@@ -94,3 +94,48 @@ router during rebuffering, buffer removal and cell swaps on a routed database
 without global routes, and RSZ-0074 with them). The order that works is in
 flow/eco.tcl: hold first, then a global route, then setup by sizing, Vt and
 pin swaps alone.
+
+Sign-off (signoff-3, one full ``signoff run`` on 11 cores, 2,160 s)
+-------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL nlm (not signed off): 23 passed; failed: ir, clocks;
+   open: rtl, slack, electrical, record
+   PASS  lock, size, bench, structure, design, placement, grid, coverage, equiv,
+         crossings, lvs, macros, gatesim, power, mutants, parasitics, corners,
+         drc, exceptions, constrained, sdc, routing, goals
+   N/A   frozen, rebuilt, antenna, levels, faults
+   FAIL  ir: both rails pass (VDD 2.35% at macro L1, VSS 2.07%); only the
+         pending row, which no longer applies, failed
+   FAIL  clocks: clk port skew 65.9 ps (SS) and 58.9 ps (TT) against 58.8 ps,
+         one of 244 port registers (front.lane_a[5].lane.row_sum[1])
+   OPEN  slack: setup func and mbist SS -17.7 ps (1 endpoint), hold capture
+         FF -13.6 ps (53 endpoints); shift passes at both corners
+   OPEN  electrical: 6 pins over 320 ps at SS (worst 355 ps)
+   OPEN  rtl: 2,423 registers and 1,174 macro inputs differ
+   figures: power_mw=71.818 setup_slack_ns=-0.017687 hold_slack_ns=-0.01364
+            cell_area_um2=19492 wire_length_um=9.6092e+05
+
+The sign-off drc and routing checks pass although the flow's router
+reported 247 violations at the end of the ECO route. The rtl miss is not
+the flop naming: synthesis names the registers of unpacked arrays with a
+flattened bit index (aggregate.entry_cover[0][10]_reg holds the RTL's
+entry_cover[1][2]), so 486 netlist flops and 631 RTL registers find no
+partner.
+
+Own scripts on the final layout:
+
+.. code-block:: text
+
+   scan-sim          PASS, 49,228 bits checked, 441 s
+   check-ir-shift    PASS, VDD 1.01% at macro L1, VSS 0.90% at macro L0 (limit
+                     3%), 453,725 pins annotated from the shift simulation
+   check-clock-tree  func SS: insertion 342.1 ps (pass), skew 114.0 ps (fail,
+                     at most 80); func FF 194.2 ps and 67.1 ps; every scan
+                     group passes at both corners
+
+The shift IR maps are images/route3_ir_shift_VDD.png and
+images/route3_ir_shift_VSS.png. Not run on this layout: the functional IR
+map (``make workload-vcd check-ir-func``), check-slvt, check-start-chains,
+check-shift-exceptions and the reset simulation of the final netlist.

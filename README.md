@@ -84,19 +84,21 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Open: the second full pass (runs/route-2.rst) reaches GDS with no router violations and meets
-setup in every mode and corner, including shift (review finding R8). Its sign-off checks were run
-in parts and are not all passed: hold misses at the fast corner (func -14.3 ps, capture -61.1 ps),
-18 slew misses, static IR 2.73% against 2.4%, and the rtl check. Clock-pin slew, port skew,
-equivalence, crossings and structure pass. The clk tree meets the 350 ps insertion limit and misses
-the 80 ps skew limit (92.9 ps). Shift IR with the shift simulation's activity is 1.13% (limit 3%). gatesim, mutants,
-DRC and LVS were not run on this layout, and no full `signoff run` of it is on record yet.
-`signoff/pending` lists every open item with its figure.
+Open: the third full pass (runs/route-3.rst) reaches GDS, and the full `signoff run` of it
+(signoff-3) passes 23 checks, among them drc, lvs, routing, equiv, crossings, gatesim, mutants,
+coverage, power (71.8 mW) and sdc. It is not signed off. Setup misses by 17.7 ps on one endpoint
+at SS after the ECO routed the whole design again, capture hold misses by 13.6 ps at FF, 6 pins
+exceed the 320 ps slew limit, one port register's clock arrives 65.9 ps from the mean against
+58.8, and the rtl check fails because synthesis names the registers of unpacked arrays with a
+flattened bit index. The ir check now passes (2.35% VDD, 2.07% VSS) and its pending row is
+removed. The clk tree meets the 350 ps insertion limit and misses the 80 ps skew limit
+(114.0 ps at SS). Shift IR with the shift simulation's activity on every cell pin is 1.01%
+(limit 3%). `signoff/pending` lists every open item with its figure.
 
 `make check-shift-exceptions` proves the shift-mode exceptions by constant propagation. It stands
 beside the own scripts that `make signoff` runs.
 
 RTL freeze: the RTL of commit f3ddcfb (with the later model-only change to the macro fault
-hook) is frozen. Its synthesis gives 95,716 cells and 26,062 um2 including 12,816 um2 of macros,
+hook) is frozen. Its synthesis gives 96,167 cells and 26,115 um2 including 12,816 um2 of macros (run route-3),
 and the outline that follows at 53% starting utilization and 1.3:1 is a core of 256.5 x 196.32 um
 (die 260.8 x 200.6 um). Later RTL changes need a reason from a report, a review or a failing test.
