@@ -50,10 +50,9 @@ foreach corner {slow fast} {
 set clean [expr {[sta::worst_slack -min -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0}]
 if {$clean && $changed == 0} {
     puts $summary "setup and hold met in mission mode and hold in capture mode: the routed layout goes on unchanged"
-    puts $summary "router violations 0"
     close $summary
-    puts [read [open $reports/eco_summary.rpt]]
-    write_db $eco/$::env(DESIGN).odb
+    close [open $eco/changed_nets.txt w]
+    write_db $eco/repaired.odb
     exit
 }
 
@@ -95,82 +94,29 @@ foreach inst [$block getInsts] {
 set removed [expr {[array size cells] + $added - [llength [$block getInsts]]}]
 puts $summary "cells added $added, resized $resized, removed $removed"
 
-# Route the changes. With few changed cells, only the nets on them and on their row
-# neighbours lose their wires, and the router keeps the rest. On route-2 the router then
-# stopped on a pin without access point elsewhere (DRT-1231), so with many changed cells,
-# or when that happens, every signal wire goes and the design is routed again from new
-# global routes.
-proc destroy_wires {block names} {
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# The changed nets lose their wires here and are routed in a session of their own
+# (flow/eco_route.tcl), which can be repeated when the router stops on a pin without access
+# point. Row neighbours keep their wires: on route-3, rerouting them as well (3,256 nets) left
+# the router with 8,035 violations after its first pass and did not prevent that stop.
+set names {}
+foreach inst [changed_cells $block] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set names [$net getName] 1
         }
     }
 }
-proc signal_nets {insts} {
-    set names {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set names [$net getName] 1
-            }
-        }
-    }
-    return [dict keys $names]
-}
-proc reroute_all {block reports} {
-    set names {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            lappend names [$net getName]
-        }
-    }
-    destroy_wires $block $names
-    global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt -verbose
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
-set changed [changed_cells $block]
-if {[llength $changed] > 500} {
-    puts $summary "[llength $changed] cells changed: every net rerouted"
-    flush $summary
-    reroute_all $block $reports
-} else {
-    set bin 2000
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-            lappend bins([$box yMin],$x) $inst
-        }
-    }
-    set neighbours {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        for {set x [expr {([$box xMin] - 500) / $bin}]} {$x <= ([$box xMax] + 500) / $bin} {incr x} {
-            if {![info exists bins([$box yMin],$x)]} continue
-            foreach other $bins([$box yMin],$x) {
-                set box2 [$other getBBox]
-                if {[$box2 xMax] >= [$box xMin] - 500 && [$box2 xMin] <= [$box xMax] + 500} {
-                    lappend neighbours $other
-                }
-            }
-        }
-    }
-    set names [signal_nets [concat $changed $neighbours]]
-    destroy_wires $block $names
-    puts $summary "nets rerouted [llength $names]"
-    flush $summary
-    global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt -verbose
-    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} error]} {
-        puts $summary "detailed routing of the changed nets stopped ($error): every net rerouted"
-        flush $summary
-        reroute_all $block $reports
+set names [dict keys $names]
+foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-set violations [detailed_route_num_drvs]
-write_db $eco/$::env(DESIGN).odb
-puts $summary "router violations $violations"
+set record [open $eco/changed_nets.txt w]
+puts $record [join $names \n]
+close $record
+puts $summary "nets to route again [llength $names]"
 close $summary
-puts [read [open $reports/eco_summary.rpt]]
+write_db $eco/repaired.odb

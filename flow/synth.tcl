@@ -24,8 +24,16 @@ read_slang -D SYNTHESIS --top $::env(DESIGN) -G LANES=$::env(LANES) --ignore-ass
     {*}[lsort [glob $::env(RTL_DIR)/*.v]]
 hierarchy -check -top $::env(DESIGN)
 
-# Flatten and run the coarse passes without ABC
-synth -flatten -top $::env(DESIGN) -noabc -run :fine
+# Flatten and map every RTL array to registers word by word before the coarse passes, whose
+# memory passes merge words into wide rows (memory_share) and then name each flop after the
+# row and a flattened bit, such as entry_cover[0][10] for entry_cover[1][2]. Mapped here,
+# each flop takes its word's name, as the RTL has it.
+synth -flatten -top $::env(DESIGN) -noabc -run :coarse
+yosys proc
+yosys flatten
+memory_collect
+memory_map
+synth -flatten -top $::env(DESIGN) -noabc -run coarse:fine
 
 # Map carry chains to Kogge-Stone adders, since ripple compares miss the period
 synth -top $::env(DESIGN) -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
