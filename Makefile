@@ -338,12 +338,14 @@ route: $(BUILD)/route/$(DESIGN).odb
 # rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
-		flow/eco_capture.tcl flow/eco_route.tcl flow/eco_route.sh $(BUILD)/route/$(DESIGN).odb)
+		flow/eco_capture.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/eco_route.sh \
+		$(BUILD)/route/$(DESIGN).odb)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco-extract,env EXTRACT_ODB=$(BUILD)/route/$(DESIGN).odb EXTRACT_SPEF=$(BUILD)/eco/routed.spef \
 		$(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,eco-capture,$(OPENROAD) flow/eco_capture.tcl)
+	$(call run,eco-setup,$(OPENROAD) flow/eco_setup.tcl)
 	@flow/eco_route.sh
 	@cat $(BUILD)/reports/eco_summary.rpt
 eco: $(BUILD)/eco/$(DESIGN).odb

@@ -44,6 +44,91 @@ foreach corner {slow fast} {
         }
     }
 }
+# Pins whose slew at the slow corner, on the routed wires, is within 10% of the limit. On
+# route-3, six pins behind two drivers reached 355 ps against 320 at sign-off, since the
+# earlier repairs judged those nets from estimates.
+set slew_margin 0.9
+proc slew_pins {limit file} {
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators -corner slow > $file
+    set pins {}
+    set record [open $file]
+    foreach line [split [read $record] \n] {
+        if {[string match "*VIOLATED*" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    close $record
+    return $pins
+}
+# the kit's Liberty limit, 320 ps, which the constraints leave as it is
+set slew_limit [expr {$slew_margin * 320.0}]
+set slew_pins [slew_pins $slew_limit $reports/eco_slew_before.rpt]
+puts "[llength $slew_pins] pins over $slew_limit ps of slew"
+if {[llength $slew_pins]} {
+    set clean 0
+}
+
+# The next larger drive of a cell in its family and Vt, among the cells that repair may use
+proc next_drive {master_name} {
+    if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[LRS])$} $master_name -> prefix drive fraction \
+        fast suffix]} {
+        return ""
+    }
+    set current [expr {$drive + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[LRS])$} $name -> p d f - s]
+                || $p ne $prefix || $s ne $suffix || $f ne ""} continue
+            set skip 0
+            foreach pattern $::env(DONT_USE) {
+                if {[string match $pattern $name]} {
+                    set skip 1
+                }
+            }
+            if {$skip || $d <= $current} continue
+            if {$best eq "" || $d < $best_drive} {
+                set best $name
+                set best_drive $d
+            }
+        }
+    }
+    return $best
+}
+
+# Size up the driver of each slow net, up to three steps
+proc upsize_slew_drivers {block limit file} {
+    set sized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach pin [slew_pins $limit $file] {
+            set cut [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] 1
+                }
+            }
+        }
+        if {![dict size $drivers]} break
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            set larger [next_drive [[$inst getMaster] getName]]
+            if {$larger ne "" && ![$inst isDoNotTouch]} {
+                puts "slew: $name [[$inst getMaster] getName] -> $larger"
+                replace_cell $name $larger
+                incr sized
+            }
+        }
+    }
+    return $sized
+}
+
 if {!$clean} {
     repair_timing -hold -hold_margin 10 -verbose
 
@@ -51,11 +136,18 @@ if {!$clean} {
     # in addDirtyNet), and the routes that it reads from a routed database reach only some
     # pins, which stops rebuffering and buffer removal (RSZ-0074). Setup is therefore
     # repaired after a global route, by sizing, Vt swaps and pin swaps alone.
-    if {[sta::worst_slack -max -corner slow] < 0} {
+    if {[sta::worst_slack -max -corner slow] < 0 || [llength $slew_pins]} {
         set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
         global_route -congestion_iterations 100 -verbose
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-            -skip_gate_cloning -verbose
+        set sized [upsize_slew_drivers $block $slew_limit $reports/eco_slew.rpt]
+        set summary [open $reports/eco_summary.rpt a]
+        puts $summary "slew: [llength $slew_pins] pins over [format %.0f $slew_limit] ps, $sized drivers sized up,\
+            [llength [slew_pins $slew_limit $reports/eco_slew_after.rpt]] pins over after"
+        close $summary
+        if {[sta::worst_slack -max -corner slow] < 0} {
+            repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+                -skip_gate_cloning -verbose
+        }
     }
 
     # Legalize the new and resized cells alone
