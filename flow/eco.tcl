@@ -16,11 +16,27 @@ foreach corner {slow fast} {
     read_spef -corner $corner $eco/routed.spef
 }
 
+# Move port registers whose clock arrives far from the mean to a nearer leaf (flow/port_clock.tcl),
+# then read the parasitics again: a moved pin takes no wire from the stale extraction of its
+# new leaf, and the ECO routes both leaves again
+source flow/port_clock.tcl
+set summary [open $reports/eco_summary.rpt w]
+set port_nets [balance_port_registers 40 30 $summary 1]
+close $summary
+set record [open $eco/port_clock_nets.txt w]
+puts $record [join [lsort -unique $port_nets] \n]
+close $record
+if {[llength $port_nets]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco/routed.spef
+    }
+}
+
 # Estimate the nets that the repair changes from their placement
 est::set_parasitics_src placement
 
 # Report timing before the repair
-set summary [open $reports/eco_summary.rpt w]
+set summary [open $reports/eco_summary.rpt a]
 puts $summary "before repair, routed layout extracted, mission mode"
 write_stage_summary $summary route
 close $summary

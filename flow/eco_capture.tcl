@@ -51,7 +51,7 @@ set clean [expr {[sta::worst_slack -min -corner slow] >= 0 && [sta::worst_slack 
 if {$clean && $changed == 0} {
     puts $summary "setup and hold met in mission mode and hold in capture mode: the routed layout goes on unchanged"
     close $summary
-    close [open $eco/changed_nets.txt w]
+    file copy -force $eco/port_clock_nets.txt $eco/changed_nets.txt
     write_db $eco/repaired.odb
     exit
 }
@@ -107,6 +107,14 @@ foreach inst [changed_cells $block] {
         }
     }
 }
+# and the clock leaves that port registers moved between in mission mode
+set record [open $eco/port_clock_nets.txt]
+foreach name [split [string trim [read $record]] \n] {
+    if {$name ne ""} {
+        dict set names $name 1
+    }
+}
+close $record
 set names [dict keys $names]
 foreach name $names {
     set net [$block findNet $name]

@@ -30,8 +30,26 @@ if {[sta::worst_slack -max -corner slow] < 0} {
     # nets that have no wires
     set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
     global_route -congestion_iterations 100 -verbose
+
+    # Routing the unrouted nets leaves every net on placement estimates (on route-3 the
+    # session then read +51.8 ps of setup and -32.8 ps of hold): read the extracted
+    # parasitics again
+    foreach corner {slow fast} {
+        read_spef -corner $corner $eco/routed.spef
+    }
+    puts $summary [format "after global routing, extracted parasitics read again: slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+    flush $summary
+
+    # Hold buffers keep their size and Vt: a faster one gives back the hold that capture mode needs
+    set hold_buffers [get_cells -quiet hold*]
+    set_dont_touch $hold_buffers
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal \
         -skip_gate_cloning -verbose
+    unset_dont_touch $hold_buffers
+    if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
+        repair_timing -hold -hold_margin 5 -verbose
+    }
 
     # the routed layout's cells
     set record [open $eco/route_cells.txt]
@@ -72,6 +90,13 @@ if {[sta::worst_slack -max -corner slow] < 0} {
             }
         }
     }
+    set record [open $eco/port_clock_nets.txt]
+    foreach name [split [string trim [read $record]] \n] {
+        if {$name ne ""} {
+            dict set names $name 1
+        }
+    }
+    close $record
     set record [open $eco/changed_nets.txt w]
     puts $record [join [dict keys $names] \n]
     close $record

@@ -62,7 +62,7 @@ about 20 minutes on 15 cores.
 | `make cts` | clock trees and repair | flow/cts.tcl |
 | `make global-route` | global routing and repair on the global routes in mission mode | flow/route_global.tcl |
 | `make route` | hold repair in capture mode on the global routes, detailed routing | flow/route.tcl |
-| `make eco` | extraction, then repair on the extracted parasitics in mission mode and hold repair in capture mode, and rerouting of the changes | flow/extract.tcl, flow/eco.tcl, flow/eco_capture.tcl |
+| `make eco` | extraction; mission mode: port registers moved to clock leaves nearer the mean, hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of the changed nets alone, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/port_clock.tcl, flow/eco.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make handoff` | LEF, Liberty per corner and the views in build/flow/handoff | flow/views.tcl |
 | `make signoff` | the whole flow, the sign-off command, the own scripts and the views | |
