@@ -23,9 +23,12 @@ if {[file exists $eco/access_pins.txt]} {
     set record [open $eco/access_pins.txt]
     foreach pin [split [string trim [read $record]] \n] {
         if {$pin eq ""} continue
-        set pin [string map {\\ ""} $pin]
+        # the router prints the name as the database holds it, brackets escaped
         set cut [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$cut - 1}]]]]
+        }
         if {$inst eq "NULL"} {
             error "access pin $pin: no such instance"
         }
