@@ -1,7 +1,7 @@
 # Routing of the nets that the ECO changed, on the routed layout. The other nets keep their
-# wires. When the router stops on a pin without access point (DRT-1231), the Makefile names
-# the pin in access_pins.txt and runs this session again, which then takes the wires of that
-# pin's net away as well.
+# wires. When the router stops on a pin without access point (DRT-1231) or on a net that it
+# finds broken (DRT-0206), flow/eco_route.sh names the pin in access_pins.txt or the net in
+# broken_nets.txt and runs this session again, which then takes that net's wires away as well.
 source flow/kit.tcl
 set build $::env(BUILD)
 set reports $build/reports
@@ -41,6 +41,17 @@ if {[file exists $eco/access_pins.txt]} {
     }
     close $record
 }
+# nets that the router found broken after a pass (DRT-0206), named by the Makefile likewise
+if {[file exists $eco/broken_nets.txt]} {
+    set record [open $eco/broken_nets.txt]
+    foreach name [split [string trim [read $record]] \n] {
+        if {$name ne ""} {
+            lappend names $name
+            lappend pins $name
+        }
+    }
+    close $record
+}
 set names [lsort -unique $names]
 foreach name $names {
     set net [$block findNet $name]
@@ -52,7 +63,7 @@ foreach name $names {
     }
 }
 set summary [open $reports/eco_summary.rpt a]
-puts $summary "routing [llength $names] nets, [llength $pins] of them for pins without access point"
+puts $summary "routing [llength $names] nets, [llength $pins] of them for pins without access point or broken"
 flush $summary
 
 if {[llength $names]} {
