@@ -115,8 +115,9 @@ whose run has not been made is marked planned.
        enable 0 in shift. The capture clocks are related.
      - sign-off timing in shift and capture at both corners, and
        ``make check-shift-exceptions`` (fails with ``scan_en`` low)
-     - run route-3: shift setup and hold met at both corners; capture hold
-       -13.6 ps at FF (53 endpoints) open, against -61.1 ps on route-2
+     - closed on run route-4 (signoff-4): shift and capture setup +934 ps,
+       shift hold +8.1 ps and capture hold +5.2 ps at FF; route-3 left
+       capture hold at -13.6 ps
    * - R9
      - A core reset after a failed MBIST cleared done and the fail flags,
        and a TAP read within the next 80 ns saw done with no failure.
@@ -163,8 +164,8 @@ whose run has not been made is marked planned.
        clocked collar registers in the logic band. Budget 307 ps.
      - ``make check-clock-tree``, per clock and group at the slow and fast
        corners on the extracted final layout
-     - run route-3: insertion 342.1 ps passes, clk skew 114.0 ps at SS
-       open (92.9 ps on route-2); every scan group passes
+     - run route-4: clk at SS insertion 372.4 ps and skew 114.0 ps open
+       (route-3: 342.1 ps and 114.0 ps); clk at FF and every scan group pass
    * - R14
      - The cell budget left out about 6,500 macro-input and 3,400 shift hold
        buffers and undercounted the aggregation flops.

@@ -6,6 +6,10 @@ corner (SS) with 5% OCV and the specification's uncertainty; hold is the worse
 of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
+It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-4, on
+route-4) and not edited.
+
 .. list-table::
    :header-rows: 1
 
@@ -79,3 +83,13 @@ macros (12,816 um2).
      - 247 (router)
      - 19,717
      - 148,331 cells and 144,580 fill
+   * - route-4
+     - 02537e4
+     - GDS, sign-off signoff-4
+     - +4.1 (sign-off)
+     - 0
+     - +5.2 (capture FF, sign-off)
+     - 0
+     - 0 (router); 10 open nets (sign-off lvs)
+     - 19,796
+     - 149,369 cells and 144,224 fill

@@ -14,21 +14,21 @@ measured it. Run records are in `runs/`, and `runs/README.rst` holds the table o
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | -11.9 ps at placement (ideal clocks); -5.3 ps after routing, extracted | place-2 (f3ddcfb), signoff-1 |
-| Hold at SS and FF | slack >= 0 | -24.6 ps (SS), -38.5 ps (FF) after routing | signoff-1 |
-| Shift mode setup | slack >= 0 | -258 ps between scan groups (review finding R8 open) | signoff-1 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +4.1 ps at SS on the final layout, extracted (m_axis_tready to out.pin_data[38]) | route-4 (02537e4), signoff-4 |
+| Hold at SS and FF | slack >= 0 | +8.1 ps (func, FF); worst of every mode +5.2 ps (capture, FF) | signoff-4 |
+| Shift and capture timing | slack >= 0 | shift and capture setup +934 ps, shift hold +8.1 ps, capture hold +5.2 ps (R8) | signoff-4 |
 | Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload` (CI) |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 50,000 planned, 150,000 ceiling | 96,013 synthesized | synth-1, place-2 |
-| Starting utilization, outline | 53%, 1.3:1 | 52.8%, core 256.5 x 196.32 um | place-2 |
-| Clock insertion delay, clk | <= 350 ps | 456 ps at SS on the routed layout (shift groups 413 to 447 ps) | route-1 |
-| Clock skew, clk and each group | <= 80 ps | 84 ps for clk, 51 to 65 ps per group | route-1 |
-| SLVT share | <= 28% of instances | 0% | place-2 |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,056 flops | dft (doc/scan_chains.txt) |
-| Global-route overflow, DRC, LVS | none | none, DRC and LVS clean | route-1, signoff-1 |
-| Static IR drop, functional | <= 2.4% at the workload's power | not measured yet | |
-| Static IR drop, shift | <= 3% | 1.1% with a stand-in activity on the placed design | own script, estimate |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; misses in signoff/pending | signoff-1 |
+| Cells | about 50,000 planned, 150,000 ceiling | 96,117 synthesized; 149,369 placed without fill | route-4 |
+| Starting utilization, outline | 53%, 1.3:1 | 52.83%, core 256.5 x 196.32 um | route-4, `make check-start-chains` |
+| Clock insertion delay, clk and each group | <= 350 ps | clk 372.4 ps at SS (misses), 210.2 ps at FF; scan groups 267.8 to 328.5 ps at SS | route-4, `make check-clock-tree` |
+| Clock skew, clk and each group | <= 80 ps | clk 114.0 ps at SS (misses), 63.8 ps at FF; scan groups 12.4 to 35.1 ps at SS | route-4, `make check-clock-tree` |
+| SLVT share | <= 28% of instances | 0% | route-4, `make check-slvt` |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops | route-4 (doc/scan_chains.txt), `make check-start-chains` |
+| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc passes; lvs and routing fail on 10 open nets left by the ECO route | route-4, signoff-4 |
+| Static IR drop, functional | <= 2.4% at the workload's power | 2.35% VDD (at macro L1), 2.06% VSS at 71.87 mW; own map 2.22% and 1.91% | signoff-4, `make check-ir-func` |
+| Static IR drop, shift | <= 3% | 1.02% VDD, 0.90% VSS with the shift simulation's activity | route-4, `make check-ir-shift` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (slack, electrical and rtl now pass); lvs, routing, parasitics fail on 10 open nets, clocks on clock-pin slew at TT; misses in signoff/pending | signoff-4 |
 
 ## What you need
 
@@ -84,21 +84,22 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Open: the third full pass (runs/route-3.rst) reaches GDS, and the full `signoff run` of it
-(signoff-3) passes 23 checks, among them drc, lvs, routing, equiv, crossings, gatesim, mutants,
-coverage, power (71.8 mW) and sdc. It is not signed off. Setup misses by 17.7 ps on one endpoint
-at SS after the ECO routed the whole design again, capture hold misses by 13.6 ps at FF, 6 pins
-exceed the 320 ps slew limit, one port register's clock arrives 65.9 ps from the mean against
-58.8, and the rtl check fails because synthesis names the registers of unpacked arrays with a
-flattened bit index. The ir check now passes (2.35% VDD, 2.07% VSS) and its pending row is
-removed. The clk tree meets the 350 ps insertion limit and misses the 80 ps skew limit
-(114.0 ps at SS). Shift IR with the shift simulation's activity on every cell pin is 1.01%
-(limit 3%). `signoff/pending` lists every open item with its figure.
+Open: the fourth full pass (runs/route-4.rst) reaches GDS, and the full `signoff run` of it
+(signoff-4) passes 21 checks. Setup, hold in every mode and corner, slews, the rtl check (every
+flop now carries its RTL name) and port skew pass, which they did not on route-3. It is not
+signed off: the ECO route left 10 untouched nets open although the router reported no
+violation (lvs, routing and parasitics fail on them), and 37 clock pins exceed the 60 ps clock
+slew limit at TT (106.8 ps, on a level-2 tree net that drives registers directly). The own
+scripts: the clk tree misses its limits at SS (insertion 372.4 ps against 350, skew 114.0 ps
+against 80) and passes at FF and in every scan group; the reset simulation of the final netlist
+leaves scan_out unknown after reset (the chains' last flops have no reset), and the RTL's
+passes; SLVT share, starting utilization, chain balance, shift exceptions, the scan shift
+simulation and shift IR pass. `signoff/pending` lists every open item with its figure.
 
 `make check-shift-exceptions` proves the shift-mode exceptions by constant propagation. It stands
 beside the own scripts that `make signoff` runs.
 
 RTL freeze: the RTL of commit f3ddcfb (with the later model-only change to the macro fault
-hook) is frozen. Its synthesis gives 96,167 cells and 26,115 um2 including 12,816 um2 of macros (run route-3),
+hook) is frozen. Its synthesis gives 96,117 cells and 26,095 um2 including 12,816 um2 of macros (run route-4),
 and the outline that follows at 53% starting utilization and 1.3:1 is a core of 256.5 x 196.32 um
 (die 260.8 x 200.6 um). Later RTL changes need a reason from a report, a review or a failing test.
