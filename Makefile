@@ -338,7 +338,8 @@ route: $(BUILD)/route/$(DESIGN).odb
 # rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
-		flow/port_clock.tcl flow/eco_capture.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/eco_route.sh \
+		flow/port_clock.tcl flow/clock_slew.tcl flow/scan_out_gate.tcl flow/eco_nets.tcl flow/eco_capture.tcl flow/eco_setup.tcl \
+		flow/eco_route.tcl flow/eco_route.sh \
 		$(BUILD)/route/$(DESIGN).odb)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call run,eco-extract,env EXTRACT_ODB=$(BUILD)/route/$(DESIGN).odb EXTRACT_SPEF=$(BUILD)/eco/routed.spef \

@@ -41,18 +41,33 @@ puts $summary "before repair, routed layout extracted, mission mode"
 write_stage_summary $summary route
 close $summary
 
-# Record each cell's master, place and status for the capture-mode session
-set record [open $eco/route_cells.txt w]
+# Record each cell's master, place and status, and each net's pins, for the later sessions
+source flow/eco_nets.tcl
+record_layout $block $eco/route_cells.txt $eco/route_nets.txt
 foreach inst [$block getInsts] {
-    puts $record [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-close $record
+
+# Scan outputs low outside scan mode (flow/scan_out_gate.tcl)
+source flow/scan_out_gate.tcl
+set scan_gates [gate_scan_outputs $block]
+global_connect
+set summary [open $reports/eco_summary.rpt a]
+puts $summary "scan outputs: $scan_gates gated with scan_mode"
+close $summary
+
+# Clock pins over 60 ps at the slow corner get cluster buffers (flow/clock_slew.tcl), ahead of
+# the timing repair, which then sees their clock arrivals
+source flow/clock_slew.tcl
+set summary [open $reports/eco_summary.rpt a]
+set clock_buffers [repair_clock_pin_slew $block 60 25 16 BUFx12f_ASAP7_75t_L $summary]
+puts $summary "clock pins: $clock_buffers cluster buffers inserted"
+close $summary
 
 # Repair setup at the slow corner, then hold at both corners with a margin. The routed wires
 # stay in place, so the repair times every net that it leaves alone from the extracted
 # parasitics; the new nets are estimated from wire loads, and the margin covers that.
-set clean 1
+set clean [expr {$clock_buffers == 0 && $scan_gates == 0}]
 foreach corner {slow fast} {
     foreach side {max min} {
         if {[sta::worst_slack -$side -corner $corner] < 0} {

@@ -51,7 +51,17 @@ set clean [expr {[sta::worst_slack -min -corner slow] >= 0 && [sta::worst_slack 
 if {$clean && $changed == 0} {
     puts $summary "setup and hold met in mission mode and hold in capture mode: the routed layout goes on unchanged"
     close $summary
-    file copy -force $eco/port_clock_nets.txt $eco/changed_nets.txt
+    source flow/eco_nets.tcl
+    set names [eco_changed_nets $block $eco]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set record [open $eco/changed_nets.txt w]
+    puts $record [join $names \n]
+    close $record
     write_db $eco/repaired.odb
     exit
 }
@@ -98,24 +108,8 @@ puts $summary "cells added $added, resized $resized, removed $removed"
 # (flow/eco_route.tcl), which can be repeated when the router stops on a pin without access
 # point. Row neighbours keep their wires: on route-3, rerouting them as well (3,256 nets) left
 # the router with 8,035 violations after its first pass and did not prevent that stop.
-set names {}
-foreach inst [changed_cells $block] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set names [$net getName] 1
-        }
-    }
-}
-# and the clock leaves that port registers moved between in mission mode
-set record [open $eco/port_clock_nets.txt]
-foreach name [split [string trim [read $record]] \n] {
-    if {$name ne ""} {
-        dict set names $name 1
-    }
-}
-close $record
-set names [dict keys $names]
+source flow/eco_nets.tcl
+set names [eco_changed_nets $block $eco]
 foreach name $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {

@@ -74,29 +74,17 @@ if {[sta::worst_slack -max -corner slow] < 0} {
     }
     check_placement -verbose
 
-    # Every net on a cell that differs from the routed layout loses its wires
+    # Every net on a cell that differs from the routed layout, and every net whose pins
+    # differ, loses its wires (flow/eco_nets.tcl)
+    source flow/eco_nets.tcl
     set names {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]
-            && [lindex $cells($name) 1] eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set names [$net getName] 1
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
+    foreach name [eco_changed_nets $block $eco] {
+        dict set names $name 1
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    set record [open $eco/port_clock_nets.txt]
-    foreach name [split [string trim [read $record]] \n] {
-        if {$name ne ""} {
-            dict set names $name 1
-        }
-    }
-    close $record
     set record [open $eco/changed_nets.txt w]
     puts $record [join [dict keys $names] \n]
     close $record
