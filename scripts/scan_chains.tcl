@@ -30,9 +30,33 @@ proc output_of {inst} {
     return ""
 }
 
-# Follow a net forward through buffers and inverters (hold buffers included) to the
-# SI pins and scan_out ports it reaches, with the number of inversions on the way
+# The nets that carry scan_mode: its port net and the outputs of the buffers behind it
+proc mode_nets {block} {
+    set nets {}
+    set queue [list [[$block findBTerm scan_mode] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match -nocase "BUF*" [[$inst getMaster] getName]]} continue
+            set output [output_of $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+set mode_nets [mode_nets $block]
+
+# Follow a net forward through buffers and inverters (hold buffers included), and through
+# the AND2 gates that hold scan_out low outside scan mode (their other input is scan_mode,
+# high while the chains shift), to the SI pins and scan_out ports it reaches, with the
+# number of inversions on the way
 proc scan_loads {net} {
+    global mode_nets
     set found {}
     set queue [list $net 0]
     while {[llength $queue]} {
@@ -52,7 +76,11 @@ proc scan_loads {net} {
                 }
                 continue
             }
-            if {[llength [inputs_of $inst]] != 1} continue
+            set inputs [inputs_of $inst]
+            if {[llength $inputs] == 2 && [string match -nocase "AND2*" [$master getName]]} {
+                set other [lindex $inputs [expr {[lsearch $inputs $iterm] == 0 ? 1 : 0}]]
+                if {[$other getNet] eq "NULL" || ![dict exists $mode_nets [[$other getNet] getName]]} continue
+            } elseif {[llength $inputs] != 1} continue
             set output [output_of $inst]
             if {$output eq "" || [$output getNet] eq "NULL"} continue
             set flip [string match -nocase "INV*" [$master getName]]
