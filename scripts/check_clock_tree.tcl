@@ -68,6 +68,11 @@ if {$parasitics eq "extract"} {
     puts "Extracting parasitics from the routed layout"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # Timed straight from the extraction, the latest clk sink of route-5a read 372.6 ps; from
+    # the same extraction written out and read back, as the flow and sign-off read theirs,
+    # 447.1 ps. The clocks are timed from the file.
+    write_spef $out_dir/extracted_$corner.spef
+    read_spef $out_dir/extracted_$corner.spef
 } elseif {$parasitics eq "estimate"} {
     puts "Estimating wires from placement (clock nets on M5): no routed layout yet"
     source $::env(PLATFORM_DIR)/setRC.tcl
