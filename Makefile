@@ -149,6 +149,7 @@ check-reset-bad:
 
 # clock insertion delay and skew, one session for each mode and corner
 check-clock-tree:
+	@mkdir -p $(OWNCHECK)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 		$(OWN_ENV) CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 		PARASITICS=$(CLOCK_PARASITICS) INSERTION_MAX_PS=350 SKEW_MAX_PS=80 OUT_DIR=$(OWNCHECK)/clock \

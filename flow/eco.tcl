@@ -16,11 +16,28 @@ foreach corner {slow fast} {
     read_spef -corner $corner $eco/routed.spef
 }
 
+# Record each cell's master, place and status, and each net's pins, before any change, for
+# the later sessions (flow/eco_nets.tcl)
+source flow/eco_nets.tcl
+record_layout $block $eco/route_cells.txt $eco/route_nets.txt
+foreach inst [$block getInsts] {
+    set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Report timing before the repair
+set summary [open $reports/eco_summary.rpt w]
+puts $summary "before repair, routed layout extracted, mission mode"
+write_stage_summary $summary route
+close $summary
+
+# Estimate the nets that the ECO changes from their placement
+est::set_parasitics_src placement
+
 # Move port registers whose clock arrives far from the mean to a nearer leaf (flow/port_clock.tcl),
 # then read the parasitics again: a moved pin takes no wire from the stale extraction of its
 # new leaf, and the ECO routes both leaves again
 source flow/port_clock.tcl
-set summary [open $reports/eco_summary.rpt w]
+set summary [open $reports/eco_summary.rpt a]
 set port_nets [balance_port_registers 40 30 $summary 1]
 close $summary
 set record [open $eco/port_clock_nets.txt w]
@@ -30,22 +47,7 @@ if {[llength $port_nets]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $eco/routed.spef
     }
-}
-
-# Estimate the nets that the repair changes from their placement
-est::set_parasitics_src placement
-
-# Report timing before the repair
-set summary [open $reports/eco_summary.rpt a]
-puts $summary "before repair, routed layout extracted, mission mode"
-write_stage_summary $summary route
-close $summary
-
-# Record each cell's master, place and status, and each net's pins, for the later sessions
-source flow/eco_nets.tcl
-record_layout $block $eco/route_cells.txt $eco/route_nets.txt
-foreach inst [$block getInsts] {
-    set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    est::set_parasitics_src placement
 }
 
 # Scan outputs low outside scan mode (flow/scan_out_gate.tcl)
@@ -60,7 +62,7 @@ close $summary
 # the timing repair, which then sees their clock arrivals
 source flow/clock_slew.tcl
 set summary [open $reports/eco_summary.rpt a]
-set clock_buffers [repair_clock_pin_slew $block 60 25 16 BUFx12f_ASAP7_75t_L $summary]
+set clock_buffers [repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_L $summary]
 puts $summary "clock pins: $clock_buffers cluster buffers inserted"
 close $summary
 

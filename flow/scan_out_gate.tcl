@@ -2,7 +2,8 @@
 # their outputs were unknown after reset on the final netlist (route-4's four-state reset
 # simulation), where the RTL drives them low. Each scan_out port's driving buffer gives way to
 # an AND2 of the chain's last output and scan_mode, in the buffer's place; the detailed
-# placement that follows legalizes it. Returns the number of gates.
+# placement that follows legalizes it, and
+# scan_mode reaches the gates through a chain of buffers. Returns the number of gates.
 proc gate_scan_outputs {block} {
     set db [ord::get_db]
     set and_master [$db findMaster AND2x2_ASAP7_75t_R]
@@ -19,6 +20,7 @@ proc gate_scan_outputs {block} {
         error "scan_mode has no input buffer"
     }
     set gated 0
+    set gates {}
     foreach bterm [$block getBTerms] {
         if {![string match {scan_out*} [$bterm getName]]} continue
         set net [$bterm getNet]
@@ -38,9 +40,33 @@ proc gate_scan_outputs {block} {
         $gate setPlacementStatus PLACED
         odb::dbInst_destroy $driver
         [$gate findITerm A] connect $data
-        [$gate findITerm B] connect $mode_driven
         [$gate findITerm Y] connect $net
+        lappend gates [list $gate $x $y]
         incr gated
+    }
+    # scan_mode reaches the gates through a chain of buffers along the edge, one for each four
+    # gates: a single net along the 190 um of scan ports had 386 ps of slew on the routed
+    # layout (sign-off electrical, run route-5a) against 320
+    set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+    set previous $mode_driven
+    set gates [lsort -integer -index 1 $gates]
+    for {set first 0} {$first < [llength $gates]} {incr first 4} {
+        set group [lrange $gates $first [expr {$first + 3}]]
+        set sum_x 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+        }
+        set index [expr {$first / 4}]
+        set buffer [odb::dbInst_create $block $buffer_master scan_mode_buffer$index]
+        set chain_net [odb::dbNet_create $block scan_mode_chain$index]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [lindex [lindex $group 0] 2]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $chain_net
+        foreach entry $group {
+            [[lindex $entry 0] findITerm B] connect $chain_net
+        }
+        set previous $chain_net
     }
     return $gated
 }
