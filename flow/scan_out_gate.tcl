@@ -1,8 +1,9 @@
 # Scan outputs held low outside scan mode. The chains end on data registers without reset, so
 # their outputs were unknown after reset on the final netlist (route-4's four-state reset
-# simulation), where the RTL drives them low. Each scan_out port's driving buffer gives way to
-# an AND2 of the chain's last output and scan_mode, in the buffer's place; the detailed
-# placement that follows legalizes it, and
+# simulation), where the RTL drives them low. Each scan_out port's buffer is now driven by an
+# AND2 of the chain's last output and scan_mode, placed at the buffer, which stays at the port
+# (sign-off's electrical check wants a buffer at every port: route-5a replaced it and failed
+# port_buffers); the detailed placement that follows legalizes the gate, and
 # scan_mode reaches the gates through a chain of buffers. Returns the number of gates.
 proc gate_scan_outputs {block} {
     set db [ord::get_db]
@@ -36,11 +37,13 @@ proc gate_scan_outputs {block} {
         set data [[$driver findITerm A] getNet]
         lassign [$driver getLocation] x y
         set gate [odb::dbInst_create $block $and_master scan_out_gate$gated]
+        set gated_net [odb::dbNet_create $block scan_out_gated$gated]
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        odb::dbInst_destroy $driver
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $gated_net
         [$gate findITerm A] connect $data
-        [$gate findITerm Y] connect $net
+        [$gate findITerm Y] connect $gated_net
         lappend gates [list $gate $x $y]
         incr gated
     }
