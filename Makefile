@@ -386,6 +386,13 @@ ci-flow:
 	BUILD=$(CI_BUILD) $(OPENROAD) flow/dft.tcl > $(CI_BUILD)/dft.log 2>&1 || { tail -20 $(CI_BUILD)/dft.log; exit 1; }
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(CI_BUILD)/dft/$(DESIGN).odb --out build/ci/early
 
+# picture of the final routed layout (runs/images holds the one of the last recorded run)
+.PHONY: final-image
+final-image:
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(BUILD)/reports/final_layout.png \
+		openroad -gui -no_init -threads $(THREADS) flow/final_image.tcl > $(BUILD)/reports/final_image.log 2>&1
+	@ls -l $(BUILD)/reports/final_layout.png
+
 # ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode ----
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
