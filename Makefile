@@ -308,7 +308,7 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 # ---- Clock tree, routing and the final views ----
 # global-route is the routing stage's first session, global routing and repair in mission
 # mode, so that overflow and timing can be judged before the long detailed route.
-.PHONY: cts global-route route eco final gds
+.PHONY: cts global-route route eco touchup final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
@@ -352,9 +352,23 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@cat $(BUILD)/reports/eco_summary.rpt
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+# hold touch-up on the ECO's routed layout, extracted, routed in a build folder of its own
+$(BUILD)/touchup/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,touchup,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco_touchup.tcl \
+		flow/eco_nets.tcl flow/eco_route.tcl flow/eco_route.sh $(BUILD)/eco/$(DESIGN).odb)
+$(BUILD)/touchup/eco/$(DESIGN).odb: $(BUILD)/touchup/inputs.sha
+	@mkdir -p $(BUILD)/touchup/eco
+	$(call run,touchup-extract,env EXTRACT_ODB=$(BUILD)/eco/$(DESIGN).odb \
+		EXTRACT_SPEF=$(BUILD)/touchup/eco/routed.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,touchup-func,env TOUCHUP_MODE=func $(OPENROAD) flow/eco_touchup.tcl)
+	$(call run,touchup-capture,env TOUCHUP_MODE=capture $(OPENROAD) flow/eco_touchup.tcl)
+	@BUILD=$(BUILD)/touchup flow/eco_route.sh
+	@cat $(BUILD)/touchup/reports/eco_summary.rpt
+touchup: $(BUILD)/touchup/eco/$(DESIGN).odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/touchup/eco/$(DESIGN).odb FORCE
 	$(call stamp,final,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
-		$(BUILD)/eco/$(DESIGN).odb)
+		$(BUILD)/touchup/eco/$(DESIGN).odb)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call run,final,$(OPENROAD) flow/finish.tcl)
 	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)

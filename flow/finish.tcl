@@ -5,7 +5,7 @@ set build $::env(BUILD)
 set reports $build/reports
 set final $build/final
 file mkdir $final $reports
-read_db $build/eco/$::env(DESIGN).odb
+read_db $build/touchup/eco/$::env(DESIGN).odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -53,9 +53,11 @@ foreach corner {slow fast} {
 set summary [open $reports/final_summary.rpt w]
 write_stage_summary $summary final
 write_clock_summary $summary $::env(SCAN_GROUPS)
-set eco_summary [open $reports/eco_summary.rpt]
-puts $summary [lsearch -inline [split [read $eco_summary] "\n"] "router violations*"]
-close $eco_summary
+foreach {stage file} [list ECO $reports/eco_summary.rpt touch-up $build/touchup/reports/eco_summary.rpt] {
+    set eco_summary [open $file]
+    puts $summary "$stage: [lsearch -inline [split [read $eco_summary] "\n"] "router violations*"]"
+    close $eco_summary
+}
 close $summary
 puts [read [open $reports/final_summary.rpt]]
 report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack \
