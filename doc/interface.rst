@@ -115,7 +115,8 @@ which changes the throughput but nothing at the ports.
      - out
      - 16
      - ``scan_clkN``
-     - chain outputs, meaningful in shift only
+     - chain outputs, meaningful in shift only; held low while ``scan_mode``
+       is low (an AND2 with ``scan_mode`` at each port, added by the ECO stage)
    * - ``tap_trst_n``
      - in
      - 1

@@ -7,8 +7,8 @@ of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
-It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-4, on
-route-4) and not edited.
+It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-5, on
+route-5) and not edited.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +93,23 @@ route-4) and not edited.
      - 0 (router); 10 open nets (sign-off lvs)
      - 19,796
      - 149,369 cells and 144,224 fill
+   * - route-5a
+     - 1a92d8b
+     - ECO on route-4's routed layout, GDS, sign-off signoff-5a
+     - +2.6 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0 (router); 0 open nets; 8 slew misses on the scan-output gates
+     - 19,801
+     - 149,407 cells and 144,213 fill
+   * - route-5
+     - 9341702
+     - ECO and touch-up on route-4's routed layout, GDS, sign-off signoff-5: SIGNOFF PASS
+     - +5.8 (sign-off)
+     - 0
+     - +3.4 (capture FF, sign-off)
+     - 0
+     - 0 (router and sign-off drc); 0 open nets
+     - 19,814
+     - 149,586 cells and 144,161 fill

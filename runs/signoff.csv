@@ -2,16 +2,16 @@ name,figure,value
 nlm,bench_cycles,7633
 nlm,bench_latency_bound_cycles,69
 nlm,bench_target_cycles,38.087
-nlm,cell_area_um2,19570.6
+nlm,cell_area_um2,19588.7
 nlm,core_area_um2,50356.1
 nlm,die_area_um2,52330.9
 nlm,excepted_endpoints,39896
 nlm,exceptions,33
-nlm,hold_slack_ns,0.005213
+nlm,hold_slack_ns,0.003427
 nlm,max_delays_ns,25.176
 nlm,period_ns,1.176
-nlm,power_mw,71.8665
-nlm,setup_slack_ns,0.004074
+nlm,power_mw,71.9215
+nlm,setup_slack_ns,0.005774
 nlm,synth_cells,96106
-nlm,timed_endpoints,158890
-nlm,wire_length_um,977751
+nlm,timed_endpoints,158858
+nlm,wire_length_um,978122
