@@ -164,9 +164,9 @@ whose run has not been made is marked planned.
        clocked collar registers in the logic band. Budget 307 ps.
      - ``make check-clock-tree``, per clock and group at the slow and fast
        corners on the extracted final layout
-     - open. Run route-5a, with the script timing the extraction as a file
-       (runs/route-5.rst): clk at SS insertion 489.8 ps and skew 102.2 ps,
-       scan groups at SS 434.3 to 487.2 ps of insertion; skew of every group
+     - open. Run route-5, with the script timing the extraction as a file
+       (runs/route-5.rst): clk at SS insertion 480.3 ps and skew 92.9 ps,
+       scan groups at SS 434.0 to 477.7 ps of insertion; skew of every group
        and everything at FF pass. The script's earlier figures (route-3
        342.1 ps, route-4 372.4 ps) were timed straight from an in-session
        extraction and read about 75 to 100 ps low.
