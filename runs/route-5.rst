@@ -218,10 +218,16 @@ Own scripts on route-5 (run from make on the final layout)
    check-start-chains      PASS  52.83%, 16 chains of 1,055 to 1,056 flops
    scan-sim                PASS  50,301 bits checked through every chain
    check-ir-shift          PASS  VDD 1.02%, VSS 0.90% (3%)
+   check-ir-func           maps  VDD 2.22%, VSS 1.91% (the limit is judged by
+                                 the sign-off ir check)
+   check-shift-exceptions  PASS  16,889 SE pins and 126 clock-gate SE pins at
+                                 1, 11 macro chip enables at 0
 
 The scan-chain description (doc/scan_chains.txt) regenerated from route-5's
 final database is unchanged. runs/images/route5_layout.png is the final
-routed layout (``make final-image``).
+routed layout (``make final-image``); the IR maps are
+runs/images/route5_ir_func_VDD.png, route5_ir_func_VSS.png,
+route5_ir_shift_VDD.png and route5_ir_shift_VSS.png.
 
 Open after route-5
 ------------------
