@@ -229,6 +229,12 @@ routed layout (``make final-image``); the IR maps are
 runs/images/route5_ir_func_VDD.png, route5_ir_func_VSS.png,
 route5_ir_shift_VDD.png and route5_ir_shift_VSS.png.
 
+``make handoff`` ran on route-5's final database: GDS, LEF, Liberty at SS
+and at FF (each written in a session of its own), netlist, SPEF of both
+corners, the SDC of every mode and the scan-chain description, in
+build/flow/handoff. The sign-off command and the own scripts ran side by side
+from their own make targets, not as one ``make signoff``.
+
 Open after route-5
 ------------------
 
