@@ -10,9 +10,9 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 ![Placed layout](runs/images/layout_small.png)
 
 The design is **signed off** by the sign-off command: `signoff run signoff/nlm.toml` on the
-final layout of run route-5 gives SIGNOFF PASS (run signoff-5, 28 checks pass). One of the
-specification's targets that the command does not measure is missed: the clock insertion delay at
-the slow corner (project's own script, below). The table gives the state of each target and the
+final layout of run route-5 gives SIGNOFF PASS (run signoff-5, 28 checks pass). Two of the
+specification's targets that the command does not measure are missed at the slow corner: the clock
+insertion delay and the clk skew (project's own script, below). The table gives the state of each target and the
 run that measured it. Run records are in `runs/`, and `runs/README.rst` holds the table of all
 runs.
 
