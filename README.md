@@ -9,12 +9,15 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Placed layout](runs/images/layout_small.png)
 
-The design is **signed off** by the sign-off command: `signoff run signoff/nlm.toml` on the
-final layout of run route-5 gives SIGNOFF PASS (run signoff-5, 28 checks pass). Two of the
+The design is **not signed off**. The sign-off command gives SIGNOFF PASS on the final layout of
+run route-5 (`signoff run signoff/nlm.toml`, run signoff-5, 28 checks pass), but two of the
 specification's targets that the command does not measure are missed at the slow corner: the clock
-insertion delay and the clk skew (project's own script, below). The table gives the state of each target and the
-run that measured it. Run records are in `runs/`, and `runs/README.rst` holds the table of all
-runs.
+insertion delay and the clk skew (project's own script, below). Those figures are nominal, without
+the 5% late derate that the specification applies at SS, so the derated figures are higher still.
+Also, `make signoff` has not yet run from a clean checkout, and the specification counts the design
+as signed off only after one such run passes with every own script. The table gives the state of
+each target and the run that measured it. Run records are in `runs/`, and `runs/README.rst` holds
+the table of all runs.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -94,11 +97,12 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Signed off: run route-5 (runs/route-5.rst) takes route-4's routed layout through a new ECO and a
-hold touch-up on the extracted layout, and the full `signoff run` of it (signoff-5) gives SIGNOFF
-PASS. The ECO now reroutes every net whose pins changed (route-4's ten open nets were pin swaps),
-splits the clock nets whose pins were over 60 ps of slew, and holds scan_out low outside scan
-mode, so that the reset simulation of the final netlist passes.
+Not signed off. Run route-5 (runs/route-5.rst) takes route-4's routed layout through a new ECO
+and a hold touch-up on the extracted layout, and the full `signoff run` of it (signoff-5) gives
+SIGNOFF PASS. The ECO now reroutes every net whose pins changed (route-4's ten open nets were pin
+swaps), splits the clock nets whose pins were over 60 ps of slew, and holds scan_out low outside
+scan mode, so that the reset simulation of the final netlist passes. The own clock script fails,
+and no `make signoff` has run from a clean checkout, so the design is not signed off.
 
 Open: the clock insertion delay at SS misses 350 ps (clk 480.3 ps, scan groups up to 477.7 ps),
 and the clk skew at SS misses 80 ps (92.9 ps). Up to route-4 the own clock script timed an
