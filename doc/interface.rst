@@ -116,7 +116,7 @@ which changes the throughput but nothing at the ports.
      - 16
      - ``scan_clkN``
      - chain outputs, meaningful in shift only; held low while ``scan_mode``
-       is low (an AND2 with ``scan_mode`` at each port, added by the ECO stage)
+       is low (an AND2 with ``scan_mode`` at each port, added by the DFT stage)
    * - ``tap_trst_n``
      - in
      - 1

@@ -249,11 +249,21 @@ set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] test_
 [$inverter findITerm Y] connect $mode_low
 $inverter setLocation $entry_x $entry_y
 $inverter setPlacementStatus PLACED
-# Buffer clk and each scan clock at its port, ahead of the muxes
+
+# Stop on a database without the clock Vt's cells. The floorplan stage brings them in,
+# so a database made before they joined the kit needs the flow run again from there.
+set input_master [$db findMaster BUFx16f_ASAP7_75t_$::env(CLOCK_VT)]
+set mux_master [$db findMaster AO22x2_ASAP7_75t_$::env(CLOCK_VT)]
+if {$input_master eq "NULL" || $mux_master eq "NULL"} {
+    error "the placed database has no $::env(CLOCK_VT) cells for the test clock muxes and clock input buffers"
+}
+
+# Buffer clk and each scan clock at its port, ahead of the muxes. Each net takes a name
+# apart from its buffer's, since a Verilog netlist cannot hold both under one name.
 foreach port {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     set port_net [[$block findBTerm $port] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${port}_input]
-    set net [odb::dbNet_create $block ${port}_input]
+    set buffer [odb::dbInst_create $block $input_master ${port}_input]
+    set net [odb::dbNet_create $block ${port}_input_net]
     $net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
@@ -264,15 +274,14 @@ foreach port {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     $buffer setLocation $entry_x $entry_y
     $buffer setPlacementStatus PLACED
 }
-set clock_net [$block findNet clk_input]
-set mux_master [$db findMaster AO22x2_ASAP7_75t_L]
+set clock_net [$block findNet clk_input_net]
 for {set group 0} {$group < $groups} {incr group} {
     set mux [odb::dbInst_create $block $mux_master test_clock_mux$group]
     set net [odb::dbNet_create $block test_clock$group]
     $net setSigType CLOCK
     [$mux findITerm A1] connect $clock_net
     [$mux findITerm A2] connect $mode_low
-    [$mux findITerm B1] connect [$block findNet scan_clk${group}_input]
+    [$mux findITerm B1] connect [$block findNet scan_clk${group}_input_net]
     [$mux findITerm B2] connect $mode_net
     [$mux findITerm Y] connect $net
     $mux setLocation $entry_x $entry_y
@@ -340,6 +349,8 @@ puts "Cloned $clones clock gates"
 # Stitch the chains from scan_in to scan_out. SI takes the previous flop's QN, so
 # the stored value inverts at every hop.
 set tie_nets {}
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set gates {}
 for {set c 0} {$c < $chain_count} {incr c} {
     set previous [[$block findBTerm "scan_in\[$c\]"] getNet]
     foreach inst [lindex $chains $c] {
@@ -353,7 +364,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
         set previous [$output getNet]
     }
 
-    # Drive scan_out from the last flop in place of the RTL's constant, through the port buffer where there is one
+    # Drive scan_out from the last flop through an AND2 with scan_mode, which holds the port
+    # low outside scan mode as the RTL does, so that the netlist's scan outputs are known
+    # after reset. The gate feeds the port buffer where there is one; sign-off wants a
+    # buffer at every port.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate$c]
+    set gated_net [odb::dbNet_create $block scan_out_gated$c]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm Y] connect $gated_net
     set port_net [[$block findBTerm "scan_out\[$c\]"] getNet]
     set driver [driver_through_buffers $port_net]
     set port_driver ""
@@ -370,15 +388,48 @@ for {set c 0} {$c < $chain_count} {incr c} {
         }
         lappend tie_nets [$buffer_input getNet]
         $buffer_input disconnect
-        $buffer_input connect $previous
+        $buffer_input connect $gated_net
+        lassign [$port_driver getLocation] x y
     } else {
         if {$port_driver ne ""} {
             lappend tie_nets $port_net
         }
         set bterm [$block findBTerm "scan_out\[$c\]"]
         $bterm disconnect
-        $bterm connect $previous
+        $bterm connect $gated_net
+        set x [[$bterm getBBox] xMin]
+        set y $entry_y
     }
+
+    # Stand the gate at the port
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend gates [list $gate $x $y]
+}
+
+# Feed scan_mode to the gates through a chain of buffers along the south edge, one for
+# every four gates. A single net along the 190 um of scan ports had 386 ps of slew on
+# the routed layout of route-5a, against the 320 ps limit.
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set previous $mode_net
+set gates [lsort -integer -index 1 $gates]
+for {set first 0} {$first < [llength $gates]} {incr first 4} {
+    set group [lrange $gates $first [expr {$first + 3}]]
+    set sum_x 0
+    foreach entry $group {
+        incr sum_x [lindex $entry 1]
+    }
+    set index [expr {$first / 4}]
+    set buffer [odb::dbInst_create $block $buffer_master scan_mode_buffer$index]
+    set net [odb::dbNet_create $block scan_mode_chain$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    foreach entry $group {
+        [[lindex $entry 0] findITerm B] connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [lindex $group 0 2]
+    $buffer setPlacementStatus PLACED
+    set previous $net
 }
 
 # Remove the tie cells that only served scan_out
@@ -409,14 +460,15 @@ for {set c 0} {$c < $chain_count} {incr c} {
         -buffer_name scan_input$c -net_name scan_input$c
 }
 
-# Legalize the new and moved cells
+# Legalize the new and moved cells and connect their supply pins
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Report the groups and chains
 set summary [open $reports/dft_summary.rpt w]
 puts $summary "stage dft"
-puts $summary "scan flops $flop_count, clock gates cloned $clones"
+puts $summary "scan flops $flop_count, clock gates cloned $clones, scan outputs gated with scan_mode [llength $gates]"
 for {set group 0} {$group < $groups} {incr group} {
     lassign [dict get $stripe_edges $group] west east
     set lengths {}

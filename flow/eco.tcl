@@ -33,43 +33,19 @@ close $summary
 # Estimate the nets that the ECO changes from their placement
 est::set_parasitics_src placement
 
-# Move port registers whose clock arrives far from the mean to a nearer leaf (flow/port_clock.tcl),
-# then read the parasitics again: a moved pin takes no wire from the stale extraction of its
-# new leaf, and the ECO routes both leaves again
-source flow/port_clock.tcl
-set summary [open $reports/eco_summary.rpt a]
-set port_nets [balance_port_registers 40 30 $summary 1]
-close $summary
-set record [open $eco/port_clock_nets.txt w]
-puts $record [join [lsort -unique $port_nets] \n]
-close $record
-if {[llength $port_nets]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $eco/routed.spef
-    }
-    est::set_parasitics_src placement
-}
-
-# Scan outputs low outside scan mode (flow/scan_out_gate.tcl)
-source flow/scan_out_gate.tcl
-set scan_gates [gate_scan_outputs $block]
-global_connect
-set summary [open $reports/eco_summary.rpt a]
-puts $summary "scan outputs: $scan_gates gated with scan_mode"
-close $summary
-
-# Clock pins over 60 ps at the slow corner get cluster buffers (flow/clock_slew.tcl), ahead of
-# the timing repair, which then sees their clock arrivals
+# Check the clock pins against 60 ps at the slow corner on the routed wires. The clock-tree
+# stage builds the tree to that limit, so this normally finds nothing; a pin over it gets a
+# cluster buffer (flow/clock_slew.tcl) ahead of the timing repair.
 source flow/clock_slew.tcl
 set summary [open $reports/eco_summary.rpt a]
-set clock_buffers [repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_L $summary]
+set clock_buffers [repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_$::env(CLOCK_VT) $summary]
 puts $summary "clock pins: $clock_buffers cluster buffers inserted"
 close $summary
 
 # Repair setup at the slow corner, then hold at both corners with a margin. The routed wires
 # stay in place, so the repair times every net that it leaves alone from the extracted
 # parasitics; the new nets are estimated from wire loads, and the margin covers that.
-set clean [expr {$clock_buffers == 0 && $scan_gates == 0}]
+set clean [expr {$clock_buffers == 0}]
 foreach corner {slow fast} {
     foreach side {max min} {
         if {[sta::worst_slack -$side -corner $corner] < 0} {
