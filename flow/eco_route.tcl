@@ -52,6 +52,67 @@ if {[file exists $eco/broken_nets.txt]} {
     }
     close $record
 }
+
+# Take the wires off the kept nets that end on one of their own pins at a global-routing
+# cell edge, away from a via. The detailed router cuts wires at its workers' edges, which
+# lie on these cell edges, and a later worker that holds such an end but none of the pin's
+# access points stops on DRT-1231.
+set grid [$block getGCellGrid]
+set edge_x [dict create]
+set edge_y [dict create]
+foreach x [$grid getGridX] {
+    dict set edge_x $x 1
+}
+foreach y [$grid getGridY] {
+    dict set edge_y $y 1
+}
+set routed [dict create]
+foreach name $names {
+    dict set routed $name 1
+}
+set edge_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} {
+        continue
+    }
+
+    # collect the wire's points on cell edges and the points of its vias
+    set ends {}
+    set vias [dict create]
+    set point {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            lassign $point x y
+            if {[dict exists $edge_x $x] || [dict exists $edge_y $y]} {
+                lappend ends [[$decoder getLayer] getName] $x $y
+            }
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            dict set vias $point 1
+        }
+    }
+
+    # keep the points that lie on a pin of the net
+    set hit 0
+    foreach {layer x y} $ends {
+        if {[dict exists $vias [list $x $y]]} continue
+        foreach iterm [$net getITerms] {
+            foreach shape [$iterm getGeometries] {
+                lassign $shape pin_layer rect
+                if {[$pin_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax]
+                    && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                    set hit 1
+                }
+            }
+        }
+    }
+    if {$hit} {
+        lappend edge_nets [$net getName]
+        lappend names [$net getName]
+    }
+}
 set names [lsort -unique $names]
 foreach name $names {
     set net [$block findNet $name]
@@ -63,7 +124,8 @@ foreach name $names {
     }
 }
 set summary [open $reports/eco_summary.rpt a]
-puts $summary "routing [llength $names] nets, [llength $pins] of them for pins without access point or broken"
+puts $summary "routing [llength $names] nets, [llength $pins] of them for pins without access point or broken,\
+    [llength $edge_nets] ending on a pin at a cell edge"
 flush $summary
 
 if {[llength $names]} {
