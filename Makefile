@@ -147,15 +147,27 @@ check-reset-bad:
 	@grep -q "unknown: loader.pending_w" $(OWNCHECK)/reset/bad.log
 	@echo "reset_sim failed on the RTL without a core reset, as it must"
 
-# clock insertion delay and skew, one session for each mode and corner
+# clock insertion delay and skew with the constraints' derates, nominal figures beside them,
+# one session for each mode and corner; CLOCK_PARASITICS is extract, global, estimate or a SPEF
+CLOCK_OUT ?= $(OWNCHECK)/clock
 check-clock-tree:
-	@mkdir -p $(OWNCHECK)
+	@mkdir -p $(CLOCK_OUT)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
+		log=$(CLOCK_OUT)/$${mode}_$$corner.log; \
 		$(OWN_ENV) CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-		PARASITICS=$(CLOCK_PARASITICS) INSERTION_MAX_PS=350 SKEW_MAX_PS=80 OUT_DIR=$(OWNCHECK)/clock \
-		openroad -no_init -exit -threads 1 scripts/check_clock_tree.tcl > $(OWNCHECK)/clock_$${mode}_$$corner.log 2>&1 \
-		|| status=1; grep "^  \|^PASS\|^FAIL\|^check_clock_tree\|parasitics\|Estimating\|Extracting" \
-		$(OWNCHECK)/clock_$${mode}_$$corner.log; done; done; exit $$status
+		PARASITICS=$(CLOCK_PARASITICS) INSERTION_MAX_PS=350 SKEW_MAX_PS=80 OUT_DIR=$(CLOCK_OUT) \
+		openroad -no_init -exit -threads 1 scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+		grep "^Reading\|^  \|^PASS\|^FAIL\|^check_clock_tree\|parasitics\|Estimating\|Extracting" $$log; \
+		grep -q "^check_clock_tree $$mode $$corner: PASS" $$log || status=1; done; done; exit $$status
+
+# the same on the clock-tree stage's database and on the global routes
+.PHONY: check-clock-tree-cts check-clock-tree-global
+check-clock-tree-cts:
+	@$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(BUILD)/cts/$(DESIGN).odb \
+		CLOCK_PARASITICS=estimate CLOCK_OUT=$(OWNCHECK)/clock-cts
+check-clock-tree-global:
+	@$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(BUILD)/route-global/$(DESIGN).odb \
+		CLOCK_PARASITICS=global CLOCK_OUT=$(OWNCHECK)/clock-global
 
 # The clock check must fail on the placed database, which has no clock tree yet
 check-clock-tree-bad:
@@ -164,8 +176,9 @@ check-clock-tree-bad:
 		INSERTION_MAX_PS=350 SKEW_MAX_PS=80 OUT_DIR=$(OWNCHECK)/clock-bad \
 		openroad -no_init -exit -threads 1 scripts/check_clock_tree.tcl > $(OWNCHECK)/clock_bad.log 2>&1; then \
 		echo "check_clock_tree passed a database without a clock tree"; exit 1; fi
-	@grep "^FAIL" $(OWNCHECK)/clock_bad.log
-	@grep -q "^FAIL clk_insertion" $(OWNCHECK)/clock_bad.log
+	@grep "^FAIL\|^  clk\|^    derated\|^    nominal" $(OWNCHECK)/clock_bad.log
+	@grep -q "^check_clock_tree func SS: FAIL" $(OWNCHECK)/clock_bad.log
+	@grep -q "^FAIL clk_insertion: [0-9.]* ps derated" $(OWNCHECK)/clock_bad.log
 	@echo "check_clock_tree failed on the database without a clock tree, as it must"
 
 # shift exceptions: scan flops and clock gates in test state, macros disabled
@@ -310,7 +323,8 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 # mode, so that overflow and timing can be judged before the long detailed route.
 .PHONY: cts global-route route eco touchup final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
-	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl $(BUILD)/dft/$(DESIGN).odb)
+	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl flow/clock_tree.tcl \
+		flow/port_clock.tcl flow/clock_slew.tcl $(BUILD)/dft/$(DESIGN).odb)
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_summary.rpt
@@ -339,7 +353,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 # rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
-		flow/port_clock.tcl flow/clock_slew.tcl flow/scan_out_gate.tcl flow/eco_nets.tcl flow/eco_capture.tcl flow/eco_setup.tcl \
+		flow/clock_slew.tcl flow/eco_nets.tcl flow/eco_capture.tcl flow/eco_setup.tcl \
 		flow/eco_route.tcl flow/eco_route.sh \
 		$(BUILD)/route/$(DESIGN).odb)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
@@ -409,16 +423,58 @@ final-image:
 
 # ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode ----
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
+.PHONY: handoff check-views check-views-bad
 handoff: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
+	VIEW_CORNER=slow VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
+	VIEW_CORNER=fast VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_*.spef $(HANDOFF)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc \
 		constraints/common.sdc constraints/tap.sdc $(HANDOFF)/
 	cp doc/scan_chains.txt $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# The views against the block they were written from: the abstract's pins against the block's
+# pins and the floorplan's edges, and the model's setup, hold and clock-to-output on both
+# streams against the block's own timing, with the block and the model each timed in a
+# session of its own for each corner
+VIEWS_DIR   ?= $(HANDOFF)
+VIEWS_ODB   ?= $(FINAL_ODB)
+VIEWS_CHECK ?= $(OWNCHECK)/views
+VIEWS_TOLERANCE_PS ?= 3
+VIEWS_BLOCK = VIEWS_ODB=$(VIEWS_ODB) TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) CHECK_SIDE=block \
+	openroad -no_init -exit -threads 1 scripts/check_views.tcl
+VIEWS_MODEL = VIEWS_ODB=$(VIEWS_ODB) TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) CHECK_SIDE=view \
+	sta -no_init -no_splash -threads 1 -exit scripts/check_views.tcl
+check-views:
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; for corner in slow fast; do \
+		VIEWS_DIR=$(VIEWS_DIR) OUT_DIR=$(VIEWS_CHECK) VIEW_CORNER=$$corner $(VIEWS_BLOCK) \
+			> $(VIEWS_CHECK)/block_$$corner.log 2>&1 || status=1; \
+		VIEWS_DIR=$(VIEWS_DIR) OUT_DIR=$(VIEWS_CHECK) VIEW_CORNER=$$corner $(VIEWS_MODEL) \
+			> $(VIEWS_CHECK)/view_$$corner.log 2>&1 || status=1; \
+		grep -h "^PASS\|^FAIL\|^check_views" $(VIEWS_CHECK)/block_$$corner.log; \
+		grep -h "^  \|^PASS\|^FAIL\|^check_views" $(VIEWS_CHECK)/view_$$corner.log; \
+		done; exit $$status
+
+# The check must fail on views whose abstract has s_axis_tvalid on the south edge and whose slow
+# model is the fast one
+BAD_VIEWS := $(VIEWS_CHECK)-bad/views
+check-views-bad:
+	@rm -rf $(VIEWS_CHECK)-bad && mkdir -p $(BAD_VIEWS)
+	sed '/PIN s_axis_tvalid/,/END s_axis_tvalid/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  100.008 0 100.032 0.084 ;/}' \
+		$(VIEWS_DIR)/nlm.lef > $(BAD_VIEWS)/nlm.lef
+	cp $(VIEWS_DIR)/nlm_FF.lib $(BAD_VIEWS)/nlm_SS.lib
+	@VIEWS_DIR=$(BAD_VIEWS) OUT_DIR=$(VIEWS_CHECK)-bad VIEW_CORNER=slow $(VIEWS_BLOCK) > $(VIEWS_CHECK)-bad/block.log 2>&1; \
+		block=$$?; \
+		VIEWS_DIR=$(BAD_VIEWS) OUT_DIR=$(VIEWS_CHECK)-bad VIEW_CORNER=slow $(VIEWS_MODEL) > $(VIEWS_CHECK)-bad/view.log 2>&1; \
+		view=$$?; \
+		if [ $$block -eq 0 ] && [ $$view -eq 0 ]; then echo "check_views passed the broken views"; exit 1; fi
+	@grep -h "^FAIL" $(VIEWS_CHECK)-bad/block.log
+	@grep -h "^  \|^FAIL" $(VIEWS_CHECK)-bad/view.log
+	@grep -q "^FAIL lef_pins" $(VIEWS_CHECK)-bad/block.log && grep -q "^FAIL lef_sides" $(VIEWS_CHECK)-bad/block.log && \
+		grep -q "^FAIL timing_SS" $(VIEWS_CHECK)-bad/view.log
+	@echo "check_views failed on the broken views, as it must"
 
 # ---- Sign-off: the whole flow from a clean checkout, the sign-off command and the own scripts ----
 # Every step runs even when an earlier one fails; the target fails at the end if any did.
@@ -426,10 +482,37 @@ FINAL := $(BUILD)/final/$(DESIGN)
 .PHONY: signoff
 signoff: $(FINAL).odb
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 4 || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j 10 --record || failed="$$failed signoff"; \
 	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
 	$(MAKE) scan-sim SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v || failed="$$failed scan-sim"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) mbist-sim || failed="$$failed mbist-sim"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) check-views || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# ---- MBIST simulation on the final netlist, through the TAP ----
+# IDCODE, a clean run, a stuck read bit in each macro in turn and core resets around the end of a
+# failing run, zero-delay in Icarus. The netlist is named by its absolute path, so that make
+# checks that it exists without remaking the flow that built it.
+MBIST_NETLIST ?= $(FINAL_NETLIST)
+MBIST_SIM     ?= $(OWNCHECK)/mbist
+.PHONY: mbist-sim mbist-sim-bad
+mbist-sim: $(abspath $(MBIST_NETLIST))
+	tests/mbist/run.sh $(MBIST_NETLIST) $(MBIST_SIM)
+
+# The simulation must fail on a netlist in which the collar of C1 checks the read data of C0, so
+# that a stuck bit in C1 reads as a pass. Only that fault runs.
+mbist-sim-bad: $(abspath $(MBIST_NETLIST))
+	@mkdir -p $(MBIST_SIM)-bad
+	sed -e '/^ *[A-Za-z0-9_]* \\mbist\.bank\[7\]\.collar\.word\[[0-9]*\]_reg /,/;/ s/\\C1\.rdata\[/\\C0.rdata[/' \
+		$(MBIST_NETLIST) > $(MBIST_SIM)-bad/miswired.v
+	@test $$(diff $(MBIST_NETLIST) $(MBIST_SIM)-bad/miswired.v | grep -c '^>') -eq 128 || \
+		{ echo "the miswired netlist does not move all 128 read bits of the C1 collar"; exit 1; }
+	@if tests/mbist/run.sh $(MBIST_SIM)-bad/miswired.v $(MBIST_SIM)-bad +first=7 +last=7 +no_reset_cases \
+		> $(MBIST_SIM)-bad/run.log 2>&1; then \
+		echo "the MBIST simulation passed a netlist whose C1 collar checks C0"; exit 1; fi
+	@grep "^\[part 1\] \(PASS\|FAIL\)\|^mbist simulation:" $(MBIST_SIM)-bad/run.log
+	@grep -q "^\[part 1\] FAIL fault in C1 " $(MBIST_SIM)-bad/run.log
+	@echo "the MBIST simulation failed on the miswired collar of C1, as it must"

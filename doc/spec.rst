@@ -531,7 +531,7 @@ description lists them with the reason.
    * - chains
      - 16 of 1,056 flops
    * - test clock multiplexers
-     - 4 LVT ``AO22x2`` at the clock entry
+     - 4 SLVT ``AO22x2`` at the clock entry
    * - clock gates
      - 77 from synthesis, 50 cloned per scan group
    * - registers outside the chains
@@ -655,43 +655,148 @@ script reports the worst drop in each corner of the die.
 Clocking
 ========
 
-The four test clock multiplexers sit at the clock entry, so the four group
-trees below them serve every mode. Each group's tree spans its own stripe,
-which keeps shift skew within a group. For ``clk`` the four trees are
-balanced to each other by delay at the roots of the nearer groups, and the
-farthest stripe and the far SRAM clock pins set the insertion delay. The
-clock path uses fast cells, because ASAP7 has no multiplexer cell and its RVT
-clock gate alone takes 54 to 86 ps at the slow corner.
+Every clock enters at the southwest corner, and the registers of each scan
+group fill one vertical stripe of the logic band and the channels above it
+(group 0 from x = 3 to 55 um, group 3 from x = 172 to 257 um). Group 3's far
+corner is about 290 um of wire from the clock pins, so the trunk to that
+stripe sets the insertion delay, and the distribution inside each stripe sets
+the skew. The tree is built by the clock-tree stage (``flow/cts.tcl``) from
+the floorplan and the registers' positions. The tree builder of the tool
+builds only the TAP clock's small tree.
 
-.. list-table:: Insertion budget, slow corner
+Structure
+---------
+
+The clock port buffers and the four test clock multiplexers stand at the
+clock entry. Each multiplexer passes ``clk`` in mission mode and its group's
+scan clock in test mode, so one trunk and one distribution serve every mode of
+a group. Multiplexers at the group roots would have needed a trunk for
+``clk`` and another for the scan clock to every root, twice the trunk wiring
+for the same delay, and the scan and mission paths would no longer share their
+latency.
+
+.. list-table:: Levels of the tree of one group
    :header-rows: 1
 
-   * - Stage
+   * - Level
      - Cell
-     - Delay
+     - Placement
+     - Count a group
+   * - clock port buffer
+     - ``BUFx16f``
+     - clock entry
+     - 1, shared
    * - test clock multiplexer
-     - SLVT ``AO22``
-     - 35 ps
-   * - trunk on M5 to the east stripe
-     - LVT ``BUFx12f``
-     - 115 ps
-   * - clock gate
-     - LVT ``ICGx4``
-     - 37 ps
-   * - local tree
-     - LVT buffers
-     - 120 ps
-   * - Total
-     -
-     - 307 ps
+     - ``AO22x2``
+     - clock entry
+     - 1
+   * - trunk
+     - ``BUFx16f``
+     - beside the multiplexer, then every 100 um or less, north and then east
+     - 3
+   * - root delay
+     - ``BUFx16f``
+     - at the root, as many as the group balance needs
+     - 0 to 4
+   * - root
+     - ``BUFx24``
+     - middle of the stripe's registers
+     - 1
+   * - tap
+     - ``BUFx16f``
+     - middles of the stripe's quadrants
+     - 4
+   * - subtap
+     - ``BUFx16f``
+     - middles of the quadrants' quadrants, split in parallel above eight loads
+     - 16 and more
+   * - gate
+     - ``ICGx2`` or ``ICGx4``, or a branch buffer for free-running registers
+     - middle of its registers
+     - 100 to 200
+   * - leaf
+     - ``BUFx6f`` or ``BUFx12f``
+     - middle of up to 20 registers
+     - about 300
 
-The specification allows 350 ps of insertion delay and 80 ps of skew for
-``clk`` and for each scan group, which leaves 43 ps of insertion margin in
-the budget. The test clock multiplexers were built as LVT ``AO22x2``. The
-clock tree stage (stage ``cts``) measures 495 ps of insertion delay and 81 ps
-of skew for ``clk`` at the slow corner, with group latencies from 414 to
-495 ps. Both figures are over the specification's limits, and this miss is
-open.
+Every cell of the clock path is SLVT. The tree has about 1,900 cells of some
+150,000 instances, which stays far below the 28% SLVT share. The trunks and
+the nets from the roots to the taps use a non-default rule of double width and
+spacing on M4 to M7, and the router takes their long runs to M5 and M6. Every
+trunk has the stage count of the longest, so the nearer groups keep most of
+its delay. The rest is made up by buffers ahead of their roots, as many as the
+measured gap between the groups' mean latencies needs at the clock-tree stage.
+
+The taps of a stripe are placed symmetrically around the root and the subtaps
+around their tap, so every branch of a level has the same length. Each
+register belongs to the subtap of its quadrant. A clock gate whose registers
+fall under several subtaps is copied for each subtap that holds eight or more
+of them, and each gate is split again into parts of up to 40 registers, each
+placed at the middle of its registers. Free-running registers pass a branch
+buffer at the level of the gates, so that gated and free registers pass the
+same number of stages. Each SRAM clock pin is fed from the nearest subtap of
+its group through two buffers, the level of a gate and a leaf, with the second
+one beside the pin.
+
+After the tree is built, the stage moves port registers that are clocked more
+than 40 ps from the mean of the port registers to a leaf nearer the mean, and
+splits any leaf whose clock pins see more than 60 ps of slew at the slow
+corner. Later stages do not change the tree.
+
+Budget
+------
+
+The budget is for the latest sink of group 3, with the 5% late derate of the
+sign-off at the slow corner, from the input of the clock port buffer. The
+driving cell that the constraints put on the clock port stands for the SoC's
+clock driver, and its delay is not counted.
+
+.. list-table:: Insertion budget at SS with the late derate
+   :header-rows: 1
+
+   * - Segment
+     - Delay
+   * - clock port buffer and the wire to the multiplexers
+     - 22 ps
+   * - test clock multiplexer
+     - 25 ps
+   * - trunk, three stages over 290 um
+     - 90 ps
+   * - root to taps, four branches of 53 um
+     - 40 ps
+   * - tap to subtaps
+     - 35 ps
+   * - subtap to gates
+     - 33 ps
+   * - gate to leaves
+     - 30 ps
+   * - leaf to registers
+     - 27 ps
+   * - Total
+     - 302 ps
+
+The far SRAM clock pin passes the same subtaps and then two buffers over
+about 70 um in place of the gate and the leaf (about 60 ps), so it arrives
+within a few picoseconds of the registers. The budget leaves 48 ps under the
+specification's 350 ps. The clock-tree stage estimates every clock wire as
+single-width M5, which reads the trunk at about 130 ps for group 3, so the
+stage's own figure is about 40 ps above the budget and the extracted layout
+decides.
+
+Skew comes from the leaves' different loads, the gate against the branch
+buffer, and the legalized positions of the taps. The budget is 45 ps within a
+group and 10 ps between the groups' means after the root delays, which leaves
+25 ps under the specification's 80 ps for ``clk``. A scan clock sees only its
+own group.
+
+Measured figures
+----------------
+
+``make check-clock-tree`` measures the insertion delay and skew of ``clk``
+and of each scan group at SS and FF, with the derates and without them, on the
+clock-tree stage's database (``make check-clock-tree-cts``), on the global
+routes (``make check-clock-tree-global``) and on the extracted final layout.
+The figures of each run are in its record in ``runs/``.
 
 
 Figures from the runs

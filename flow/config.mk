@@ -13,6 +13,8 @@ export LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export MACROS       = fakeram_256x128 fakeram7_64x28
 export VT_LIST     ?= L R
+# the clock path alone uses SLVT: test clock muxes, clock gates and clock buffers
+export CLOCK_VT    ?= SL
 
 # synthesis
 export CLOCK_PERIOD = 1176

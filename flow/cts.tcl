@@ -7,24 +7,26 @@ file mkdir $build/cts $reports
 read_db $build/dft/$::env(DESIGN).odb
 source flow/setup.tcl
 
+source flow/clock_tree.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set groups $::env(SCAN_GROUPS)
+set clock_vt $::env(CLOCK_VT)
 
-# Start the clk trees at the four test clock muxes. With clk on its port, the tree builder
-# also buffers the port net to the muxes, which sit beside the port, as a tree of its own
-# that spans the die and costs about 160 ps.
-create_clock -name clk -period 1176 [get_pins test_clock_mux*/Y]
-create_clock -name tap_tck -period 40000 [get_ports tap_tck]
-
-# Lock the test clock muxes at the clock entry, since the tree builder moves clock gates,
-# and with them the muxes, towards their sinks
-for {set group 0} {$group < $groups} {incr group} {
-    [$block findInst test_clock_mux$group] setPlacementStatus LOCKED
+# Move the clock gates to the clock Vt, keeping their drive
+set gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] eq "NULL"} continue
+    regexp {^(ICG[^_]*)_} [$master getName] -> family
+    $inst swapMaster [clock_master $family]
+    incr gates
 }
+puts "$gates clock gates on $clock_vt"
 
-# Take the SRAM clock pins off the group nets, since the tree builder would put them on a
-# macro tree of their own, clocked well ahead of the registers. They are hung on the
-# register tree afterwards.
+# Take the SRAM clock pins off the group nets. They get chains of their own from the
+# distribution once the register leaves are built.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -34,169 +36,370 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $macro_pins] SRAM clock pins"
 
-# Build the trees of the four group nets and tap_tck with LVT fast buffers
-set buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -apply_ndr none
-
-proc center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The sink clustering can leave a few registers in a leaf cluster far from the rest, whose
-# clock pins then see a slow edge at the end of a long wire (141.6 ps against 60 at the
-# typical corner in run route-1). The registers on a clock buffer's net that lie more than
-# 45 um from it get a buffer of their own at their center, driven from that buffer's input
-# net, so that they are clocked at the same level.
-proc split_far_sinks {limit_um} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    set limit [expr {int($limit_um * 1000)}]
-    set split 0
-    set moved 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        lassign [center [$driver getBBox]] driver_x driver_y
-        set far {}
-        foreach iterm [$net getITerms] {
-            set sink [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || ![$sink isSequential] || [$sink isBlock] || [$sink findMTerm GCLK] ne "NULL"} continue
-            lassign [center [[$iterm getInst] getBBox]] x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-                lappend far $iterm
-            }
-        }
-        if {![llength $far]} continue
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $far {
-            lassign [center [[$iterm getInst] getBBox]] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set buffer [odb::dbInst_create $block $master clock_split${split}_buffer]
-        set split_net [odb::dbNet_create $block clock_split$split]
-        $split_net setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-        [$buffer findITerm Y] connect $split_net
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $split_net
-        }
-        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $buffer setPlacementStatus PLACED
-        incr split
-        incr moved [llength $far]
-    }
-    puts "Split $moved far clock sinks off $split clock nets"
-}
-split_far_sinks 45
-
-# Give each SRAM its own clock buffer beside its clock pin, driven by the parent net of the
-# nearest register leaf buffer of its group, so that the macro is clocked with the registers
-foreach entry $macro_pins {
-    lassign $entry pin root_name
-    set leaves {}
-    set nets [list [$block findNet $root_name]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master findMTerm GCLK] ne "NULL"} continue
-            if {[$master isSequential] && ![$master isBlock]} {
-                incr registers
-            } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-        if {$registers} {
-            lappend leaves $net
-        }
-    }
-    lassign [center [$pin getBBox]] pin_x pin_y
-    set best ""
-    foreach net $leaves {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [center [[$iterm getInst] getBBox]] x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [$iterm getInst]
-                    set best_distance $distance
+# Find each group's stripe from the registers it clocks, directly or behind a clock gate.
+# The root stands at the middle of the stripe, four taps at the middles of its quadrants
+# and sixteen subtaps at the middles of theirs, so that every branch of a level has the
+# same length.
+proc register_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set gclk [$inst findITerm GCLK]
+        if {$gclk ne "NULL"} {
+            foreach load [[$gclk getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend points [center [[$load getInst] getBBox]]
                 }
             }
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend points [center [$inst getBBox]]
         }
     }
-    set macro [[$pin getInst] getName]
-    set name clock_[string map {.macro ""} $macro]
+    return $points
+}
+for {set group 0} {$group < $groups} {incr group} {
+    set points [register_points [$block findNet test_clock$group]]
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set count [llength $xs]
+    set x0 [lindex $xs [expr {$count / 50}]]
+    set x1 [lindex $xs [expr {$count - 1 - $count / 50}]]
+    set y0 [lindex $ys [expr {$count / 50}]]
+    set y1 [lindex $ys [expr {$count - 1 - $count / 50}]]
+    set root_x [expr {($x0 + $x1) / 2}]
+    set root_y [expr {($y0 + $y1) / 2}]
+    set step_x [expr {($x1 - $x0) / 4}]
+    set step_y [expr {($y1 - $y0) / 4}]
+    dict set stripes $group [list $root_x $root_y $step_x $step_y]
+    puts [format "group %d: %d registers from (%.1f, %.1f) to (%.1f, %.1f) um, root at (%.1f, %.1f) um" $group \
+        $count [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] \
+        [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+}
+proc tap_point {group tap} {
+    lassign [dict get $::stripes $group] x y step_x step_y
+    return [list [expr {$x + ($tap % 2 ? 1 : -1) * $step_x}] [expr {$y + ($tap / 2 ? 1 : -1) * $step_y}]]
+}
+proc subtap_point {group subtap} {
+    lassign [dict get $::stripes $group] x y step_x step_y
+    lassign [tap_point $group [expr {$subtap / 4}]] x y
+    set part [expr {$subtap % 4}]
+    return [list [expr {$x + ($part % 2 ? 1 : -1) * $step_x / 2}] [expr {$y + ($part / 2 ? 1 : -1) * $step_y / 2}]]
+}
+proc subtap_of {group x y} {
+    lassign [dict get $::stripes $group] root_x root_y
+    set tap [expr {($x >= $root_x ? 1 : 0) + ($y >= $root_y ? 2 : 0)}]
+    lassign [tap_point $group $tap] tap_x tap_y
+    return [expr {4 * $tap + ($x >= $tap_x ? 1 : 0) + ($y >= $tap_y ? 2 : 0)}]
+}
 
-    # Name the buffer apart from its net, since a Verilog netlist cannot hold a cell and a
-    # net of one name
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    set outline [[$pin getInst] getBBox]
-    if {$pin_x < ([$outline xMin] + [$outline xMax]) / 2} {
-        set x [expr {[$outline xMin] - 2000}]
-    } else {
-        set x [expr {[$outline xMax] + 500}]
+# Trunks run from the test clock muxes at the entry to the roots with a buffer beside the
+# mux and then one every 100 um or less. Every trunk is as long as the longest, so that the
+# groups match wire for wire at every corner and on every layer: it runs east along the
+# south edge, north to the root's height, and back west to the root where it has length to
+# spare.
+lassign [center [[$block findInst test_clock_mux0] getBBox]] entry_x entry_y
+set longest 0
+for {set group 0} {$group < $groups} {incr group} {
+    lassign [dict get $stripes $group] root_x root_y
+    set longest [expr {max($longest, abs($root_x - $entry_x) + abs($root_y - $entry_y))}]
+}
+set stages [expr {int(ceil($longest / (100.0 * $dbu)))}]
+puts "Trunks of $stages stages and a root, [expr {$longest / 1000.0}] um long"
+proc trunk_point {group fraction} {
+    global entry_x entry_y longest
+    lassign [dict get $::stripes $group] root_x root_y
+    set rise [expr {abs($root_y - $entry_y)}]
+    set turn_x [expr {($longest - $rise + $entry_x + $root_x) / 2.0}]
+    set along [expr {$longest * $fraction}]
+    set east [expr {$turn_x - $entry_x}]
+    if {$along <= $east} {
+        return [list [expr {$entry_x + $along}] $entry_y]
     }
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s clocked by %s, beside %s, %.1f um from the pin" $macro $name [$best getName] \
-        [expr {$best_distance / 1000.0}]]
+    if {$along <= $east + $rise} {
+        return [list $turn_x [expr {$entry_y + ($along - $east)}]]
+    }
+    return [list [expr {$turn_x - ($along - $east - $rise)}] $root_y]
+}
+
+set trunk_nets {}
+set leaves 0
+set gate_copies 0
+set branches 0
+set leaf_sets 0
+set subtap_splits 0
+for {set group 0} {$group < $groups} {incr group} {
+    set mux [$block findInst test_clock_mux$group]
+    set net [[$mux findITerm Y] getNet]
+    set loads [sink_items $net]
+    foreach item $loads {
+        [lindex $item 2] disconnect
+    }
+
+    # Find the middle of each subtap's registers
+    set subtap_points [dict create]
+    foreach item $loads {
+        set inst [[lindex $item 2] getInst]
+        set items [list $item]
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            set items [sink_items [[$inst findITerm GCLK] getNet]]
+        }
+        foreach sink $items {
+            lassign $sink x y
+            dict lappend subtap_points [subtap_of $group $x $y] [list $x $y]
+        }
+    }
+
+    # Build the trunk, the root, the taps, and the subtaps at the middles of their registers
+    lassign [dict get $stripes $group] root_x root_y
+    lappend trunk_nets $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lassign [trunk_point $group [expr {double($stage) / $stages}]] x y
+        set net [add_buffer clock_trunk${group}_$stage [clock_master BUFx16f] $net $x $y]
+        lappend trunk_nets $net
+    }
+    set root_net [add_buffer clock_root$group [clock_master BUFx24] $net $root_x $root_y]
+    lappend trunk_nets $root_net
+    for {set tap 0} {$tap < 4} {incr tap} {
+        lassign [tap_point $group $tap] x y
+        set tap_net [add_buffer clock_tap${group}_$tap [clock_master BUFx16f] $root_net $x $y]
+        lappend trunk_nets $tap_net
+        for {set part 0} {$part < 4} {incr part} {
+            set subtap [expr {4 * $tap + $part}]
+            lassign [subtap_point $group $subtap] x y
+            if {[dict exists $subtap_points $subtap]} {
+                lassign [centroid [dict get $subtap_points $subtap]] x y
+            }
+            dict set subtap_nets $group $subtap \
+                [add_buffer clock_subtap${group}_$subtap [clock_master BUFx16f] $tap_net $x $y]
+        }
+    }
+
+    # Sort the sinks by subtap. A clock gate whose registers span several subtaps is copied
+    # for each subtap that holds eight or more of them, and the rest join the nearest of those.
+    set free [dict create]
+    foreach item $loads {
+        lassign $item x y iterm
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+            dict lappend free [subtap_of $group $x $y] $item
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        set shares [dict create]
+        foreach sink [sink_items $gated] {
+            lassign $sink sx sy
+            dict lappend shares [subtap_of $group $sx $sy] $sink
+        }
+        set ranked [lsort -integer -decreasing -index 1 [lmap {part members} $shares {list $part [llength $members]}]]
+        set home [lindex $ranked 0 0]
+        set large [lmap entry $ranked {expr {[lindex $entry 1] >= 8 ? [lindex $entry 0] : [continue]}}]
+        set parts [dict create]
+        foreach {part members} $shares {
+            if {[llength $members] < 8} {
+                lassign [centroid $members] x y
+                set part $home
+                set best ""
+                foreach other $large {
+                    lassign [subtap_point $group $other] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$best eq "" || $distance < $best} {
+                        set best $distance
+                        set part $other
+                    }
+                }
+            }
+            dict lappend parts $part {*}$members
+        }
+
+        # Give each part of up to 40 registers a gate at its middle, above its leaves, and
+        # size the gate by its leaf count
+        set first 1
+        foreach {part members} $parts {
+            foreach chunk [bisect $members 40] {
+                if {$first} {
+                    set gate $inst
+                    set gate_net $gated
+                    set first 0
+                } else {
+                    set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$gate_copies"]
+                    set gate_net [odb::dbNet_create $block "[$gated getName]_part$gate_copies"]
+                    $gate_net setSigType CLOCK
+                    foreach pin {ENA SE} {
+                        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                    }
+                    [$gate findITerm GCLK] connect $gate_net
+                    incr gate_copies
+                }
+                [$gate findITerm CLK] connect [dict get $subtap_nets $group $part]
+                lassign [centroid $chunk] x y
+                place_at $gate $x $y
+                set count [build_leaves clock_leaf${group}_[incr leaf_sets] $gate_net $chunk 20]
+                $gate swapMaster [clock_master [expr {$count <= 1 ? "ICGx2" : "ICGx4"}]]
+                incr leaves $count
+            }
+        }
+    }
+
+    # Free-running sinks get leaves of up to 20 under branch buffers of up to six leaves,
+    # so that they pass as many stages as the gated ones
+    foreach {subtap members} $free {
+        set clusters [bisect $members 20]
+        set centers {}
+        set index 0
+        foreach cluster $clusters {
+            lappend centers [list {*}[centroid $cluster] $index]
+            incr index
+        }
+        foreach branch [bisect $centers 6] {
+            lassign [centroid $branch] x y
+            set size [expr {[llength $branch] <= 2 ? "BUFx6f" : ([llength $branch] <= 4 ? "BUFx12f" : "BUFx16f")}]
+            set branch_net [add_buffer clock_branch${group}_[incr branches] [clock_master $size] \
+                [dict get $subtap_nets $group $subtap] $x $y]
+            foreach center $branch {
+                incr leaves [build_leaves clock_leaf${group}_[incr leaf_sets] $branch_net \
+                    [lindex $clusters [lindex $center 2]] 20]
+            }
+        }
+    }
+
+    # Give each subtap a drive for its load count, and split one with more than twelve
+    # loads into parallel buffers of up to twelve
+    foreach {subtap net} [dict get $subtap_nets $group] {
+        set items [sink_items $net]
+        set buffer [$block findInst clock_subtap${group}_$subtap]
+        if {[llength $items] > 6} {
+            $buffer swapMaster [clock_master BUFx24]
+        }
+        if {[llength $items] <= 12} continue
+        set tap_net [[$buffer findITerm A] getNet]
+        set parts [lassign [bisect $items 12] kept]
+        set index 0
+        foreach part $parts {
+            lassign [centroid $part] x y
+            set size [expr {[llength $part] > 6 ? "BUFx24" : "BUFx16f"}]
+            set part_net [add_buffer clock_subtap${group}_${subtap}_[incr index] [clock_master $size] $tap_net $x $y]
+            foreach item $part {
+                [lindex $item 2] disconnect
+                [lindex $item 2] connect $part_net
+            }
+            incr subtap_splits
+        }
+    }
+}
+puts "$leaves leaves, $branches branch buffers, $gate_copies clock gate copies, $subtap_splits subtap splits"
+
+# Feed each SRAM from the nearest subtap of its group through a buffer beside its clock
+# pin. A second buffer, for the level of the register leaves, made the SRAMs the latest
+# sinks of their groups.
+foreach entry $macro_pins {
+    lassign $entry pin group_net
+    regexp {test_clock(\d+)} $group_net -> group
+    lassign [center [$pin getBBox]] pin_x pin_y
+    set best ""
+    foreach {subtap net} [dict get $subtap_nets $group] {
+        lassign [center [[$block findInst clock_subtap${group}_$subtap] getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+            set best_point [list $x $y]
+        }
+    }
+    lassign $best_point tap_x tap_y
+    set outline [[$pin getInst] getBBox]
+    set end_x [expr {$pin_x < ([$outline xMin] + [$outline xMax]) / 2 ? [$outline xMin] - 1500 : [$outline xMax] + 1500}]
+    set macro [string map {.macro ""} [[$pin getInst] getName]]
+    set net $best
+    set net [add_buffer clock_$macro [clock_master BUFx16f] $net $end_x $pin_y]
+    $pin connect $net
+    puts [format "%s clocked from %s, %.1f um away" $macro [$best getName] [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
 
-# Estimate the clock wires, which the estimate skips while the clocks are still ideal
+# Build the TAP clock's tree with the clock Vt
+create_clock -name tap_tck -period 40000 [get_ports tap_tck]
+set buffers [lmap size {BUFx4f BUFx6f BUFx12f} {string cat ${size}_ASAP7_75t_$clock_vt}]
+unset_dont_use [get_lib_cells [lmap name $buffers {string cat */ $name}]]
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_$clock_vt \
+    -sink_clustering_enable -sink_clustering_size 24 -repair_clock_nets -apply_ndr none
+set_dont_use [get_lib_cells [lmap name $buffers {string cat */ $name}]]
+detailed_placement
+
+# Time the trees with the flow's constraints
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_latency -clocks clk -include_internal_latency -digits 1 > $reports/cts_latency_built.rpt
 
-# Balance the four group trees for clk. Buffers at the roots of the nearer groups delay
-# them to the mean latency of the latest group, which serves capture mode too.
+# Balance the groups for clk by delay ahead of the nearer groups' roots. One buffer is
+# added first to measure what a stage adds, and then as many more as the gap still holds.
 proc mean_latency {group} {
     set latencies [sink_latencies [clock_sinks [[ord::get_db_block] findNet test_clock$group]]]
     return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
-set means {}
-for {set group 0} {$group < $groups} {incr group} {
-    lappend means [mean_latency $group]
+proc add_root_delay {group count} {
+    set block [ord::get_db_block]
+    set root [$block findInst clock_root$group]
+    lassign [center [$root getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set input [[$root findITerm A] getNet]
+        set name clock_delay${group}_[incr ::root_delays]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect [add_buffer $name [clock_master BUFx16f] $input $x [expr {$y - 1000}]]
+    }
 }
+set means [lmap group [lsort -integer [dict keys $stripes]] {mean_latency $group}]
 set target [tcl::mathfunc::max {*}$means]
 puts "Group mean latencies [lmap mean $means {format %.1f $mean}] ps, target [format %.1f $target] ps"
+set root_delays 0
+set probed {}
 for {set group 0} {$group < $groups} {incr group} {
-    set mux [$block findInst test_clock_mux$group]
-    lassign [center [$mux getBBox]] x y
-    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    set added 0
-    while {$target - [mean_latency $group] > 8.0 && $added < 12} {
-        set root [[$mux findITerm Y] getNet]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$root getName]] -location $location \
-            -buffer_name clock_balance${group}_$added -net_name clock_balance${group}_$added
-        incr added
-        estimate_parasitics -placement
+    if {$target - [lindex $means $group] > 10.0} {
+        add_root_delay $group 1
+        lappend probed $group
     }
-    puts [format "group %d: %d balance buffers, mean latency %.1f ps" $group $added [mean_latency $group]]
 }
+if {[llength $probed]} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach group $probed {
+        set mean [mean_latency $group]
+        set stage [expr {$mean - [lindex $means $group]}]
+        set more [expr {int(round(($target - $mean) / $stage))}]
+        puts [format "group %d: a root delay stage adds %.1f ps, %d more" $group $stage $more]
+        if {$more > 0} {
+            add_root_delay $group $more
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Group mean latencies [lmap group [lsort -integer [dict keys $stripes]] {format %.1f [mean_latency $group]}] ps\
+    with $root_delays root delay buffers"
+
+# Move far port registers to leaves nearer the mean of all port registers
+source flow/port_clock.tcl
+set summary [open $reports/cts_clock.rpt w]
+balance_port_registers 40 30 $summary 1
+estimate_parasitics -placement
+
+# Split clock nets whose pins exceed 60 ps of slew at the slow corner
+source flow/clock_slew.tcl
+repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_$clock_vt $summary
+close $summary
 detailed_placement
+
+# Route the trunks and the root branches with double width and spacing
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [lsort -unique $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 # Time the built tree. The SDC is read again so that the port budgets follow the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clocks clk -include_internal_latency -digits 1 > $reports/cts_latency.rpt
 

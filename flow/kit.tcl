@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 
 # Read the technology, cell and macro abstracts
 read_lef $::env(TECH_LEF)
-foreach vt $::env(VT_LIST) {
+foreach vt [concat $::env(VT_LIST) $::env(CLOCK_VT)] {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $::env(MACROS) {
@@ -15,7 +15,7 @@ foreach macro $::env(MACROS) {
 # Read SS Liberty for the slow corner and FF for the fast one
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-    foreach vt $::env(VT_LIST) {
+    foreach vt [concat $::env(VT_LIST) $::env(CLOCK_VT)] {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz

@@ -15,5 +15,8 @@ foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
 
+# Keep repair off the clock Vt, which the clock scripts place by name
+set_dont_use [get_lib_cells */*_ASAP7_75t_$::env(CLOCK_VT)]
+
 # routing layers, signals on M2 to M7
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
