@@ -4,77 +4,193 @@ Solingen-NLM integration notes
 
 Solingen-NLM is a hard block of one image pipe, placed between the frame-store
 NoC port on its west side and the blend stage on its east side. You connect
-two AXI4-Stream interfaces, one core clock, four scan clocks, a TAP and two
-resets. The block has no analog content and one supply pair, VDD and VSS.
+the core clock ``clk`` with its two AXI4-Stream interfaces, four scan clocks,
+a TAP, two resets and one supply pair, VDD and VSS. The block is 260.82 by 200.64 um.
+Its signals use M1 to M7, and M8 and M9 carry its power mesh over the whole
+block, so the block leaves no M8 or M9 tracks for SoC signals. The ports and
+their behaviour are given in the Solingen-NLM interface specification, and
+these notes add what you need to place, time, test and power the block.
+
+Figures below name the run that measured them. The clock and power figures
+come from run route-5 and its sign-off run signoff-5. The next layout will
+replace them, and the views of that layout must be checked again (section
+Hand-off views). Every figure that involves an SRAM macro rests on the kit's
+typical-only SRAM views and is an estimate.
+
+
+Pins
+====
+
+The pins are placed by the floorplan stage, and later stages keep them. The
+positions are those of route-5's abstract (LEF), in um from the block's lower
+left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``clk``, ``rst_n``, ``scan_clk0`` to ``scan_clk3``, ``tap_tck``
+     - south, at the southwest corner
+     - M5
+     - x from 11.47 to 12.65, in that order
+   * - ``scan_mode``, ``scan_en``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``,
+       ``tap_tdo``, ``tap_tdo_en``
+     - south, next to the clocks
+     - M5
+     - x from 12.82 to 13.99, in that order
+   * - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+     - south, under the stripe of scan group N
+     - M5
+     - x from 36.4 to 37.8 (N = 0), 100.6 to 101.9 (1), 158.5 to 159.9 (2),
+       222.7 to 224.0 (3)
+   * - ``s_axis_*``
+     - west, below the SRAM row
+     - M4
+     - y from 85.0 to 110.4
+   * - ``m_axis_*``
+     - east, below the SRAM row
+     - M4
+     - y from 81.0 to 106.1
+   * - VDD, VSS
+     - M9 straps over the whole block (section Power)
+     - M8, M9
+     -
 
 
 Clocks
 ======
 
-All clock pins and ``rst_n`` are at the southwest corner of the block, where
-the ISP clock controller ends. Four test clock multiplexers at that corner
-select ``clk`` or ``scan_clkN`` for group N, and each feeds the tree of its
-group, so the same trees serve every mode. ``tap_tck`` has a small tree of
-its own.
+Every clock enters at the southwest corner. Four test clock multiplexers
+there select ``clk``, or ``scan_clkN`` for group N while ``scan_mode`` is
+high, and each feeds the tree of its group, so the same trees serve every
+mode. ``tap_tck`` has a small tree of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - Period
+     - Modes
      - Requirement at the pins
    * - ``clk``
-     - 850 MHz
-     - the core clock in functional and MBIST modes
+     - 1.176 ns (850 MHz)
+     - func, mbist
+     - core clock, held low in shift and capture
    * - ``scan_clk0`` to ``scan_clk3``
-     - 250 MHz
-     - in shift, rising edges at 0, 1, 2 and 3 ns of the 4 ns period, group
-       0 first. In capture, all four pulsed together within 25 ps of each
-       other from pin to pin
+     - 4 ns (250 MHz)
+     - shift, capture
+     - in shift, rising edges at 0, 1, 2 and 3 ns of the period for groups
+       0 to 3. In capture, one common edge, with the four pins within
+       +/-25 ps of each other
    * - ``tap_tck``
-     - 25 MHz
+     - 40 ns (25 MHz)
+     - every mode
      - asynchronous to the others
 
-The capture SDC models the 25 ps of pin-to-pin skew as a source latency of
--25 ps early and +25 ps late on each scan clock, and hold in capture is repaired and signed off
-with it at the fast corner. A larger skew between the scan clock pins is not
-covered by sign-off.
+The insertion delay of each clock, from its pin to its register and SRAM
+clock pins, was measured by the project's clock script on the final layout
+of route-5 (``make check-clock-tree``). The figures are nominal, without the
+5% derate of the constraints, and they are route-5's. The next layout will
+replace them.
 
-The block's insertion delay is part of its Liberty model as the clock
-latency to the port registers. The specification allows 350 ps for ``clk``,
-but the clock tree stage measures 495 ps and 81 ps of skew at the slow corner
-(stage ``cts``), and this miss is open. The
-port budgets below count from that arrival, so balance the SoC's clock tree
-to the neighbouring registers against it.
+.. list-table:: Insertion delay and skew as built (route-5)
+   :header-rows: 1
+
+   * - Clock
+     - Latest sink at SS
+     - Skew at SS
+     - Latest sink at FF
+     - Skew at FF
+   * - ``clk``
+     - 480.3 ps (B1 clock pin)
+     - 92.9 ps
+     - 301.5 ps
+     - 71.6 ps
+   * - ``scan_clk0``
+     - 445.8 ps
+     - 39.8 ps
+     - 269.4 ps
+     - 35.4 ps
+   * - ``scan_clk1``
+     - 477.7 ps
+     - 57.5 ps
+     - 299.4 ps
+     - 53.5 ps
+   * - ``scan_clk2``
+     - 463.8 ps
+     - 53.3 ps
+     - 286.9 ps
+     - 45.4 ps
+   * - ``scan_clk3``
+     - 434.0 ps
+     - 49.1 ps
+     - 272.1 ps
+     - 42.8 ps
+
+The specification allows 350 ps of insertion delay and 80 ps of skew for
+each clock at SS. Route-5 misses both for ``clk`` and the insertion delay
+for every scan group, and the miss is open. Balance the SoC's clock to the
+registers next to the block against these figures. The insertion delay of
+``tap_tck`` is not measured.
+
+The capture constraints model the +/-25 ps between the scan clock pins as a
+source latency of -25 ps early and +25 ps late on each scan clock, and hold
+in capture is repaired and signed off with it at the fast corner. A larger
+skew between the scan clock pins is not covered by sign-off.
 
 
 Resets
 ======
 
 ``rst_n`` is synchronized inside the block and needs no timing at the pin.
-``tap_trst_n`` resets the TAP asynchronously. At power-up, hold ``rst_n`` low
-with ``clk`` running and ``tap_trst_n`` low, each for at least its minimum
-length, and release them in either order. The minimum lengths (4 ``clk``
-cycles and 40 ns) and the cycle-level behaviour are given in the interface
-specification, section Resets.
+``tap_trst_n`` resets the TAP asynchronously. Neither reset disturbs the
+other domain, so you can reset the TAP during mission traffic, and reset the
+core without losing the last MBIST result held in the TAP.
 
-Neither reset disturbs the other domain. You can therefore reset the TAP
-during mission traffic, and reset the core without losing the last MBIST
-result held in the TAP. After a core reset the source must resend from a tile
-boundary, with a configuration beat first.
+.. list-table::
+   :header-rows: 1
 
-While ``scan_mode`` is high, ``rst_n`` drives the core reset directly and
-acts like any other test input.
+   * - Reset
+     - Minimum length
+     - Condition
+   * - ``rst_n``
+     - 4 ``clk`` cycles (4.704 ns)
+     - with ``clk`` running
+   * - ``tap_trst_n``
+     - 40 ns (one ``tap_tck`` period)
+     - released with ``tap_tms`` high
+
+At power-up:
+
+1. Hold ``scan_mode`` and ``scan_en`` low, and ``rst_n`` and ``tap_trst_n``
+   low.
+2. Start ``clk`` and keep ``rst_n`` low for at least 4 cycles. Keep
+   ``tap_trst_n`` low for at least 40 ns.
+3. Release both resets, in either order, with ``tap_tms`` high.
+4. Send the first tile no earlier than the fifth ``clk`` edge after the
+   synchronizer takes ``rst_n`` high, which is when ``s_axis_tready`` can
+   first be high. Start with a configuration beat unless the reset values
+   suit you.
+
+After a core reset in mid-traffic the source must resend from a tile
+boundary. An output block can be cut after its first beat, and the next
+block starts a new tile. The cycle-level behaviour is given in the interface
+specification, section Resets. While ``scan_mode`` is high, ``rst_n`` drives
+the core reset directly and acts like any other test input.
 
 
 Port timing
 ===========
 
-The budgets below are the specification's. Input and output delays count
-from the mean clock arrival at the block's port registers, not from its clock
-pin, and sign-off holds every port register close to that mean. The minimum
-input delay is 0 on every port. Every port is modelled with a
-``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+The budgets are the specification's. Input and output delays count from the
+mean clock arrival at the block's registers, not from its clock pin, which
+the constraints express with a reference pin at the register nearest that
+mean. The minimum input and output delay is 0 on every port. The constraints
+model every input with a ``BUFx2_ASAP7_75t_R`` driver and put 4 fF on every
+port.
 
 .. list-table::
    :header-rows: 1
@@ -84,151 +200,323 @@ input delay is 0 on every port. Every port is modelled with a
      - Clock
      - Input delay
      - Output delay
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast``,
+       ``s_axis_tuser``, ``s_axis_tready``
+     - func, mbist
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``,
+       ``m_axis_tlast``, ``m_axis_tuser``
+     - func, mbist
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``scan_in``, ``scan_out``
+     - func, mbist
+     - ``clk``
+     - 529.2 ps (45%)
+     - 529.2 ps (45%)
    * - ``s_axis_*``
-     - func, mbist
-     - ``clk``
-     - 560 ps
-     - 560 ps
-   * - ``m_axis_*``
-     - func, mbist
-     - ``clk``
-     - 470 ps
-     - 470 ps
-   * - ``s_axis_*``, ``m_axis_*``
      - shift, capture
+     - ``scan_clk0``
+     - 1.8 ns (45%)
+     - 1.8 ns (45%)
+   * - ``m_axis_*``
+     - shift, capture
+     - ``scan_clk3``
+     - 1.8 ns (45%)
+     - 1.8 ns (45%)
+   * - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+     - shift, capture
+     - ``scan_clkN``
+     - 1.8 ns (45%)
+     - 1.8 ns (45%)
+   * - ``scan_mode``
+     - shift, capture
+     - ``scan_clk0``
+     - 1.8 ns (45%)
+     -
+   * - ``scan_en``
+     - shift (``scan_clk0``), capture (each scan clock)
      - scan clocks
      - 1.8 ns (45%)
-     - 1.8 ns (45%)
-   * - ``scan_*``
-     - every mode
-     - scan clocks
-     - 1.8 ns (45%)
-     - 1.8 ns (45%)
-   * - ``tap_*``
+     -
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``
      - every mode
      - ``tap_tck``
      - 18 ns (45%)
      - 18 ns (45%)
 
-With the setup uncertainty of 35 ps, the block keeps about 580 ps inside the
-cycle for the input stream and about 670 ps for the output stream. All stream
-ports are registered at their pins. ``tap_tdo`` and ``tap_tdo_en`` are
-launched by the falling edge of ``tap_tck``. ``scan_mode`` is static in every
-mode, and ``scan_en`` is static in the functional and MBIST modes.
+``rst_n`` is asynchronous. It is bounded to one ``clk`` period (1,176 ps) in
+func and mbist and to 4 ns in shift and capture, and has no hold check.
+``tap_trst_n`` is bounded to half a ``tap_tck`` period (20 ns) at its
+release, because ``tap_tdo`` and ``tap_tdo_en`` are launched by the falling
+edge of ``tap_tck``. ``scan_mode`` is static in every mode, and ``scan_en``
+is static in func and mbist.
+
+The clock uncertainty is 35.3 ps for setup and 8 ps for hold on ``clk``,
+120 ps and 8 ps on the scan clocks, and 1.2 ns and 8 ps on ``tap_tck``, with
+5% on-chip variation (10% on the SRAM macros). With the setup uncertainty the
+block keeps about 580 ps inside the cycle for the input stream and about
+670 ps for the output stream. Every stream port is registered at its pin,
+``s_axis_tready`` included. ``common.sdc`` sources the sign-off tool's
+``sdc.tcl``, which defines ``at_mean_arrival``, so your timer needs that file
+to read the mode constraints.
+
+The Liberty model of each corner (section Hand-off views) times mission mode
+only. It is written from the final layout with its parasitics, from the
+mission constraints without the port drivers and loads, and it holds no
+on-chip variation and no clock uncertainty, so you apply your own. Its
+arcs count from the ``clk`` pin and include the clock tree. Setup and hold
+are single values at an ideal input transition, and each clock-to-output
+arc is a table of the load at the pin. The test modes are not in the model.
+Time them with the netlist, the parasitics and the constraints of each mode.
 
 
 Scan
 ====
 
 The block has 16 scan chains in four groups. Each group is a vertical stripe
-of the block with its own scan clock, and chains never cross groups. Every
-chain holds 1,056 flops, for 16,896 scan flops in all. The
-scan-chain description gives each chain's flops in order, and lists the
-79 registers kept out of the chains (76 on ``tap_tck`` and 3 reset
-synchronizer stages) with the reason.
+of the block with its own scan clock, and chains never cross groups. The
+scan-chain description (``doc/scan_chains.txt``, generated from the final
+layout) lists each chain's flops in order with their polarity, and the 79
+registers kept out of the chains (76 on ``tap_tck`` and 3 reset synchronizer
+stages) with the reason. The lengths below are route-5's, 16,889 scan flops
+in all.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Clock
-     - Chains
+     - Shift edge
      - Stripe
+     - Chains and lengths
+     - Inverted at ``scan_out``
    * - 0
      - ``scan_clk0``
-     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 0 ns
      - west
+     - 0 to 2: 1,056. 3: 1,055
+     - 3
    * - 1
      - ``scan_clk1``
-     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 1 ns
      - centre west
+     - 4, 5: 1,056. 6, 7: 1,055
+     - 6, 7
    * - 2
      - ``scan_clk2``
-     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - 2 ns
      - centre east
+     - 8, 9: 1,056. 10, 11: 1,055
+     - 10, 11
    * - 3
      - ``scan_clk3``
-     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - 3 ns
      - east
+     - 12, 13: 1,056. 14, 15: 1,055
+     - 14, 15
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop is an
+``SDFH``, whose only output is QN, so a bit leaves a chain true or inverted
+as the table shows. ``scan_out`` is held low while ``scan_mode`` is low (an
+AND2 with ``scan_mode`` at each port), so it can stay connected in mission
+mode.
 
 ``scan_mode`` stays high through shift and capture. To shift, hold
-``scan_en`` high and run the four scan clocks with their 1 ns offsets. The
-offsets limit the peak current on the tester supply. While ``scan_en`` is
-high every macro is disabled and every clock gate is open. To capture, hold
-``scan_en`` low and pulse the four clocks together.
+``scan_en`` high and run the four scan clocks at 4 ns with their rising edges
+at 0, 1, 2 and 3 ns, group 0 first. The offsets limit the peak current on the
+tester supply. While ``scan_en`` is high every macro is disabled and every
+clock gate is open. A load of the longest chain takes 1,056 periods
+(4.224 us). To capture, hold ``scan_en`` low and pulse the four clocks
+together, within +/-25 ps of each other at the pins.
 
 Every change of ``scan_en`` must lie inside a gap of at least one full 4 ns
 period in which no scan clock has an edge, so the tester stops all four
 clocks around each change. ``scan_en`` must reach every load within that
-gap. The capture SDC times it that way, with the port's input delay of 45%.
-The scan shift simulation of the project includes these changes.
+gap, and the capture constraints time it that way, with the port's input
+delay of 45%. The project's scan shift simulation includes these changes.
 
-MBIST is run through the TAP, as the interface specification describes in
-section MBIST sequence. The IDCODE manufacturer field is 0 and must be
-assigned at chip integration.
+
+TAP and MBIST
+=============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tap_tms``
+and ``tap_tdi`` are sampled on the rising edge of ``tap_tck``, ``tap_tdo``
+changes on the falling edge, and ``tap_tdo_en`` is high in Shift-IR and
+Shift-DR. Registers shift LSB first. The block has no boundary-scan
+register, so chip boundary scan stays with the SoC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length
+   * - ``0001``
+     - IDCODE, selected at Test-Logic-Reset
+     - device identification, ``32'h14E4C001``
+     - 32
+   * - ``0100``
+     - MBIST_CTRL
+     - start level, reset to 0 by ``tap_trst_n``
+     - 1
+   * - ``0101``
+     - MBIST_STATUS
+     - result and configuration error flag
+     - 13
+   * - ``1111`` and every other code
+     - BYPASS
+     - bypass
+     - 1
+
+Capture-IR loads ``0001``. The IDCODE holds version 1 (bits 31:28), part
+number ``16'h4E4C`` (bits 27:12), manufacturer 0 (bits 11:1) and a fixed 1
+(bit 0). The manufacturer field must be assigned at chip integration.
+
+MBIST runs March C- on all eleven SRAM macros in parallel at 850 MHz. It
+starts only while the engine is idle. To run it:
+
+1. Stop the input stream after the last beat of a tile, and keep
+   ``m_axis_tready`` high until the last block has left.
+2. Load MBIST_CTRL. If the start level can be 1, shift in 0 and pass
+   Update-DR. Then shift in 1 and pass Update-DR.
+3. Load MBIST_STATUS, and capture and shift it until bit 0 reads 1. A run
+   takes about 2,570 ``clk`` cycles (3.0 us) from the request, and done
+   reaches the TAP about two ``tap_tck`` periods later.
+4. Read the pass flags. A fault-free run with no configuration error reads
+   ``13'h0FFF``.
+5. Shift 0 into MBIST_CTRL before you ask for another run.
+
+``s_axis_tready`` stays low while MBIST runs. MBIST leaves every macro
+cleared and the engine empty, and the stream can then resume with a new
+tile.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - done
+   * - 1 to 6
+     - pass A0, B0, A1, B1, A2, B2
+   * - 7 to 9
+     - pass C0, C1, C2
+   * - 10, 11
+     - pass L0, L1
+   * - 12
+     - configuration error flag, synchronized from ``clk``
+
+A pass flag is 1 only when a complete run found no error in that macro. The
+TAP keeps its own copies of done and the pass flags, so a core reset can turn
+a pass into a failure but never a failure into a pass.
 
 
 Power
 =====
 
-The block is fed from VDD and VSS bumps at 50 um pitch over the block, onto
-an M8 and M9 mesh. The mesh covers the whole block, so the block leaves no
-tracks on M8 and M9 for SoC signals. Its own signals use M1 to M7.
+The block has one supply pair. The static IR drop limit is the
+specification's 3% per rail, in two cases: at 1.25 times the peak functional
+power of the sustained workload, which is signed off as 2.4% at the
+workload's own power, and in scan shift with the activity of the shift
+simulation.
 
-The bump map is an assumption that integration must confirm. VDD bumps are
-at (25+50i, 25+50j) um and VSS bumps at (50+50i, 50+50j) um from the die
-origin, each a 16 um pad that lands on the M9 straps of its rail under its
-footprint. The die is 260.8 by 200.6 um. The IR analysis takes the pads as
-ideal sources, so a changed bump map needs a new IR run.
+.. list-table::
+   :header-rows: 1
 
-The specification's limit is a static drop of 3% per rail, in two cases: at
-1.25 times the peak functional power of the sustained workload (signed off as
-2.4% at the workload's own power), and in scan shift with the activity of the
-shift simulation. The limit covers the block from its bump pads down. The
-drop in the package, the bumps and the SoC's supply network above the pads is
-not included, and because the drops add, the SoC must keep its own share
-within the chip's supply tolerance. The SRAM power in the analysis is the
-specification's estimate of 2.5 mW for each 256x128 macro and 0.4 mW for
-each 64x28 macro, read every cycle, or 23.3 mW for the eleven macros.
+   * - Workload
+     - Power
+     - IR drop VDD
+     - IR drop VSS
+     - Limit
+     - Run
+   * - functional, sustained workload
+     - 71.92 mW
+     - 2.35% (at macro L1)
+     - 2.06% (at macro L0)
+     - 2.4%
+     - signoff-5 on route-5
+   * - scan shift
+     - 39.8 mW
+     - 1.02%
+     - 0.90%
+     - 3%
+     - route-5, ``make check-ir-shift``
+
+Both powers are estimates, because the SRAM power is the specification's
+estimate of 2.5 mW for each 256x128 macro and 0.4 mW for each 64x28 macro,
+read every cycle (23.3 mW for the eleven). The shift figure counts it too,
+although the macros are disabled in shift. The limit covers the block from its
+bump pads down. The drop in the package, the bumps and the SoC's supply
+network above the pads is not included, and because the drops add, the SoC
+must keep its own share within the chip's supply tolerance.
+
+The bump map is an assumption that integration must confirm. VDD bumps are at
+(25+50i, 25+50j) um and VSS bumps at (50+50i, 50+50j) um from the block's
+lower left corner, 20 of each over the block, each a 16 um pad that lands on
+the M9 straps of its rail under its footprint. The M9 straps are 1.6 um wide
+every 10 um per rail. The IR analysis takes the pads as ideal sources (the
+``[power]`` table of ``signoff/nlm.toml``), so a changed bump map needs a new
+IR run.
 
 
 Hand-off views
 ==============
 
-The views are built by the flow's make targets into ``build/flow/``. ``make
-handoff`` collects them in ``build/flow/handoff/`` and adds the abstract
-(``nlm.lef``) and one Liberty timing model per corner (``nlm_SS.lib``,
-``nlm_FF.lib``), each written in a session with that corner alone. The
-``handoff`` target has not yet been run on a signed-off layout. The figures in the views that involve a macro rest on
-the kit's typical-only SRAM views and are estimates.
+``make handoff`` collects the views of the final layout in
+``build/flow/handoff/``. It writes the abstract and one Liberty model per
+corner with ``flow/views.tcl``, each corner in a session of its own with that
+corner's Liberty alone, and copies the other views beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Target
      - File
+     - Made by
    * - layout
-     - ``make final`` (or ``make gds``)
-     - ``final/nlm.gds``
-   * - routed database and DEF
+     - ``nlm.gds``
      - ``make final``
-     - ``final/nlm.odb``, ``final/nlm.def``
+   * - abstract, pins and obstructions on M1 to M9
+     - ``nlm.lef``
+     - ``make handoff``
+   * - timing model, mission mode, SS and FF
+     - ``nlm_SS.lib``, ``nlm_FF.lib``
+     - ``make handoff``
    * - scan-inserted netlist
+     - ``nlm.v``
      - ``make final``
-     - ``final/nlm.v``
    * - parasitics of the routed block, per corner
+     - ``nlm_slow.spef``, ``nlm_fast.spef``
      - ``make final``
-     - ``final/nlm_slow.spef``, ``final/nlm_fast.spef``
-   * - constraints, one file per mode
+   * - constraints of every mode
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, with
+       ``common.sdc`` and ``tap.sdc``
      - in the repository
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``,
-       ``mbist.sdc``
    * - scan-chain description
+     - ``scan_chains.txt``
      - ``make scan-chains``
-     - ``dft/scan_chains.txt``, copied to the repository as
-       ``doc/scan_chains.txt``
 
-``make scan-sim`` runs the scan shift simulation and writes the shift activity
-for ``make check-ir-shift``. The project's own checks on the final layout are
-run with ``make own-checks``.
+``make check-views`` checks the views against the database that they were
+written from (``VIEWS_DIR`` and ``VIEWS_ODB``, by default the hand-off folder
+and ``build/flow/final/nlm.odb``). It compares every signal pin of the
+abstract with the block's own pin, in position and layer, and with the edge
+and layer that the floorplan gives it. It then times the block and the model
+of each corner in sessions of their own, with the same parasitics, an ideal
+``clk`` edge, ideal input drivers, 4 fF on the outputs and neither derate nor
+uncertainty. It compares setup, hold and clock-to-output on
+``s_axis_tvalid``, ``s_axis_tdata[0]``, ``s_axis_tready``, ``m_axis_tready``,
+``m_axis_tvalid`` and ``m_axis_tdata[0]``, which must agree within 3 ps. ``make check-views-bad``
+shows the check failing on an abstract with a moved pin and a slow model
+that is the fast one.
+
+On route-5's final database, with views written by the current
+``flow/views.tcl`` (run views-1), every one of the 311 signal pins matches
+the block and its edge, setup and hold agree within 0.01 ps, and
+clock-to-output within 0.46 ps at both corners. ``make handoff`` itself has
+not been run with this ``flow/views.tcl``, so the views in
+``build/flow/handoff/`` are older and must be written again.
