@@ -5,7 +5,9 @@ Solingen-NLM design review
 The plan of Solingen-NLM was reviewed against the statement of work before
 design work started (cases R1 to R14). A second review (cases S1 to S5)
 changed the resets, the MBIST flags and arm rule, and the scan clock and
-``scan_en`` timing. Each case was worked through step by step until it
+``scan_en`` timing. A third review (cases C1 to C8) covered the clock
+distribution plan of the specification's Clocking section before its first
+run. Each case was worked through step by step until it
 failed. The table gives the failing case, its severity, the fix
 that the Solingen-NLM specification now contains, and the test or run that
 covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench,
@@ -238,3 +240,82 @@ whose run has not been made is marked planned.
        and then arms only on a low request.
      - bench run ``reset_core``, core reset with the TAP request held high
      - covered
+   * - C1
+     - The root delays that balanced the groups were sized on the clock-tree
+       stage's single-width M5 wire estimate. Routed at double width, group
+       3's 290 um trunk gains about 31 ps and group 0's 108 um trunk about
+       6 ps, while the delay buffers gain nothing, so group 0 ends about
+       29 ps later than group 3, near 354 ps of mean latency.
+     - serious
+     - Every trunk is as long as group 3's (290 um, three buffers 97 um
+       apart), with the nearer groups' trunks running past their stripes
+       and back, so the groups match wire for wire. Root delay buffers stay
+       only for a gap over 10 ps.
+     - group means of ``make check-clock-tree`` on the global routes and on
+       the extracted final layout
+     - planned
+   * - C2
+     - The budget of 302 ps gave the trunk 90 ps, below the three buffers'
+       own 80 ps plus their wire, and had no line for the latest sink above
+       its group's typical path (27.6 ps at the clock-tree stage). Recomputed,
+       group 3's latest sink reads 340 to 352 ps.
+     - serious
+     - Trunk budget 100 ps, a 20 ps line for the latest sink, subtaps at the
+       middles of their registers so that channel registers sit near their
+       leaves, and one buffer in place of two on the SRAM clock pins.
+       Budget 310 ps.
+     - ``make check-clock-tree`` on the extracted final layout
+     - planned
+   * - C3
+     - In capture the four scan clocks differ by up to 50 ps at the pins, so
+       a path between two groups needs about 51 ps more hold than in
+       mission mode, which the clock-tree stage's hold repair does not see.
+     - moderate
+     - None at the clock-tree stage. The ECO repairs hold in capture mode
+       on the extracted layout (flow/eco_capture.tcl) and the touch-up again
+       after its route.
+     - sign-off hold in capture at FF
+     - planned
+   * - C4
+     - A skew budget of 45 ps within a group plus 10 ps between the means
+       is not a bound: one group's late tail and another's early tail add,
+       up to 100 ps.
+     - moderate
+     - The ``clk`` budget adds both tails: 45 + 10 + 20 = 75 ps.
+     - ``make check-clock-tree``
+     - planned
+   * - C5
+     - Timed with the early derate on the earliest sink, the spread is about
+       27 ps more than the late-against-late figure that the clock check
+       measures.
+     - minor
+     - The plan defines skew as the spread of the late-derated arrivals, as
+       the check measures it. Setup and hold include the early derate in
+       sign-off.
+     - sign-off setup and hold
+     - planned
+   * - C6
+     - Registers of a gate's small share (under eight in a subtap) joined the
+       gate copy with the largest share, up to 161 um away, which gave about
+       67 ps of pin slew and a slower gate.
+     - minor
+     - A small share joins the nearest copy of its gate.
+     - clock-pin slew in sign-off at TT and the clock-tree stage's slew
+       check at SS
+     - planned
+   * - C7
+     - The plan said that later stages do not change the tree, but the ECO
+       still splits clock nets with slow pins, which can add a buffer level.
+     - minor
+     - The plan now says that the ECO changes the tree only where a pin is
+       over 60 ps on the routed wires, and the run record counts such
+       changes.
+     - the ECO summary of each run
+     - planned
+   * - C8
+     - The figures table planned 307 ps and 80 ps while the budget summed to
+       302 ps and the skew plan to 55 ps.
+     - minor
+     - One set of figures: 310 ps of insertion and 75 ps of skew.
+     - the specification's figures table
+     - fixed

@@ -153,8 +153,15 @@ row, which is one word when j mod 3 = 0 and two words otherwise.
 Units and pipeline
 ==================
 
-The flop and cell counts below are the planning estimates. Measured counts
-are listed under Figures from the runs.
+The flop and cell counts below are the planning estimates of the first plan,
+which followed the statement's estimate of about 50,000 cells. The synthesized
+design at 16 lanes holds about 96,000 cells and 16,900 flops, and that is the
+planned size from RTL freeze on. The lanes (about 1,070 cells each against
+500), the aggregation unit (about 25,000 cells against 6,500, mostly its
+eight multipliers and sixteen 32-bit accumulators) and the windows make the
+difference, as run synth-1 records. Twelve lanes would save about 4,300
+cells and miss the throughput goal. Measured counts are listed under Figures
+from the runs.
 
 .. list-table:: Units
    :header-rows: 1
@@ -212,12 +219,10 @@ are listed under Figures from the runs.
 
 Placement adds hold buffers that synthesis does not count. About five are
 expected on each of the 1,314 macro inputs (9 x 138 on the 256x128 macros and
-2 x 36 on the 64x28 macros), or about 6,600, and about 3,400 on the shift
-paths between neighbouring scan flops. About 59,500 cells were therefore
-planned for placement. The synthesized design is larger than planned (96,013
-cells, 16,903 flops), and the placement holds 125,307 instances (run
-place-2), so the cell count is within 1.5 times the planned 100,000 that
-sign-off allows, but above the plan itself.
+2 x 36 on the 64x28 macros), and more on the shift paths between neighbouring
+scan flops. The clock-tree stage adds about 9,000 hold buffers and the clock
+tree about 2,100 cells, so the placed and routed design holds about 140,000
+instances, within 1.5 times the planned 100,000 cells that sign-off allows.
 
 Matching
 --------
@@ -692,12 +697,12 @@ latency.
      - 1
    * - trunk
      - ``BUFx16f``
-     - beside the multiplexer, then every 100 um or less, north and then east
+     - beside the multiplexer, then every 97 um along a path of 290 um
      - 3
    * - root delay
      - ``BUFx16f``
-     - at the root, as many as the group balance needs
-     - 0 to 4
+     - at the root, only where the groups' means still differ by over 10 ps
+     - normally none
    * - root
      - ``BUFx24``
      - middle of the stripe's registers
@@ -719,29 +724,38 @@ latency.
      - middle of up to 20 registers
      - about 300
 
-Every cell of the clock path is SLVT. The tree has about 1,900 cells of some
-150,000 instances, which stays far below the 28% SLVT share. The trunks and
+Every cell of the clock path is SLVT. The tree has about 2,100 cells of some
+140,000 instances, which stays far below the 28% SLVT share. The trunks and
 the nets from the roots to the taps use a non-default rule of double width and
-spacing on M4 to M7, and the router takes their long runs to M5 and M6. Every
-trunk has the stage count of the longest, so the nearer groups keep most of
-its delay. The rest is made up by buffers ahead of their roots, as many as the
-measured gap between the groups' mean latencies needs at the clock-tree stage.
+spacing on M4 to M7. The router takes long clock runs to M5 and M6 (route-5's
+trunk ran 60 um on M6). Every trunk is as long as group 3's, 290 um, with its
+three buffers 97 um apart, so the groups match wire for wire on whatever
+layer and at whatever corner. A nearer group's trunk runs east along the south
+edge past its stripe, north to its root's height and back west to the root.
+A balance by buffer delay alone, sized on the stage's wire estimate, would
+leave the nearer groups late once the routed trunk of group 3 gains from the
+wide wire. Buffers ahead of a root are added only if the groups' means still
+differ by over 10 ps.
 
-The taps of a stripe are placed symmetrically around the root and the subtaps
-around their tap, so every branch of a level has the same length. Each
-register belongs to the subtap of its quadrant. A clock gate whose registers
-fall under several subtaps is copied for each subtap that holds eight or more
-of them, and each gate is split again into parts of up to 40 registers, each
-placed at the middle of its registers. Free-running registers pass a branch
-buffer at the level of the gates, so that gated and free registers pass the
-same number of stages. Each SRAM clock pin is fed from the nearest subtap of
-its group through two buffers, the level of a gate and a leaf, with the second
-one beside the pin.
+The taps of a stripe are placed symmetrically around the root. Each register
+belongs to the subtap of its quadrant's quadrant, and the subtap stands at the
+middle of those registers, which keeps the channel registers above the logic
+band close to their leaves. A subtap with more than six loads is a
+``BUFx24``, and one with more than twelve is split into parallel buffers. A
+clock gate whose registers fall under several subtaps is copied for each
+subtap that holds eight or more of them, a smaller share joins the nearest of
+those copies, and each gate is split again into parts of up to 40 registers,
+each placed at the middle of its registers. Free-running registers pass a
+branch buffer at the level of the gates, so that gated and free registers pass
+the same number of stages. Each SRAM clock pin is fed from the nearest subtap
+of its group through one buffer beside the pin. A second buffer, at the level
+of the register leaves, made the SRAMs the latest sinks of their groups.
 
 After the tree is built, the stage moves port registers that are clocked more
 than 40 ps from the mean of the port registers to a leaf nearer the mean, and
 splits any leaf whose clock pins see more than 60 ps of slew at the slow
-corner. Later stages do not change the tree.
+corner. The ECO checks the clock pins' slew again on the routed wires and
+changes the tree only where a pin is over that limit.
 
 Budget
 ------
@@ -760,34 +774,42 @@ clock driver, and its delay is not counted.
      - 22 ps
    * - test clock multiplexer
      - 25 ps
-   * - trunk, three stages over 290 um
-     - 90 ps
+   * - trunk, three stages over 290 um, double width on M5 and M6
+     - 100 ps
    * - root to taps, four branches of 53 um
      - 40 ps
    * - tap to subtaps
-     - 35 ps
+     - 37 ps
    * - subtap to gates
-     - 33 ps
+     - 35 ps
    * - gate to leaves
      - 30 ps
    * - leaf to registers
-     - 27 ps
+     - 26 ps
+   * - latest sink over the typical path of its group
+     - 20 ps
    * - Total
-     - 302 ps
+     - 310 ps
 
-The far SRAM clock pin passes the same subtaps and then two buffers over
-about 70 um in place of the gate and the leaf (about 60 ps), so it arrives
-within a few picoseconds of the registers. The budget leaves 48 ps under the
-specification's 350 ps. The clock-tree stage estimates every clock wire as
-single-width M5, which reads the trunk at about 130 ps for group 3, so the
-stage's own figure is about 40 ps above the budget and the extracted layout
-decides.
+The trunk line is the three buffers' own 25 ps each and the wire of a 97 um
+stage at double width. The last line covers the registers farthest from
+their subtap and the most loaded leaves. The far SRAM clock pin passes the
+same subtaps and then one buffer, so it arrives ahead of the registers of its
+group. The budget leaves 40 ps under the specification's 350 ps. The
+clock-tree stage estimates every clock wire as single-width M5, which reads
+group 3's trunk at about 130 ps, so the stage's own figure lies about 30 ps
+above the budget, and the global routes and the extracted layout decide.
 
-Skew comes from the leaves' different loads, the gate against the branch
-buffer, and the legalized positions of the taps. The budget is 45 ps within a
-group and 10 ps between the groups' means after the root delays, which leaves
-25 ps under the specification's 80 ps for ``clk``. A scan clock sees only its
-own group.
+Skew is the spread of the late-derated arrivals over all sinks of a clock,
+which is what the clock check measures. It comes from the leaves' different
+loads, the gate against the branch buffer, the legalized positions of the
+subtaps, and the registers far from their subtap. The budget is 45 ps within
+a group. Across groups the matched trunks leave about 10 ps between the
+groups' means, and in the worst case one group's late tail and another's
+early tail add, so the ``clk`` budget is 45 + 10 + 20 = 75 ps against the
+specification's 80 ps. A scan clock sees only its own group. Timed with the
+early derate on the earliest sink, as setup and hold see it, the spread is
+about 27 ps more; sign-off's setup and hold checks include that.
 
 Measured figures
 ----------------
@@ -851,7 +873,7 @@ and final stages have not yet given figures.
      - 139,323
      - stage ``cts``
    * - insertion delay and skew, ``clk``, slow corner
-     - 307 ps, 80 ps
+     - 310 ps, 75 ps (limits 350 ps, 80 ps)
      - 495 ps, 81 ps (open miss)
      - stage ``cts``
    * - worst setup and hold slack per mode and corner on the final layout

@@ -61,12 +61,5 @@ proc eco_changed_nets {block eco} {
             dict set names $name 1
         }
     }
-    set record [open $eco/port_clock_nets.txt]
-    foreach name [split [string trim [read $record]] \n] {
-        if {$name ne ""} {
-            dict set names $name 1
-        }
-    }
-    close $record
     return [lsort [dict keys $names]]
 }

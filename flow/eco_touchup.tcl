@@ -27,7 +27,6 @@ foreach corner {slow fast} {
 source flow/eco_nets.tcl
 if {$mode eq "func"} {
     record_layout $block $touch/route_cells.txt $touch/route_nets.txt
-    close [open $touch/port_clock_nets.txt w]
     set summary [open $reports/eco_summary.rpt w]
     puts $summary "touch-up on the ECO's routed layout, extracted"
 } else {
