@@ -477,18 +477,21 @@ check-views-bad:
 	@echo "check_views failed on the broken views, as it must"
 
 # ---- Sign-off: the whole flow from a clean checkout, the sign-off command and the own scripts ----
-# Every step runs even when an earlier one fails; the target fails at the end if any did.
+# The sign-off command runs in the background while the own scripts run three at a time. Every
+# step runs even when an earlier one fails; the target fails at the end if any did.
 FINAL := $(BUILD)/final/$(DESIGN)
 .PHONY: signoff
 signoff: $(FINAL).odb
+	@mkdir -p $(OWNCHECK)
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 10 --record || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j 8 --record > $(OWNCHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
 	$(MAKE) scan-sim SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v || failed="$$failed scan-sim"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) mbist-sim || failed="$$failed mbist-sim"; \
+	$(MAKE) -j 3 own-checks mbist-sim || failed="$$failed own-checks"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) check-views || failed="$$failed check-views"; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -1 $(OWNCHECK)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

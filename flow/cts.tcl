@@ -390,8 +390,10 @@ repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_$clock_vt $summary
 close $summary
 detailed_placement
 
-# Route the trunks and the root branches with double width and spacing
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the trunks and the root branches with double spacing. Double width is no legal
+# width on M4 and M5 (their width tables go from 24 nm to 120 nm), and the router left 75
+# such shapes on route-6's first trial.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [lsort -unique $trunk_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -76,9 +76,27 @@ about 20 minutes on 15 cores.
 | `make eco` | extraction; mission mode: clock pins over 60 ps at SS split into clusters (normally none), hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of every net whose pins changed, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/eco.tcl, flow/eco_nets.tcl, flow/clock_slew.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
 | `make touchup` | extraction of the ECO's routed layout, hold repair in mission and capture mode where under 2 ps, routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
-| `make handoff` | LEF, Liberty per corner and the views in build/flow/handoff | flow/views.tcl |
 | `make final-image` | picture of the final routed layout | flow/final_image.tcl |
-| `make signoff` | the whole flow, the sign-off command, the own scripts and the views | |
+| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views | |
+
+## Hand-off views
+
+`make handoff` writes the views of the final layout into `build/flow/handoff`. They are built, never
+committed.
+
+| View | File | Made by |
+|---|---|---|
+| GDS | nlm.gds | `make final` (flow/stream.py), copied by `make handoff` |
+| abstract | nlm.lef | `make handoff` (flow/views.tcl, slow-corner session) |
+| timing model, SS and FF | nlm_SS.lib, nlm_FF.lib | `make handoff`, one session a corner, from constraints/views.sdc |
+| scan-inserted netlist | nlm.v | `make final` |
+| parasitics, SS and FF | nlm_slow.spef, nlm_fast.spef | `make final` |
+| constraints of each mode | func.sdc, shift.sdc, capture.sdc, mbist.sdc, common.sdc, tap.sdc | `make handoff` |
+| scan-chain description | scan_chains.txt | `make scan-chains` (scripts/scan_chains.tcl) |
+
+`make check-views` compares the abstract's pins with the block and the floorplan's edges and the
+timing models' stream arcs with the block's own timing. `make mbist-sim` runs MBIST through the
+TAP on the final netlist. `doc/integration.rst` describes how to use the views.
 
 Each stage saves a database under `build/flow/` and reruns only when the content of its inputs
 changes.
