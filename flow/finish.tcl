@@ -21,9 +21,10 @@ foreach net [$block getNets] {
 }
 
 # Fill every free site of every row, then tie the new cells to the supplies. Decap cells
-# take the wide gaps, which adds decoupling and keeps the fill count down.
+# take the wide gaps, which adds decoupling and keeps the fill count down. The clock Vt's
+# fill is listed too, since the filler placer fills beside each cell with its own implant.
 set fillers {}
-foreach vt $::env(VT_LIST) {
+foreach vt [concat $::env(VT_LIST) $::env(CLOCK_VT)] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$vt
     }

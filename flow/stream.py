@@ -8,7 +8,7 @@ import klayout.db as db
 def_file, gds_file = sys.argv[1:3]
 platform = os.environ["PLATFORM_DIR"]
 design = os.environ["DESIGN"]
-vts = os.environ["VT_LIST"].split()
+vts = os.environ["VT_LIST"].split() + os.environ["CLOCK_VT"].split()
 macros = os.environ["MACROS"].split()
 
 # Read the DEF with the layer map and reader settings of the platform's technology file.
