@@ -12,9 +12,9 @@ their behaviour are given in the Solingen-NLM interface specification, and
 these notes add what you need to place, time, test and power the block.
 
 Figures below name the run that measured them. The clock and power figures
-come from run route-5 and its sign-off run signoff-5. The next layout will
-replace them, and the views of that layout must be checked again (section
-Hand-off views). Every figure that involves an SRAM macro rests on the kit's
+come from run route-6 and its sign-off run signoff-6, made by ``make
+signoff`` on that layout. A run of ``make signoff`` from a clean checkout
+will replace them. Every figure that involves an SRAM macro rests on the kit's
 typical-only SRAM views and is an estimate.
 
 
@@ -22,7 +22,7 @@ Pins
 ====
 
 The pins are placed by the floorplan stage, and later stages keep them. The
-positions are those of route-5's abstract (LEF), in um from the block's lower
+positions are those of route-6's abstract (LEF), in um from the block's lower
 left corner.
 
 .. list-table::
@@ -90,13 +90,13 @@ mode. ``tap_tck`` has a small tree of its own.
      - every mode
      - asynchronous to the others
 
-The insertion delay of each clock, from its pin to its register and SRAM
-clock pins, was measured by the project's clock script on the final layout
-of route-5 (``make check-clock-tree``). The figures are nominal, without the
-5% derate of the constraints, and they are route-5's. The next layout will
-replace them.
+The insertion delay of each clock, from the input of its pin's buffer to its
+register and SRAM clock pins, was measured by the project's clock script on
+the final layout of route-6 (``make check-clock-tree``). The SS figures carry
+the constraints' 5% late derate; the nominal figure is in parentheses. The
+driving cell that the constraints put on each clock pin is not counted.
 
-.. list-table:: Insertion delay and skew as built (route-5)
+.. list-table:: Insertion delay and skew as built (route-6)
    :header-rows: 1
 
    * - Clock
@@ -105,35 +105,34 @@ replace them.
      - Latest sink at FF
      - Skew at FF
    * - ``clk``
-     - 480.3 ps (B1 clock pin)
-     - 92.9 ps
-     - 301.5 ps
-     - 71.6 ps
+     - 334.5 ps (318.6 ps)
+     - 54.5 ps
+     - 235.2 ps
+     - 38.2 ps
    * - ``scan_clk0``
-     - 445.8 ps
-     - 39.8 ps
-     - 269.4 ps
-     - 35.4 ps
+     - 331.7 ps (315.9 ps)
+     - 36.5 ps
+     - 232.9 ps
+     - 24.6 ps
    * - ``scan_clk1``
-     - 477.7 ps
-     - 57.5 ps
-     - 299.4 ps
-     - 53.5 ps
+     - 323.7 ps (308.3 ps)
+     - 46.5 ps
+     - 227.9 ps
+     - 33.3 ps
    * - ``scan_clk2``
-     - 463.8 ps
-     - 53.3 ps
-     - 286.9 ps
-     - 45.4 ps
+     - 314.7 ps (299.7 ps)
+     - 36.3 ps
+     - 219.8 ps
+     - 24.1 ps
    * - ``scan_clk3``
-     - 434.0 ps
-     - 49.1 ps
-     - 272.1 ps
-     - 42.8 ps
+     - 317.1 ps (302.0 ps)
+     - 37.2 ps
+     - 222.3 ps
+     - 27.2 ps
 
 The specification allows 350 ps of insertion delay and 80 ps of skew for
-each clock at SS. Route-5 misses both for ``clk`` and the insertion delay
-for every scan group, and the miss is open. Balance the SoC's clock to the
-registers next to the block against these figures. The insertion delay of
+each clock at SS, and route-6 meets both for every clock. Balance the SoC's
+clock to the registers next to the block against these figures. The insertion delay of
 ``tap_tck`` is not measured.
 
 The capture constraints model the +/-25 ps between the scan clock pins as a
@@ -282,7 +281,7 @@ of the block with its own scan clock, and chains never cross groups. The
 scan-chain description (``doc/scan_chains.txt``, generated from the final
 layout) lists each chain's flops in order with their polarity, and the 79
 registers kept out of the chains (76 on ``tap_tck`` and 3 reset synchronizer
-stages) with the reason. The lengths below are route-5's, 16,889 scan flops
+stages) with the reason. The lengths below are route-6's, 16,889 scan flops
 in all.
 
 .. list-table::
@@ -435,17 +434,17 @@ simulation.
      - Limit
      - Run
    * - functional, sustained workload
-     - 71.92 mW
-     - 2.35% (at macro L1)
-     - 2.06% (at macro L0)
+     - 75.49 mW
+     - 2.39% (at macro L1)
+     - 2.10% (at macro L0)
      - 2.4%
-     - signoff-5 on route-5
+     - signoff-6 on route-6
    * - scan shift
-     - 39.8 mW
+     - 40.1 mW
      - 1.02%
-     - 0.90%
+     - 0.91%
      - 3%
-     - route-5, ``make check-ir-shift``
+     - route-6, ``make check-ir-shift``
 
 Both powers are estimates, because the SRAM power is the specification's
 estimate of 2.5 mW for each 256x128 macro and 0.4 mW for each 64x28 macro,
@@ -514,9 +513,8 @@ uncertainty. It compares setup, hold and clock-to-output on
 shows the check failing on an abstract with a moved pin and a slow model
 that is the fast one.
 
-On route-5's final database, with views written by the current
-``flow/views.tcl`` (run views-1), every one of the 311 signal pins matches
-the block and its edge, setup and hold agree within 0.01 ps, and
-clock-to-output within 0.46 ps at both corners. ``make handoff`` itself has
-not been run with this ``flow/views.tcl``, so the views in
-``build/flow/handoff/`` are older and must be written again.
+On route-6's final database, ``make signoff`` wrote the views with ``make
+handoff`` and checked them with ``make check-views``: every one of the 311
+signal pins matches the block and its edge, and setup, hold and
+clock-to-output agree within 0.52 ps at both corners. Run views-1 made the
+same check on route-5.

@@ -818,15 +818,19 @@ Measured figures
 and of each scan group at SS and FF, with the derates and without them, on the
 clock-tree stage's database (``make check-clock-tree-cts``), on the global
 routes (``make check-clock-tree-global``) and on the extracted final layout.
-The figures of each run are in its record in ``runs/``.
+On the final layout of run route-6, ``clk`` has 334.5 ps of insertion delay
+and 54.5 ps of skew at SS with the derate, and the scan groups 314.7 to
+331.7 ps and 36.3 to 46.5 ps, against the budget's 310 ps and 75 ps. The
+stage's wire estimate read 359.2 ps and the global routes 374.3 ps, both
+counting single-width wires on the layers the router chose, so the judge is
+the extracted layout.
 
 
 Figures from the runs
 =====================
 
 The last column names the run behind each figure. A stage is the make target
-of the same name, and its figures come from the stage summary. The routed
-and final stages have not yet given figures.
+of the same name, and its figures come from the stage summary.
 
 .. list-table::
    :header-rows: 1
@@ -870,24 +874,28 @@ and final stages have not yet given figures.
      - run place-2
    * - instances after the clock tree
      -
-     - 139,323
-     - stage ``cts``
+     - 137,172
+     - stage ``cts`` of run route-6
+   * - cells on the final layout, without fill
+     - 150,000 at most
+     - 141,732, cell area 19,215 um2, utilization 63.6%
+     - stage ``final`` of run route-6
    * - insertion delay and skew, ``clk``, slow corner
      - 310 ps, 75 ps (limits 350 ps, 80 ps)
-     - 495 ps, 81 ps (open miss)
-     - stage ``cts``
+     - 334.5 ps, 54.5 ps with the 5% derate, on the final layout
+     - run route-6, ``make check-clock-tree``
    * - worst setup and hold slack per mode and corner on the final layout
      - 0 ps or more
-     - to be measured
-     - sign-off
+     - setup +6.7 ps (func, SS), hold +6.4 ps (capture, FF)
+     - run route-6, sign-off run signoff-6
    * - SLVT share of instances
      - at most 28%
-     - to be measured
-     - ``make check-slvt`` on the final netlist
+     - 1.49%, the clock path
+     - run route-6, ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
-     - at most 3%
-     - to be measured
-     - ``make check-ir-func``, ``make check-ir-shift``
+     - at most 2.4% and 3%
+     - 2.39% at 75.49 mW, 1.02% in shift
+     - run route-6, sign-off run signoff-6, ``make check-ir-shift``
    * - cycles a target on the sustained workload
      - 38.35
      - 38.087

@@ -9,8 +9,13 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
+
+# Show the signal nets too, unless the picture is of the clock tree alone
+if {![info exists ::env(IMAGE_CLOCK_ONLY)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+}
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area $area -width 1000 $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
+save_image -area $area -width $width $::env(IMAGE_PNG)
 exit

@@ -7,8 +7,8 @@ of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
-It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-5, on
-route-5) and not edited.
+It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-6, on
+route-6) and not edited.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,13 @@ route-5) and not edited.
      - 0 (router and sign-off drc); 0 open nets
      - 19,814
      - 149,586 cells and 144,161 fill
+   * - route-6
+     - 2092661
+     - GDS, ``make signoff`` (signoff-6 SIGNOFF PASS, every own script passes)
+     - +6.7 (func)
+     - 0
+     - +6.4 (capture, FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 19,215
+     - 141,732 cells and 147,113 fill

@@ -7,39 +7,37 @@ keeps the eight best matches, weights them by a normalized exponential of their 
 returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat, in ASAP7 at
 850 MHz, with eleven SRAM macros, MBIST on every macro and an IEEE 1149.1 TAP.
 
-![Placed layout](runs/images/layout_small.png)
+![Final routed layout](runs/images/layout_small.png)
 
-The design is **not signed off**. The sign-off command gives SIGNOFF PASS on the final layout of
-run route-5 (`signoff run signoff/nlm.toml`, run signoff-5, 28 checks pass), but two of the
-specification's targets that the command does not measure are missed at the slow corner: the clock
-insertion delay and the clk skew (project's own script, below). Those figures are nominal, without
-the 5% late derate that the specification applies at SS, so the derated figures are higher still.
-Also, `make signoff` has not yet run from a clean checkout, and the specification counts the design
-as signed off only after one such run passes with every own script. The table gives the state of
-each target and the run that measured it. Run records are in `runs/`, and `runs/README.rst` holds
-the table of all runs.
+On the final layout of run route-6 (runs/route-6.rst), `make signoff` gave SIGNOFF PASS
+(run signoff-6, 28 checks pass) and every own script passed, the clock insertion delay and skew
+included. The design is **not yet signed off**: route-6 reused route-5's databases up to
+placement (their scripts did not change apart from the SLVT views now read), so `make signoff` has not yet run from a clean checkout,
+and the specification counts the design as signed off only after such a run passes. The table
+gives the state of each target and the run that measured it. Run records are in `runs/`, and
+`runs/README.rst` holds the table of all runs.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +5.8 ps at SS on the final layout, extracted (weight.issue_pair[1] to weight.s0_x[1][0]) | route-5 (9341702), signoff-5 |
-| Hold at SS and FF | slack >= 0 | +5.8 ps (func, FF); worst of every mode +3.4 ps (capture, FF) | signoff-5 |
-| Shift and capture timing | slack >= 0 | shift and capture setup +934 ps, shift hold +5.8 ps, capture hold +3.4 ps (R8) | signoff-5 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +6.7 ps on the final layout, extracted | route-6 (2092661), signoff-6 |
+| Hold at SS and FF | slack >= 0 | +8.6 ps (func, FF); worst of every mode +6.4 ps (capture, FF) | signoff-6 |
+| Shift and capture timing | slack >= 0 | shift and capture setup +521.5 ps at SS, shift hold +8.6 ps, capture hold +6.4 ps | signoff-6 |
 | Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload` (CI) |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 50,000 planned, 150,000 ceiling | 96,117 synthesized; 149,586 placed without fill | route-5 |
-| Starting utilization, outline | 53%, 1.3:1 | 52.83%, core 256.5 x 196.32 um | route-5, `make check-start-chains` |
-| Clock insertion delay, clk and each group | <= 350 ps | misses at SS: clk 480.3 ps, scan groups 434.0 to 477.7 ps; at FF clk 301.5 ps, groups 269.4 to 299.4 ps | route-5, `make check-clock-tree` |
-| Clock skew, clk and each group | <= 80 ps | clk 92.9 ps at SS (misses), 71.6 ps at FF; scan groups 39.8 to 57.5 ps at SS | route-5, `make check-clock-tree` |
-| Clock-pin slew | <= 60 ps at TT | 49.8 ps | signoff-5 |
-| SLVT share | <= 28% of instances | 0% | route-5, `make check-slvt` |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops | route-5 (doc/scan_chains.txt), `make check-start-chains` |
-| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 open nets | route-5, signoff-5 |
-| Static IR drop, functional | <= 2.4% at the workload's power | 2.35% VDD (at macro L1), 2.06% VSS at 71.92 mW | signoff-5 |
-| Static IR drop, shift | <= 3% | 1.02% VDD, 0.90% VSS with the shift simulation's activity | route-5, `make check-ir-shift` |
-| Reset | no control output unknown after reset | none unknown, RTL and final netlist | route-5, `make check-reset-rtl check-reset-netlist` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-5 |
+| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 141,732 placed without fill | route-6 |
+| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 52.83%, core 256.5 x 196.32 um, die 52,330.9 um2 | route-6, `make check-start-chains`, signoff-6 |
+| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 334.5 ps (nominal 318.6); scan groups 314.7 to 331.7 ps; at FF clk 235.2 ps | route-6, `make check-clock-tree` |
+| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 54.5 ps; scan groups 36.3 to 46.5 ps; at FF clk 38.2 ps | route-6, `make check-clock-tree` |
+| Clock-pin slew | <= 60 ps at TT | 28.9 ps | signoff-6 |
+| SLVT share | <= 28% of instances | 1.49% (the clock path) | route-6, `make check-slvt` |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops | route-6 (doc/scan_chains.txt), `make check-start-chains` |
+| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | route-6, signoff-6 |
+| Static IR drop, functional | <= 2.4% at the workload's power | 2.39% worst rail at 75.49 mW (own map: VDD 2.25%, VSS 1.94%) | signoff-6, `make check-ir-func` |
+| Static IR drop, shift | <= 3% | 1.02% VDD, 0.91% VSS with the shift simulation's activity | route-6, `make check-ir-shift` |
+| Reset | no control output unknown after reset | none unknown, RTL and final netlist | route-6, `make check-reset-rtl check-reset-netlist` |
+| MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay | route-6, `make mbist-sim` |
+| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, with the flow from the clock tree on | signoff-6 |
 
-![Final routed layout](runs/images/route5_layout.png)
 
 ## What you need
 
@@ -115,20 +113,19 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Not signed off. Run route-5 (runs/route-5.rst) takes route-4's routed layout through a new ECO
-and a hold touch-up on the extracted layout, and the full `signoff run` of it (signoff-5) gives
-SIGNOFF PASS. The ECO now reroutes every net whose pins changed (route-4's ten open nets were pin
-swaps), splits the clock nets whose pins were over 60 ps of slew, and holds scan_out low outside
-scan mode, so that the reset simulation of the final netlist passes. The own clock script fails,
-and no `make signoff` has run from a clean checkout, so the design is not signed off.
+Not yet signed off. Run route-6 (runs/route-6.rst) builds the clock distribution of the
+specification's Clocking section in the clock-tree stage: matched-length SLVT trunks from the test
+clock muxes at the southwest entry, a root, taps and subtaps in each group's stripe, clock gates
+copied at the gate level and leaves of up to 20 registers. The ECO no longer touches the tree, the
+DFT stage gates scan_out with scan_mode, and the ECO route runs once (the nets that end on a pin at
+a global-routing cell edge are rerouted ahead of time). `make signoff` on route-6 gave SIGNOFF PASS
+and every own script passed: clk insertion 334.5 ps and skew 54.5 ps at SS with the derate.
 
-Open: the clock insertion delay at SS misses 350 ps (clk 480.3 ps, scan groups up to 477.7 ps),
-and the clk skew at SS misses 80 ps (92.9 ps). Up to route-4 the own clock script timed an
-in-session extraction that read these latencies 75 to 100 ps low; it now reads the extraction as a
-file, as the flow and the sign-off command do. Meeting the limit needs a new clock-tree plan and a
-pass from the clock-tree stage. `signoff/pending` lists the item with its figures. The ECO's
-detailed route stops once on a pin without access point (mbist.bank[0].collar.word[27]_reg/SE)
-and runs again; this costs about 20 minutes a pass.
+Open: `make signoff` from a clean checkout with an empty build folder has not yet run. From the
+clock tree on, route-6's stages took 2 h 6 min on 14 threads; with synthesis and placement (37
+minutes on 8 threads in route-5) and the sign-off step (34 minutes, the command beside the own
+scripts) a clean run takes about 3 h 20 min. The functional IR drop is 2.39% against 2.4%, at
+75.49 mW against route-5's 71.92 mW.
 
 `make check-shift-exceptions` proves the shift-mode exceptions by constant propagation. It stands
 beside the own scripts that `make signoff` runs.
