@@ -417,9 +417,14 @@ ci-flow:
 # picture of the final routed layout (runs/images holds the one of the last recorded run)
 .PHONY: final-image
 final-image:
+	@mkdir -p $(BUILD)/reports
 	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(BUILD)/reports/final_layout.png \
 		openroad -gui -no_init -threads $(THREADS) flow/final_image.tcl > $(BUILD)/reports/final_image.log 2>&1
-	@ls -l $(BUILD)/reports/final_layout.png
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(BUILD)/reports/final_layout_small.png IMAGE_WIDTH=480 \
+		openroad -gui -no_init -threads $(THREADS) flow/final_image.tcl > $(BUILD)/reports/final_image_small.log 2>&1
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(BUILD)/reports/final_clock.png IMAGE_CLOCK_ONLY=1 \
+		openroad -gui -no_init -threads $(THREADS) flow/final_image.tcl > $(BUILD)/reports/final_clock.log 2>&1
+	@ls -l $(BUILD)/reports/final_layout.png $(BUILD)/reports/final_layout_small.png $(BUILD)/reports/final_clock.png
 
 # ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode ----
 HANDOFF := $(BUILD)/handoff
