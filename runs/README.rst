@@ -7,8 +7,8 @@ of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
-It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-6, on
-route-6) and not edited.
+It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-7 of
+``make signoff`` in run clean-1) and not edited.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,13 @@ route-6) and not edited.
      - 0 (router and sign-off drc)
      - 19,215
      - 141,732 cells and 147,113 fill
+   * - clean-1
+     - 3c63793
+     - ``make signoff`` from a clean checkout (signoff-7 SIGNOFF PASS, every own script passes)
+     - +10.3 (func)
+     - 0
+     - +8.6 (func, shift and capture, FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 19,212
+     - 141,687 cells and 147,124 fill

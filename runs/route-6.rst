@@ -347,4 +347,4 @@ route6_ir_*.png.
 
 Not run: ``make signoff`` from a clean checkout. Synthesis, floorplan, grid,
 scan and placement are route-5's databases with the SLVT abstracts added by
-hand, so this run does not show that those stages rebuild as they are.
+a script, so this run does not show that those stages rebuild as they are.
