@@ -12,9 +12,8 @@ their behaviour are given in the Solingen-NLM interface specification, and
 these notes add what you need to place, time, test and power the block.
 
 Figures below name the run that measured them. The clock and power figures
-come from run route-6 and its sign-off run signoff-6, made by ``make
-signoff`` on that layout. A run of ``make signoff`` from a clean checkout
-will replace them. Every figure that involves an SRAM macro rests on the kit's
+come from run clean-1 and its sign-off run signoff-7, one ``make signoff``
+from a clean checkout (commit 3c63793). Every figure that involves an SRAM macro rests on the kit's
 typical-only SRAM views and is an estimate.
 
 
@@ -22,7 +21,7 @@ Pins
 ====
 
 The pins are placed by the floorplan stage, and later stages keep them. The
-positions are those of route-6's abstract (LEF), in um from the block's lower
+positions are those of clean-1's abstract (LEF), in um from the block's lower
 left corner.
 
 .. list-table::
@@ -92,11 +91,11 @@ mode. ``tap_tck`` has a small tree of its own.
 
 The insertion delay of each clock, from the input of its pin's buffer to its
 register and SRAM clock pins, was measured by the project's clock script on
-the final layout of route-6 (``make check-clock-tree``). The SS figures carry
+the final layout of clean-1 (``make check-clock-tree``). The SS figures carry
 the constraints' 5% late derate; the nominal figure is in parentheses. The
 driving cell that the constraints put on each clock pin is not counted.
 
-.. list-table:: Insertion delay and skew as built (route-6)
+.. list-table:: Insertion delay and skew as built (clean-1)
    :header-rows: 1
 
    * - Clock
@@ -105,33 +104,33 @@ driving cell that the constraints put on each clock pin is not counted.
      - Latest sink at FF
      - Skew at FF
    * - ``clk``
-     - 334.5 ps (318.6 ps)
-     - 54.5 ps
-     - 235.2 ps
-     - 38.2 ps
+     - 333.9 ps (318.0 ps)
+     - 52.9 ps
+     - 234.6 ps
+     - 36.9 ps
    * - ``scan_clk0``
-     - 331.7 ps (315.9 ps)
-     - 36.5 ps
-     - 232.9 ps
-     - 24.6 ps
+     - 331.2 ps (315.4 ps)
+     - 36.8 ps
+     - 232.4 ps
+     - 24.8 ps
    * - ``scan_clk1``
-     - 323.7 ps (308.3 ps)
-     - 46.5 ps
-     - 227.9 ps
-     - 33.3 ps
+     - 323.3 ps (307.9 ps)
+     - 45.0 ps
+     - 227.5 ps
+     - 32.1 ps
    * - ``scan_clk2``
-     - 314.7 ps (299.7 ps)
-     - 36.3 ps
-     - 219.8 ps
-     - 24.1 ps
+     - 314.5 ps (299.5 ps)
+     - 36.1 ps
+     - 219.6 ps
+     - 23.9 ps
    * - ``scan_clk3``
-     - 317.1 ps (302.0 ps)
-     - 37.2 ps
-     - 222.3 ps
-     - 27.2 ps
+     - 318.8 ps (303.6 ps)
+     - 36.9 ps
+     - 223.7 ps
+     - 27.1 ps
 
 The specification allows 350 ps of insertion delay and 80 ps of skew for
-each clock at SS, and route-6 meets both for every clock. Balance the SoC's
+each clock at SS, and clean-1 meets both for every clock. Balance the SoC's
 clock to the registers next to the block against these figures. The insertion delay of
 ``tap_tck`` is not measured.
 
@@ -281,7 +280,7 @@ of the block with its own scan clock, and chains never cross groups. The
 scan-chain description (``doc/scan_chains.txt``, generated from the final
 layout) lists each chain's flops in order with their polarity, and the 79
 registers kept out of the chains (76 on ``tap_tck`` and 3 reset synchronizer
-stages) with the reason. The lengths below are route-6's, 16,889 scan flops
+stages) with the reason. The lengths below are clean-1's, 16,889 scan flops
 in all.
 
 .. list-table::
@@ -438,13 +437,13 @@ simulation.
      - 2.39% (at macro L1)
      - 2.10% (at macro L0)
      - 2.4%
-     - signoff-6 on route-6
+     - signoff-7 on clean-1
    * - scan shift
      - 40.1 mW
      - 1.02%
      - 0.91%
      - 3%
-     - route-6, ``make check-ir-shift``
+     - clean-1, ``make check-ir-shift``
 
 Both powers are estimates, because the SRAM power is the specification's
 estimate of 2.5 mW for each 256x128 macro and 0.4 mW for each 64x28 macro,
@@ -513,7 +512,7 @@ uncertainty. It compares setup, hold and clock-to-output on
 shows the check failing on an abstract with a moved pin and a slow model
 that is the fast one.
 
-On route-6's final database, ``make signoff`` wrote the views with ``make
+On clean-1's final database, ``make signoff`` wrote the views with ``make
 handoff`` and checked them with ``make check-views``: every one of the 311
 signal pins matches the block and its edge, and setup, hold and
 clock-to-output agree within 0.52 ps at both corners. Run views-1 made the

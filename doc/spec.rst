@@ -818,10 +818,11 @@ Measured figures
 and of each scan group at SS and FF, with the derates and without them, on the
 clock-tree stage's database (``make check-clock-tree-cts``), on the global
 routes (``make check-clock-tree-global``) and on the extracted final layout.
-On the final layout of run route-6, ``clk`` has 334.5 ps of insertion delay
-and 54.5 ps of skew at SS with the derate, and the scan groups 314.7 to
-331.7 ps and 36.3 to 46.5 ps, against the budget's 310 ps and 75 ps. The
-stage's wire estimate read 359.2 ps and the global routes 374.3 ps, both
+On the final layout of run clean-1 (the clean ``make signoff``), ``clk`` has
+333.9 ps of insertion delay and 52.9 ps of skew at SS with the derate, and the
+scan groups 314.5 to 331.2 ps and 36.1 to 45.0 ps, against the budget's
+310 ps and 75 ps. In run route-6 the stage's wire estimate read 359.2 ps and
+the global routes 374.3 ps, both
 counting single-width wires on the layers the router chose, so the judge is
 the extracted layout.
 
@@ -875,27 +876,27 @@ of the same name, and its figures come from the stage summary.
    * - instances after the clock tree
      -
      - 137,172
-     - stage ``cts`` of run route-6
+     - stage ``cts`` of run clean-1
    * - cells on the final layout, without fill
      - 150,000 at most
-     - 141,732, cell area 19,215 um2, utilization 63.6%
-     - stage ``final`` of run route-6
+     - 141,687, cell area 19,212 um2, utilization 63.6%
+     - stage ``final`` of run clean-1
    * - insertion delay and skew, ``clk``, slow corner
      - 310 ps, 75 ps (limits 350 ps, 80 ps)
-     - 334.5 ps, 54.5 ps with the 5% derate, on the final layout
-     - run route-6, ``make check-clock-tree``
+     - 333.9 ps, 52.9 ps with the 5% derate, on the final layout
+     - run clean-1, ``make check-clock-tree``
    * - worst setup and hold slack per mode and corner on the final layout
      - 0 ps or more
-     - setup +6.7 ps (func, SS), hold +6.4 ps (capture, FF)
-     - run route-6, sign-off run signoff-6
+     - setup +10.3 ps (func and mbist, SS), hold +8.6 ps (every mode, FF)
+     - run clean-1, sign-off run signoff-7
    * - SLVT share of instances
      - at most 28%
-     - 1.49%, the clock path
-     - run route-6, ``make check-slvt`` on the final netlist
+     - 1.50%, the clock path
+     - run clean-1, ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
      - at most 2.4% and 3%
      - 2.39% at 75.49 mW, 1.02% in shift
-     - run route-6, sign-off run signoff-6, ``make check-ir-shift``
+     - run clean-1, sign-off run signoff-7, ``make check-ir-shift``
    * - cycles a target on the sustained workload
      - 38.35
      - 38.087

@@ -9,35 +9,40 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Final routed layout](runs/images/layout_small.png)
 
-On the final layout of run route-6 (runs/route-6.rst), `make signoff` gave SIGNOFF PASS
-(run signoff-6, 28 checks pass) and every own script passed, the clock insertion delay and skew
-included. The design is **not yet signed off**: route-6 reused route-5's databases up to
-placement (their scripts did not change apart from the SLVT views now read), so `make signoff` has not yet run from a clean checkout,
-and the specification counts the design as signed off only after such a run passes. The table
-gives the state of each target and the run that measured it. Run records are in `runs/`, and
-`runs/README.rst` holds the table of all runs.
+`make signoff` from a clean checkout with an empty build folder (run clean-1, runs/clean-1.rst,
+commit 3c63793) gave SIGNOFF PASS (sign-off run signoff-7) and every own script passed, the
+clock insertion delay and skew included. The design is **signed off** on that run. The table
+gives each target, its figure from clean-1 and the script that measured it. Run records are in
+`runs/`, and `runs/README.rst` holds the table of all runs.
 
-| Target (the specification's) | Limit | Measured | Run, commit |
+| Target (the specification's) | Limit | Measured in clean-1 | Measured by |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +6.7 ps on the final layout, extracted | route-6 (2092661), signoff-6 |
-| Hold at SS and FF | slack >= 0 | +8.6 ps (func, FF); worst of every mode +6.4 ps (capture, FF) | signoff-6 |
-| Shift and capture timing | slack >= 0 | shift and capture setup +521.5 ps at SS, shift hold +8.6 ps, capture hold +6.4 ps | signoff-6 |
-| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload` (CI) |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +10.3 ps on the final layout, extracted | signoff-7 |
+| Hold at SS and FF | slack >= 0 | +8.6 ps at FF in every mode (func, shift, capture, mbist); +34.3 ps at SS | signoff-7 |
+| Shift and capture timing | slack >= 0 | shift and capture setup +524.8 ps at SS, hold +8.6 ps at FF | signoff-7 |
+| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, signoff-7 |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 141,732 placed without fill | route-6 |
-| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 52.83%, core 256.5 x 196.32 um, die 52,330.9 um2 | route-6, `make check-start-chains`, signoff-6 |
-| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 334.5 ps (nominal 318.6); scan groups 314.7 to 331.7 ps; at FF clk 235.2 ps | route-6, `make check-clock-tree` |
-| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 54.5 ps; scan groups 36.3 to 46.5 ps; at FF clk 38.2 ps | route-6, `make check-clock-tree` |
-| Clock-pin slew | <= 60 ps at TT | 28.9 ps | signoff-6 |
-| SLVT share | <= 28% of instances | 1.49% (the clock path) | route-6, `make check-slvt` |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops | route-6 (doc/scan_chains.txt), `make check-start-chains` |
-| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | route-6, signoff-6 |
-| Static IR drop, functional | <= 2.4% at the workload's power | 2.39% worst rail at 75.49 mW (own map: VDD 2.25%, VSS 1.94%) | signoff-6, `make check-ir-func` |
-| Static IR drop, shift | <= 3% | 1.02% VDD, 0.91% VSS with the shift simulation's activity | route-6, `make check-ir-shift` |
-| Reset | no control output unknown after reset | none unknown, RTL and final netlist | route-6, `make check-reset-rtl check-reset-netlist` |
-| MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay | route-6, `make mbist-sim` |
-| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, with the flow from the clock tree on | signoff-6 |
+| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 141,687 placed without fill | clean-1 |
+| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 52.83%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, signoff-7 |
+| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 333.9 ps (nominal 318.0); scan groups 314.5 to 331.2 ps; at FF clk 234.6 ps | `make check-clock-tree` |
+| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 52.9 ps; scan groups 36.1 to 45.0 ps; at FF clk 36.9 ps | `make check-clock-tree` |
+| Clock-pin slew | <= 60 ps at TT | 31.3 ps | signoff-7 |
+| SLVT share | <= 28% of instances | 1.50% (the clock path) | `make check-slvt` |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 50,301 bits | `make check-start-chains`, `make scan-sim` |
+| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-1, signoff-7 |
+| Static IR drop, functional | <= 2.4% at the workload's power | 2.39% VDD, 2.10% VSS at 75.49 mW (own maps: VDD 2.25%, VSS 1.94%) | signoff-7, `make check-ir-func` |
+| Static IR drop, shift | <= 3% | 1.02% VDD, 0.91% VSS with the shift simulation's activity | `make check-ir-shift` |
+| Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
+| MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
+| Views | LEF and Liberty match the block | pins and sides match; arcs within 0.52 ps at SS and FF | `make check-views` |
+| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 27 checks (the lock check N/A there, PASS in the release run) | signoff-7 |
 
+## Release 1.0
+
+Release 1.0 is the layout of run clean-1, commit 3c63793: `signoff run signoff/nlm.toml
+--release` on that commit and its clean build gave **SIGNOFF PASS** with 29 checks passing, the
+lock and the record of signoff-7's figures included, and none open (runs/release-1.0.rst). Its
+views are built by `make handoff` and never committed; the GDS's SHA-256 is in the release record.
 
 ## What you need
 
@@ -74,8 +79,8 @@ about 20 minutes on 15 cores.
 | `make eco` | extraction; mission mode: clock pins over 60 ps at SS split into clusters (normally none), hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of every net whose pins changed, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/eco.tcl, flow/eco_nets.tcl, flow/clock_slew.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
 | `make touchup` | extraction of the ECO's routed layout, hold repair in mission and capture mode where under 2 ps, routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
-| `make final-image` | picture of the final routed layout | flow/final_image.tcl |
-| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views | |
+| `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
+| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 2 h 45 min on 15 cores with THREADS=14 (clean-1) | |
 
 ## Hand-off views
 
@@ -113,19 +118,22 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Not yet signed off. Run route-6 (runs/route-6.rst) builds the clock distribution of the
-specification's Clocking section in the clock-tree stage: matched-length SLVT trunks from the test
-clock muxes at the southwest entry, a root, taps and subtaps in each group's stripe, clock gates
-copied at the gate level and leaves of up to 20 registers. The ECO no longer touches the tree, the
-DFT stage gates scan_out with scan_mode, and the ECO route runs once (the nets that end on a pin at
-a global-routing cell edge are rerouted ahead of time). `make signoff` on route-6 gave SIGNOFF PASS
-and every own script passed: clk insertion 334.5 ps and skew 54.5 ps at SS with the derate.
+Signed off on run clean-1 (runs/clean-1.rst): one `make signoff THREADS=14` in a fresh clone of
+commit 3c63793 with an empty build folder ran every stage, the sign-off command and every own
+script in 2 h 45 min on 15 cores, and ended with SIGNOFF PASS and "make signoff: every step
+passed". The clock distribution is the specification's (Clocking section): matched-length SLVT
+trunks from the test clock muxes at the southwest entry, a root, taps and subtaps in each group's
+stripe, clock gates copied at the gate level and leaves of up to 20 registers (run route-6,
+runs/route-6.rst, for its design and trials). The ECO routes ran once each.
 
-Open: `make signoff` from a clean checkout with an empty build folder has not yet run. From the
-clock tree on, route-6's stages took 2 h 6 min on 14 threads; with synthesis and placement (37
-minutes on 8 threads in route-5) and the sign-off step (34 minutes, the command beside the own
-scripts) a clean run takes about 3 h 20 min. The functional IR drop is 2.39% against 2.4%, at
-75.49 mW against route-5's 71.92 mW.
+Open, none of them a failing target:
+
+- The functional IR drop is 2.39% on VDD at SRAM L1 against 2.4%, at 75.49 mW (signoff-7).
+- Setup slack at SS is +10.3 ps and hold slack at FF +8.6 ps (signoff-7), under 1% of the period.
+- In signoff-7 the lock check was N/A, since the clean clone stood where no locked limits lie
+  beside it; the release run judged it on the same build and it passed.
+- Tried and not taken (runs/route-6.rst): clock nets on M5 to M7 with BUFx6f port buffers read
+  351.5 ps on the global routes against 374.3 ps, and have not been through a detailed route.
 
 `make check-shift-exceptions` proves the shift-mode exceptions by constant propagation. It stands
 beside the own scripts that `make signoff` runs.
