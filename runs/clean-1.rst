@@ -186,9 +186,9 @@ All from the same ``make signoff``:
    * - clock tree, func, FF
      - PASS: clk insertion 234.6 ps (223.5), skew 36.9 ps (35.2)
    * - clock tree, shift, SS with the derate (nominal)
-     - PASS: scan_clk0 331.2 ps (315.4), skew 36.8; scan_clk1 323.3 (307.9), 45.0; scan_clk2 314.5 (299.5), 36.1; scan_clk3 318.8 (303.6), 36.9
+     - PASS: scan_clk0 331.2 ps (315.4), skew 36.8 (35.0); scan_clk1 323.3 (307.9), 45.0 (42.9); scan_clk2 314.5 (299.5), 36.1 (34.3); scan_clk3 318.8 (303.6), 36.9 (35.1)
    * - clock tree, shift, FF
-     - PASS: scan_clk0 232.4 ps, skew 24.8; scan_clk1 227.5, 32.1; scan_clk2 219.6, 23.9; scan_clk3 223.7, 27.1
+     - PASS: scan_clk0 232.4 ps (221.4), skew 24.8 (23.6); scan_clk1 227.5 (216.7), 32.1 (30.6); scan_clk2 219.6 (209.2), 23.9 (22.7); scan_clk3 223.7 (213.0), 27.1 (25.8)
    * - scan chains and shift simulation
      - PASS: 16 chains of 1,055 and 1,056 flops, 50,301 bits checked
    * - reset simulation, RTL and final netlist
