@@ -596,20 +596,42 @@ Floorplan
 Outline
 -------
 
-The core is a 1.3:1 rectangle sized for 53% utilization at the floorplan,
-counting synthesized cells, taps and macros. The macros take
-9 * 16.72 * 84 = 12,640 um2 plus 2 * 14.63 * 6 = 176 um2, or 12,816 um2. With
-the planned 7,000 um2 of cells the core is (7,000 + 12,816) / 0.53 =
-37,400 um2, which is 221 by 170 um. The outline is fixed at RTL freeze from
-the measured cell area, and the floorplan stage (stage ``floorplan``) sets
-a core of 256.5 by 196.32 um in a die of 260.8 by 200.6 um (1.3:1), at a
-starting utilization of 52.9% from the synthesized cell area, the taps and
-the macros. Each 1,000 um2 of cells adds about 1,900 um2 of core,
-or about 5.6 um of width. Note that 12,900 ``SDFHx1`` flops alone take about
-4,700 um2, so the measured area may well exceed 7,000 um2. The macro row needs
-about 204 um of width, so below about 4,200 um2 of cells the macro row and not
-the utilization sets the outline. The hold buffers (about 10,000 at 0.058 um2)
-raise the utilization after placement by about 1.5 points.
+The die is a 1.3:1 rectangle with a margin of 2.16 um around the core, sized
+for a starting utilization of 53% (synthesized cells, taps and macros over the
+core area). The outline was fixed at RTL freeze from the synthesis of the
+frozen RTL (run route-4), which gives 96,117 cells and 26,095.1 um2. That
+figure counts each macro at its Liberty area, 9 * 1,375.94 + 2 * 75.25 =
+12,534.0 um2, so the standard cells take 26,095.1 - 12,534.0 = 13,561.2 um2.
+The floorplan stage reads the same cell area from the LEF sizes and counts the
+macros at their LEF size, 9 * 16.72 * 84 + 2 * 14.63 * 6 = 12,815.9 um2.
+
+The stage inserts taps and end cells in a trial outline (5,043 cells,
+147.1 um2), removes them and sizes the core for the sum. With the die at
+1.3:1, a core of height h is 1.3 * (h + 4.32) - 4.32 wide::
+
+   A = (13,561.2 + 12,815.9 + 147.1) / 0.53 = 50,045.7 um2
+   1.3 * h^2 + 1.296 * h = A               h = 195.71 um
+   w = 1.3 * (195.71 + 4.32) - 4.32        w = 255.72 um
+
+The built core is 256.5 by 196.32 um, in a die of 260.82 by 200.64 um
+(52,330.9 um2), and the difference is rounding. The stage rounds the core
+height to the macro height (84 um) plus whole steps of 2.16 um, eight rows of
+0.27 um, so that a macro flush with the north edge stands on a row and its M4
+pins on M4 tracks. The 51.72 steps above 84 um round to 52, which gives
+84 + 52 * 2.16 = 196.32 um and a die height of 200.64 um. The die width is
+then 1.3 * 200.64 = 260.83 um and the core width 256.51 um, which the stage
+puts on the 0.054 um site grid as 4,750 sites, or 256.5 um. The ratio holds
+for the die, so the core itself is 1.31:1. The core holds 727 whole rows
+(196.29 um), and the stage extends it by the remaining 30 nm to the full
+height, which the macro row fills. The rounding adds 310 um2 (0.6%) of core,
+50,356.1 um2 against 50,045.7 um2.
+
+After the macros are placed, the stage inserts 7,720 taps and end cells
+(225.1 um2), and the starting utilization is (26,377.0 + 225.1) / 50,356.1 =
+52.83%, as ``make check-start-chains`` measured in run clean-1. Placement, its
+repair and the clock tree raise the utilization to 63.6% on the final layout
+of run clean-1 (19,212 um2 of cells without fill). The first plan, with about
+7,000 um2 of cells, had foreseen a core of about 221 by 170 um.
 
 Macro row and channels
 ----------------------
@@ -725,17 +747,21 @@ latency.
      - about 300
 
 Every cell of the clock path is SLVT. The tree has about 2,100 cells of some
-140,000 instances, which stays far below the 28% SLVT share. The trunks and
-the nets from the roots to the taps use a non-default rule of double width and
-spacing on M4 to M7. The router takes long clock runs to M5 and M6 (route-5's
-trunk ran 60 um on M6). Every trunk is as long as group 3's, 290 um, with its
-three buffers 97 um apart, so the groups match wire for wire on whatever
-layer and at whatever corner. A nearer group's trunk runs east along the south
-edge past its stripe, north to its root's height and back west to the root.
-A balance by buffer delay alone, sized on the stage's wire estimate, would
-leave the nearer groups late once the routed trunk of group 3 gains from the
-wide wire. Buffers ahead of a root are added only if the groups' means still
-differ by over 10 ps.
+140,000 instances, which stays far below the 28% SLVT share. The trunks, the
+nets from the roots to the taps and the nets from the taps to the subtaps use
+a non-default rule (``clock_trunk``) of double spacing at the default width
+on M4 to M7. Double width is no legal width on these layers, because the width
+tables of M4 and M5 go from 24 nm to 120 nm and those of M6 and M7 from 32 nm
+to 160 nm. A first route with double width left 75 such shapes (run route-6).
+The router takes long clock runs to M5 and M6 (route-5's trunk ran 60 um on
+M6). Every trunk is as long as group 3's, 290 um, with its three buffers
+97 um apart, so the groups match wire for wire on whatever layer and at
+whatever corner. A nearer group's trunk runs east along the south edge past
+its stripe, north to its root's height and back west to the root. A balance
+by buffer delay alone, sized on the stage's wire estimate, would leave the
+nearer groups late once the routed trunk of group 3 comes out faster than
+that estimate. Buffers ahead of a root are added only if the groups' means
+still differ by over 10 ps.
 
 The taps of a stripe are placed symmetrically around the root. Each register
 belongs to the subtap of its quadrant's quadrant, and the subtap stands at the
@@ -774,8 +800,8 @@ clock driver, and its delay is not counted.
      - 22 ps
    * - test clock multiplexer
      - 25 ps
-   * - trunk, three stages over 290 um, double width on M5 and M6
-     - 100 ps
+   * - trunk, three stages over 290 um, default width on M5
+     - 138 ps
    * - root to taps, four branches of 53 um
      - 40 ps
    * - tap to subtaps
@@ -789,16 +815,37 @@ clock driver, and its delay is not counted.
    * - latest sink over the typical path of its group
      - 20 ps
    * - Total
-     - 310 ps
+     - 373 ps
 
-The trunk line is the three buffers' own 25 ps each and the wire of a 97 um
-stage at double width. The last line covers the registers farthest from
-their subtap and the most loaded leaves. The far SRAM clock pin passes the
-same subtaps and then one buffer, so it arrives ahead of the registers of its
-group. The budget leaves 40 ps under the specification's 350 ps. The
-clock-tree stage estimates every clock wire as single-width M5, which reads
-group 3's trunk at about 130 ps, so the stage's own figure lies about 30 ps
-above the budget, and the global routes and the extracted layout decide.
+The trunk line is the three buffers' own 25 ps each and the wire of the three
+97 um stages at the default width on M5, the layer on which the flow
+estimates every clock wire (``set_wire_rc -clock -layer M5``). The kit gives
+M5 19.30 ohm/um and 0.1716 fF/um, and M6 11.86 ohm/um and 0.1761 fF/um. Its
+extraction rules agree on the resistance, with 19.0 ohm/um at the 24 nm width
+of M5 (0.46 ohm per square) and 11.9 ohm/um at the 32 nm width of M6
+(0.38 ohm per square). A stage has 97 * 19.30 = 1,872 ohm and
+97 * 0.1716 = 16.64 fF of wire and drives the 2.34 fF input of the next
+buffer::
+
+   wire  = 1,872 ohm * (16.64 / 2 + 2.34) fF = 20.0 ps, 21.0 ps with the derate
+   trunk = 3 * 25 ps + 3 * 21.0 ps = 138 ps
+
+With the derate, the same stage takes 13 ps of wire on M6 and 24 ps on M4.
+The double spacing lowers the coupling to the neighbours, which the kit's
+average capacitance does not separate. The clock-tree stage, which uses the
+same wire figures, read group 3's trunk at about 130 ps in run route-5. The
+last line covers the registers farthest from their subtap and the most loaded
+leaves. The far SRAM clock pin passes the same subtaps and then one buffer,
+so it arrives ahead of the registers of its group.
+
+The lines add to 373 ps, which is 23 ps over the specification's 350 ps, so
+the budget alone does not show that the limit is met. The specification of
+release 1.0 counted the trunk at double width (100 ps) and gave a total of
+310 ps, although its lines added to 335 ps. The limit is met on the extracted
+layout, which is the judge. Run clean-1 measured 333.9 ps there, 16 ps under
+the limit (see Measured figures). In run route-6 the extracted trunks came
+out about 40 ps faster than their global-route estimate, which is about the
+amount by which the budget exceeds the measured figure.
 
 Skew is the spread of the late-derated arrivals over all sinks of a clock,
 which is what the clock check measures. It comes from the leaves' different
@@ -821,10 +868,10 @@ routes (``make check-clock-tree-global``) and on the extracted final layout.
 On the final layout of run clean-1 (the clean ``make signoff``), ``clk`` has
 333.9 ps of insertion delay and 52.9 ps of skew at SS with the derate, and the
 scan groups 314.5 to 331.2 ps and 36.1 to 45.0 ps, against the budget's
-310 ps and 75 ps. In run route-6 the stage's wire estimate read 359.2 ps and
-the global routes 374.3 ps, both
-counting single-width wires on the layers the router chose, so the judge is
-the extracted layout.
+373 ps and 75 ps. In run route-6 the stage's wire estimate read 359.2 ps and
+the global routes 374.3 ps, both counting default-width wires at the kit's
+per-unit-length figures, the stage on M5 and the global routes on the layers
+that the router chose, so the judge is the extracted layout.
 
 
 Figures from the runs
@@ -851,7 +898,7 @@ of the same name, and its figures come from the stage summary.
      - synthesis after the timing pipelining
    * - area after synthesis, pipelined RTL
      - 7,000 um2 of cells
-     - 26,124 um2, including 12,816 um2 of macros
+     - 26,124 um2, including 12,534 um2 of macros at their Liberty area
      - synthesis after the timing pipelining
    * - cells after synthesis at ``LANES`` = 12
      -
@@ -859,7 +906,7 @@ of the same name, and its figures come from the stage summary.
      - synthesis at 12 lanes
    * - core outline
      - 221 by 170 um
-     - 256.5 by 196.32 um, 52.9% at the start
+     - 256.5 by 196.32 um, 52.83% at the start
      - stage ``floorplan``
    * - instances and utilization after placement
      - 59,500, 54.5%
@@ -882,7 +929,7 @@ of the same name, and its figures come from the stage summary.
      - 141,687, cell area 19,212 um2, utilization 63.6%
      - stage ``final`` of run clean-1
    * - insertion delay and skew, ``clk``, slow corner
-     - 310 ps, 75 ps (limits 350 ps, 80 ps)
+     - 373 ps, 75 ps (limits 350 ps, 80 ps)
      - 333.9 ps, 52.9 ps with the 5% derate, on the final layout
      - run clean-1, ``make check-clock-tree``
    * - worst setup and hold slack per mode and corner on the final layout

@@ -30,7 +30,7 @@ gives each target, its figure from clean-1 and the script that measured it. Run 
 | SLVT share | <= 28% of instances | 1.50% (the clock path) | `make check-slvt` |
 | Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 50,301 bits | `make check-start-chains`, `make scan-sim` |
 | Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-1, signoff-7 |
-| Static IR drop, functional | <= 2.4% at the workload's power | 2.39% VDD, 2.10% VSS at 75.49 mW (own maps: VDD 2.25%, VSS 1.94%) | signoff-7, `make check-ir-func` |
+| Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 2.39% VDD, 2.10% VSS at 75.49 mW (own maps: VDD 2.25%, VSS 1.94%) | signoff-7, `make check-ir-func` |
 | Static IR drop, shift | <= 3% | 1.02% VDD, 0.91% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
@@ -139,6 +139,6 @@ Open, none of them a failing target:
 beside the own scripts that `make signoff` runs.
 
 RTL freeze: the RTL of commit f3ddcfb (with the later model-only change to the macro fault
-hook) is frozen. Its synthesis gives 96,117 cells and 26,095 um2 including 12,816 um2 of macros (run route-4),
+hook) is frozen. Its synthesis gives 96,117 cells and 26,095 um2 including 12,534 um2 of macros at their Liberty area (run route-4),
 and the outline that follows at 53% starting utilization and 1.3:1 is a core of 256.5 x 196.32 um
 (die 260.8 x 200.6 um). Later RTL changes need a reason from a report, a review or a failing test.
