@@ -68,7 +68,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 
 # placement, with its pictures and congestion map
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,place,$(COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
+	$(call stamp,place,$(COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl flow/fanout_tree.tcl flow/clock_tree.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(call run,images,openroad -gui -no_init -threads $(THREADS) flow/images.tcl)

@@ -34,7 +34,7 @@ export TAP_CELL     = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
 # power grid
-export MESH_WIDTH   = 1.6
+export MESH_WIDTH   = 1.96
 export MESH_PITCH   = 10.0
 
 # placement

@@ -409,7 +409,7 @@ report_clock_latency -clocks clk -include_internal_latency -digits 1 > $reports/
 # gates have stretched, then setup, then hold with a margin, at both corners
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -58,10 +58,17 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # the IR analysis feeds each macro's current in at one node of a 0.1 um wide M4 pin, whose
 # few vias made it the worst node of the die. They get M5 straps of their own at a fifth of
 # the core pitch, joined to the core's M6 straps.
+#
+# Only one core M6 strap of each rail crosses a small macro, 6 um high, so its current and
+# that of the logic around it left through that strap alone (2.39% of drop at L1 in run
+# clean-1). Their grid has M6 straps of its own at a fifth of the core pitch, joined to
+# the core's M7 straps.
 define_pdn_grid -name sram_small -macro -cells fakeram7_64x28 -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_stripe -grid sram_small -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram_small -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.513
 add_pdn_connect -grid sram_small -layers {M4 M5}
 add_pdn_connect -grid sram_small -layers {M5 M6}
+add_pdn_connect -grid sram_small -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

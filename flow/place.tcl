@@ -20,6 +20,14 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
 # Place globally, driven by timing
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Build buffer trees on scan_en and the TAP reset, the nets of over 64 loads besides the
+# clocks. Global placement's repair buffers them as chains along their Steiner trees, so
+# those buffers are taken off first.
+source flow/fanout_tree.tcl
+set report [open $reports/place_fanout.rpt w]
+build_fanout_trees {scan_en tap_trst_n} BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 48 10 $report
+close $report
+
 # Buffer the ports. buffer_ports and repair_design skip a net under case analysis, so
 # scan_mode stays free until the design repair is done.
 estimate_parasitics -placement
@@ -29,15 +37,14 @@ buffer_ports -inputs -outputs
 # Give each constant load its own tie cell, since one tie cannot drive a net across the die
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+estimate_parasitics -placement
 
-# Repair slew, capacitance, fanout and long wires, then legalize. Gain-based buffering
-# builds trees on the high-fanout nets (scan_en, core reset) in place of long chains.
-repair_design -buffer_gain 4.0
+# Repair slew, capacitance and long wires only
+repair_design
 set_case_analysis 0 [get_ports scan_mode]
 
-# Recover setup with the cheap moves only (buffer removal, LVT for RVT, upsizing, pin
-# swaps), leaving new buffers and clones to the repair after the tree
-repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap" -skip_last_gasp
+# Repair setup, with new buffers only on the failing paths
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

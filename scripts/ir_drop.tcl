@@ -51,6 +51,14 @@ foreach macro $::env(MACROS) {
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
+# Make the layers that IR_IDEAL_LAYERS names nearly ideal, to find where a drop arises
+if {[info exists ::env(IR_IDEAL_LAYERS)]} {
+    foreach layer $::env(IR_IDEAL_LAYERS) {
+        set_layer_rc -layer $layer -resistance 1e-6 -capacitance 0
+        puts "$layer made nearly ideal"
+    }
+}
+
 # Activity: the simulation's VCD where there is one
 set vcd $::env(IR_VCD)
 if {[file exists $vcd]} {
