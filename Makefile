@@ -303,7 +303,8 @@ scan-chains: $(BUILD)/dft/scan_chains.txt
 # Flush two patterns through every chain, with one capture between them, and dump the
 # shift activity for the shift IR analysis
 scan-sim: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
-	tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt $(SCAN_SIM) $(BUILD)/dft/shift.vcd
+	tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt $(SCAN_SIM) $(BUILD)/dft/shift.vcd \
+		+unknown_list=$(SCAN_SIM)/unknown.txt
 
 # The simulation must fail on a netlist in which two neighbours of chain 5 trade places.
 # The first load shows it, so the run stops there.

@@ -337,6 +337,73 @@ clocks around each change. ``scan_en`` must reach every load within that
 gap, and the capture constraints time it that way, with the port's input
 delay of 45%. The project's scan shift simulation includes these changes.
 
+A capture can load unknown values, and pattern generation must mask them at
+unload. The macro arrays are not initialized for test, so their read data is
+unknown, and every register that samples it holds an unknown value after a
+capture that clocks it. All but one of these registers sit behind a clock
+gate whose enable is a scan flop, so a pattern that loads that flop with 0
+keeps them out of the capture. ``weight.readback_data`` has no enable and
+loads at every capture. ``make scan-chains`` traces these registers from the
+database and lists them by macro in the header of the scan-chain description.
+
+.. list-table:: Registers that capture unknown values (DFT-stage netlist, rebuild of release 1.0)
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Unknown in the run
+     - Source
+     - Pattern generation
+   * - ``mbist.bank[0].collar.word`` to ``mbist.bank[8].collar.word``
+     - 9 x 128
+     - 1,152
+     - read data of A0 to C2, loaded when ``mbist.check_bank[0]`` is 1
+     - mask, or load ``mbist.check_bank[0]`` with 0
+   * - ``mbist.list[0].collar.word``, ``mbist.list[1].collar.word``
+     - 2 x 28
+     - 0
+     - read data of L0 and L1, loaded when ``mbist.check_list[0]`` is 1
+     - mask, or load ``mbist.check_list[0]`` with 0
+   * - ``front.window.bank[0].value`` to ``front.window.bank[5].value``
+     - 6 x 120
+     - 0
+     - read data of A0 to B2, loaded when ``front.window.data_valid`` is 1
+     - mask, or load ``front.window.data_valid`` with 0
+   * - ``aggregate.read_word_q[0]`` to ``aggregate.read_word_q[2]``
+     - 3 x 120
+     - 0
+     - read data of C0 to C2, loaded when ``aggregate.return_valid`` is 1
+     - mask, or load ``aggregate.return_valid`` with 0
+   * - ``weight.readback_data``
+     - 28
+     - 28
+     - read data of L0 or L1, selected by ``weight.return_parity``, loaded at
+       every capture
+     - mask in every pattern
+   * - ``mbist.start_sync.stage1``
+     - 1
+     - 0
+     - ``tap.start_level``, a TAP register outside the chains, loaded at every
+       capture
+     - hold ``tap_trst_n`` low through shift and capture
+
+The counts in the run come from the project's scan shift simulation on the
+DFT-stage netlist of a rebuild of release 1.0 (commit 3c63793). The run
+(``tests/scan/run.sh`` with ``+unknown_list=FILE``, which writes the instance
+of every flop that holds an unknown value) reported 1,180 of the 16,889 scan
+flops unknown after its capture. That capture follows a load of zeros at
+every ``scan_in``, which leaves ``mbist.check_bank[0]`` at 1 because the flop
+sits at an inverted position of its chain. The count therefore depends on the
+pattern and on the chain order of the layout.
+
+No other flop captures an unknown value when the tester drives every input,
+holds ``scan_mode`` high and holds ``tap_trst_n`` low. While ``scan_mode`` is
+high, ``rst_n`` drives the synchronous reset of the core registers directly,
+so it must be driven in every pattern like the stream inputs. With
+``tap_trst_n`` low the TAP holds ``tap.start_level`` at 0. With the TAP out
+of reset and ``tap_tck`` stopped, that register is unknown and so is
+``mbist.start_sync.stage1`` after a capture.
+
 
 TAP and MBIST
 =============

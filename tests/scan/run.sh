@@ -31,7 +31,7 @@ fi
 echo "compiled in $(( $(date +%s) - start )) s"
 
 # Run, and pass only on the testbench's own verdict
-stdbuf -oL vvp -n "$out/scan_shift.vvp" +vcd="$vcd" "$@" | tee "$out/scan_shift.log"
+stdbuf -oL vvp -n "$out/scan_shift.vvp" +vcd="$vcd" +description="$description" "$@" | tee "$out/scan_shift.log"
 echo "scan shift simulation took $(( $(date +%s) - start )) s"
 grep -q "^scan shift simulation: PASS" "$out/scan_shift.log"
 

@@ -68,6 +68,7 @@ module scan_shift_tb;
     integer vcd_cycles = 64;
     integer loads = 2;
     reg [1023:0] vcd_file;
+    reg [1023:0] unknown_file;
     integer c;
     integer p;
     integer changed;
@@ -158,6 +159,64 @@ module scan_shift_tb;
         end
     endtask
 
+    // Write the instance of every flop that holds an unknown value, one a line, with the
+    // names taken from the scan-chain description
+    task list_unknown;
+        integer description;
+        integer list;
+        integer chain;
+        integer position;
+        integer described;
+        integer listed;
+        integer flops;
+        reg [1023:0] description_file;
+        reg [8*1024-1:0] line;
+        string polarity;
+        string name;
+        begin
+            described = 0;
+            listed = 0;
+            flops = 0;
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                flops = flops + chain_length[chain];
+            description = 0;
+            if ($value$plusargs("description=%s", description_file))
+                description = $fopen(description_file, "r");
+            list = $fopen(unknown_file, "w");
+            if (description == 0 || list == 0) begin
+                report_error($sformatf("cannot read the description or write %0s", unknown_file));
+                if (description != 0)
+                    $fclose(description);
+                if (list != 0)
+                    $fclose(list);
+            end else begin
+                while (!$feof(description)) begin
+                    line = 0;
+                    if ($fgets(line, description) > 0
+                        && $sscanf(line, "flop %d %d %s %s", chain, position, polarity, name) == 4) begin
+                        described = described + 1;
+                        if (chain < 0 || chain >= CHAINS || position < 1 || position > chain_length[chain])
+                            report_error($sformatf("%0s is described at chain %0d position %0d, outside the chains",
+                                name, chain, position));
+                        else if (flop_state[chain * (LONGEST + 1) + position] === 1'bx) begin
+                            $fdisplay(list, "%0s", name);
+                            listed = listed + 1;
+                        end
+                    end
+                end
+                $fclose(description);
+                $fclose(list);
+            end
+
+            // Check the list against the chains and the count
+            if (described != flops)
+                report_error($sformatf("the description names %0d flops, the chains hold %0d", described, flops));
+            if (listed != unknown)
+                report_error($sformatf("%0d flops listed as unknown, %0d counted", listed, unknown));
+            $display("capture: %0d unknown flops listed in %0s", listed, unknown_file);
+        end
+    endtask
+
     // Check every flop against the bit that the load left in it
     task check_state(input integer load);
         integer chain;
@@ -236,6 +295,8 @@ module scan_shift_tb;
                     unknown = unknown + 1;
             end
         $display("capture: %0d flops changed, %0d hold an unknown value", changed, unknown);
+        if ($value$plusargs("unknown_list=%s", unknown_file))
+            list_unknown;
         if (changed == 0)
             report_error("capture changed no flop");
         scan_en = 1'b1;
