@@ -87,7 +87,8 @@ proc build_leaves {prefix input sinks leaf_size} {
     set count 0
     foreach leaf [bisect $sinks $leaf_size] {
         lassign [centroid $leaf] x y
-        set master [clock_master [expr {[llength $leaf] > 6 ? "BUFx12f" : "BUFx6f"}]]
+        # A BUFx12f here read the same latency on the global routes, for 60% more power
+        set master [clock_master BUFx6f]
         set net [add_buffer ${prefix}_$count $master $input $x $y]
         foreach item $leaf {
             set iterm [lindex $item 2]

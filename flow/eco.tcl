@@ -153,8 +153,8 @@ if {!$clean} {
         puts $summary "slew: [llength $slew_pins] pins over [format %.0f $slew_limit] ps, $sized drivers sized up,\
             [llength [slew_pins $slew_limit $reports/eco_slew_after.rpt]] pins over after"
         close $summary
-        if {[sta::worst_slack -max -corner slow] < 0} {
-            repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+        if {[sta::worst_slack -max -corner slow] < 15} {
+            repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal \
                 -skip_gate_cloning -verbose
         }
     }

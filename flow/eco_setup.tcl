@@ -44,7 +44,7 @@ if {[sta::worst_slack -max -corner slow] < 0} {
     # Hold buffers keep their size and Vt: a faster one gives back the hold that capture mode needs
     set hold_buffers [get_cells -quiet hold*]
     set_dont_touch $hold_buffers
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal \
         -skip_gate_cloning -verbose
     unset_dont_touch $hold_buffers
     if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {

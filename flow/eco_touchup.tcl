@@ -3,7 +3,7 @@
 # with -2.7 ps of hold at the fast corner on shift paths of group 0 (the ECO had read +3.1 ps):
 # its copies of a clock leaf's driver load a parent net whose extraction did not know them.
 # Run once in mission mode (TOUCHUP_MODE=func), then in capture mode (capture); each repairs
-# hold at both corners where it is under 2 ps. The capture session lists the changed nets,
+# hold at both corners where it is under 6 ps. The capture session lists the changed nets,
 # which flow/eco_route.sh then routes in the touch-up's own build folder.
 source flow/kit.tcl
 source flow/summary.tcl
@@ -39,8 +39,8 @@ proc slacks {mode} {
         [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 }
 puts $summary "before: [slacks $mode]"
-if {[sta::worst_slack -min -corner slow] < 2.0 || [sta::worst_slack -min -corner fast] < 2.0} {
-    repair_timing -hold -hold_margin 5 -verbose
+if {[sta::worst_slack -min -corner slow] < 6.0 || [sta::worst_slack -min -corner fast] < 6.0} {
+    repair_timing -hold -hold_margin 8 -verbose
 
     # Legalize the new cells alone
     set record [open $touch/route_cells.txt]

@@ -34,12 +34,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
 # Recover power on the paths with slack by downsizing and RVT for LVT, then repair any
 # path that this left under the margin
-repair_timing -recover_power 100 -setup_margin 10 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -recover_power 100 -setup_margin 15 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "after repair on the global routes, mission mode"
