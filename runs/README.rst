@@ -133,3 +133,13 @@ It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-7 of
      - 0 (router and sign-off drc)
      - 19,212
      - 141,687 cells and 147,124 fill
+   * - recovery-1
+     - 1d9b30c
+     - global route (release 1.0 rebuilt to its routed database and measured)
+     - +15.0 (flow, after repair)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     -
+     - 15,599
+     - 107,713 cells
