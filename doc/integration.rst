@@ -523,7 +523,7 @@ must keep its own share within the chip's supply tolerance.
 The bump map is an assumption that integration must confirm. VDD bumps are at
 (25+50i, 25+50j) um and VSS bumps at (50+50i, 50+50j) um from the block's
 lower left corner, 20 of each over the block, each a 16 um pad that lands on
-the M9 straps of its rail under its footprint. The M9 straps are 1.6 um wide
+the M9 straps of its rail under its footprint. The M9 straps are 1.96 um wide
 every 10 um per rail. The IR analysis takes the pads as ideal sources (the
 ``[power]`` table of ``signoff/nlm.toml``), so a changed bump map needs a new
 IR run.

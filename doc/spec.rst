@@ -557,6 +557,16 @@ together as related clocks, and carry a source latency of -25 ps early and
 flow's repair SDC leaves ``scan_en`` free, so that hold is repaired on shift
 paths behind clock gates as well.
 
+``scan_en`` reaches its 16,970 loads through a buffer tree that the placement
+stage builds once the cells are placed (``flow/fanout_tree.tcl``). Each leaf
+is a ``BUFx4f`` at the middle of up to 48 loads, and each level above it a
+``BUFx12f`` at the middle of up to 10 buffers, 394 buffers in all.
+``tap_trst_n`` gets the same tree for its 72 loads. The capture paths through
+the tree have over 0.5 ns of slack. Other nets get buffers only where the
+resizer finds a slew, capacitance or wire-length violation or a failing path.
+The capture-mode skew of 50 ps between the groups costs about 3,800 hold
+buffers on paths between groups (run recovery-1).
+
 MBIST
 -----
 
@@ -674,9 +684,17 @@ grid, VDD at (25+50i, 25+50j) um and VSS at (50+50i, 50+50j) um from the die
 origin, each a 16 um pad that feeds the M9 straps under it. This bump map is
 an assumption that chip integration must confirm. The die's corners and edge
 bands lie up to 70 um from a bump of one rail and are fed from one side only,
-so the M8 and M9 mesh is sized for the corners rather than the interior. The
-starting point is 1.6 um straps every 10 um per rail on both layers. The IR
-script reports the worst drop in each corner of the die.
+so the M8 and M9 mesh is sized for the corners rather than the interior. It
+has 1.96 um straps every 10 um per rail on both layers, just under the
+deck's 2 um maximum width, since these layers carry no signal. Release 1.0
+had 1.6 um straps.
+
+The two small macros, L0 and L1, are 6 um high, so only one core M6 strap of
+each rail crosses them. Their own grid adds M5 straps every 1.08 um over the
+macro, joined to its M4 supply pins, and M6 straps every 1.08 um, joined to
+the core's M7 straps. With the single M6 strap of release 1.0, L1 had the
+worst functional drop of the die (2.39% on VDD, run clean-1). The IR script
+reports the worst drop in each corner of the die.
 
 
 Clocking
@@ -742,7 +760,7 @@ latency.
      - middle of its registers
      - 100 to 200
    * - leaf
-     - ``BUFx6f`` or ``BUFx12f``
+     - ``BUFx6f``
      - middle of up to 20 registers
      - about 300
 
@@ -782,6 +800,11 @@ than 40 ps from the mean of the port registers to a leaf nearer the mean, and
 splits any leaf whose clock pins see more than 60 ps of slew at the slow
 corner. The ECO checks the clock pins' slew again on the routed wires and
 changes the tree only where a pin is over that limit.
+
+A leaf drives its 10 to 20 register clock pins, about 11 fF with their wire,
+from a ``BUFx6f``. Release 1.0 used a ``BUFx12f`` for more than six
+registers. On release 1.0's global routes the smaller leaves gave the same
+insertion delay and skew for 40% less leaf power (run recovery-1).
 
 Budget
 ------

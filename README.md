@@ -71,10 +71,10 @@ about 20 minutes on 15 cores.
 | `make floorplan` | outline, macro row, pins, taps | flow/floorplan.tcl |
 | `make pdn` | M1 to M9 power grid | flow/pdn.tcl |
 | `make scan` | scan flop swap | flow/scan.tcl |
-| `make place` | timing-driven placement and repair | flow/place.tcl |
+| `make place` | timing-driven placement, buffer trees on scan_en and tap_trst_n, repair of slew, capacitance, long wires and failing paths | flow/place.tcl, flow/fanout_tree.tcl |
 | `make dft` | scan groups, test clock muxes, chains, scan outputs gated with scan_mode | flow/dft.tcl |
 | `make cts` | clock trunks, distribution and leaves, port registers on leaves near the mean, clock pins split below 60 ps at SS, repair | flow/cts.tcl, flow/clock_tree.tcl, flow/port_clock.tcl, flow/clock_slew.tcl |
-| `make global-route` | global routing and repair on the global routes in mission mode | flow/route_global.tcl |
+| `make global-route` | global routing; setup repair, power recovery on paths with slack and hold repair, on the global routes in mission mode | flow/route_global.tcl |
 | `make route` | hold repair in capture mode on the global routes, detailed routing | flow/route.tcl |
 | `make eco` | extraction; mission mode: clock pins over 60 ps at SS split into clusters (normally none), hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of every net whose pins changed, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/eco.tcl, flow/eco_nets.tcl, flow/clock_slew.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
 | `make touchup` | extraction of the ECO's routed layout, hold repair in mission and capture mode where under 2 ps, routing of the changed nets | flow/eco_touchup.tcl |
