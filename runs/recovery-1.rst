@@ -11,16 +11,14 @@ the changed flow is run clean-2 (runs/clean-2.rst).
 Release 1.0 measured
 --------------------
 
-The measurement is on a rebuild of commit 3c63793 on 8 threads, from the same
-synthesis to the routed database of its route stage. The rebuild was stopped
-in its ECO stage, so that its detailed route would not run beside the one of
-the clean run, and the figures below come from its routed database. In clean-1
-the ECO and touch-up stages added about 150 cells to that database (141,687
-cells and 19,212.1 um2 on the final layout, against 141,535 cells and
-19,200.0 um2 here). ``scripts/area_classes.tcl`` sorts the cells by the name
-that the tool which added them gave, and by master.
+The measurement is on a rebuild of commit 3c63793 to its final database, on
+8 threads beside other runs (4 h 07 min). It reproduces clean-1 to a few
+cells and picoseconds: 141,661 cells, 19,210.2 um2, setup +10.4 ps at SS and
+hold +8.3 ps at FF in the flow's own final report, against 141,687 cells,
+19,212.1 um2, +10.3 ps and +8.6 ps. ``scripts/area_classes.tcl`` sorts the
+cells by the name that the tool which added them gave, and by master.
 
-.. list-table:: Cells by class, rebuild of release 1.0, routed database
+.. list-table:: Cells by class, rebuild of release 1.0, final database
    :header-rows: 1
 
    * - Class
@@ -40,9 +38,9 @@ that the tool which added them gave, and by master.
      - 2,207.0
      - placement, ``repair_design -buffer_gain 4.0``
    * - hold buffers
-     - 13,135
-     - 957.5
-     - clock tree (9,007), global route (295), capture mode (3,833)
+     - 13,257
+     - 966.4
+     - clock tree (9,007), global route (295), capture mode (3,833), ECO (122)
    * - buffers of global placement's repair
      - 5,681
      - 706.4
@@ -64,15 +62,15 @@ that the tool which added them gave, and by master.
      - 42.9
      - ``repair_timing``
    * - ports, ties, plain flops, design repair
-     - 497
-     - 74.4
+     - 501
+     - 75.7
      - placement
    * - total without fill
-     - 141,535
-     - 19,200.0
+     - 141,661
+     - 19,210.2
      -
 
-Power comes from ``report_power`` at SS with the routed database's extracted
+Power comes from ``report_power`` at SS with the final database's extracted
 parasitics and the activity of the workload run on its netlist
 (``tests/workload/run.sh``, 1,000 busy cycles, BENCH PASS). The standard cells
 draw 25.85 mW, against 25.52 mW by sign-off's count in signoff-7 (75.49 mW
@@ -112,7 +110,7 @@ with 49.97 mW of macros).
      - 0.02
      - 1.07
    * - of these, hold buffers
-     - 0.18
+     - 0.19
      - 0.12
      - 0.02
      - 0.32
@@ -131,8 +129,8 @@ a flat data activity of 0.1 on the global routes of the rebuild they draw
 
 Hold buffers: the clock-tree stage repaired 7,845 endpoints to a margin of
 15 ps with 9,007 buffers, on placement estimates. The global-route stage
-added 295 (margin 15 ps), and the capture-mode repair of the route stage
-3,833 for 2,053 endpoints, worst -41.4 ps, on paths between scan groups: the
+added 295 (margin 15 ps), the ECO and touch-up 122, and the capture-mode
+repair of the route stage 3,833 for 2,053 endpoints, worst -41.4 ps, on paths between scan groups: the
 capture constraints give the four scan clocks 50 ps of skew against each
 other at their pins. That skew between groups costs about 3,800 hold buffers
 (280 um2). Most of the rest went in at the clock-tree stage, to a margin of
