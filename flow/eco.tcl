@@ -113,8 +113,10 @@ proc upsize_slew_drivers {block limit file} {
     for {set round 0} {$round < 3} {incr round} {
         set drivers {}
         foreach pin [slew_pins $limit $file] {
+            # The report prints names without the database's escapes
             set cut [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            set name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]]
+            set inst [$block findInst $name]
             if {$inst eq "NULL"} continue
             set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
             if {$net eq "NULL"} continue

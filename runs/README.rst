@@ -143,3 +143,13 @@ It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-7 of
      -
      - 15,599
      - 107,713 cells
+   * - clean-2
+     - 1d9b30c
+     - ``make signoff`` from a clean checkout beside the locked limits (signoff-8 SIGNOFF FAIL: slew on 44 clock-gate SE pins, hold goal 4.5 ps in capture; every own script passes)
+     - +12.3 (func)
+     - 0
+     - +4.5 (capture, FF); +9.6 other modes
+     - 0
+     - 0 (router and sign-off drc)
+     - 16,280
+     - 113,884 cells and 155,668 fill

@@ -44,6 +44,37 @@ Release 1.0 is the layout of run clean-1, commit 3c63793: `signoff run signoff/n
 lock and the record of signoff-7's figures included, and none open (runs/release-1.0.rst). Its
 views are built by `make handoff` and never committed; the GDS's SHA-256 is in the release record.
 
+## Release 1.1, not signed off yet
+
+Release 1.1 recovers the area and power that the flow of release 1.0 added without need, with the
+RTL unchanged: buffer trees on `scan_en` and `tap_trst_n` in place of gain buffering, power
+recovery on the global routes, smaller clock leaves, lower early hold margins, and a stronger grid
+at the small macros and on M8 and M9 (runs/recovery-1.rst). Its clean `make signoff` (run clean-2,
+commit 1d9b30c, runs/clean-2.rst), made beside the locked limits so that it judged the lock, gave
+SIGNOFF FAIL on two items, and every own script passed:
+
+- slew on 44 clock-gate `SE` pins, up to 0.3403 ns against 0.32 ns at SS, on gate copies that hang
+  on the `scan_en` tree's leaves, which the ECO's slew sizing skipped (its lookup is fixed, not yet
+  run);
+- hold 4.458 ps in capture mode at FF against the release's goal of 5 ps.
+
+Both stand in `signoff/pending`. The figures of clean-2 against release 1.0:
+
+| Figure | Release 1.0 (clean-1) | Release 1.1 goal | clean-2 |
+|---|---|---|---|
+| Standard-cell area (sign-off) | 18,987 um2 | <= 17,000 um2 | 16,055 um2 |
+| Cells without fill | 141,687 | | 113,884 |
+| Power on the workload at SS | 75.49 mW | <= 73.0 mW | 71.90 mW |
+| Clock network power | 8.60 mW | | 6.80 mW |
+| Functional IR drop, VDD / VSS | 2.39% / 2.10% | <= 2.30% | 1.94% / 1.64% |
+| Shift IR drop, VDD / VSS | 1.02% / 0.91% | <= 3% | 0.82% / 0.72% |
+| Setup at SS | +10.3 ps | >= +10 ps | +12.3 ps |
+| Hold at FF | +8.6 ps | >= +5 ps | +9.6 ps, capture +4.5 ps |
+| clk insertion and skew at SS, derated | 333.9 ps, 52.9 ps | <= 350 ps, <= 80 ps | 334.6 ps, 56.4 ps |
+
+The goals stand as `[[goal]]` rows in `signoff/nlm.toml`. Release 1.0 stays the signed-off release,
+and commit 3c63793 still builds it.
+
 ## What you need
 
 The flow uses the tools installed on the design machine: Yosys (with `read_slang`), OpenROAD,
@@ -80,7 +111,7 @@ about 20 minutes on 15 cores.
 | `make touchup` | extraction of the ECO's routed layout, hold repair in mission and capture mode where under 2 ps, routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
-| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 2 h 45 min on 15 cores with THREADS=14 (clean-1) | |
+| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 3 h 42 min on 15 cores with THREADS=14 (clean-2), 2 h 45 min in clean-1 | |
 
 ## Hand-off views
 
@@ -104,6 +135,14 @@ TAP on the final netlist. `doc/integration.rst` describes how to use the views.
 Each stage saves a database under `build/flow/` and reruns only when the content of its inputs
 changes.
 
+A clean `make signoff` took 3 h 42 min in run clean-2 and 2 h 45 min in run clean-1, both with
+THREADS=14 on 15 cores. Plan for more: a machine of the same kind took 6 h 39 min for release
+1.0, most of it in detailed routing and in the sign-off command, and clean-2 shared its machine
+with a rebuild of release 1.0 for its first 90 minutes. If a run stops before it ends, run `make
+signoff` again in the same checkout with the same `build/` folder. Every stage whose inputs are
+unchanged is kept, so the run resumes at the stage that was interrupted, which starts over. A new
+checkout of the same commit resumes the same way if its `build/` link points to the old folder.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan, clocking and the derived sizes
@@ -126,12 +165,22 @@ trunks from the test clock muxes at the southwest entry, a root, taps and subtap
 stripe, clock gates copied at the gate level and leaves of up to 20 registers (run route-6,
 runs/route-6.rst, for its design and trials). The ECO routes ran once each.
 
-Open, none of them a failing target:
+Open on release 1.0, none of them a failing target:
 
 - The functional IR drop is 2.39% on VDD at SRAM L1 against 2.4%, at 75.49 mW (signoff-7).
 - Setup slack at SS is +10.3 ps and hold slack at FF +8.6 ps (signoff-7), under 1% of the period.
 - In signoff-7 the lock check was N/A, since the clean clone stood where no locked limits lie
   beside it; the release run judged it on the same build and it passed.
+
+Open on release 1.1 (run clean-2):
+
+- The two sign-off misses above, in `signoff/pending`.
+- The route stage's slew repair after its capture-mode hold repair inserted 964 buffers in 577
+  nets (release 1.0: 4), 308.5 um2 on the final layout with the rest of the slew and wire repair.
+  Their nets have not been traced.
+- Weaknesses of the frozen RTL for test: `weight.readback_data` has no enable, so it captures an
+  unknown value in every scan pattern, and the SRAM read data has no test bypass, so up to 2,316
+  flops can capture unknown values (doc/integration.rst, Scan).
 - Tried and not taken (runs/route-6.rst): clock nets on M5 to M7 with BUFx6f port buffers read
   351.5 ps on the global routes against 374.3 ps, and have not been through a detailed route.
 
