@@ -325,7 +325,7 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 .PHONY: cts global-route route eco touchup final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl flow/clock_tree.tcl \
-		flow/port_clock.tcl flow/clock_slew.tcl $(BUILD)/dft/$(DESIGN).odb)
+		flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_tree.tcl $(BUILD)/dft/$(DESIGN).odb)
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_summary.rpt

@@ -315,6 +315,24 @@ foreach entry $macro_pins {
     $pin connect $net
     puts [format "%s clocked from %s, %.1f um away" $macro [$best getName] [expr {$best_distance / 1000.0}]]
 }
+
+# The gate copies took their SE from the scan_en tree leaf of the original gate, which then
+# drives pins across the stripe (run clean-2: 44 SE pins over the slew limit at SS). Build
+# the tree again below the port's input buffer, with the copies among its loads.
+source flow/fanout_tree.tcl
+set scan_en_net [$block findNet scan_en]
+set port_loads [lmap iterm [$scan_en_net getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $port_loads] != 1} {
+    error "scan_en drives [llength $port_loads] loads, not the one input buffer of buffer_ports"
+}
+set port_buffer [lindex $port_loads 0]
+set report [open $reports/cts_fanout.rpt w]
+build_fanout_trees [list [[[$port_buffer findITerm Y] getNet] getName]] \
+    BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 48 10 $report
+close $report
+puts [read [open $reports/cts_fanout.rpt]]
 detailed_placement
 
 # Build the TAP clock's tree with the clock Vt

@@ -3,8 +3,9 @@
 # with -2.7 ps of hold at the fast corner on shift paths of group 0 (the ECO had read +3.1 ps):
 # its copies of a clock leaf's driver load a parent net whose extraction did not know them.
 # Run once in mission mode (TOUCHUP_MODE=func), then in capture mode (capture); each repairs
-# hold at both corners where it is under 6 ps. The capture session lists the changed nets,
-# which flow/eco_route.sh then routes in the touch-up's own build folder.
+# hold at both corners where it is under 6 ps (capture mode: 10 ps). The capture session
+# lists the changed nets, which flow/eco_route.sh then routes in the touch-up's own build
+# folder.
 source flow/kit.tcl
 source flow/summary.tcl
 set build $::env(BUILD)
@@ -39,8 +40,13 @@ proc slacks {mode} {
         [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 }
 puts $summary "before: [slacks $mode]"
-if {[sta::worst_slack -min -corner slow] < 6.0 || [sta::worst_slack -min -corner fast] < 6.0} {
-    repair_timing -hold -hold_margin 8 -verbose
+# Capture mode repairs to a wider margin: in run clean-2 the touch-up read 8.5 ps at the
+# fast corner after its repair, where sign-off's extraction read 4.458 ps on a path between
+# scan groups.
+set threshold [expr {$mode eq "func" ? 6.0 : 10.0}]
+set margin [expr {$mode eq "func" ? 8 : 12}]
+if {[sta::worst_slack -min -corner slow] < $threshold || [sta::worst_slack -min -corner fast] < $threshold} {
+    repair_timing -hold -hold_margin $margin -verbose
 
     # Legalize the new cells alone
     set record [open $touch/route_cells.txt]

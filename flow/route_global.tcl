@@ -37,8 +37,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
 # Recover power on the paths with slack by downsizing and RVT for LVT, then repair any
-# path that this left under the margin
+# path that this left under the margin. The recovery reads no slew margin: in run clean-2
+# it took all 396 buffers of the scan_en and tap_trst_n trees, whose paths have three
+# cycles, down to BUFx2 (leaf slews of about 640 ps at SS), and the route stage then
+# mended them with 964 buffers. The trees are held out of it, and slews and loads are
+# repaired again after it.
+set trees [get_cells fanout_*]
+set_dont_touch $trees
 repair_timing -recover_power 100 -setup_margin 15 -verbose
+unset_dont_touch $trees
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 set summary [open $reports/global_route_summary.rpt a]
