@@ -561,8 +561,14 @@ paths behind clock gates as well.
 stage builds once the cells are placed (``flow/fanout_tree.tcl``). Each leaf
 is a ``BUFx4f`` at the middle of up to 48 loads, and each level above it a
 ``BUFx12f`` at the middle of up to 10 buffers, 394 buffers in all.
-``tap_trst_n`` gets the same tree for its 72 loads. The capture paths through
-the tree have over 0.5 ns of slack. Other nets get buffers only where the
+``tap_trst_n`` gets the same tree for its 72 loads. The clock-tree stage
+copies clock gates whose registers span several subtaps, and each copy's
+``SE`` pin would hang on the leaf of the original gate, so that stage builds
+the ``scan_en`` tree again below the port's input buffer with the copies among
+its loads. The power recovery on the global routes leaves both trees as they
+are, since their three-cycle paths would otherwise let it take every buffer
+down to ``BUFx2``. The capture paths through the tree have over 0.5 ns of
+slack. Other nets get buffers only where the
 resizer finds a slew, capacitance or wire-length violation or a failing path.
 The capture-mode skew of 50 ps between the groups costs about 3,800 hold
 buffers on paths between groups (run recovery-1).

@@ -104,11 +104,11 @@ about 20 minutes on 15 cores.
 | `make scan` | scan flop swap | flow/scan.tcl |
 | `make place` | timing-driven placement, buffer trees on scan_en and tap_trst_n, repair of slew, capacitance, long wires and failing paths | flow/place.tcl, flow/fanout_tree.tcl |
 | `make dft` | scan groups, test clock muxes, chains, scan outputs gated with scan_mode | flow/dft.tcl |
-| `make cts` | clock trunks, distribution and leaves, port registers on leaves near the mean, clock pins split below 60 ps at SS, repair | flow/cts.tcl, flow/clock_tree.tcl, flow/port_clock.tcl, flow/clock_slew.tcl |
-| `make global-route` | global routing; setup repair, power recovery on paths with slack and hold repair, on the global routes in mission mode | flow/route_global.tcl |
+| `make cts` | clock trunks, distribution and leaves, clock-gate copies, the scan_en tree built again with the copies, port registers on leaves near the mean, clock pins split below 60 ps at SS, repair | flow/cts.tcl, flow/clock_tree.tcl, flow/fanout_tree.tcl, flow/port_clock.tcl, flow/clock_slew.tcl |
+| `make global-route` | global routing; slew and setup repair, power recovery on paths with slack (the scan_en and tap_trst_n trees held out), slew and setup repair again, hold repair, on the global routes in mission mode | flow/route_global.tcl |
 | `make route` | hold repair in capture mode on the global routes, detailed routing | flow/route.tcl |
 | `make eco` | extraction; mission mode: clock pins over 60 ps at SS split into clusters (normally none), hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of every net whose pins changed, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/eco.tcl, flow/eco_nets.tcl, flow/clock_slew.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
-| `make touchup` | extraction of the ECO's routed layout, hold repair in mission and capture mode where under 2 ps, routing of the changed nets | flow/eco_touchup.tcl |
+| `make touchup` | extraction of the ECO's routed layout, hold repair where under 6 ps in mission mode (to 8 ps) and under 10 ps in capture mode (to 12 ps), routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
 | `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 3 h 42 min on 15 cores with THREADS=14 (clean-2), 2 h 45 min in clean-1 | |
