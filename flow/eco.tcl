@@ -91,9 +91,12 @@ proc next_drive {master_name} {
             set name [$master getName]
             if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[LRS])$} $name -> p d f - s]
                 || $p ne $prefix || $s ne $suffix || $f ne ""} continue
+            # The scan flops stand in the dont-use list so that no repair adds one; a scan
+            # flop may still take its stronger twin (clean-3: an SDFHx1 whose QN also feeds a
+            # chain hop to the MBIST collar reached 343 ps at SS, against 320).
             set skip 0
             foreach pattern $::env(DONT_USE) {
-                if {[string match $pattern $name]} {
+                if {[string match $pattern $name] && ![string match SDFH* $name]} {
                     set skip 1
                 }
             }
