@@ -7,8 +7,8 @@ of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
-It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-7 of
-``make signoff`` in run clean-1) and not edited.
+It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-10 of
+``make signoff`` in run clean-3b, release 1.1) and not edited.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,23 @@ It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-7 of
      - 0 (router and sign-off drc)
      - 16,280
      - 113,884 cells and 155,668 fill
+   * - clean-3
+     - f68bdf3
+     - ``make signoff`` from a clean checkout beside the locked limits (signoff-9 SIGNOFF FAIL: the stale pending row of the hold goal; slew open on 6 pins of one scan flop's net; every own script passes)
+     - +21.9 (func)
+     - 0
+     - +9.7 (capture, FF); +11.4 other modes
+     - 0
+     - 0 (router and sign-off drc)
+     - 16,168
+     - 114,107 cells and 156,119 fill
+   * - clean-3b
+     - 87b497a
+     - ``make signoff`` on clean-3's stages up to detailed routing, from the ECO on (signoff-10 SIGNOFF PASS, every own script passes); release 1.1
+     - +21.8 (func)
+     - 0
+     - +9.7 (capture, FF); +11.4 other modes
+     - 0
+     - 0 (router and sign-off drc)
+     - 16,168
+     - 114,110 cells and 156,126 fill

@@ -209,7 +209,7 @@ All from the same ``make signoff``:
      - PASS: LEF pins and sides; Liberty arcs within 0.52 ps of the block at SS and at FF
 
 Pictures: runs/images/clean1_layout.png (final routed layout),
-clean1_clock.png (clock nets), layout_small.png (the README's picture), and the
+clean1_clock.png (clock nets), release10_layout_small.png (the README's picture until release 1.1), and the
 IR maps clean1_ir_func_VDD.png, clean1_ir_func_VSS.png,
 clean1_ir_shift_VDD.png and clean1_ir_shift_VSS.png, all from this run's
 final database by ``make final-image`` and the IR scripts.

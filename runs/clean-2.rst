@@ -283,7 +283,7 @@ simulation of the RTL and the final netlist, shift IR, SLVT share, starting
 utilization and chain balance, shift exceptions, MBIST simulation on the
 final netlist (23 cases), and the views (Liberty arcs within 0.38 ps at SS).
 
-Pictures: runs/images/clean2_layout.png, clean2_clock.png, layout_small.png,
+Pictures: runs/images/clean2_layout.png, clean2_clock.png,
 and the IR maps clean2_ir_func_VDD.png, clean2_ir_func_VSS.png,
 clean2_ir_shift_VDD.png and clean2_ir_shift_VSS.png, from this run's final
 database by ``make final-image`` and the IR scripts.
