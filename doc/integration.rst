@@ -12,8 +12,9 @@ their behaviour are given in the Solingen-NLM interface specification, and
 these notes add what you need to place, time, test and power the block.
 
 Figures below name the run that measured them. The clock and power figures
-come from run clean-1 and its sign-off run signoff-7, one ``make signoff``
-from a clean checkout (commit 3c63793). Every figure that involves an SRAM macro rests on the kit's
+come from run clean-3b and its sign-off run signoff-10, the layout of release
+1.1 (commit 87b497a, on the stages of the clean run clean-3 up to detailed
+routing). Every figure that involves an SRAM macro rests on the kit's
 typical-only SRAM views and is an estimate.
 
 
@@ -21,7 +22,7 @@ Pins
 ====
 
 The pins are placed by the floorplan stage, and later stages keep them. The
-positions are those of clean-1's abstract (LEF), in um from the block's lower
+positions are those of clean-3b's abstract (LEF), the same as release 1.0's, in um from the block's lower
 left corner.
 
 .. list-table::
@@ -91,11 +92,11 @@ mode. ``tap_tck`` has a small tree of its own.
 
 The insertion delay of each clock, from the input of its pin's buffer to its
 register and SRAM clock pins, was measured by the project's clock script on
-the final layout of clean-1 (``make check-clock-tree``). The SS figures carry
+the final layout of clean-3b (``make check-clock-tree``). The SS figures carry
 the constraints' 5% late derate; the nominal figure is in parentheses. The
 driving cell that the constraints put on each clock pin is not counted.
 
-.. list-table:: Insertion delay and skew as built (clean-1)
+.. list-table:: Insertion delay and skew as built (clean-3b)
    :header-rows: 1
 
    * - Clock
@@ -104,33 +105,33 @@ driving cell that the constraints put on each clock pin is not counted.
      - Latest sink at FF
      - Skew at FF
    * - ``clk``
-     - 333.9 ps (318.0 ps)
-     - 52.9 ps
-     - 234.6 ps
-     - 36.9 ps
-   * - ``scan_clk0``
-     - 331.2 ps (315.4 ps)
-     - 36.8 ps
-     - 232.4 ps
-     - 24.8 ps
-   * - ``scan_clk1``
-     - 323.3 ps (307.9 ps)
-     - 45.0 ps
-     - 227.5 ps
-     - 32.1 ps
-   * - ``scan_clk2``
-     - 314.5 ps (299.5 ps)
+     - 330.3 ps (314.6 ps)
+     - 50.1 ps
+     - 230.7 ps
      - 36.1 ps
-     - 219.6 ps
-     - 23.9 ps
+   * - ``scan_clk0``
+     - 327.7 ps (312.1 ps)
+     - 37.4 ps
+     - 228.6 ps
+     - 24.9 ps
+   * - ``scan_clk1``
+     - 325.0 ps (309.5 ps)
+     - 47.1 ps
+     - 227.5 ps
+     - 32.4 ps
+   * - ``scan_clk2``
+     - 315.7 ps (300.7 ps)
+     - 36.8 ps
+     - 219.4 ps
+     - 23.8 ps
    * - ``scan_clk3``
-     - 318.8 ps (303.6 ps)
-     - 36.9 ps
-     - 223.7 ps
-     - 27.1 ps
+     - 314.2 ps (299.3 ps)
+     - 36.6 ps
+     - 218.8 ps
+     - 26.2 ps
 
 The specification allows 350 ps of insertion delay and 80 ps of skew for
-each clock at SS, and clean-1 meets both for every clock. Balance the SoC's
+each clock at SS, and clean-3b meets both for every clock. Balance the SoC's
 clock to the registers next to the block against these figures. The insertion delay of
 ``tap_tck`` is not measured.
 
@@ -280,7 +281,7 @@ of the block with its own scan clock, and chains never cross groups. The
 scan-chain description (``doc/scan_chains.txt``, generated from the final
 layout) lists each chain's flops in order with their polarity, and the 79
 registers kept out of the chains (76 on ``tap_tck`` and 3 reset synchronizer
-stages) with the reason. The lengths below are clean-1's, 16,889 scan flops
+stages) with the reason. The lengths below are clean-3b's (as clean-1's), 16,889 scan flops
 in all.
 
 .. list-table::
@@ -500,17 +501,17 @@ simulation.
      - Limit
      - Run
    * - functional, sustained workload
-     - 75.49 mW
-     - 2.39% (at macro L1)
-     - 2.10% (at macro L0)
+     - 71.91 mW
+     - 1.94% (at macro L1)
+     - 1.64% (at a clock buffer on the north edge)
      - 2.4%
-     - signoff-7 on clean-1
+     - signoff-10 on clean-3b
    * - scan shift
-     - 40.1 mW
-     - 1.02%
-     - 0.91%
+     - 37.4 mW
+     - 0.82%
+     - 0.72%
      - 3%
-     - clean-1, ``make check-ir-shift``
+     - clean-3b, ``make check-ir-shift``
 
 Both powers are estimates, because the SRAM power is the specification's
 estimate of 2.5 mW for each 256x128 macro and 0.4 mW for each 64x28 macro,
@@ -579,8 +580,8 @@ uncertainty. It compares setup, hold and clock-to-output on
 shows the check failing on an abstract with a moved pin and a slow model
 that is the fast one.
 
-On clean-1's final database, ``make signoff`` wrote the views with ``make
+On clean-3b's final database, ``make signoff`` wrote the views with ``make
 handoff`` and checked them with ``make check-views``: every one of the 311
 signal pins matches the block and its edge, and setup, hold and
-clock-to-output agree within 0.52 ps at both corners. Run views-1 made the
+clock-to-output agree within 0.50 ps at both corners (clean-1: 0.52 ps). Run views-1 made the
 same check on route-5.

@@ -645,8 +645,9 @@ height, which the macro row fills. The rounding adds 310 um2 (0.6%) of core,
 After the macros are placed, the stage inserts 7,720 taps and end cells
 (225.1 um2), and the starting utilization is (26,377.0 + 225.1) / 50,356.1 =
 52.83%, as ``make check-start-chains`` measured in run clean-1. Placement, its
-repair and the clock tree raise the utilization to 63.6% on the final layout
-of run clean-1 (19,212 um2 of cells without fill). The first plan, with about
+repair and the clock tree raise the utilization to 57.6% on the final layout
+of release 1.1 (run clean-3b, 16,168 um2 of cells without fill; release 1.0,
+run clean-1: 63.6% and 19,212 um2). The first plan, with about
 7,000 um2 of cells, had foreseen a core of about 221 by 170 um.
 
 Macro row and channels
@@ -699,7 +700,8 @@ The two small macros, L0 and L1, are 6 um high, so only one core M6 strap of
 each rail crosses them. Their own grid adds M5 straps every 1.08 um over the
 macro, joined to its M4 supply pins, and M6 straps every 1.08 um, joined to
 the core's M7 straps. With the single M6 strap of release 1.0, L1 had the
-worst functional drop of the die (2.39% on VDD, run clean-1). The IR script
+worst functional drop of the die (2.39% on VDD, run clean-1); with the M6
+straps it reads 1.94% there (run clean-3b). The IR script
 reports the worst drop in each corner of the die.
 
 
@@ -871,8 +873,8 @@ The lines add to 373 ps, which is 23 ps over the specification's 350 ps, so
 the budget alone does not show that the limit is met. The specification of
 release 1.0 counted the trunk at double width (100 ps) and gave a total of
 310 ps, although its lines added to 335 ps. The limit is met on the extracted
-layout, which is the judge. Run clean-1 measured 333.9 ps there, 16 ps under
-the limit (see Measured figures). In run route-6 the extracted trunks came
+layout, which is the judge. Run clean-3b (release 1.1) measured 330.3 ps there, 20 ps under
+the limit, and run clean-1 333.9 ps (see Measured figures). In run route-6 the extracted trunks came
 out about 40 ps faster than their global-route estimate, which is about the
 amount by which the budget exceeds the measured figure.
 
@@ -894,10 +896,11 @@ Measured figures
 and of each scan group at SS and FF, with the derates and without them, on the
 clock-tree stage's database (``make check-clock-tree-cts``), on the global
 routes (``make check-clock-tree-global``) and on the extracted final layout.
-On the final layout of run clean-1 (the clean ``make signoff``), ``clk`` has
-333.9 ps of insertion delay and 52.9 ps of skew at SS with the derate, and the
-scan groups 314.5 to 331.2 ps and 36.1 to 45.0 ps, against the budget's
-373 ps and 75 ps. In run route-6 the stage's wire estimate read 359.2 ps and
+On the final layout of run clean-3b (release 1.1), ``clk`` has 330.3 ps of
+insertion delay and 50.1 ps of skew at SS with the derate, and the scan groups
+314.2 to 327.7 ps and 36.6 to 47.1 ps, against the budget's 373 ps and 75 ps
+(release 1.0, run clean-1: 333.9 ps and 52.9 ps, groups 314.5 to 331.2 ps and
+36.1 to 45.0 ps). In run route-6 the stage's wire estimate read 359.2 ps and
 the global routes 374.3 ps, both counting default-width wires at the kit's
 per-unit-length figures, the stage on M5 and the global routes on the layers
 that the router chose, so the judge is the extracted layout.
@@ -951,28 +954,28 @@ of the same name, and its figures come from the stage summary.
      - run place-2
    * - instances after the clock tree
      -
-     - 137,172
-     - stage ``cts`` of run clean-1
+     - 106,055 (release 1.0: 137,172)
+     - stage ``cts`` of run clean-3 (release 1.0: clean-1)
    * - cells on the final layout, without fill
      - 150,000 at most
-     - 141,687, cell area 19,212 um2, utilization 63.6%
-     - stage ``final`` of run clean-1
+     - 114,110, cell area 16,168 um2, utilization 57.6% (release 1.0: 141,687, 19,212 um2, 63.6%)
+     - stage ``final`` of run clean-3b (release 1.0: clean-1)
    * - insertion delay and skew, ``clk``, slow corner
      - 373 ps, 75 ps (limits 350 ps, 80 ps)
-     - 333.9 ps, 52.9 ps with the 5% derate, on the final layout
-     - run clean-1, ``make check-clock-tree``
+     - 330.3 ps, 50.1 ps with the 5% derate, on the final layout (release 1.0: 333.9 ps, 52.9 ps)
+     - run clean-3b, ``make check-clock-tree``
    * - worst setup and hold slack per mode and corner on the final layout
      - 0 ps or more
-     - setup +10.3 ps (func and mbist, SS), hold +8.6 ps (every mode, FF)
-     - run clean-1, sign-off run signoff-7
+     - setup +21.8 ps (func and mbist, SS), hold +9.7 ps (capture, FF) and +11.4 ps (other modes, FF); release 1.0: +10.3 ps and +8.6 ps
+     - run clean-3b, sign-off run signoff-10 (release 1.0: clean-1, signoff-7)
    * - SLVT share of instances
      - at most 28%
-     - 1.50%, the clock path
-     - run clean-1, ``make check-slvt`` on the final netlist
+     - 1.88% (release 1.0: 1.50%), the clock path
+     - run clean-3b, ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
      - at most 2.4% and 3%
-     - 2.39% at 75.49 mW, 1.02% in shift
-     - run clean-1, sign-off run signoff-7, ``make check-ir-shift``
+     - 1.94% at 71.91 mW, 0.82% in shift (release 1.0: 2.39% at 75.49 mW, 1.02%)
+     - run clean-3b, sign-off run signoff-10, ``make check-ir-shift``
    * - cycles a target on the sustained workload
      - 38.35
      - 38.087
