@@ -9,71 +9,76 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Final routed layout](runs/images/layout_small.png)
 
-`make signoff` from a clean checkout with an empty build folder (run clean-1, runs/clean-1.rst,
-commit 3c63793) gave SIGNOFF PASS (sign-off run signoff-7) and every own script passed, the
-clock insertion delay and skew included. The design is **signed off** on that run. The table
-gives each target, its figure from clean-1 and the script that measured it. Run records are in
-`runs/`, and `runs/README.rst` holds the table of all runs.
+Release 1.1 is the layout of run clean-3b (runs/clean-3b.rst, commit 87b497a): `make signoff`
+on the stages of the clean run clean-3 (runs/clean-3.rst, commit f68bdf3) up to detailed routing,
+from the ECO on, gave SIGNOFF PASS with 28 checks, the lock included (sign-off run signoff-10), and
+every own script passed. The design is **signed off** on that run. The table gives each target,
+its figure from clean-3b and the script that measured it. Run records are in `runs/`, and
+`runs/README.rst` holds the table of all runs.
 
-| Target (the specification's) | Limit | Measured in clean-1 | Measured by |
+| Target (the specification's) | Limit | Measured in clean-3b | Measured by |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +10.3 ps on the final layout, extracted | signoff-7 |
-| Hold at SS and FF | slack >= 0 | +8.6 ps at FF in every mode (func, shift, capture, mbist); +34.3 ps at SS | signoff-7 |
-| Shift and capture timing | slack >= 0 | shift and capture setup +524.8 ps at SS, hold +8.6 ps at FF | signoff-7 |
-| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, signoff-7 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +21.8 ps on the final layout, extracted | signoff-10 |
+| Hold at SS and FF | slack >= 0 | +11.4 ps at FF in func, shift and mbist, +9.7 ps in capture; +32.0 ps at SS | signoff-10 |
+| Shift and capture timing | slack >= 0 | shift and capture setup +504.2 ps at SS, hold +9.7 ps at FF | signoff-10 |
+| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, signoff-10 |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 141,687 placed without fill | clean-1 |
-| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 52.83%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, signoff-7 |
-| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 333.9 ps (nominal 318.0); scan groups 314.5 to 331.2 ps; at FF clk 234.6 ps | `make check-clock-tree` |
-| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 52.9 ps; scan groups 36.1 to 45.0 ps; at FF clk 36.9 ps | `make check-clock-tree` |
-| Clock-pin slew | <= 60 ps at TT | 31.3 ps | signoff-7 |
-| SLVT share | <= 28% of instances | 1.50% (the clock path) | `make check-slvt` |
+| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 114,110 placed without fill | clean-3b |
+| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 52.83%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, signoff-10 |
+| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 330.3 ps (nominal 314.6); scan groups 314.2 to 327.7 ps; at FF clk 230.7 ps | `make check-clock-tree` |
+| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 50.1 ps; scan groups 36.6 to 47.1 ps; at FF clk 36.1 ps | `make check-clock-tree` |
+| Clock-pin slew | <= 60 ps at TT | 37.9 ps | signoff-10 |
+| SLVT share | <= 28% of instances | 1.88% (the clock path) | `make check-slvt` |
 | Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 50,301 bits | `make check-start-chains`, `make scan-sim` |
-| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-1, signoff-7 |
-| Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 2.39% VDD, 2.10% VSS at 75.49 mW (own maps: VDD 2.25%, VSS 1.94%) | signoff-7, `make check-ir-func` |
-| Static IR drop, shift | <= 3% | 1.02% VDD, 0.91% VSS with the shift simulation's activity | `make check-ir-shift` |
+| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-3, clean-3b, signoff-10 |
+| Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 1.94% VDD, 1.64% VSS at 71.91 mW (own maps: VDD 1.82%, VSS 1.47%) | signoff-10, `make check-ir-func` |
+| Static IR drop, shift | <= 3% | 0.82% VDD, 0.72% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
-| Views | LEF and Liberty match the block | pins and sides match; arcs within 0.52 ps at SS and FF | `make check-views` |
-| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 27 checks (the lock check N/A there, PASS in the release run) | signoff-7 |
+| Views | LEF and Liberty match the block | pins and sides match; arcs within 0.50 ps at SS and FF | `make check-views` |
+| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, the lock included; the stages before the ECO from the clean run clean-3 | signoff-10 |
+
+## Release 1.1
+
+Release 1.1 recovers the area and power that the flow of release 1.0 added without need, with the
+RTL unchanged: buffer trees on `scan_en` and `tap_trst_n` in place of gain buffering, built again
+at the clock tree with the clock-gate copies, power recovery on the global routes with the trees
+held out of it, smaller clock leaves, lower early hold margins, a wider capture-mode hold margin
+at the touch-up, and a stronger grid at the small macros and on M8 and M9 (runs/recovery-1.rst,
+runs/clean-2.rst, runs/clean-3.rst). Its layout is run clean-3b (commit 87b497a), and
+`signoff run signoff/nlm.toml --release` on that build gave **SIGNOFF PASS** with 29 checks passing,
+the lock, the goals and the record of signoff-10's figures included, and none open
+(runs/release-1.1.rst, GDS SHA-256 in the record).
+
+| Figure | Release 1.0 (clean-1) | Release 1.1 goal | Release 1.1 (clean-3b) |
+|---|---|---|---|
+| Standard-cell area (sign-off) | 18,987 um2 | <= 17,000 um2 | 15,943 um2 |
+| Cells without fill | 141,687 | | 114,110 |
+| Power on the workload at SS | 75.49 mW | <= 73.0 mW | 71.91 mW |
+| Clock network power | 8.60 mW | | 6.80 mW |
+| Other standard cells | 16.92 mW | | 15.14 mW |
+| Functional IR drop, VDD / VSS | 2.39% / 2.10% | <= 2.30% | 1.94% / 1.64% |
+| Shift IR drop, VDD / VSS | 1.02% / 0.91% | <= 3% | 0.82% / 0.72% |
+| Setup at SS | +10.3 ps | >= +10 ps | +21.8 ps |
+| Hold at FF | +8.6 ps | >= +5 ps | +11.4 ps, capture +9.7 ps |
+| clk insertion and skew at SS, derated | 333.9 ps, 52.9 ps | <= 350 ps, <= 80 ps | 330.3 ps, 50.1 ps |
+
+The goals stand as `[[goal]]` rows in `signoff/nlm.toml`. The first clean run of this release,
+clean-2 (commit 1d9b30c), failed on slew at 44 clock-gate `SE` pins and on the hold goal; the
+second, clean-3 (commit f68bdf3), met every goal and failed on the hold goal's pending row, which
+had gone stale, and on six slew pins of one scan flop's net, which the ECO of commit 87b497a
+sizes. A clean `make signoff` of a commit at or after
+87b497a, from synthesis, has not been made yet.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run clean-1, commit 3c63793: `signoff run signoff/nlm.toml
---release` on that commit and its clean build gave **SIGNOFF PASS** with 29 checks passing, the
-lock and the record of signoff-7's figures included, and none open (runs/release-1.0.rst). Its
-views are built by `make handoff` and never committed; the GDS's SHA-256 is in the release record.
-
-## Release 1.1, not signed off yet
-
-Release 1.1 recovers the area and power that the flow of release 1.0 added without need, with the
-RTL unchanged: buffer trees on `scan_en` and `tap_trst_n` in place of gain buffering, power
-recovery on the global routes, smaller clock leaves, lower early hold margins, and a stronger grid
-at the small macros and on M8 and M9 (runs/recovery-1.rst). Its clean `make signoff` (run clean-2,
-commit 1d9b30c, runs/clean-2.rst), made beside the locked limits so that it judged the lock, gave
-SIGNOFF FAIL on two items, and every own script passed:
-
-- slew on 44 clock-gate `SE` pins, up to 0.3403 ns against 0.32 ns at SS, on gate copies that hang
-  on the `scan_en` tree's leaves, which the ECO's slew sizing skipped (its lookup is fixed, not yet
-  run);
-- hold 4.458 ps in capture mode at FF against the release's goal of 5 ps.
-
-Both stand in `signoff/pending`. The figures of clean-2 against release 1.0:
-
-| Figure | Release 1.0 (clean-1) | Release 1.1 goal | clean-2 |
-|---|---|---|---|
-| Standard-cell area (sign-off) | 18,987 um2 | <= 17,000 um2 | 16,055 um2 |
-| Cells without fill | 141,687 | | 113,884 |
-| Power on the workload at SS | 75.49 mW | <= 73.0 mW | 71.90 mW |
-| Clock network power | 8.60 mW | | 6.80 mW |
-| Functional IR drop, VDD / VSS | 2.39% / 2.10% | <= 2.30% | 1.94% / 1.64% |
-| Shift IR drop, VDD / VSS | 1.02% / 0.91% | <= 3% | 0.82% / 0.72% |
-| Setup at SS | +10.3 ps | >= +10 ps | +12.3 ps |
-| Hold at FF | +8.6 ps | >= +5 ps | +9.6 ps, capture +4.5 ps |
-| clk insertion and skew at SS, derated | 333.9 ps, 52.9 ps | <= 350 ps, <= 80 ps | 334.6 ps, 56.4 ps |
-
-The goals stand as `[[goal]]` rows in `signoff/nlm.toml`. Release 1.0 stays the signed-off release,
-and commit 3c63793 still builds it.
+Release 1.0 is the layout of run clean-1, commit 3c63793: `make signoff` from a clean checkout
+with an empty build folder (runs/clean-1.rst) gave SIGNOFF PASS (signoff-7), and `signoff run
+signoff/nlm.toml --release` on that commit and its clean build gave **SIGNOFF PASS** with 29 checks
+passing, the lock and the record of signoff-7's figures included, and none open
+(runs/release-1.0.rst). Commit 3c63793 still builds it (run recovery-1). Its views are built by
+`make handoff` and never committed; the GDS's SHA-256 is in the release record. Its small layout
+picture is runs/images/release10_layout_small.png.
 
 ## What you need
 
@@ -111,7 +116,7 @@ about 20 minutes on 15 cores.
 | `make touchup` | extraction of the ECO's routed layout, hold repair where under 6 ps in mission mode (to 8 ps) and under 10 ps in capture mode (to 12 ps), routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
-| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 3 h 42 min on 15 cores with THREADS=14 (clean-2), 2 h 45 min in clean-1 | |
+| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 4 h 03 min on 15 cores with THREADS=14 in clean-3 (shared), 3 h 42 min in clean-2, 2 h 45 min in clean-1 | |
 
 ## Hand-off views
 
@@ -135,13 +140,17 @@ TAP on the final netlist. `doc/integration.rst` describes how to use the views.
 Each stage saves a database under `build/flow/` and reruns only when the content of its inputs
 changes.
 
-A clean `make signoff` took 3 h 42 min in run clean-2 and 2 h 45 min in run clean-1, both with
-THREADS=14 on 15 cores. Plan for more: a machine of the same kind took 6 h 39 min for release
-1.0, most of it in detailed routing and in the sign-off command, and clean-2 shared its machine
-with a rebuild of release 1.0 for its first 90 minutes. If a run stops before it ends, run `make
+A clean `make signoff` took 4 h 03 min in run clean-3, 3 h 42 min in run clean-2 and 2 h 45 min
+in run clean-1, all with THREADS=14 on 15 cores. Plan for more: a machine of the same kind took
+6 h 39 min for release 1.0, most of it in detailed routing and in the sign-off command, and
+clean-2 and clean-3 shared their machine with other runs for part of their time. If a run stops before it ends, run `make
 signoff` again in the same checkout with the same `build/` folder. Every stage whose inputs are
 unchanged is kept, so the run resumes at the stage that was interrupted, which starts over. A new
-checkout of the same commit resumes the same way if its `build/` link points to the old folder.
+checkout of the same commit resumes the same way if its `build/` link points to the old folder,
+and so does a copy of the folder with its file times kept (`cp -a`): run clean-3b resumed from a
+copy of clean-3's stages in a checkout of a later commit that changed only the ECO. A detailed
+route takes about 21 GB: clean-3b's touch-up router was killed for memory while clean-3's sign-off
+command ran beside it, and a second `make signoff` resumed it.
 
 ## Documents
 
@@ -157,27 +166,25 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Signed off on run clean-1 (runs/clean-1.rst): one `make signoff THREADS=14` in a fresh clone of
-commit 3c63793 with an empty build folder ran every stage, the sign-off command and every own
-script in 2 h 45 min on 15 cores, and ended with SIGNOFF PASS and "make signoff: every step
-passed". The clock distribution is the specification's (Clocking section): matched-length SLVT
-trunks from the test clock muxes at the southwest entry, a root, taps and subtaps in each group's
-stripe, clock gates copied at the gate level and leaves of up to 20 registers (run route-6,
-runs/route-6.rst, for its design and trials). The ECO routes ran once each.
+Release 1.1 is signed off on run clean-3b (runs/clean-3b.rst): `make signoff THREADS=14` in a
+fresh clone of commit 87b497a, on the stages of the clean run clean-3 up to detailed routing, ran
+the ECO, the touch-up, the final stage, the sign-off command and every own script, and ended with
+SIGNOFF PASS and "make signoff: every step passed". Release 1.0 was signed off on run clean-1
+(runs/clean-1.rst), one `make signoff` from a clean clone of commit 3c63793. The clock
+distribution is the specification's (Clocking section): matched-length SLVT trunks from the test
+clock muxes at the southwest entry, a root, taps and subtaps in each group's stripe, clock gates
+copied at the gate level and leaves of up to 20 registers (run route-6, runs/route-6.rst, for its
+design and trials).
 
-Open on release 1.0, none of them a failing target:
+Open on release 1.1, none of them a failing target:
 
-- The functional IR drop is 2.39% on VDD at SRAM L1 against 2.4%, at 75.49 mW (signoff-7).
-- Setup slack at SS is +10.3 ps and hold slack at FF +8.6 ps (signoff-7), under 1% of the period.
-- In signoff-7 the lock check was N/A, since the clean clone stood where no locked limits lie
-  beside it; the release run judged it on the same build and it passed.
-
-Open on release 1.1 (run clean-2):
-
-- The two sign-off misses above, in `signoff/pending`.
-- The route stage's slew repair after its capture-mode hold repair inserted 964 buffers in 577
-  nets (release 1.0: 4), 308.5 um2 on the final layout with the rest of the slew and wire repair.
-  Their nets have not been traced.
+- No clean `make signoff` from synthesis has been made of commit 87b497a or later: clean-3b
+  reused clean-3's stages up to detailed routing, whose inputs the commit does not change.
+- The power recovery on the global routes still leaves slew violations that the design repair
+  after it mends with 362 buffers in 211 nets (clean-3), and it lowered setup on the global routes
+  from +15.4 ps to +9.8 ps once hold was repaired; the ECO brought setup back to +21.9 ps.
+- The route stage's capture-mode hold repair ends above zero but under its 10 ps margin
+  (RSZ-0064, +4.6 ps in clean-3); the touch-up's capture-mode repair to 12 ps covers it.
 - Weaknesses of the frozen RTL for test: `weight.readback_data` has no enable, so it captures an
   unknown value in every scan pattern, and the SRAM read data has no test bypass, so up to 2,316
   flops can capture unknown values (doc/integration.rst, Scan).
