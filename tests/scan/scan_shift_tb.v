@@ -56,8 +56,9 @@ module scan_shift_tb;
     `include "chains.vh"
 
     localparam SHIFTS = LONGEST + MARGIN;
+    localparam LOADS = 4;
 
-    reg     pattern [0:2*CHAINS*SHIFTS-1];
+    reg     pattern [0:LOADS*CHAINS*SHIFTS-1];
     reg     loaded [0:CHAINS*(LONGEST+1)-1];
     integer measured_length [0:CHAINS-1];
     integer errors = 0;
@@ -67,14 +68,29 @@ module scan_shift_tb;
     integer vcd_first = 256;
     integer vcd_cycles = 64;
     integer loads = 2;
+    integer captured_unknown [0:LOADS-1];
+    reg          x_check = 1'b0;
+    reg          listing = 1'b0;
     reg [1023:0] vcd_file;
     reg [1023:0] unknown_file;
     integer c;
-    integer p;
-    integer changed;
+    integer load;
 
     function automatic integer slot(input integer load, input integer chain, input integer bit_index);
         slot = (load * CHAINS + chain) * SHIFTS + bit_index;
+    endfunction
+
+    function automatic string load_name(input integer load);
+        if (load == 1)
+            load_name = "ones";
+        else if (load == 2)
+            load_name = "random";
+        else
+            load_name = "zeros";
+    endfunction
+
+    function automatic bit is_unknown(input reg value);
+        is_unknown = value === 1'bx || value === 1'bz;
     endfunction
 
     task report_error(input string message);
@@ -99,7 +115,7 @@ module scan_shift_tb;
                     expected = 1'bx;
                     if (shifts >= length)
                         expected = pattern[slot(load, chain, shifts - length)] ^ out_inverted[chain];
-                    else if (load == 1)
+                    else if (load > 0)
                         expected = flop_state[chain * (LONGEST + 1) + length - shifts]
                             ^ flop_inverted[chain * (LONGEST + 1) + length - shifts] ^ out_inverted[chain];
                     if (expected !== 1'bx) begin
@@ -142,12 +158,12 @@ module scan_shift_tb;
                     end
                 end
                 // Dump while the second load shifts, when every flop holds a known bit
-                if (load == 1 && time_step == PERIOD * vcd_first) begin
+                if (!x_check && load == 1 && time_step == PERIOD * vcd_first) begin
                     $dumpfile(vcd_file);
                     $dumpvars(2, dut);
                     $display("dumping shift activity of %0d cycles to %0s", vcd_cycles, vcd_file);
                 end
-                if (load == 1 && time_step == PERIOD * (vcd_first + vcd_cycles))
+                if (!x_check && load == 1 && time_step == PERIOD * (vcd_first + vcd_cycles))
                     $dumpoff;
                 if (time_step % (PERIOD * 256) == 0 && time_step > 0) begin
                     $display("load %0d: %0d of %0d shifts, %0d bits checked, %0d mismatches",
@@ -159,9 +175,8 @@ module scan_shift_tb;
         end
     endtask
 
-    // Write the instance of every flop that holds an unknown value, one a line, with the
-    // names taken from the scan-chain description
-    task list_unknown;
+    // Name every flop that holds an unknown value, from the scan-chain description
+    task list_unknown(input integer load, input integer count);
         integer description;
         integer list;
         integer chain;
@@ -182,14 +197,23 @@ module scan_shift_tb;
             description = 0;
             if ($value$plusargs("description=%s", description_file))
                 description = $fopen(description_file, "r");
-            list = $fopen(unknown_file, "w");
-            if (description == 0 || list == 0) begin
-                report_error($sformatf("cannot read the description or write %0s", unknown_file));
+            list = 0;
+            if (listing && x_check && load > 0)
+                list = $fopen(unknown_file, "a");
+            else if (listing)
+                list = $fopen(unknown_file, "w");
+            if (description == 0 || (listing && list == 0)) begin
+                if (listing)
+                    report_error($sformatf("cannot read the description or write %0s", unknown_file));
+                else
+                    report_error("cannot read the scan-chain description");
                 if (description != 0)
                     $fclose(description);
                 if (list != 0)
                     $fclose(list);
             end else begin
+                if (x_check && list != 0)
+                    $fdisplay(list, "# capture after load %0d (%0s): %0d unknown", load, load_name(load), count);
                 while (!$feof(description)) begin
                     line = 0;
                     if ($fgets(line, description) > 0
@@ -198,22 +222,71 @@ module scan_shift_tb;
                         if (chain < 0 || chain >= CHAINS || position < 1 || position > chain_length[chain])
                             report_error($sformatf("%0s is described at chain %0d position %0d, outside the chains",
                                 name, chain, position));
-                        else if (flop_state[chain * (LONGEST + 1) + position] === 1'bx) begin
-                            $fdisplay(list, "%0s", name);
+                        else if (is_unknown(flop_state[chain * (LONGEST + 1) + position])) begin
                             listed = listed + 1;
+                            if (list != 0)
+                                $fdisplay(list, "%0s", name);
+                            if (x_check && listed <= SHOWN)
+                                $display("UNKNOWN load %0d chain %0d position %0d %0s", load, chain, position, name);
                         end
                     end
                 end
                 $fclose(description);
-                $fclose(list);
+                if (list != 0)
+                    $fclose(list);
             end
 
             // Check the list against the chains and the count
             if (described != flops)
                 report_error($sformatf("the description names %0d flops, the chains hold %0d", described, flops));
-            if (listed != unknown)
-                report_error($sformatf("%0d flops listed as unknown, %0d counted", listed, unknown));
-            $display("capture: %0d unknown flops listed in %0s", listed, unknown_file);
+            if (listed != count)
+                report_error($sformatf("%0d flops listed as unknown, %0d counted", listed, count));
+            if (!x_check)
+                $display("capture: %0d unknown flops listed in %0s", listed, unknown_file);
+            else if (listing)
+                $display("capture after load %0d: %0d unknown flops named, all of them in %0s", load, listed, unknown_file);
+            else
+                $display("capture after load %0d: %0d unknown flops named", load, listed);
+        end
+    endtask
+
+    // Capture with all groups pulsed together, a quiet period either side of scan_en, and
+    // count the flops that changed and those that hold an unknown value
+    task capture(input integer load);
+        integer chain;
+        integer position;
+        integer changed;
+        integer count;
+        begin
+            scan_en = 1'b0;
+            #PERIOD;
+            scan_clk = 4'b1111;
+            #(PERIOD / 2);
+            scan_clk = 4'b0000;
+            #PERIOD;
+            sample_state;
+            changed = 0;
+            count = 0;
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                for (position = 1; position <= chain_length[chain]; position = position + 1) begin
+                    if (flop_state[chain * (LONGEST + 1) + position] !== loaded[chain * (LONGEST + 1) + position])
+                        changed = changed + 1;
+                    if (is_unknown(flop_state[chain * (LONGEST + 1) + position]))
+                        count = count + 1;
+                end
+            captured_unknown[load] = count;
+            unknown = unknown + count;
+            if (x_check)
+                $display("capture after load %0d (%0s): %0d flops changed, %0d hold an unknown value",
+                    load, load_name(load), changed, count);
+            else
+                $display("capture: %0d flops changed, %0d hold an unknown value", changed, count);
+            if (x_check || listing)
+                list_unknown(load, count);
+            if (changed == 0)
+                report_error("capture changed no flop");
+            scan_en = 1'b1;
+            #PERIOD;
         end
     endtask
 
@@ -246,13 +319,26 @@ module scan_shift_tb;
             seed = 1;
         if (!$value$plusargs("loads=%d", loads))
             loads = 2;
+        listing = $value$plusargs("unknown_list=%s", unknown_file);
+        x_check = $test$plusargs("x_check");
+        $display("scan shift: %0d chains, longest %0d flops, %0d shifts a load", CHAINS, LONGEST, SHIFTS);
+        if (x_check)
+            $display("x check: loads of zeros, ones, random bits (seed %0d) and zeros, a capture after each of the first three, no shift dump",
+                seed);
+
         // Flush zeros in the first load, so that any two flops of opposite polarity that
-        // trade places show, and shift random bits in the second
-        for (c = 0; c < 2 * CHAINS * SHIFTS; c = c + 1)
-            pattern[c] = c < CHAINS * SHIFTS ? 1'b0 : $random(seed);
+        // trade places show, and shift random bits in the second. The X check shifts ones
+        // second, random bits third and zeros last.
+        for (c = 0; c < LOADS * CHAINS * SHIFTS; c = c + 1)
+            pattern[c] = 1'b0;
+        for (c = 0; c < CHAINS * SHIFTS; c = c + 1)
+            if (x_check) begin
+                pattern[slot(1, 0, 0) + c] = 1'b1;
+                pattern[slot(2, 0, 0) + c] = $random(seed);
+            end else
+                pattern[slot(1, 0, 0) + c] = $random(seed);
         for (c = 0; c < CHAINS; c = c + 1)
             measured_length[c] = -1;
-        $display("scan shift: %0d chains, longest %0d flops, %0d shifts a load", CHAINS, LONGEST, SHIFTS);
 
         // Enter shift with every clock low
         #(2 * PERIOD);
@@ -269,7 +355,7 @@ module scan_shift_tb;
             loaded[c] = flop_state[c];
 
         // Stop after the first load where only the chain order is in question
-        if (loads == 1) begin
+        if (!x_check && loads == 1) begin
             if (errors == 0) begin
                 $display("scan shift simulation: PASS, first load only (%0d bits checked)", checked);
                 $finish;
@@ -278,38 +364,35 @@ module scan_shift_tb;
             $fatal(1);
         end
 
-        // Capture once with all groups pulsed together, a quiet period either side of scan_en
-        scan_en = 1'b0;
-        #PERIOD;
-        scan_clk = 4'b1111;
-        #(PERIOD / 2);
-        scan_clk = 4'b0000;
-        #PERIOD;
-        sample_state;
-        changed = 0;
-        for (c = 0; c < CHAINS; c = c + 1)
-            for (p = 1; p <= chain_length[c]; p = p + 1) begin
-                if (flop_state[c * (LONGEST + 1) + p] !== loaded[c * (LONGEST + 1) + p])
-                    changed = changed + 1;
-                if (flop_state[c * (LONGEST + 1) + p] === 1'bx)
-                    unknown = unknown + 1;
-            end
-        $display("capture: %0d flops changed, %0d hold an unknown value", changed, unknown);
-        if ($value$plusargs("unknown_list=%s", unknown_file))
-            list_unknown;
-        if (changed == 0)
-            report_error("capture changed no flop");
-        scan_en = 1'b1;
-        #PERIOD;
-
-        // Unload the captured state while loading the second pattern
-        shift_load(1);
-        #PERIOD;
-        check_state(1);
+        // Capture after every load but the last, then unload the captured state while
+        // loading the next pattern
+        for (load = 1; load < (x_check ? LOADS : 2); load = load + 1) begin
+            capture(load - 1);
+            shift_load(load);
+            #PERIOD;
+            check_state(load);
+            for (c = 0; c < CHAINS * (LONGEST + 1); c = c + 1)
+                loaded[c] = flop_state[c];
+        end
 
         for (c = 0; c < CHAINS; c = c + 1)
             $display("chain %2d: group %0d, %0d flops, scan_out %0s", c, chain_group[c], measured_length[c],
                 out_inverted[c] ? "inverted" : "true");
+
+        // Judge the X check on the unknown count as well as the mismatches
+        if (x_check) begin
+            $display("x check: unknown flops after each capture: %0d (zeros), %0d (ones), %0d (random)",
+                captured_unknown[0], captured_unknown[1], captured_unknown[2]);
+            if (errors == 0 && unknown == 0) begin
+                $display("scan shift simulation: PASS (x check, loads of zeros, ones, random bits and zeros, %0d bits checked, %0d captured bits unknown)",
+                    checked, unknown);
+                $finish;
+            end
+            $display("scan shift simulation: FAIL (x check, %0d captured bits unknown, %0d mismatches in %0d bits checked)",
+                unknown, errors, checked);
+            $fatal(1);
+        end
+
         if (errors == 0) begin
             $display("scan shift simulation: PASS (%0d bits checked, %0d captured bits unknown)", checked, unknown);
             $finish;
