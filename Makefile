@@ -27,14 +27,14 @@ define stamp
 		rm $(BUILD)/$(1)/inputs.new; else mv $(BUILD)/$(1)/inputs.new $(BUILD)/$(1)/inputs.sha; fi
 endef
 
-# Run a stage with its log and its run time.
+# Run a stage with its log and its run time, in $(BUILD) or the folder given third.
 define run
-	@mkdir -p $(BUILD)/$(1)
+	@mkdir -p $(or $(3),$(BUILD))/$(1)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	if ! $(2) > $(BUILD)/$(1)/$(1).log 2>&1; then \
-		tail -25 $(BUILD)/$(1)/$(1).log; echo "== $(1) failed, see $(BUILD)/$(1)/$(1).log"; exit 1; fi; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
+	if ! $(2) > $(or $(3),$(BUILD))/$(1)/$(1).log 2>&1; then \
+		tail -25 $(or $(3),$(BUILD))/$(1)/$(1).log; echo "== $(1) failed, see $(or $(3),$(BUILD))/$(1)/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(BUILD))/$(1)/runtime.txt
 endef
 
 # synthesis
@@ -391,12 +391,161 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 final gds: $(BUILD)/final/$(DESIGN).odb
 
+# ---- Release 1.2: X-bounding ECO on release 1.1's routed layout ----
+# The patch gates the SRAM read data with scan_mode. make applies it to a copy of the frozen
+# RTL and synthesizes the copy for equivalence, and the ECO puts the same gates into release
+# 1.1's routed layout before fill, in a build folder of its own, so that release 1.1's
+# stages and scripts stay as they are.
+include eco/x_bounding/config.mk
+XB       := $(BUILD)/x-bounding
+XB_START := $(BUILD)/touchup/eco/$(DESIGN).odb
+XB_FINAL := $(XB)/final/$(DESIGN)
+.PHONY: x-bounding x-bounding-rtl x-bounding-synth
+
+# patched copy of the RTL
+$(XB)/rtl/inputs.sha: FORCE
+	$(call stamp,x-bounding/rtl,eco/x_bounding/rtl.patch $(sort $(wildcard rtl/*.v)))
+$(XB)/rtl/patched: $(XB)/rtl/inputs.sha
+	rm -f $(XB)/rtl/*.v
+	cp rtl/*.v $(XB)/rtl/
+	patch --no-backup-if-mismatch -s -p1 -d $(XB) < eco/x_bounding/rtl.patch
+	@touch $@
+x-bounding-rtl: $(XB)/rtl/patched
+
+# synthesis of the patched copy, the reference for equivalence
+x-bounding-synth: $(XB)/rtl/patched
+	@$(MAKE) --no-print-directory synth BUILD=$(XB) RTL_DIR=$(XB)/rtl
+
+# read-data gates on the extracted routed layout, then routing of the changed nets
+$(XB)/eco/inputs.sha: $(XB_START) FORCE
+	$(call stamp,x-bounding/eco,$(COMMON) $(FLOW_CONSTRAINTS) eco/x_bounding/config.mk \
+		eco/x_bounding/insert.tcl flow/summary.tcl flow/extract.tcl flow/eco_nets.tcl flow/fanout_tree.tcl \
+		flow/clock_tree.tcl flow/eco_route.tcl flow/eco_route.sh $(XB_START))
+$(XB)/eco/$(DESIGN).odb: $(XB)/eco/inputs.sha
+	$(call run,extract,env EXTRACT_ODB=$(XB_START) EXTRACT_SPEF=$(XB)/eco/routed.spef $(OPENROAD) flow/extract.tcl,$(XB))
+	$(call run,gates,env BUILD=$(XB) XB_START_ODB=$(XB_START) $(OPENROAD) eco/x_bounding/insert.tcl,$(XB))
+	@BUILD=$(XB) flow/eco_route.sh
+	@cat $(XB)/reports/eco_summary.rpt
+
+# hold repair in mission and capture modes on the extracted ECO layout
+$(XB)/touchup/inputs.sha: $(XB)/eco/$(DESIGN).odb FORCE
+	$(call stamp,x-bounding/touchup,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl \
+		flow/eco_touchup.tcl flow/eco_nets.tcl flow/eco_route.tcl flow/eco_route.sh $(XB)/eco/$(DESIGN).odb)
+$(XB)/touchup/eco/$(DESIGN).odb: $(XB)/touchup/inputs.sha
+	@mkdir -p $(XB)/touchup/eco
+	$(call run,touchup-extract,env EXTRACT_ODB=$(XB)/eco/$(DESIGN).odb \
+		EXTRACT_SPEF=$(XB)/touchup/eco/routed.spef $(OPENROAD) flow/extract.tcl,$(XB))
+	$(call run,touchup-func,env BUILD=$(XB) TOUCHUP_MODE=func $(OPENROAD) flow/eco_touchup.tcl,$(XB))
+	$(call run,touchup-capture,env BUILD=$(XB) TOUCHUP_MODE=capture $(OPENROAD) flow/eco_touchup.tcl,$(XB))
+	@BUILD=$(XB)/touchup flow/eco_route.sh
+	@cat $(XB)/touchup/reports/eco_summary.rpt
+
+# fill, final database, netlist, parasitics and GDS
+$(XB)/final/inputs.sha: $(XB)/touchup/eco/$(DESIGN).odb FORCE
+	$(call stamp,x-bounding/final,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
+		$(XB)/touchup/eco/$(DESIGN).odb)
+$(XB_FINAL).odb: $(XB)/final/inputs.sha
+	$(call run,final,env BUILD=$(XB) $(OPENROAD) flow/finish.tcl,$(XB))
+	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(XB_FINAL).def $(XB_FINAL).gds,$(XB))
+	@cat $(XB)/reports/final_summary.rpt
+$(XB_FINAL).v $(XB_FINAL).gds: $(XB_FINAL).odb
+x-bounding: $(XB_FINAL).odb x-bounding-synth
+
+# ---- Release 1.2 checks: the scan X check, the own scripts, the MBIST simulation and the views ----
+XB_CHECK := build/owncheck-x-bounding
+.PHONY: x-bounding-chains x-bounding-scan-sim x-bounding-checks scan-x scan-x-bad scan-x-bad-gate
+
+# scan-chain description of the ECO's layout, whose wrappers hold the read data at zero in test
+$(XB)/dft/scan_chains.txt: $(XB_FINAL).odb scripts/scan_chains.tcl
+	@mkdir -p $(XB)/dft
+	CHAINS_ODB=$(XB_FINAL).odb CHAINS_OUT=$@ CHAINS_READ_HOLD=1 $(OPENROAD) scripts/scan_chains.tcl
+x-bounding-chains: $(XB)/dft/scan_chains.txt
+	cp $< doc/scan_chains.txt
+
+# the shift simulation of the ECO's netlist, whose dump gives the shift IR map
+x-bounding-scan-sim: $(XB)/dft/scan_chains.txt
+	tests/scan/run.sh $(XB_FINAL).v $(XB)/dft/scan_chains.txt $(XB)/dft/scan-sim $(XB)/dft/shift.vcd \
+		+unknown_list=$(XB)/dft/scan-sim/unknown.txt
+
+# Load zeros, ones, random bits and zeros, capture after each of the first three loads, and
+# pass only when no chain flop holds an unknown value after a capture
+SCAN_X_NETLIST     ?= $(XB_FINAL).v
+SCAN_X_DESCRIPTION ?= $(XB)/dft/scan_chains.txt
+SCAN_X_SIM         ?= $(XB_CHECK)/scan-x
+scan-x: $(SCAN_X_DESCRIPTION)
+	tests/scan/run.sh $(SCAN_X_NETLIST) $(SCAN_X_DESCRIPTION) $(SCAN_X_SIM) $(SCAN_X_SIM)/shift.vcd \
+		+x_check +unknown_list=$(SCAN_X_SIM)/unknown.txt
+	@grep -q "^scan shift simulation: PASS (x check, .* 0 captured bits unknown)" $(SCAN_X_SIM)/scan_shift.log
+
+# The X check must fail on the release 1.1 netlist, in which the macros' read data reaches the
+# registers in capture. The netlist is named by its absolute path, so that make checks that it
+# exists without remaking the flow that built it.
+scan-x-bad: $(abspath $(FINAL_NETLIST)) $(BUILD)/dft/scan_chains.txt
+	@mkdir -p $(SCAN_X_SIM)-bad
+	@if tests/scan/run.sh $(FINAL_NETLIST) $(BUILD)/dft/scan_chains.txt $(SCAN_X_SIM)-bad \
+		$(SCAN_X_SIM)-bad/shift.vcd +x_check +unknown_list=$(SCAN_X_SIM)-bad/unknown.txt \
+		> $(SCAN_X_SIM)-bad/run.log 2>&1; then \
+		echo "the X check passed the release 1.1 netlist"; exit 1; fi
+	@grep "^x check: unknown\|^scan shift simulation" $(SCAN_X_SIM)-bad/run.log
+	@grep -q "^scan shift simulation: FAIL (x check, [1-9][0-9]* captured bits unknown" $(SCAN_X_SIM)-bad/run.log
+	@echo "the X check failed on the release 1.1 netlist, as it must"
+
+# It must also fail on a copy of the ECO's netlist in which one gate (A2, bit 57) has its hold
+# input tied high
+scan-x-bad-gate: $(SCAN_X_DESCRIPTION)
+	@mkdir -p $(SCAN_X_SIM)-gate
+	sed '/ \\A2\.read_gate\[57\] /,/;/ s/\.B([^)]*)/.B(1'"'"'b1)/' $(SCAN_X_NETLIST) > $(SCAN_X_SIM)-gate/open_gate.v
+	@test $$(diff $(SCAN_X_NETLIST) $(SCAN_X_SIM)-gate/open_gate.v | grep -c '^>') -eq 1 || \
+		{ echo "the copy does not rewire exactly one gate input"; exit 1; }
+	@if tests/scan/run.sh $(SCAN_X_SIM)-gate/open_gate.v $(SCAN_X_DESCRIPTION) $(SCAN_X_SIM)-gate \
+		$(SCAN_X_SIM)-gate/shift.vcd +x_check +unknown_list=$(SCAN_X_SIM)-gate/unknown.txt \
+		> $(SCAN_X_SIM)-gate/run.log 2>&1; then \
+		echo "the X check passed a netlist with an open gate"; exit 1; fi
+	@grep "^x check: unknown\|^scan shift simulation" $(SCAN_X_SIM)-gate/run.log
+	@grep -q "^scan shift simulation: FAIL (x check, [1-9][0-9]* captured bits unknown" $(SCAN_X_SIM)-gate/run.log
+	@echo "the X check failed on the netlist with an open gate, as it must"
+
+# Every read-data pin drives one AND gate alone, within 10 um, held by ~scan_mode | tap_trst_n
+GATES_ODB ?= $(XB_FINAL).odb
+.PHONY: check-gates check-gates-bad
+check-gates:
+	GATES_ODB=$(GATES_ODB) GATES_DISTANCE_UM=10 GATES_EXPECTED=1208 \
+		openroad -no_init -exit -threads 1 eco/x_bounding/check_gates.tcl 2>&1 | grep "^FAIL\|^check\|gated"; \
+		exit $${PIPESTATUS[0]}
+
+# The gate check must fail on release 1.1's final layout, which has no gates
+check-gates-bad:
+	@mkdir -p $(XB_CHECK)
+	@if GATES_ODB=$(FINAL_ODB) GATES_DISTANCE_UM=10 GATES_EXPECTED=1208 openroad -no_init -exit -threads 1 \
+		eco/x_bounding/check_gates.tcl > $(XB_CHECK)/gates_bad.log 2>&1; then \
+		echo "check_gates passed release 1.1's layout"; exit 1; fi
+	@grep "^FAIL\|^check_gates" $(XB_CHECK)/gates_bad.log | tail -3
+	@grep -q "^check_gates: FAIL (0 of 1208 pins gated)" $(XB_CHECK)/gates_bad.log
+	@echo "check_gates failed on release 1.1's layout, as it must"
+
+# the own scripts on the ECO's layout and netlist, with the patched RTL for the reset simulation
+XB_OWN_VARS = OWNCHECK=$(XB_CHECK) FINAL_ODB=$(XB_FINAL).odb FINAL_NETLIST=$(XB_FINAL).v \
+	SHIFT_VCD=$(XB)/dft/shift.vcd
+x-bounding-checks: $(XB_FINAL).odb
+	@failed=""; \
+	$(MAKE) --no-print-directory check-gates || failed="$$failed check-gates"; \
+	scripts/reset_sim.sh $(XB_CHECK)/reset/rtl rtl $(XB)/rtl || failed="$$failed reset-rtl"; \
+	$(MAKE) --no-print-directory x-bounding-chains || failed="$$failed chains"; \
+	$(MAKE) --no-print-directory x-bounding-scan-sim || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory -j 3 $(XB_OWN_VARS) check-reset-netlist check-clock-tree check-slvt \
+		check-start-chains check-ir-shift check-ir-func check-shift-exceptions mbist-sim || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -j 3 scan-x scan-x-bad scan-x-bad-gate || failed="$$failed scan-x"; \
+	$(MAKE) --no-print-directory handoff VIEW_BUILD=$(XB) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory check-views VIEW_BUILD=$(XB) $(XB_OWN_VARS) || failed="$$failed check-views"; \
+	if [ -n "$$failed" ]; then echo "x-bounding checks: failed:$$failed"; exit 1; fi; \
+	echo "x-bounding checks: every step passed"
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# ---- CI: the function checks with mutants, and the flow through global placement ----
+# ---- CI: the function checks with mutants, the ECO's patched RTL, and the flow through global placement ----
 # The flow runs in a build tree of its own. The DFT stage then works on the legalized global
 # placement, so that early sign-off sees the test clocks and chains in every mode.
 CI_BUILD := build/ci-flow
@@ -407,13 +556,15 @@ ci-function:
 	python3 model/nlm_model.py check
 	python3 model/gen_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) --no-print-directory x-bounding-rtl
+	signoff run signoff/$(DESIGN)_x_bounding.toml --only lock,design,bench,coverage --out build/ci/function-x-bounding
 
 ci-flow:
 	$(MAKE) ci-place BUILD=$(CI_BUILD)
 	mkdir -p $(CI_BUILD)/place
 	cp $(CI_BUILD)/ci/$(DESIGN).odb $(CI_BUILD)/place/$(DESIGN).odb
 	BUILD=$(CI_BUILD) $(OPENROAD) flow/dft.tcl > $(CI_BUILD)/dft.log 2>&1 || { tail -20 $(CI_BUILD)/dft.log; exit 1; }
-	signoff run signoff/$(DESIGN).toml -j 2 --early $(CI_BUILD)/dft/$(DESIGN).odb --out build/ci/early
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(CI_BUILD)/dft/$(DESIGN).odb --out build/ci/early
 
 # picture of the final routed layout (runs/images holds the one of the last recorded run)
 .PHONY: final-image
@@ -428,13 +579,15 @@ final-image:
 	@ls -l $(BUILD)/reports/final_layout.png $(BUILD)/reports/final_layout_small.png $(BUILD)/reports/final_clock.png
 
 # ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode ----
-HANDOFF := $(BUILD)/handoff
+# VIEW_BUILD names the flow folder whose final layout the views come from.
+VIEW_BUILD ?= $(BUILD)
+HANDOFF    ?= $(VIEW_BUILD)/handoff
 .PHONY: handoff check-views check-views-bad
-handoff: $(BUILD)/final/$(DESIGN).odb
+handoff: $(VIEW_BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=slow VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
-	VIEW_CORNER=fast VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_*.spef $(HANDOFF)/
+	BUILD=$(VIEW_BUILD) VIEW_CORNER=slow VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
+	BUILD=$(VIEW_BUILD) VIEW_CORNER=fast VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
+	cp $(VIEW_BUILD)/final/$(DESIGN).gds $(VIEW_BUILD)/final/$(DESIGN).v $(VIEW_BUILD)/final/$(DESIGN)_*.spef $(HANDOFF)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc \
 		constraints/common.sdc constraints/tap.sdc $(HANDOFF)/
 	cp doc/scan_chains.txt $(HANDOFF)/
@@ -487,8 +640,8 @@ check-views-bad:
 # step runs even when an earlier one fails; the target fails at the end if any did.
 FINAL := $(BUILD)/final/$(DESIGN)
 .PHONY: signoff
-signoff: $(FINAL).odb
-	@mkdir -p $(OWNCHECK)
+signoff: $(FINAL).odb $(XB_FINAL).odb x-bounding-synth
+	@mkdir -p $(OWNCHECK) $(XB_CHECK)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record > $(OWNCHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
@@ -498,6 +651,10 @@ signoff: $(FINAL).odb
 	$(MAKE) check-views || failed="$$failed check-views"; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -1 $(OWNCHECK)/signoff.log; \
+	signoff run signoff/$(DESIGN)_x_bounding.toml -j 8 --record > $(XB_CHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) x-bounding-checks || failed="$$failed x-bounding-checks"; \
+	wait $$signoff_pid || failed="$$failed signoff-x-bounding"; \
+	tail -1 $(XB_CHECK)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

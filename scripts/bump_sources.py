@@ -2,7 +2,8 @@
 """Bump feed points for sign-off"""
 
 # Each bump is a 16 um pad over the M9 strap of its rail, and feeds that strap at five
-# points under its footprint. The output is the [power] sources of signoff/nlm.toml.
+# points under its footprint. The output is the [power] sources of signoff/nlm.toml and of
+# signoff/nlm_x_bounding.toml.
 
 DIE_WIDTH = 260.82
 DIE_HEIGHT = 200.64
