@@ -7,7 +7,9 @@ design work started (cases R1 to R14). A second review (cases S1 to S5)
 changed the resets, the MBIST flags and arm rule, and the scan clock and
 ``scan_en`` timing. A third review (cases C1 to C8) covered the clock
 distribution plan of the specification's Clocking section before its first
-run. Each case was worked through step by step until it
+run. A fourth review (cases X1 to X14) worked the release 1.2 ECO, which holds
+the SRAM read data at zero in scan test, from the specification's section
+Read data in scan test and the ECO's RTL patch alone. Each case was worked through step by step until it
 failed. The table gives the failing case, its severity, the fix
 that the Solingen-NLM specification now contains, and the test or run that
 covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench,
@@ -320,3 +322,123 @@ whose run has not been made is marked planned.
        373 ps once the trunks were counted at their default width.
      - the specification's figures table
      - fixed
+   * - X1
+     - Mission mode: a window read of A1 and a list read-back from L1 with
+       ``scan_mode`` low. Every reader takes the wrapper's gated output, and
+       the macro output has no other load. No fault found.
+     - none
+     - None needed. ``scan_mode`` and ``tap_trst_n`` are ports of ``nlm``.
+     - bench runs on the patched RTL and gate simulation of the ECO netlist
+       (sign-off of release 1.2)
+     - planned
+   * - X2
+     - MBIST mode: March C- with the all-1 background on C2 and L0 with
+       ``scan_mode`` low. The data passes unchanged. No fault found.
+     - none
+     - None needed. MBIST now also reads through the gates.
+     - ``make mbist-sim`` on the ECO netlist
+     - planned
+   * - X3
+     - Capture with ``tap_trst_n`` high from power-up: ``tap.start_level``,
+       outside the chains, stays unknown, and so does
+       ``mbist.start_sync.stage1`` after a capture.
+     - minor
+     - The integration notes require ``tap_trst_n`` low through shift and
+       capture. The read-data hold is also defined by it.
+     - scan X check (``make scan-x``), which holds ``tap_trst_n`` low
+     - planned
+   * - X4
+     - Capture after zeros, ones and random loads: macro writes, the reset
+       bypass, clock-gate latches and the collar compare leave no other
+       unknown source. No fault found.
+     - none
+     - None needed.
+     - scan X check on the ECO netlist, three loads
+     - planned
+   * - X5
+     - A mission read is issued and ``scan_mode`` rises before the next
+       edge. The gate is combinational on static controls, and shift
+       overwrites every chain flop. No fault found.
+     - none
+     - None needed.
+     - none
+     - reasoned
+   * - X6
+     - Leaving scan test without a reset: the last pattern can leave done and
+       every pass flag high, and once ``tap_tck`` runs the TAP copies them, so
+       MBIST_STATUS reads a pass without a run. This predates the ECO.
+     - minor
+     - The integration notes give the exit: lower ``scan_mode``, hold
+       ``rst_n`` low for its minimum length, then release ``tap_trst_n``.
+     - none; the locked testbench has no such case
+     - open
+   * - X7
+     - Read-path timing: the worst read path had 788 ps of setup slack at SS,
+       and an AND2 adds about 37 ps with the derate. No fault found.
+     - none
+     - None needed.
+     - ``eco/x_bounding/read_paths.tcl`` and sign-off timing on the ECO
+       layout
+     - planned
+   * - X8
+     - Each AND2x2 now drives the whole old read-data net, up to about 84 um
+       of wire, and the ``read_hold_n`` tree spans the macro row.
+     - minor
+     - Leaves of ``BUFx4`` serve up to 32 gates. Slew, capacitance and
+       fanout are judged on the ECO layout.
+     - sign-off electrical on the ECO layout
+     - planned
+   * - X9
+     - Both equivalence checks hold ``scan_mode`` at 0, so a gate whose hold
+       input is tied high or left open passes them while capture still takes
+       an unknown value.
+     - serious
+     - A structural check traces every read-data pin to one AND gate held by
+       ``~scan_mode | tap_trst_n``, and the scan X check simulates capture
+       on the ECO netlist.
+     - ``make check-gates`` (fails on release 1.1's layout) and
+       ``make scan-x`` (fails on release 1.1's netlist and on a copy with one
+       gate held open)
+     - planned
+   * - X10
+     - The plan called the read-data multiplexer of ``weight.readback_data``
+       testable, but both of its data inputs are zero in capture, so its
+       select is not.
+     - minor
+     - The list of untestable faults names the select and its cone.
+     - the specification's list
+     - fixed
+   * - X11
+     - A stuck-at-1 on a leaf of the hold tree opens 32 gates in capture and
+       no pattern can see it. The list left out the hold logic.
+     - minor
+     - The list names the inverter, the OR gate, the tree and the B inputs,
+       and MBIST as the test of their stuck-at-0.
+     - the specification's list
+     - fixed
+   * - X12
+     - Setup is repaired before routing, and hold buffers added after
+       extraction could stay unrouted and untimed.
+     - minor
+     - The touch-up routes its changed nets, the final stage extracts the
+       finished layout, and sign-off times it in every mode at both corners.
+     - sign-off timing on the ECO layout
+     - planned
+   * - X13
+     - A resize would count against the frozen placement, and a gate could
+       land far from its pin in a crowded channel.
+     - minor
+     - Only Vt swaps may resize, which keep place and pins. The gate check
+       fails a gate more than 10 um from its pin.
+     - ``[frozen]`` check and ``make check-gates``
+     - planned
+   * - X14
+     - A hold on ``scan_mode`` alone: the ``reset_core`` runs of the locked
+       testbench send a tile with ``scan_mode`` high and the scan clocks
+       following ``clk``, and got wrong output blocks (run x-bounding-1).
+     - serious
+     - The hold is ``scan_mode`` high with ``tap_trst_n`` low, the tester's
+       drive in scan test, so the engine still works with the TAP out of
+       reset.
+     - bench runs ``reset_core`` on the patched RTL and the ECO netlist
+     - planned

@@ -100,7 +100,8 @@ which changes the throughput but nothing at the ports.
      - 1
      - static
      - high in shift and capture, selects the scan clocks and bypasses the
-       reset synchronizer
+       reset synchronizer. High with ``tap_trst_n`` low, it holds every SRAM
+       read-data bit at zero (release 1.2).
    * - ``scan_en``
      - in
      - 1
@@ -121,7 +122,8 @@ which changes the throughput but nothing at the ports.
      - in
      - 1
      - asynchronous
-     - TAP reset, active low
+     - TAP reset, active low. Held low in scan test, where with
+       ``scan_mode`` high it holds the SRAM read data at zero (release 1.2).
    * - ``tap_tms``
      - in
      - 1

@@ -573,6 +573,93 @@ resizer finds a slew, capacitance or wire-length violation or a failing path.
 The capture-mode skew of 50 ps between the groups costs about 3,800 hold
 buffers on paths between groups (run recovery-1).
 
+Read data in scan test
+----------------------
+
+Release 1.2 holds the SRAM read data at zero in scan test. Each SRAM wrapper
+ANDs every read-data bit with the inverse of ``read_hold``, which is
+``scan_mode`` high with ``tap_trst_n`` low, the state in which the tester
+holds the block through shift and capture. The registers behind the macros
+then capture zeros in capture mode whatever the pattern. In ``func`` and
+``mbist`` ``scan_mode`` is low and the read data passes unchanged.
+
+With the TAP out of reset the read data passes even while ``scan_mode`` is
+high. The engine must keep working in that state, since a core reset with
+``scan_mode`` high and the scan clocks following ``clk`` is part of the
+function (the reset bypass, case S1 of the design review). A hold on
+``scan_mode`` alone failed that case: the locked testbench's ``reset_core``
+runs sent a tile with ``scan_mode`` high and got wrong output blocks (run
+x-bounding-1). ``scan_mode`` is a case-analysis constant in every mode, so in
+``func`` and ``mbist`` the gates are transparent to timing too, and no timing
+exception is added. In ``capture`` the hold is a path from ``tap_trst_n``,
+which its existing bound of half a ``tap_tck`` period covers.
+
+The macro arrays are not initialized for test, and in release 1.1 up to 2,316
+scan flops could capture an unknown value: the MBIST collar words (9 x 128 and
+2 x 28), ``front.window.bank[*].value`` (6 x 120),
+``aggregate.read_word_q`` (3 x 120) and ``weight.readback_data`` (28). The
+project's scan X check, which loads zeros, ones and random bits and captures
+after each load, found 1,180, 1,164 and 748 of them unknown on release 1.1's
+final netlist (run x-bounding-1, 2,316 different flops in all).
+
+Two methods were measured on release 1.1's final database (run clean-3b,
+``eco/x_bounding/read_paths.tcl``). Gating the read data at the wrapper puts
+one AND gate on every path from a macro to a register. Those paths have
+788 ps of setup slack at SS or more (L0 to ``weight.readback_data``) and
+110 ps of hold slack at FF or more, so a gate of about 35 ps costs nothing.
+It takes 1,208 gates, an inverter, an OR gate and a buffer tree of about 45
+cells. Holding the loads off in capture would gate the 15 enable nets of the 93 clock
+gates in front of these registers (worst enable setup slack 491 ps at SS) and
+needs a hold path for the 28 flops of ``weight.readback_data``, which have no
+enable, about 45 cells in all.
+
+The read data is gated at the wrapper, where the unknown values arise, for
+two reasons. First, it covers every register that samples the read data, the
+collar compare and any later reader included, without a rule for each. Second,
+it loses fewer faults. With the gate, the registers still capture in every
+pattern, so the clock-gate enables and the stuck-at-1 faults of the D paths
+stay testable (load a 1, enable the register, capture the 0). With the loads
+held off, the enable cones of the 15 nets and both stuck-at faults of every D
+path would be lost. The area and power of the 1,208 gates lie within release
+1.1's targets.
+
+The following stay untestable by scan with the gate in.
+
+- the macros themselves and their read-data pins up to the gates' A inputs
+  (MBIST covers the arrays)
+- stuck-at-0 faults on the gates' outputs and on the D paths that they feed,
+  since the registers capture only zeros there
+- the select of the read-data multiplexer in front of
+  ``weight.readback_data`` and the logic that feeds only that select, since
+  both of its data inputs are zero in capture
+- the inverter and OR gate that form ``read_hold_n``, its buffer tree and the
+  gates' B inputs. A stuck-at-1 there opens the gates in capture, and a
+  stuck-at-0 gives the value that test holds anyway. MBIST detects stuck-at-0
+  on the B paths, since it reads through the gates.
+- the logic into the macro inputs (address, write data, enables), whose
+  effect reaches no flop through the gated read data
+
+ECO
+   The change is made as an ECO on release 1.1, so that release 1.1 still
+   rebuilds from the frozen RTL and scripts. ``eco/x_bounding/rtl.patch``
+   forms ``read_hold`` in ``nlm`` and adds it to both wrappers.
+   ``make x-bounding`` applies the patch to a copy of the RTL, synthesizes the
+   copy as the reference for equivalence, and changes release 1.1's routed
+   layout before fill (``eco/x_bounding/insert.tcl``). The script inserts one
+   ``AND2x2`` for each read-data pin and puts it in a free site next to the
+   pin, where the pin's net now ends. The loads keep their net, driven by the
+   gate. An inverter on the ``scan_mode`` branch behind its input buffer and
+   an ``OR2x6`` with the buffered ``tap_trst_n`` form ``read_hold_n``, which
+   reaches the gates through a buffer tree of ``BUFx4`` (up to 32 gates a
+   leaf). Only the new cells are legalized, and no cell of release 1.1 moves.
+   Setup is repaired by Vt swaps alone where mission setup falls under 15 ps.
+   The changed nets are routed again, the layout is extracted, and hold is
+   repaired in mission and capture modes as in the release 1.1 flow. Fill,
+   the final database, netlist, parasitics and GDS follow.
+   ``signoff/nlm_x_bounding.toml`` signs the result off with release 1.1's
+   targets and a ``[frozen]`` check against release 1.1's routed layout
+   (ports, pins, pin order, outline, clock tree and placement).
+
 MBIST
 -----
 
