@@ -505,6 +505,27 @@ scan-x-bad-gate: $(SCAN_X_DESCRIPTION)
 	@grep -q "^scan shift simulation: FAIL (x check, [1-9][0-9]* captured bits unknown" $(SCAN_X_SIM)-gate/run.log
 	@echo "the X check failed on the netlist with an open gate, as it must"
 
+# pictures of the ECO's final layout, and of the read-data gates in the A0 and B0 channel
+.PHONY: x-bounding-image
+x-bounding-image:
+	@$(MAKE) --no-print-directory final-image BUILD=$(XB)
+	IMAGE_ODB=$(XB_FINAL).odb IMAGE_PNG=$(XB)/reports/read_gates.png \
+		openroad -gui -no_init -threads $(THREADS) eco/x_bounding/gates_image.tcl > $(XB)/reports/read_gates.log 2>&1
+	@ls -l $(XB)/reports/read_gates.png
+
+# Slack of the paths from the macros' read data, at SS and FF in func and capture modes, on the
+# final layout of release 1.1 (READ_FROM=$(BUILD)) or of the ECO (READ_FROM=$(XB))
+READ_FROM ?= $(XB)
+.PHONY: read-paths
+read-paths:
+	@mkdir -p $(XB_CHECK)
+	@status=0; for mode in func capture; do \
+		log=$(XB_CHECK)/read_paths_$$(basename $(READ_FROM))_$$mode.log; \
+		READ_ODB=$(READ_FROM)/final/$(DESIGN).odb READ_SPEF_SLOW=$(READ_FROM)/final/$(DESIGN)_slow.spef \
+		READ_SPEF_FAST=$(READ_FROM)/final/$(DESIGN)_fast.spef READ_SDC=constraints/$$mode.sdc READ_MODE=$$mode \
+		$(OPENROAD) eco/x_bounding/read_paths.tcl > $$log 2>&1 || status=1; \
+		grep "^read paths\|read bits\|^worst\|^clock gates\|^weight" $$log; done; exit $$status
+
 # Every read-data pin drives one AND gate alone, within 10 um, held by ~scan_mode | tap_trst_n
 GATES_ODB ?= $(XB_FINAL).odb
 .PHONY: check-gates check-gates-bad

@@ -5,7 +5,9 @@ export XB_GATE_CELL    = AND2x2_ASAP7_75t_R
 export XB_INVERT_CELL  = INVx2_ASAP7_75t_R
 export XB_HOLD_CELL    = OR2x6_ASAP7_75t_R
 
-# buffer tree from the inverter to the gates
+# buffer tree from the hold gate to the AND gates, behind repeaters from the south edge
+export XB_REPEATER_CELL = BUFx12f_ASAP7_75t_R
+export XB_REPEATERS     = 2
 export XB_LEAF_CELL    = BUFx4_ASAP7_75t_R
 export XB_BRANCH_CELL  = BUFx4_ASAP7_75t_R
 export XB_LEAF_LOADS   = 32

@@ -105,14 +105,47 @@ foreach inst [$block getInsts] {
 }
 puts $summary "read-data gates: $gates on [llength $macro_names] macros ([join [lsort $macro_names] " "])"
 
-# Place the hold gate and its inverter at the gates' centroid, and fan the hold out to the gates
+# Place the inverter and the hold gate beside the scan_mode branch's driver, which lies near
+# the tap_trst_n input buffer at the south edge. In run x-bounding-1 the inverter sat at the
+# gates' centroid, and the long scan_mode branch to it reached 325 ps of slew at SS.
+foreach iterm [$scan_mode getITerms] {
+    if {[$iterm isOutputSignal]} {
+        lassign [center [[$iterm getInst] getBBox]] x y
+    }
+}
+place_at $invert $x $y
+place_at $hold [expr {$x + [$invert_master getWidth]}] $y
+set source [list $x $y]
+
+# Fan the hold out to the gates
 set items [load_items $hold_net]
-lassign [centroid $items] x y
-place_at $hold $x $y
-place_at $invert [expr {$x - [$hold_master getWidth]}] $y
 set buffers [build_fanout_tree $hold_net [[ord::get_db] findMaster $::env(XB_LEAF_CELL)] \
     [[ord::get_db] findMaster $::env(XB_BRANCH_CELL)] $::env(XB_LEAF_LOADS) $::env(XB_BRANCH_LOADS)]
-puts $summary "read_hold_n: $buffers buffers to [llength $items] gates"
+
+# Drive the tree's top through a chain of repeaters from the hold gate, the last one at the
+# top buffers' centroid, so that no stage drives the whole run from the south edge to the
+# macro row
+set top [load_items $hold_net]
+lassign [centroid $top] top_x top_y
+set repeaters $::env(XB_REPEATERS)
+set input $hold_net
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set output [odb::dbNet_create $block read_hold_n_$index]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(XB_REPEATER_CELL)] \
+        read_hold_repeater_$index]
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $output
+    set fraction [expr {double($index) / $repeaters}]
+    place_at $repeater [expr {[lindex $source 0] + $fraction * ($top_x - [lindex $source 0])}] \
+        [expr {[lindex $source 1] + $fraction * ($top_y - [lindex $source 1])}]
+    set input $output
+}
+foreach item $top {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $input
+}
+puts $summary "read_hold_n: $buffers tree buffers to [llength $items] gates, behind $repeaters repeaters"
 flush $summary
 
 # Legalize the new cells alone; every start cell keeps its place

@@ -95,9 +95,10 @@ example `ln -s /var/cache/nlm-build build`.
 
 `make ci` is the test command. CI runs it through `.ci/run`. It checks the model and the
 generated cases, runs `signoff run signoff/nlm.toml --only lock,design,bench,coverage,mutants`,
-and takes the flow through a legalized global placement and the DFT stage, with the
-constraint, macro, supply and floorplan checks and `signoff run --early` on that database. It takes
-about 20 minutes on 15 cores.
+applies the release 1.2 patch to a copy of the RTL and runs `signoff run
+signoff/nlm_x_bounding.toml --only lock,design,bench,coverage` on it, and takes the flow through a
+legalized global placement and the DFT stage, with the constraint, macro, supply and floorplan
+checks and `signoff run --early` on that database. It takes about 20 minutes on 15 cores.
 
 ## Flow
 
