@@ -338,72 +338,86 @@ clocks around each change. ``scan_en`` must reach every load within that
 gap, and the capture constraints time it that way, with the port's input
 delay of 45%. The project's scan shift simulation includes these changes.
 
-A capture can load unknown values, and pattern generation must mask them at
-unload. The macro arrays are not initialized for test, so their read data is
-unknown, and every register that samples it holds an unknown value after a
-capture that clocks it. All but one of these registers sit behind a clock
-gate whose enable is a scan flop, so a pattern that loads that flop with 0
-keeps them out of the capture. ``weight.readback_data`` has no enable and
-loads at every capture. ``make scan-chains`` traces these registers from the
-database and lists them by macro in the header of the scan-chain description.
+Release 1.2 holds the SRAM read data at zero in scan test, so no flop captures
+an unknown value and pattern generation needs no masking for this block. Each
+SRAM wrapper gates its read data with ``read_hold``, which is ``scan_mode``
+high with ``tap_trst_n`` low (specification, Read data in scan test). With the
+TAP out of reset the read data passes even while ``scan_mode`` is high, so the
+hold depends on the tester drive below. In release 1.1 the macro arrays, which
+are not initialized for test, gave unknown values to every register that
+samples their read data.
 
-.. list-table:: Registers that capture unknown values (DFT-stage netlist, rebuild of release 1.0)
+The tester must drive the block as follows through shift and capture.
+
+- ``scan_mode`` high and ``tap_trst_n`` low for the whole test. With
+  ``tap_trst_n`` low the TAP also holds ``tap.start_level`` at 0, which
+  ``mbist.start_sync.stage1`` samples at every capture.
+- ``rst_n`` driven in every pattern like the stream inputs. While
+  ``scan_mode`` is high it drives the synchronous reset of the core registers
+  directly.
+- ``clk`` and ``tap_tck`` stopped, and every stream input driven.
+
+.. list-table:: Registers that sample SRAM read data, unknown after a capture (project's scan X check)
    :header-rows: 1
 
    * - Register
      - Flops
-     - Unknown in the run
      - Source
-     - Pattern generation
+     - Release 1.1 (zeros, ones, random load)
+     - Release 1.2
    * - ``mbist.bank[0].collar.word`` to ``mbist.bank[8].collar.word``
      - 9 x 128
-     - 1,152
-     - read data of A0 to C2, loaded when ``mbist.check_bank[0]`` is 1
-     - mask, or load ``mbist.check_bank[0]`` with 0
+     - read data of A0 to C2
+     - 1,152, 0, 0
+     - 0, loads zeros
    * - ``mbist.list[0].collar.word``, ``mbist.list[1].collar.word``
      - 2 x 28
-     - 0
-     - read data of L0 and L1, loaded when ``mbist.check_list[0]`` is 1
-     - mask, or load ``mbist.check_list[0]`` with 0
+     - read data of L0 and L1
+     - 0, 56, 0
+     - 0, loads zeros
    * - ``front.window.bank[0].value`` to ``front.window.bank[5].value``
      - 6 x 120
-     - 0
-     - read data of A0 to B2, loaded when ``front.window.data_valid`` is 1
-     - mask, or load ``front.window.data_valid`` with 0
+     - read data of A0 to B2
+     - 0, 720, 720
+     - 0, loads zeros
    * - ``aggregate.read_word_q[0]`` to ``aggregate.read_word_q[2]``
      - 3 x 120
-     - 0
-     - read data of C0 to C2, loaded when ``aggregate.return_valid`` is 1
-     - mask, or load ``aggregate.return_valid`` with 0
+     - read data of C0 to C2
+     - 0, 360, 0
+     - 0, loads zeros
    * - ``weight.readback_data``
      - 28
-     - 28
-     - read data of L0 or L1, selected by ``weight.return_parity``, loaded at
-       every capture
-     - mask in every pattern
-   * - ``mbist.start_sync.stage1``
-     - 1
-     - 0
-     - ``tap.start_level``, a TAP register outside the chains, loaded at every
-       capture
-     - hold ``tap_trst_n`` low through shift and capture
+     - read data of L0 or L1
+     - 28, 28, 28
+     - 0, loads zeros
 
-The counts in the run come from the project's scan shift simulation on the
-DFT-stage netlist of a rebuild of release 1.0 (commit 3c63793). The run
-(``tests/scan/run.sh`` with ``+unknown_list=FILE``, which writes the instance
-of every flop that holds an unknown value) reported 1,180 of the 16,889 scan
-flops unknown after its capture. That capture follows a load of zeros at
-every ``scan_in``, which leaves ``mbist.check_bank[0]`` at 1 because the flop
-sits at an inverted position of its chain. The count therefore depends on the
-pattern and on the chain order of the layout.
+The scan X check (``make scan-x``, ``tests/scan/run.sh`` with ``+x_check``)
+loads zeros, ones and random bits into every chain, captures after each load
+and fails if any chain flop then holds an unknown value. On release 1.1's final
+netlist (run clean-3b) it found 1,180, 1,164 and 748 unknown flops, 2,316
+different flops in all. On release 1.2's final netlist it found none (run
+x-bounding-2), and on a copy of that netlist with one gate's hold input tied
+high it found one unknown flop after each capture. The registers above still load at a capture when their clock
+gate is enabled, and then take zeros. The scan-chain description lists them by
+macro in its header.
 
-No other flop captures an unknown value when the tester drives every input,
-holds ``scan_mode`` high and holds ``tap_trst_n`` low. While ``scan_mode`` is
-high, ``rst_n`` drives the synchronous reset of the core registers directly,
-so it must be driven in every pattern like the stream inputs. With
-``tap_trst_n`` low the TAP holds ``tap.start_level`` at 0. With the TAP out
-of reset and ``tap_tck`` stopped, that register is unknown and so is
-``mbist.start_sync.stage1`` after a capture.
+The hold leaves these faults untestable by scan, and fault grading must count
+them as such:
+
+- the macros and their read-data pins up to the gates, which MBIST covers
+- stuck-at-0 on the gates' outputs and on the D paths of the registers above
+- the select of the read-data multiplexer in front of ``weight.readback_data``
+  and the logic that feeds only that select
+- the hold logic itself: the inverter and OR gate that form ``read_hold_n``,
+  its buffer tree and the gates' hold inputs (MBIST reads through the gates
+  and so covers their stuck-at-0)
+- the logic into the macro inputs (address, write data and enables), whose
+  effect no flop observes through the gated read data
+
+To leave scan test, lower ``scan_mode``, hold ``rst_n`` low for at least its
+minimum length (interface specification, Resets), and only then release
+``tap_trst_n``. The last pattern can leave the MBIST done and pass flags high,
+and a TAP released first would copy them and report a pass without a run.
 
 
 TAP and MBIST

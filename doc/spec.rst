@@ -600,7 +600,8 @@ scan flops could capture an unknown value: the MBIST collar words (9 x 128 and
 ``aggregate.read_word_q`` (3 x 120) and ``weight.readback_data`` (28). The
 project's scan X check, which loads zeros, ones and random bits and captures
 after each load, found 1,180, 1,164 and 748 of them unknown on release 1.1's
-final netlist (run x-bounding-1, 2,316 different flops in all).
+final netlist (run x-bounding-2, ``make scan-x-bad``), 2,316 different flops
+in all. On release 1.2's final netlist it found none.
 
 Two methods were measured on release 1.1's final database (run clean-3b,
 ``eco/x_bounding/read_paths.tcl``). Gating the read data at the wrapper puts
@@ -649,9 +650,11 @@ ECO
    ``AND2x2`` for each read-data pin and puts it in a free site next to the
    pin, where the pin's net now ends. The loads keep their net, driven by the
    gate. An inverter on the ``scan_mode`` branch behind its input buffer and
-   an ``OR2x6`` with the buffered ``tap_trst_n`` form ``read_hold_n``, which
-   reaches the gates through a buffer tree of ``BUFx4`` (up to 32 gates a
-   leaf). Only the new cells are legalized, and no cell of release 1.1 moves.
+   an ``OR2x6`` with the buffered ``tap_trst_n`` form ``read_hold_n``. Both sit
+   at the south edge beside their sources, and two ``BUFx12f`` repeaters carry
+   ``read_hold_n`` to a buffer tree of ``BUFx4`` (up to 32 gates a leaf). With
+   the inverter at the gates' centroid instead, its input at the end of the
+   226 um ``scan_mode`` branch reached 325 ps of slew at SS (run x-bounding-1). Only the new cells are legalized, and no cell of release 1.1 moves.
    Setup is repaired by Vt swaps alone where mission setup falls under 15 ps.
    The changed nets are routed again, the layout is extracted, and hold is
    repaired in mission and capture modes as in the release 1.1 flow. Fill,

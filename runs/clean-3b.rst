@@ -190,6 +190,6 @@ out of the power recovery. The hold buffers grew by 843, most of them from
 the touch-up's wider capture-mode margin (471 buffers).
 
 Pictures from this run's final database: runs/images/clean3b_layout.png,
-clean3b_clock.png, layout_small.png (the README's picture), and the IR maps
+clean3b_clock.png, release11_layout_small.png (the README's picture until release 1.2), and the IR maps
 clean3b_ir_func_VDD.png, clean3b_ir_func_VSS.png, clean3b_ir_shift_VDD.png
 and clean3b_ir_shift_VSS.png.

@@ -294,13 +294,14 @@ puts $file "#"
 # Describe the read data as the layout has it: unknown in capture (release 1.1), or held at
 # zero by the X-bounding ECO's gates (CHAINS_READ_HOLD=1)
 if {[info exists ::env(CHAINS_READ_HOLD)] && $::env(CHAINS_READ_HOLD)} {
-    puts $file "# The SRAM wrappers hold every read-data bit at zero while scan_mode is high, so"
-    puts $file "# the registers that sample a macro's read data, listed below by macro with their"
-    puts $file "# flop counts, load zeros at a capture when their clock gate, if they have one,"
-    puts $file "# is enabled by the loaded pattern. No flop captures an unknown value while the"
-    puts $file "# tester drives every input, rst_n included, holds scan_mode high, which bypasses"
-    puts $file "# the reset synchronizer, and holds tap_trst_n low, which keeps tap.start_level at"
-    puts $file "# 0 for mbist.start_sync.stage1."
+    puts $file "# The SRAM wrappers hold every read-data bit at zero while scan_mode is high and"
+    puts $file "# tap_trst_n is low, so the registers that sample a macro's read data, listed"
+    puts $file "# below by macro with their flop counts, load zeros at a capture when their clock"
+    puts $file "# gate, if they have one, is enabled by the loaded pattern. No flop captures an"
+    puts $file "# unknown value while the tester drives every input, rst_n included, holds"
+    puts $file "# scan_mode high, which bypasses the reset synchronizer, and holds tap_trst_n low,"
+    puts $file "# which holds the read data and keeps tap.start_level at 0 for"
+    puts $file "# mbist.start_sync.stage1."
     puts $file "#"
     puts $file "# macro, registers that load its gated read data (flops)"
 } else {
