@@ -7,8 +7,10 @@ of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
-It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-10 of
-``make signoff`` in run clean-3b, release 1.1) and not edited.
+Its ``nlm`` rows are written by ``signoff run signoff/nlm.toml --record`` (run
+signoff-10 of ``make signoff`` in run clean-3b, release 1.1), its
+``nlm_x_bounding`` rows by ``signoff run signoff/nlm_x_bounding.toml --record``
+(run x-bounding-2, release 1.2), and neither is edited.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +175,33 @@ It is written by ``signoff run signoff/nlm.toml --record`` (run signoff-10 of
      - 0 (router and sign-off drc)
      - 16,168
      - 114,110 cells and 156,126 fill
+   * - clean-4
+     - 6b6f6c1
+     - ``make signoff`` from a clean checkout (rebuild of release 1.1); stopped in the touch-up's routing for memory; every stage database up to the touch-up's repair byte for byte clean-3's and clean-3b's
+     - +21.9 (func, ECO stage)
+     - 0
+     - +8.4 (func, FF, ECO stage)
+     - 0
+     - 0 (router)
+     - 16,072 (route stage)
+     - 112,817 cells (route stage)
+   * - x-bounding-1
+     - 04a7e2f
+     - ``make x-bounding`` on clean-3b's stages, then ``signoff run signoff/nlm_x_bounding.toml`` (FAIL: slew 325.3 ps at the hold inverter's input; killed for memory after 43 minutes with 16 checks passed)
+     - +21.7 (func)
+     - 0
+     - +8.7 (func, FF); capture repaired to +12.0 in the flow
+     - 0
+     - 0 (router)
+     - 16,281
+     - 115,392 cells and 155,615 fill
+   * - x-bounding-2
+     - 57dca2c
+     - ``make x-bounding`` on clean-3b's stages, then ``signoff run signoff/nlm_x_bounding.toml --record`` (SIGNOFF PASS, 29 checks; every own script of release 1.2 passes); release 1.2
+     - +21.7 (func)
+     - 0
+     - +8.9 (capture, FF); +12.0 other modes
+     - 0
+     - 0 (router and sign-off drc)
+     - 16,281
+     - 115,395 cells and 155,616 fill
