@@ -330,14 +330,14 @@ whose run has not been made is marked planned.
      - None needed. ``scan_mode`` and ``tap_trst_n`` are ports of ``nlm``.
      - bench runs on the patched RTL and gate simulation of the ECO netlist
        (sign-off of release 1.2)
-     - planned
+     - covered: x-bounding-2 bench 16 of 16 and gatesim 24 of 24
    * - X2
      - MBIST mode: March C- with the all-1 background on C2 and L0 with
        ``scan_mode`` low. The data passes unchanged. No fault found.
      - none
      - None needed. MBIST now also reads through the gates.
      - ``make mbist-sim`` on the ECO netlist
-     - planned
+     - covered: x-bounding-2 MBIST simulation, 23 cases
    * - X3
      - Capture with ``tap_trst_n`` high from power-up: ``tap.start_level``,
        outside the chains, stays unknown, and so does
@@ -346,7 +346,7 @@ whose run has not been made is marked planned.
      - The integration notes require ``tap_trst_n`` low through shift and
        capture. The read-data hold is also defined by it.
      - scan X check (``make scan-x``), which holds ``tap_trst_n`` low
-     - planned
+     - covered: x-bounding-2 scan X check, 0 unknown
    * - X4
      - Capture after zeros, ones and random loads: macro writes, the reset
        bypass, clock-gate latches and the collar compare leave no other
@@ -354,7 +354,7 @@ whose run has not been made is marked planned.
      - none
      - None needed.
      - scan X check on the ECO netlist, three loads
-     - planned
+     - covered: x-bounding-2 scan X check, 0 unknown after each load
    * - X5
      - A mission read is issued and ``scan_mode`` rises before the next
        edge. The gate is combinational on static controls, and shift
@@ -379,7 +379,7 @@ whose run has not been made is marked planned.
      - None needed.
      - ``eco/x_bounding/read_paths.tcl`` and sign-off timing on the ECO
        layout
-     - planned
+     - covered: x-bounding-2 read paths +733.3 ps setup, +140.1 ps hold; slack 84 of 84
    * - X8
      - Each AND2x2 now drives the whole old read-data net, up to about 84 um
        of wire, and the ``read_hold_n`` tree spans the macro row.
@@ -387,7 +387,7 @@ whose run has not been made is marked planned.
      - Leaves of ``BUFx4`` serve up to 32 gates. Slew, capacitance and
        fanout are judged on the ECO layout.
      - sign-off electrical on the ECO layout
-     - planned
+     - covered: x-bounding-2 electrical 25 of 25 (x-bounding-1 failed at 325 ps)
    * - X9
      - Both equivalence checks hold ``scan_mode`` at 0, so a gate whose hold
        input is tied high or left open passes them while capture still takes
@@ -399,7 +399,7 @@ whose run has not been made is marked planned.
      - ``make check-gates`` (fails on release 1.1's layout) and
        ``make scan-x`` (fails on release 1.1's netlist and on a copy with one
        gate held open)
-     - planned
+     - covered: both checks fail on their bad inputs and pass on x-bounding-2
    * - X10
      - The plan called the read-data multiplexer of ``weight.readback_data``
        testable, but both of its data inputs are zero in capture, so its
@@ -423,7 +423,7 @@ whose run has not been made is marked planned.
      - The touch-up routes its changed nets, the final stage extracts the
        finished layout, and sign-off times it in every mode at both corners.
      - sign-off timing on the ECO layout
-     - planned
+     - covered: x-bounding-2 slack 84 of 84 on the final extraction
    * - X13
      - A resize would count against the frozen placement, and a gate could
        land far from its pin in a crowded channel.
@@ -431,7 +431,7 @@ whose run has not been made is marked planned.
      - Only Vt swaps may resize, which keep place and pins. The gate check
        fails a gate more than 10 um from its pin.
      - ``[frozen]`` check and ``make check-gates``
-     - planned
+     - covered: x-bounding-2 frozen 6 of 6, no cell resized or moved, gates within 4.5 um
    * - X14
      - A hold on ``scan_mode`` alone: the ``reset_core`` runs of the locked
        testbench send a tile with ``scan_mode`` high and the scan clocks
@@ -441,4 +441,4 @@ whose run has not been made is marked planned.
        drive in scan test, so the engine still works with the TAP out of
        reset.
      - bench runs ``reset_core`` on the patched RTL and the ECO netlist
-     - planned
+     - covered: x-bounding-2 bench and gatesim
