@@ -9,34 +9,81 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Final routed layout](runs/images/layout_small.png)
 
-Release 1.1 is the layout of run clean-3b (runs/clean-3b.rst, commit 87b497a): `make signoff`
-on the stages of the clean run clean-3 (runs/clean-3.rst, commit f68bdf3) up to detailed routing,
-from the ECO on, gave SIGNOFF PASS with 28 checks, the lock included (sign-off run signoff-10), and
-every own script passed. The design is **signed off** on that run. The table gives each target,
-its figure from clean-3b and the script that measured it. Run records are in `runs/`, and
-`runs/README.rst` holds the table of all runs.
+Release 1.2 is release 1.1 with a functional ECO that holds the SRAM read data at zero in scan
+test, so that no flop captures an unknown value and the SoC's pattern generation needs no masking
+for this block (section Release 1.2 below). Its layout is run x-bounding-2 (runs/x-bounding-2.rst):
+`make x-bounding` on release 1.1's routed database, then `signoff run signoff/nlm_x_bounding.toml
+--record`, which gave SIGNOFF PASS with 29 checks, the lock included, and every own script of
+release 1.2 passed. Release 1.1, run clean-3b (runs/clean-3b.rst, commit 87b497a), gave SIGNOFF
+PASS with 28 checks (sign-off run signoff-10). The design is **signed off** in both releases. The
+table gives each target, its figure from x-bounding-2 and the script that measured it. Run
+records are in `runs/`, and `runs/README.rst` holds the table of all runs.
 
-| Target (the specification's) | Limit | Measured in clean-3b | Measured by |
+| Target (the specification's) | Limit | Measured in x-bounding-2 | Measured by |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +21.8 ps on the final layout, extracted | signoff-10 |
-| Hold at SS and FF | slack >= 0 | +11.4 ps at FF in func, shift and mbist, +9.7 ps in capture; +32.0 ps at SS | signoff-10 |
-| Shift and capture timing | slack >= 0 | shift and capture setup +504.2 ps at SS, hold +9.7 ps at FF | signoff-10 |
-| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, signoff-10 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +21.7 ps on the final layout, extracted | x-bounding-2 sign-off |
+| Hold at SS and FF | slack >= 0 | +12.0 ps at FF in func, shift and mbist, +8.9 ps in capture; +32.0 ps at SS | x-bounding-2 sign-off |
+| Shift and capture timing | slack >= 0 | shift and capture setup +504.2 ps at SS, hold +8.9 ps at FF | x-bounding-2 sign-off |
+| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, x-bounding-2 sign-off |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 114,110 placed without fill | clean-3b |
+| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 96,106 synthesized; 115,395 placed without fill (release 1.1: 114,110) | x-bounding-2 |
 | Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 52.83%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, signoff-10 |
-| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 330.3 ps (nominal 314.6); scan groups 314.2 to 327.7 ps; at FF clk 230.7 ps | `make check-clock-tree` |
-| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 50.1 ps; scan groups 36.6 to 47.1 ps; at FF clk 36.1 ps | `make check-clock-tree` |
-| Clock-pin slew | <= 60 ps at TT | 37.9 ps | signoff-10 |
-| SLVT share | <= 28% of instances | 1.88% (the clock path) | `make check-slvt` |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 50,301 bits | `make check-start-chains`, `make scan-sim` |
-| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-3, clean-3b, signoff-10 |
-| Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 1.94% VDD, 1.64% VSS at 71.91 mW (own maps: VDD 1.82%, VSS 1.47%) | signoff-10, `make check-ir-func` |
-| Static IR drop, shift | <= 3% | 0.82% VDD, 0.72% VSS with the shift simulation's activity | `make check-ir-shift` |
+| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 330.3 ps (nominal 314.6); scan groups 314.5 to 327.8 ps; at FF clk 230.7 ps | `make check-clock-tree` |
+| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 49.8 ps; scan groups 36.5 to 46.9 ps; at FF clk 35.9 ps | `make check-clock-tree` |
+| Clock-pin slew | <= 60 ps at TT | 37.9 ps | x-bounding-2 sign-off |
+| SLVT share | <= 28% of instances | 1.86% (the clock path) | `make check-slvt` |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 51,481 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim` |
+| Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits (release 1.1: 1,180, 1,164 and 748) | `make scan-x` |
+| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-3, x-bounding-2 |
+| Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 1.94% VDD, 1.64% VSS at 71.94 mW (own maps: VDD 1.82%, VSS 1.47%) | x-bounding-2 sign-off, `make check-ir-func` |
+| Static IR drop, shift | <= 3% | 0.84% VDD, 0.73% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
-| Views | LEF and Liberty match the block | pins and sides match; arcs within 0.50 ps at SS and FF | `make check-views` |
-| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, the lock included; the stages before the ECO from the clean run clean-3 | signoff-10 |
+| Views | LEF and Liberty match the block | pins and sides match; arcs within 0.50 ps at SS and FF, views of release 1.2 | `make check-views` |
+| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 29 checks, the lock included, on the ECO of clean-3b's stages; release 1.1 SIGNOFF PASS in signoff-10 | x-bounding-2 sign-off |
+
+## Release 1.2
+
+Release 1.2 gates each SRAM read-data bit with `read_hold`, which is `scan_mode` high with
+`tap_trst_n` low, the state in which the tester holds the block through shift and capture
+(specification, Read data in scan test; integration notes, Scan). It is made as an ECO on release
+1.1: `eco/x_bounding/rtl.patch` changes a copy of the frozen RTL, and `make x-bounding` puts 1,208
+`AND2x2` gates, their hold logic and a buffer tree into release 1.1's routed layout before fill,
+routes the changed nets, repairs hold, and writes the final database, netlist, SPEF and GDS into
+`build/flow/x-bounding`. Release 1.1's RTL, scripts and stages stay as they are, and `make` still
+builds it. `signoff/nlm_x_bounding.toml` signs the ECO off with release 1.1's goals and a
+`[frozen]` table against release 1.1's routed layout.
+
+Its layout is run x-bounding-2 (runs/x-bounding-2.rst, commit 57dca2c), made on a copy of run
+clean-3b's stages. `signoff run signoff/nlm_x_bounding.toml --record` on it gave **SIGNOFF PASS**
+with 29 checks, the lock, `frozen`, `equiv`, `rtl`, `gatesim` and the goals included, and every own
+script of release 1.2 passed. The figures below are that run's, beside release 1.1's (run
+clean-3b, signoff-10).
+
+| Figure | Release 1.1 (clean-3b) | Release 1.2 goal | Release 1.2 (x-bounding-2) |
+|---|---|---|---|
+| Flops unknown after a capture, loads of zeros / ones / random bits | 1,180 / 1,164 / 748 | 0 | 0 / 0 / 0 |
+| Cells without fill (flow) | 114,110 | | 115,395 |
+| Standard-cell area, sign-off (flow) | 15,943 um2 (16,168) | <= 17,000 um2 | 16,056 um2 (16,281) |
+| Power on the workload at SS | 71.91 mW | <= 73.0 mW | 71.94 mW |
+| Clock / macro power | 6.80 / 49.97 mW | | 6.80 / 49.91 mW |
+| Setup, func and mbist, SS / FF | +21.8 / +334.3 ps | >= +10 ps | +21.7 / +334.1 ps |
+| Setup, shift and capture, SS / FF | +504.2 / +653.3 ps | | +504.2 / +653.3 ps |
+| Hold, func, mbist and shift, SS / FF | +32.0 / +11.4 ps | >= +5 ps | +32.0 / +12.0 ps |
+| Hold, capture, SS / FF | +32.0 / +9.7 ps | >= +5 ps | +32.0 / +8.9 ps |
+| Worst read path, setup at SS / hold at FF (func) | +788.2 / +109.6 ps | | +733.3 / +140.1 ps |
+| Functional IR drop, VDD / VSS | 1.94% / 1.64% | <= 2.30% | 1.94% / 1.64% |
+| Shift IR drop, VDD / VSS | 0.82% / 0.72% | <= 3% | 0.84% / 0.73% |
+| clk insertion and skew at SS, derated | 330.3 ps, 50.1 ps | <= 350 ps, <= 80 ps | 330.3 ps, 49.8 ps |
+
+The `[frozen]` check compared the final layout with release 1.1's routed database before fill and
+kept ports, pins, pin order, outline, clock tree and placement: 1,285 cells added (1,208 gates, an
+inverter, an OR gate, two repeaters, 43 tree buffers and 30 hold buffers of the touch-up), none
+removed, resized or moved, and 2,564 nets rerouted. The first run of the ECO, x-bounding-1
+(runs/x-bounding-1.rst), failed sign-off on 325 ps of slew at the hold inverter's input, which sat
+at the gates' centroid at the end of a 226 um branch. Run x-bounding-2 places the hold logic beside its
+sources. The release run, `signoff run signoff/nlm_x_bounding.toml --release` on this build, is
+recorded in runs/release-1.2.rst with the GDS's SHA-256.
 
 ## Release 1.1
 
@@ -67,8 +114,9 @@ The goals stand as `[[goal]]` rows in `signoff/nlm.toml`. The first clean run of
 clean-2 (commit 1d9b30c), failed on slew at 44 clock-gate `SE` pins and on the hold goal; the
 second, clean-3 (commit f68bdf3), met every goal and failed on the hold goal's pending row, which
 had gone stale, and on six slew pins of one scan flop's net, which the ECO of commit 87b497a
-sizes. A clean `make signoff` of a commit at or after
-87b497a, from synthesis, has not been made yet.
+sizes. Run clean-4 (runs/clean-4.rst) rebuilt release 1.1 from synthesis at commit 6b6f6c1, and
+its stages up to the touch-up's repair are byte for byte those of clean-3 and clean-3b; it was
+stopped in the touch-up's last routing.
 
 ## Release 1.0
 
@@ -78,7 +126,8 @@ signoff/nlm.toml --release` on that commit and its clean build gave **SIGNOFF PA
 passing, the lock and the record of signoff-7's figures included, and none open
 (runs/release-1.0.rst). Commit 3c63793 still builds it (run recovery-1). Its views are built by
 `make handoff` and never committed; the GDS's SHA-256 is in the release record. Its small layout
-picture is runs/images/release10_layout_small.png.
+picture is runs/images/release10_layout_small.png, and release 1.1's is
+runs/images/release11_layout_small.png.
 
 ## What you need
 
@@ -117,12 +166,17 @@ checks and `signoff run --early` on that database. It takes about 20 minutes on 
 | `make touchup` | extraction of the ECO's routed layout, hold repair where under 6 ps in mission mode (to 8 ps) and under 10 ps in capture mode (to 12 ps), routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
-| `make signoff` | the whole flow, the sign-off command, the own scripts, the MBIST simulation and the views; 4 h 03 min on 15 cores with THREADS=14 in clean-3 (shared), 3 h 42 min in clean-2, 2 h 45 min in clean-1 | |
+| `make x-bounding` | release 1.2: the patched RTL copy and its synthesis, then on release 1.1's routed layout before fill the read-data gates, their hold logic and tree, routing of the changed nets, the touch-up and the final stage, in `build/flow/x-bounding` | eco/x_bounding/rtl.patch, eco/x_bounding/insert.tcl, eco/x_bounding/config.mk, and the touch-up and final scripts above |
+| `make x-bounding-checks` | release 1.2's own scripts: the gate check, the reset simulations, the scan-chain description, the shift simulation, the scan X check with its two bad cases, the clock, SLVT, chain, IR and shift-exception checks, the MBIST simulation, and the views | eco/x_bounding/check_gates.tcl, tests/scan/, scripts/ |
+| `make read-paths` | slack of the paths from the macros' read data, on release 1.1's layout (`READ_FROM=build/flow`) or the ECO's | eco/x_bounding/read_paths.tcl |
+| `make signoff` | the whole flow of release 1.1 and the ECO of release 1.2, both sign-off configurations, the own scripts of each, the MBIST simulations and the views; 4 h 03 min on 15 cores with THREADS=14 in clean-3 (shared), 3 h 42 min in clean-2, 2 h 45 min in clean-1 | |
 
 ## Hand-off views
 
-`make handoff` writes the views of the final layout into `build/flow/handoff`. They are built, never
-committed.
+`make handoff VIEW_BUILD=build/flow/x-bounding` writes the views of release 1.2 into
+`build/flow/x-bounding/handoff`, and `make handoff` those of release 1.1 into `build/flow/handoff`.
+They are built, never committed. The scan-chain description in `doc/` is release 1.2's, whose
+chains are release 1.1's.
 
 | View | File | Made by |
 |---|---|---|
@@ -141,6 +195,8 @@ TAP on the final netlist. `doc/integration.rst` describes how to use the views.
 Each stage saves a database under `build/flow/` and reruns only when the content of its inputs
 changes.
 
+`make x-bounding` took 58 minutes of stages in run x-bounding-2 (1,306 s of it routing the changed
+nets and 1,215 s the touch-up's), and its sign-off command 61 minutes beside another run.
 A clean `make signoff` took 4 h 03 min in run clean-3, 3 h 42 min in run clean-2 and 2 h 45 min
 in run clean-1, all with THREADS=14 on 15 cores. Plan for more: a machine of the same kind took
 6 h 39 min for release 1.0, most of it in detailed routing and in the sign-off command, and
@@ -167,28 +223,35 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Release 1.1 is signed off on run clean-3b (runs/clean-3b.rst): `make signoff THREADS=14` in a
-fresh clone of commit 87b497a, on the stages of the clean run clean-3 up to detailed routing, ran
-the ECO, the touch-up, the final stage, the sign-off command and every own script, and ended with
-SIGNOFF PASS and "make signoff: every step passed". Release 1.0 was signed off on run clean-1
-(runs/clean-1.rst), one `make signoff` from a clean clone of commit 3c63793. The clock
-distribution is the specification's (Clocking section): matched-length SLVT trunks from the test
-clock muxes at the southwest entry, a root, taps and subtaps in each group's stripe, clock gates
-copied at the gate level and leaves of up to 20 registers (run route-6, runs/route-6.rst, for its
-design and trials).
+Release 1.2 is signed off on run x-bounding-2 (runs/x-bounding-2.rst): `make x-bounding` on a copy
+of run clean-3b's stages, `signoff run signoff/nlm_x_bounding.toml --record` with SIGNOFF PASS, and
+every own script of release 1.2. Release 1.1 is signed off on run clean-3b (runs/clean-3b.rst), and
+release 1.0 on run clean-1 (runs/clean-1.rst). The clock distribution is the specification's
+(Clocking section): matched-length SLVT trunks from the test clock muxes at the southwest entry, a
+root, taps and subtaps in each group's stripe, clock gates copied at the gate level and leaves of
+up to 20 registers (run route-6, runs/route-6.rst, for its design and trials).
 
-Open on release 1.1, none of them a failing target:
+Open, none of them a failing target:
 
-- No clean `make signoff` from synthesis has been made of commit 87b497a or later: clean-3b
-  reused clean-3's stages up to detailed routing, whose inputs the commit does not change.
+- `make signoff` with both releases has not run as one command from a clean checkout. Run clean-4
+  (runs/clean-4.rst) rebuilt release 1.1 from synthesis at commit 6b6f6c1, before the ECO existed:
+  every stage database up to the touch-up's repair is byte for byte clean-3's and clean-3b's, and
+  it was stopped in the touch-up's last routing for memory, so its final stage and sign-off have
+  not run. Release 1.2's stages and checks ran in a clone on a copy of clean-3b's stages, as
+  `make x-bounding`, its sign-off and the steps of `make x-bounding-checks` one by one.
+- The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
+  test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
+- Leaving scan test without a core reset can let the TAP copy done and pass flags that a pattern
+  left, which reads as an MBIST pass without a run (review case X6). The integration notes give
+  the exit sequence; no test covers it.
+- The extra bench of release 1.2 catches the mutant that keeps `read_hold` low, but extra benches
+  do not count at a release, where that mutant is a survivor (29 of 30 caught with it, 28 without).
 - The power recovery on the global routes still leaves slew violations that the design repair
   after it mends with 362 buffers in 211 nets (clean-3), and it lowered setup on the global routes
   from +15.4 ps to +9.8 ps once hold was repaired; the ECO brought setup back to +21.9 ps.
 - The route stage's capture-mode hold repair ends above zero but under its 10 ps margin
   (RSZ-0064, +4.6 ps in clean-3); the touch-up's capture-mode repair to 12 ps covers it.
-- Weaknesses of the frozen RTL for test: `weight.readback_data` has no enable, so it captures an
-  unknown value in every scan pattern, and the SRAM read data has no test bypass, so up to 2,316
-  flops can capture unknown values (doc/integration.rst, Scan).
+- `weight.readback_data` still has no enable. Since release 1.2 it loads zeros in every capture.
 - Tried and not taken (runs/route-6.rst): clock nets on M5 to M7 with BUFx6f port buffers read
   351.5 ps on the global routes against 374.3 ps, and have not been through a detailed route.
 
