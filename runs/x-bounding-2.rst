@@ -9,7 +9,7 @@ repeaters ahead of the hold tree. Its layout is release 1.2.
 
 Two detailed routers do not fit in the machine's 47 GB together, and run
 clean-4 was rebuilding release 1.1 beside it. The ECO's first routing attempt
-was stopped by hand before the kernel had to choose, clean-4 was paused
+was stopped before the kernel had to choose, clean-4 was paused
 (``kill -STOP``) while this run's two routers ran, and it was resumed between
 them and at the end. The ECO's routing was then started again from the same
 repaired database.
