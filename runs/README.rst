@@ -205,3 +205,13 @@ signoff-10 of ``make signoff`` in run clean-3b, release 1.1), its
      - 0 (router and sign-off drc)
      - 16,281
      - 115,395 cells and 155,616 fill
+   * - release-1.2
+     - efad63c
+     - ``signoff run signoff/nlm_x_bounding.toml --release`` on x-bounding-2's build (SIGNOFF PASS, 30 checks, none open)
+     - +21.7 (func)
+     - 0
+     - +8.9 (capture, FF); +12.0 other modes
+     - 0
+     - 0 (sign-off drc)
+     - 16,056 (sign-off)
+     - 115,395 cells and 155,616 fill

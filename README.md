@@ -82,8 +82,9 @@ inverter, an OR gate, two repeaters, 43 tree buffers and 30 hold buffers of the 
 removed, resized or moved, and 2,564 nets rerouted. The first run of the ECO, x-bounding-1
 (runs/x-bounding-1.rst), failed sign-off on 325 ps of slew at the hold inverter's input, which sat
 at the gates' centroid at the end of a 226 um branch. Run x-bounding-2 places the hold logic beside its
-sources. The release run, `signoff run signoff/nlm_x_bounding.toml --release` on this build, is
-recorded in runs/release-1.2.rst with the GDS's SHA-256.
+sources. `signoff run signoff/nlm_x_bounding.toml --release` on this build gave **SIGNOFF PASS**
+with 30 checks passing, the lock, the goals and the record included, and none open
+(runs/release-1.2.rst, GDS SHA-256 in the record).
 
 ## Release 1.1
 
