@@ -3,6 +3,7 @@
 module nlm_sram_64x28 (
     input  wire         clk,
     input  wire         scan_en,
+    input  wire         read_hold,
     input  wire         bist_select,
     input  wire         ce,
     input  wire         we,
@@ -24,13 +25,18 @@ module nlm_sram_64x28 (
     // hold the macro idle during scan shift
     wire macro_ce = port_ce & ~scan_en;
 
+    // hold the read data at zero in scan test
+    wire [27:0] macro_rdata;
+
+    assign rdata = macro_rdata & {28{~read_hold}};
+
     fakeram7_64x28 macro (
         .clk     (clk),
         .ce_in   (macro_ce),
         .we_in   (port_we),
         .addr_in (port_addr),
         .wd_in   (port_wdata),
-        .rd_out  (rdata)
+        .rd_out  (macro_rdata)
     );
 
 endmodule

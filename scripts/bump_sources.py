@@ -2,8 +2,7 @@
 """Bump feed points for sign-off"""
 
 # Each bump is a 16 um pad over the M9 strap of its rail, and feeds that strap at five
-# points under its footprint. The output is the [power] sources of signoff/nlm.toml and of
-# signoff/nlm_x_bounding.toml.
+# points under its footprint. The output is the [power] sources of signoff/nlm.toml.
 
 DIE_WIDTH = 260.82
 DIE_HEIGHT = 200.64

@@ -220,6 +220,8 @@ foreach inst [$block getInsts] {
         }
     } elseif {$inst in $reset_stages} {
         set reason "reset synchronizer stage, bypassed in scan_mode"
+    } elseif {[string match spare_* [$inst getName]] && $clocks eq ""} {
+        set reason "spare cell, D and CLK tied low"
     } elseif {[$master findMTerm SI] ne "NULL"} {
         set reason "scan flop outside every chain"
         puts "ERROR [plain [$inst getName]] is a scan flop outside every chain"
@@ -291,31 +293,17 @@ puts $file "# output is QN, so a bit entering at scan_in is stored true or inver
 puts $file "# polarity column says, and leaves at scan_out true or inverted as the chain"
 puts $file "# line says. Positions count from scan_in."
 puts $file "#"
-# Describe the read data as the layout has it: unknown in capture (release 1.1), or held at
-# zero by the X-bounding ECO's gates (CHAINS_READ_HOLD=1)
-if {[info exists ::env(CHAINS_READ_HOLD)] && $::env(CHAINS_READ_HOLD)} {
-    puts $file "# The SRAM wrappers hold every read-data bit at zero while scan_mode is high and"
-    puts $file "# tap_trst_n is low, so the registers that sample a macro's read data, listed"
-    puts $file "# below by macro with their flop counts, load zeros at a capture when their clock"
-    puts $file "# gate, if they have one, is enabled by the loaded pattern. No flop captures an"
-    puts $file "# unknown value while the tester drives every input, rst_n included, holds"
-    puts $file "# scan_mode high, which bypasses the reset synchronizer, and holds tap_trst_n low,"
-    puts $file "# which holds the read data and keeps tap.start_level at 0 for"
-    puts $file "# mbist.start_sync.stage1."
-    puts $file "#"
-    puts $file "# macro, registers that load its gated read data (flops)"
-} else {
-    puts $file "# A capture loads an unknown value into every register that samples a macro's"
-    puts $file "# read data, because the arrays are not initialized for test. These registers are"
-    puts $file "# listed below by macro, with their flop counts. Each loads at a capture when its"
-    puts $file "# clock gate, if it has one, is enabled by the loaded pattern, so mask them at"
-    puts $file "# unload. No other flop captures an unknown value while the tester drives every"
-    puts $file "# input, rst_n included, holds scan_mode high, which bypasses the reset"
-    puts $file "# synchronizer, and holds tap_trst_n low, which keeps tap.start_level at 0 for"
-    puts $file "# mbist.start_sync.stage1."
-    puts $file "#"
-    puts $file "# macro, registers that load its read data (flops)"
-}
+# The wrappers hold the read data at zero in scan test
+puts $file "# The SRAM wrappers hold every read-data bit at zero while scan_mode is high and"
+puts $file "# tap_trst_n is low, so the registers that sample a macro's read data, listed"
+puts $file "# below by macro with their flop counts, load zeros at a capture when their clock"
+puts $file "# gate, if they have one, is enabled by the loaded pattern. No flop captures an"
+puts $file "# unknown value while the tester drives every input, rst_n included, holds"
+puts $file "# scan_mode high, which bypasses the reset synchronizer, and holds tap_trst_n low,"
+puts $file "# which holds the read data and keeps tap.start_level at 0 for"
+puts $file "# mbist.start_sync.stage1."
+puts $file "#"
+puts $file "# macro, registers that load its gated read data (flops)"
 puts $file [join [lsort $unknown_lines] \n]
 puts $file "#"
 puts $file "# chain index, ports, group, clock, length and polarity at scan_out"
