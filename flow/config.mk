@@ -37,6 +37,16 @@ export TAP_DISTANCE = 25
 export MESH_WIDTH   = 1.96
 export MESH_PITCH   = 10.0
 
+# spare cells (specification, Spare cells)
+export SPARE_VT      = R
+export SPARE_ROW_A   = DFFHQNx1 XOR2x2 NAND2x1 OAI21x1 TIELOx1
+export SPARE_ROW_B   = BUFx4 INVx2 NOR2x1 AND2x2 OR2x2 AOI21x1 TIEHIx1
+export SPARE_PITCH   = 16.0
+export SPARE_CLEARANCE = 2.0
+export SPARE_SOUTH_BAND = 5.4
+export SPARE_SPACING = 24.0
+export SPARE_CLUSTERS = 191
+
 # placement
 export PLACE_DENSITY = 0.62
 export PLACED_UTIL_MAX = 0.65

@@ -7,6 +7,13 @@ read_db $build/scan/$::env(DESIGN).odb
 source flow/setup.tcl
 read_sdc constraints/flow.sdc
 
+# Spare cells for metal-only ECOs, fixed ahead of global placement
+source flow/spares.tcl
+set report [open $reports/place_spares.rpt w]
+insert_spares $report
+close $report
+puts [read [open $reports/place_spares.rpt]]
+
 # For CI, place globally without the timing-driven passes, which take most of the
 # stage's time and which its checks do not need, then legalize and stop
 if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
