@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout, mission mode
 source flow/kit.tcl
 source flow/summary.tcl
+source flow/slew.tcl
 set build $::env(BUILD)
 set reports $build/reports
 set eco $build/eco
@@ -57,19 +58,6 @@ foreach corner {slow fast} {
 # route-3, six pins behind two drivers reached 355 ps against 320 at sign-off, since the
 # earlier repairs judged those nets from estimates.
 set slew_margin 0.9
-proc slew_pins {limit file} {
-    set_max_transition $limit [current_design]
-    report_check_types -max_slew -violators -corner slow > $file
-    set pins {}
-    set record [open $file]
-    foreach line [split [read $record] \n] {
-        if {[string match "*VIOLATED*" $line]} {
-            lappend pins [lindex $line 0]
-        }
-    }
-    close $record
-    return $pins
-}
 # the kit's Liberty limit, 320 ps, which the constraints leave as it is
 set slew_limit [expr {$slew_margin * 320.0}]
 set slew_pins [slew_pins $slew_limit $reports/eco_slew_before.rpt]
@@ -114,23 +102,9 @@ proc next_drive {master_name} {
 proc upsize_slew_drivers {block limit file} {
     set sized 0
     for {set round 0} {$round < 3} {incr round} {
-        set drivers {}
-        foreach pin [slew_pins $limit $file] {
-            # The report prints names without the database's escapes
-            set cut [string last / $pin]
-            set name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} continue
-            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    dict set drivers [[$iterm getInst] getName] 1
-                }
-            }
-        }
-        if {![dict size $drivers]} break
-        foreach name [dict keys $drivers] {
+        set drivers [slew_drivers $block [slew_pins $limit $file]]
+        if {![llength $drivers]} break
+        foreach name $drivers {
             set inst [$block findInst $name]
             set larger [next_drive [[$inst getMaster] getName]]
             if {$larger ne "" && ![$inst isDoNotTouch]} {

@@ -26,6 +26,42 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -verbose
+
+# Buffer the D pins that hold repair leaves under its margin (RSZ-0064). In run clean-3 it
+# stopped at +5.1 ps on one endpoint, where it undid each of its own moves again. A BUFx2
+# adds about 30 ps at SS, so a pin gets one only where mission-mode setup, as the global
+# route stage left it, has 45 ps or more.
+set mission [dict create]
+set record [open $build/route-global/mission_setup.rpt]
+foreach line [split [read $record] \n] {
+    if {[regexp {^(\S+) .* (-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+        dict set mission $pin $slack
+    }
+}
+close $record
+set hold_buffers 0
+set held_back {}
+for {set round 0} {$round < 3} {incr round} {
+    set pins [dict create]
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max 10 -group_path_count 1000 \
+        -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        dict set pins [get_full_name $pin] $pin
+    }
+    set inserted 0
+    dict for {name pin} $pins {
+        if {![dict exists $mission $name] || [dict get $mission $name] < 45 || \
+            [catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin}]} {
+            lappend held_back $name
+            continue
+        }
+        incr hold_buffers
+        incr inserted
+    }
+    if {!$inserted} break
+    estimate_parasitics -global_routing
+}
+set held_back [lsort -unique $held_back]
 repair_design -slew_margin 10 -cap_margin 10
 set locked {}
 foreach inst [$block getInsts] {
@@ -43,10 +79,16 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set summary [open $reports/global_route_summary.rpt a]
-puts $summary "after hold repair on the global routes, capture mode"
+puts $summary "after hold repair on the global routes, capture mode, with $hold_buffers buffers at pins under the margin,\
+    [llength $held_back] pins held back for mission setup: $held_back"
 write_stage_summary $summary global_route_capture
 close $summary
 puts [read [open $reports/global_route_summary.rpt]]
+
+# Stop here to judge the capture-mode repair before the long detailed route
+if {[info exists ::env(STOP_BEFORE_DETAIL)]} {
+    exit
+}
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1

@@ -1,6 +1,7 @@
 # Global routing and repair in mission mode
 source flow/kit.tcl
 source flow/summary.tcl
+source flow/slew.tcl
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $build/route-global $reports
@@ -40,13 +41,45 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 # path that this left under the margin. The recovery reads no slew margin: in run clean-2
 # it took all 396 buffers of the scan_en and tap_trst_n trees, whose paths have three
 # cycles, down to BUFx2 (leaf slews of about 640 ps at SS), and the route stage then
-# mended them with 964 buffers. The trees are held out of it, and slews and loads are
-# repaired again after it.
+# mended them with 964 buffers. The trees are held out of it.
 set trees [get_cells fanout_*]
 set_dont_touch $trees
+foreach inst [$block getInsts] {
+    set recovered([$inst getName]) [[$inst getMaster] getName]
+}
 repair_timing -recover_power 100 -setup_margin 15 -verbose
 unset_dont_touch $trees
+
+# Give the cells that the recovery resized back their size where a net they drive is now
+# within repair's 10% margin of the slew limit, so that repair need not buffer it. In run
+# clean-3 the recovery left 217 such nets, which repair mended with 362 buffers.
+set slew_limit [expr {0.9 * 320.0}]
+set over [slew_pins $slew_limit $reports/global_route_recovery_slew.rpt]
+set recovery_over [llength $over]
+set recovery_nets [llength [slew_drivers $block $over]]
+set restored 0
+for {set round 0} {$round < 3 && [llength $over]} {incr round} {
+    set changed 0
+    foreach name [slew_drivers $block $over] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[info exists recovered($name)] && $recovered($name) ne $master} {
+            replace_cell $name $recovered($name)
+            incr restored
+            incr changed
+        }
+    }
+    if {!$changed} break
+    set over [slew_pins $slew_limit $reports/global_route_recovery_slew.rpt]
+}
+set_max_transition 320.0 [current_design]
+set buffers_before [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10
+set summary [open $reports/global_route_summary.rpt a]
+puts $summary [format "power recovery: %d pins of %d nets over %.0f ps of slew after it, %d cells given back\
+ their size, %d pins over after that, %d buffers added by repair" $recovery_over $recovery_nets $slew_limit \
+    $restored [llength $over] [expr {[llength [$block getInsts]] - $buffers_before}]]
+close $summary
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 set summary [open $reports/global_route_summary.rpt a]
@@ -68,4 +101,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+
+# Record the mission-mode setup slack of every endpoint for the route stage, which repairs
+# hold in capture mode alone
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end \
+    -digits 1 > $build/route-global/mission_setup.rpt
 write_db $build/route-global/$::env(DESIGN).odb
