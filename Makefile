@@ -68,7 +68,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 
 # placement, with its pictures and congestion map
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
-	$(call stamp,place,$(COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl flow/fanout_tree.tcl flow/clock_tree.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
+	$(call stamp,place,$(COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl flow/spares.tcl flow/fanout_tree.tcl flow/clock_tree.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 	$(call run,images,openroad -gui -no_init -threads $(THREADS) flow/images.tcl)
@@ -85,6 +85,8 @@ ci-place: $(BUILD)/scan/$(DESIGN).odb
 	CHECK_ODB=$(BUILD)/ci/$(DESIGN).odb $(OPENROAD) scripts/ci_checks.tcl
 	FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_ODB=$(BUILD)/ci/$(DESIGN).odb \
 		$(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-spares check-spares-bad SPARES_ODB=$(BUILD)/ci/$(DESIGN).odb \
+		SPARES_CHECK=$(BUILD)/ci/spares
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -332,7 +334,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/route-global/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/route_global.tcl \
+	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/route_global.tcl \
 		$(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 	$(call run,route-global,$(OPENROAD) flow/route_global.tcl)
@@ -353,7 +355,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 # timing ECO on the extracted routed layout, in mission mode and then in capture mode,
 # rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco.tcl \
+	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/extract.tcl flow/eco.tcl \
 		flow/clock_slew.tcl flow/eco_nets.tcl flow/eco_capture.tcl flow/eco_setup.tcl \
 		flow/eco_route.tcl flow/eco_route.sh \
 		$(BUILD)/route/$(DESIGN).odb)
@@ -391,182 +393,79 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 final gds: $(BUILD)/final/$(DESIGN).odb
 
-# ---- Release 1.2: X-bounding ECO on release 1.1's routed layout ----
-# The patch gates the SRAM read data with scan_mode. make applies it to a copy of the frozen
-# RTL and synthesizes the copy for equivalence, and the ECO puts the same gates into release
-# 1.1's routed layout before fill, in a build folder of its own, so that release 1.1's
-# stages and scripts stay as they are.
-include eco/x_bounding/config.mk
-XB       := $(BUILD)/x-bounding
-XB_START := $(BUILD)/touchup/eco/$(DESIGN).odb
-XB_FINAL := $(XB)/final/$(DESIGN)
-.PHONY: x-bounding x-bounding-rtl x-bounding-synth
-
-# patched copy of the RTL
-$(XB)/rtl/inputs.sha: FORCE
-	$(call stamp,x-bounding/rtl,eco/x_bounding/rtl.patch $(sort $(wildcard rtl/*.v)))
-$(XB)/rtl/patched: $(XB)/rtl/inputs.sha
-	rm -f $(XB)/rtl/*.v
-	cp rtl/*.v $(XB)/rtl/
-	patch --no-backup-if-mismatch -s -p1 -d $(XB) < eco/x_bounding/rtl.patch
-	@touch $@
-x-bounding-rtl: $(XB)/rtl/patched
-
-# synthesis of the patched copy, the reference for equivalence
-x-bounding-synth: $(XB)/rtl/patched
-	@$(MAKE) --no-print-directory synth BUILD=$(XB) RTL_DIR=$(XB)/rtl
-
-# read-data gates on the extracted routed layout, then routing of the changed nets
-$(XB)/eco/inputs.sha: $(XB_START) FORCE
-	$(call stamp,x-bounding/eco,$(COMMON) $(FLOW_CONSTRAINTS) eco/x_bounding/config.mk \
-		eco/x_bounding/insert.tcl flow/summary.tcl flow/extract.tcl flow/eco_nets.tcl flow/fanout_tree.tcl \
-		flow/clock_tree.tcl flow/eco_route.tcl flow/eco_route.sh $(XB_START))
-$(XB)/eco/$(DESIGN).odb: $(XB)/eco/inputs.sha
-	$(call run,extract,env EXTRACT_ODB=$(XB_START) EXTRACT_SPEF=$(XB)/eco/routed.spef $(OPENROAD) flow/extract.tcl,$(XB))
-	$(call run,gates,env BUILD=$(XB) XB_START_ODB=$(XB_START) $(OPENROAD) eco/x_bounding/insert.tcl,$(XB))
-	@BUILD=$(XB) flow/eco_route.sh
-	@cat $(XB)/reports/eco_summary.rpt
-
-# hold repair in mission and capture modes on the extracted ECO layout
-$(XB)/touchup/inputs.sha: $(XB)/eco/$(DESIGN).odb FORCE
-	$(call stamp,x-bounding/touchup,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl \
-		flow/eco_touchup.tcl flow/eco_nets.tcl flow/eco_route.tcl flow/eco_route.sh $(XB)/eco/$(DESIGN).odb)
-$(XB)/touchup/eco/$(DESIGN).odb: $(XB)/touchup/inputs.sha
-	@mkdir -p $(XB)/touchup/eco
-	$(call run,touchup-extract,env EXTRACT_ODB=$(XB)/eco/$(DESIGN).odb \
-		EXTRACT_SPEF=$(XB)/touchup/eco/routed.spef $(OPENROAD) flow/extract.tcl,$(XB))
-	$(call run,touchup-func,env BUILD=$(XB) TOUCHUP_MODE=func $(OPENROAD) flow/eco_touchup.tcl,$(XB))
-	$(call run,touchup-capture,env BUILD=$(XB) TOUCHUP_MODE=capture $(OPENROAD) flow/eco_touchup.tcl,$(XB))
-	@BUILD=$(XB)/touchup flow/eco_route.sh
-	@cat $(XB)/touchup/reports/eco_summary.rpt
-
-# fill, final database, netlist, parasitics and GDS
-$(XB)/final/inputs.sha: $(XB)/touchup/eco/$(DESIGN).odb FORCE
-	$(call stamp,x-bounding/final,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
-		$(XB)/touchup/eco/$(DESIGN).odb)
-$(XB_FINAL).odb: $(XB)/final/inputs.sha
-	$(call run,final,env BUILD=$(XB) $(OPENROAD) flow/finish.tcl,$(XB))
-	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(XB_FINAL).def $(XB_FINAL).gds,$(XB))
-	@cat $(XB)/reports/final_summary.rpt
-$(XB_FINAL).v $(XB_FINAL).gds: $(XB_FINAL).odb
-x-bounding: $(XB_FINAL).odb x-bounding-synth
-
-# ---- Release 1.2 checks: the scan X check, the own scripts, the MBIST simulation and the views ----
-XB_CHECK := build/owncheck-x-bounding
-.PHONY: x-bounding-chains x-bounding-scan-sim x-bounding-checks scan-x scan-x-bad scan-x-bad-gate
-
-# scan-chain description of the ECO's layout, whose wrappers hold the read data at zero in test
-$(XB)/dft/scan_chains.txt: $(XB_FINAL).odb scripts/scan_chains.tcl
-	@mkdir -p $(XB)/dft
-	CHAINS_ODB=$(XB_FINAL).odb CHAINS_OUT=$@ CHAINS_READ_HOLD=1 $(OPENROAD) scripts/scan_chains.tcl
-x-bounding-chains: $(XB)/dft/scan_chains.txt
-	cp $< doc/scan_chains.txt
-
-# the shift simulation of the ECO's netlist, whose dump gives the shift IR map
-x-bounding-scan-sim: $(XB)/dft/scan_chains.txt
-	tests/scan/run.sh $(XB_FINAL).v $(XB)/dft/scan_chains.txt $(XB)/dft/scan-sim $(XB)/dft/shift.vcd \
-		+unknown_list=$(XB)/dft/scan-sim/unknown.txt
+# ---- Scan X check, spare cells and the exit from scan test ----
+.PHONY: scan-x scan-x-bad check-spares check-spares-bad scan-exit scan-exit-bad
 
 # Load zeros, ones, random bits and zeros, capture after each of the first three loads, and
 # pass only when no chain flop holds an unknown value after a capture
-SCAN_X_NETLIST     ?= $(XB_FINAL).v
-SCAN_X_DESCRIPTION ?= $(XB)/dft/scan_chains.txt
-SCAN_X_SIM         ?= $(XB_CHECK)/scan-x
+SCAN_X_NETLIST     ?= $(FINAL_NETLIST)
+SCAN_X_DESCRIPTION ?= $(BUILD)/dft/scan_chains.txt
+SCAN_X_SIM         ?= $(OWNCHECK)/scan-x
 scan-x: $(SCAN_X_DESCRIPTION)
 	tests/scan/run.sh $(SCAN_X_NETLIST) $(SCAN_X_DESCRIPTION) $(SCAN_X_SIM) $(SCAN_X_SIM)/shift.vcd \
 		+x_check +unknown_list=$(SCAN_X_SIM)/unknown.txt
 	@grep -q "^scan shift simulation: PASS (x check, .* 0 captured bits unknown)" $(SCAN_X_SIM)/scan_shift.log
 
-# The X check must fail on the release 1.1 netlist, in which the macros' read data reaches the
-# registers in capture. The netlist is named by its absolute path, so that make checks that it
-# exists without remaking the flow that built it.
-scan-x-bad: $(abspath $(FINAL_NETLIST)) $(BUILD)/dft/scan_chains.txt
+# The X check must fail on a copy of the netlist in which the read-data hold never applies
+scan-x-bad: $(SCAN_X_DESCRIPTION)
 	@mkdir -p $(SCAN_X_SIM)-bad
-	@if tests/scan/run.sh $(FINAL_NETLIST) $(BUILD)/dft/scan_chains.txt $(SCAN_X_SIM)-bad \
+	python3 tests/scan/open_hold.py $(SCAN_X_NETLIST) $(SCAN_X_SIM)-bad/open_hold.v
+	@if tests/scan/run.sh $(SCAN_X_SIM)-bad/open_hold.v $(SCAN_X_DESCRIPTION) $(SCAN_X_SIM)-bad \
 		$(SCAN_X_SIM)-bad/shift.vcd +x_check +unknown_list=$(SCAN_X_SIM)-bad/unknown.txt \
 		> $(SCAN_X_SIM)-bad/run.log 2>&1; then \
-		echo "the X check passed the release 1.1 netlist"; exit 1; fi
+		echo "the X check passed a netlist whose read-data hold never applies"; exit 1; fi
 	@grep "^x check: unknown\|^scan shift simulation" $(SCAN_X_SIM)-bad/run.log
 	@grep -q "^scan shift simulation: FAIL (x check, [1-9][0-9]* captured bits unknown" $(SCAN_X_SIM)-bad/run.log
-	@echo "the X check failed on the release 1.1 netlist, as it must"
+	@echo "the X check failed on the netlist with the hold open, as it must"
 
-# It must also fail on a copy of the ECO's netlist in which one gate (A2, bit 57) has its hold
-# input tied high
-scan-x-bad-gate: $(SCAN_X_DESCRIPTION)
-	@mkdir -p $(SCAN_X_SIM)-gate
-	sed '/ \\A2\.read_gate\[57\] /,/;/ s/\.B([^)]*)/.B(1'"'"'b1)/' $(SCAN_X_NETLIST) > $(SCAN_X_SIM)-gate/open_gate.v
-	@test $$(diff $(SCAN_X_NETLIST) $(SCAN_X_SIM)-gate/open_gate.v | grep -c '^>') -eq 1 || \
-		{ echo "the copy does not rewire exactly one gate input"; exit 1; }
-	@if tests/scan/run.sh $(SCAN_X_SIM)-gate/open_gate.v $(SCAN_X_DESCRIPTION) $(SCAN_X_SIM)-gate \
-		$(SCAN_X_SIM)-gate/shift.vcd +x_check +unknown_list=$(SCAN_X_SIM)-gate/unknown.txt \
-		> $(SCAN_X_SIM)-gate/run.log 2>&1; then \
-		echo "the X check passed a netlist with an open gate"; exit 1; fi
-	@grep "^x check: unknown\|^scan shift simulation" $(SCAN_X_SIM)-gate/run.log
-	@grep -q "^scan shift simulation: FAIL (x check, [1-9][0-9]* captured bits unknown" $(SCAN_X_SIM)-gate/run.log
-	@echo "the X check failed on the netlist with an open gate, as it must"
+# Leave scan test after a capture that set the MBIST done and pass flags: the sequence of the
+# integration notes must give MBIST_STATUS its reset value, and without the core reset the TAP
+# reads a pass without a run. Both on the RTL and on the final netlist.
+SCAN_EXIT_NETLIST     ?= $(FINAL_NETLIST)
+SCAN_EXIT_DESCRIPTION ?= $(BUILD)/dft/scan_chains.txt
+SCAN_EXIT_SIM         ?= $(OWNCHECK)/scan-exit
+scan-exit: $(SCAN_EXIT_DESCRIPTION)
+	tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)/rtl
+	tests/scan_exit/run.sh $(SCAN_EXIT_NETLIST) $(SCAN_EXIT_SIM)/netlist $(SCAN_EXIT_DESCRIPTION)
 
-# pictures of the ECO's final layout, and of the read-data gates in the A0 and B0 channel
-.PHONY: x-bounding-image
-x-bounding-image:
-	@$(MAKE) --no-print-directory final-image BUILD=$(XB)
-	IMAGE_ODB=$(XB_FINAL).odb IMAGE_PNG=$(XB)/reports/read_gates.png \
-		openroad -gui -no_init -threads $(THREADS) eco/x_bounding/gates_image.tcl > $(XB)/reports/read_gates.log 2>&1
-	@ls -l $(XB)/reports/read_gates.png
+# The simulation must fail when the sequence leaves out the core reset
+scan-exit-bad:
+	@mkdir -p $(SCAN_EXIT_SIM)-bad
+	@if tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)-bad +skip_reset > $(SCAN_EXIT_SIM)-bad/run.log 2>&1; then \
+		echo "the scan exit simulation passed a sequence without the core reset"; exit 1; fi
+	@grep "^\[sequence\] FAIL\|^\[no_reset\] PASS\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad/run.log
+	@grep -q "^\[sequence\] FAIL sequence" $(SCAN_EXIT_SIM)-bad/run.log && \
+		grep -q "^\[no_reset\] PASS no core reset: HAZARD shown" $(SCAN_EXIT_SIM)-bad/run.log
+	@echo "the scan exit simulation failed without the core reset, as it must"
 
-# Slack of the paths from the macros' read data, at SS and FF in func and capture modes, on the
-# final layout of release 1.1 (READ_FROM=$(BUILD)) or of the ECO (READ_FROM=$(XB))
-READ_FROM ?= $(XB)
-.PHONY: read-paths
-read-paths:
-	@mkdir -p $(XB_CHECK)
-	@status=0; for mode in func capture; do \
-		log=$(XB_CHECK)/read_paths_$$(basename $(READ_FROM))_$$mode.log; \
-		READ_ODB=$(READ_FROM)/final/$(DESIGN).odb READ_SPEF_SLOW=$(READ_FROM)/final/$(DESIGN)_slow.spef \
-		READ_SPEF_FAST=$(READ_FROM)/final/$(DESIGN)_fast.spef READ_SDC=constraints/$$mode.sdc READ_MODE=$$mode \
-		$(OPENROAD) eco/x_bounding/read_paths.tcl > $$log 2>&1 || status=1; \
-		grep "^read paths\|read bits\|^worst\|^clock gates\|^weight" $$log; done; exit $$status
+# Spare cells by type and region, their ties, and the worst distance from a cell to a spare
+SPARES_ODB   ?= $(FINAL_ODB)
+SPARES_CHECK ?= $(OWNCHECK)/spares
+check-spares:
+	@mkdir -p $(SPARES_CHECK)
+	SPARES_ODB=$(SPARES_ODB) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(SPARES_CHECK)/check.log | \
+		grep -v "^\[INFO\|^\[WARNING"; exit $${PIPESTATUS[0]}
 
-# Every read-data pin drives one AND gate alone, within 10 um, held by ~scan_mode | tap_trst_n
-GATES_ODB ?= $(XB_FINAL).odb
-.PHONY: check-gates check-gates-bad
-check-gates:
-	GATES_ODB=$(GATES_ODB) GATES_DISTANCE_UM=10 GATES_EXPECTED=1208 \
-		openroad -no_init -exit -threads 1 eco/x_bounding/check_gates.tcl 2>&1 | grep "^FAIL\|^check\|gated"; \
-		exit $${PIPESTATUS[0]}
-
-# The gate check must fail on release 1.1's final layout, which has no gates
-check-gates-bad:
-	@mkdir -p $(XB_CHECK)
-	@if GATES_ODB=$(FINAL_ODB) GATES_DISTANCE_UM=10 GATES_EXPECTED=1208 openroad -no_init -exit -threads 1 \
-		eco/x_bounding/check_gates.tcl > $(XB_CHECK)/gates_bad.log 2>&1; then \
-		echo "check_gates passed release 1.1's layout"; exit 1; fi
-	@grep "^FAIL\|^check_gates" $(XB_CHECK)/gates_bad.log | tail -3
-	@grep -q "^check_gates: FAIL (0 of 1208 pins gated)" $(XB_CHECK)/gates_bad.log
-	@echo "check_gates failed on release 1.1's layout, as it must"
-
-# the own scripts on the ECO's layout and netlist, with the patched RTL for the reset simulation
-XB_OWN_VARS = OWNCHECK=$(XB_CHECK) FINAL_ODB=$(XB_FINAL).odb FINAL_NETLIST=$(XB_FINAL).v \
-	SHIFT_VCD=$(XB)/dft/shift.vcd
-x-bounding-checks: $(XB_FINAL).odb
-	@failed=""; \
-	$(MAKE) --no-print-directory check-gates || failed="$$failed check-gates"; \
-	scripts/reset_sim.sh $(XB_CHECK)/reset/rtl rtl $(XB)/rtl || failed="$$failed reset-rtl"; \
-	$(MAKE) --no-print-directory x-bounding-chains || failed="$$failed chains"; \
-	$(MAKE) --no-print-directory x-bounding-scan-sim || failed="$$failed scan-sim"; \
-	$(MAKE) --no-print-directory -j 3 $(XB_OWN_VARS) check-reset-netlist check-clock-tree check-slvt \
-		check-start-chains check-ir-shift check-ir-func check-shift-exceptions mbist-sim || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory -j 3 scan-x scan-x-bad scan-x-bad-gate || failed="$$failed scan-x"; \
-	$(MAKE) --no-print-directory handoff VIEW_BUILD=$(XB) || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory check-views VIEW_BUILD=$(XB) $(XB_OWN_VARS) || failed="$$failed check-views"; \
-	if [ -n "$$failed" ]; then echo "x-bounding checks: failed:$$failed"; exit 1; fi; \
-	echo "x-bounding checks: every step passed"
+# The spare check must fail on a copy without the cluster nearest the middle of the logic and
+# its four neighbours. One missing cluster leaves every cell within a pitch of the next ones,
+# so that copy fails on the count alone.
+check-spares-bad:
+	@mkdir -p $(SPARES_CHECK)-bad
+	SPARES_ODB=$(SPARES_ODB) BROKEN_ODB=$(SPARES_CHECK)-bad/broken.odb BREAK_RADIUS=20 \
+		$(OPENROAD) scripts/break_spares.tcl > $(SPARES_CHECK)-bad/break.log 2>&1
+	@if SPARES_ODB=$(SPARES_CHECK)-bad/broken.odb $(OPENROAD) scripts/check_spares.tcl \
+		> $(SPARES_CHECK)-bad/check.log 2>&1; then \
+		echo "check_spares passed a layout without five clusters"; exit 1; fi
+	@grep "^FAIL\|^check_spares" $(SPARES_CHECK)-bad/check.log
+	@grep -q "^FAIL clusters" $(SPARES_CHECK)-bad/check.log && grep -q "^FAIL distance_NAND2x1" $(SPARES_CHECK)-bad/check.log
+	@echo "check_spares failed on the layout without five clusters, as it must"
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# ---- CI: the function checks with mutants, the ECO's patched RTL, and the flow through global placement ----
+# ---- CI: the function checks with mutants, and the flow through global placement with its spare cells ----
 # The flow runs in a build tree of its own. The DFT stage then works on the legalized global
 # placement, so that early sign-off sees the test clocks and chains in every mode.
 CI_BUILD := build/ci-flow
@@ -577,8 +476,8 @@ ci-function:
 	python3 model/nlm_model.py check
 	python3 model/gen_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) --no-print-directory x-bounding-rtl
-	signoff run signoff/$(DESIGN)_x_bounding.toml --only lock,design,bench,coverage --out build/ci/function-x-bounding
+	tests/scan_exit/run.sh rtl build/ci/scan-exit/rtl
+	$(MAKE) --no-print-directory scan-exit-bad OWNCHECK=build/ci
 
 ci-flow:
 	$(MAKE) ci-place BUILD=$(CI_BUILD)
@@ -598,6 +497,14 @@ final-image:
 	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(BUILD)/reports/final_clock.png IMAGE_CLOCK_ONLY=1 \
 		openroad -gui -no_init -threads $(THREADS) flow/final_image.tcl > $(BUILD)/reports/final_clock.log 2>&1
 	@ls -l $(BUILD)/reports/final_layout.png $(BUILD)/reports/final_layout_small.png $(BUILD)/reports/final_clock.png
+
+# picture of the spare cells on the final layout
+.PHONY: spare-image
+spare-image:
+	@mkdir -p $(BUILD)/reports
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_PNG=$(BUILD)/reports/spares.png \
+		openroad -gui -no_init -threads $(THREADS) flow/spare_image.tcl > $(BUILD)/reports/spare_image.log 2>&1
+	@ls -l $(BUILD)/reports/spares.png
 
 # ---- Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode ----
 # VIEW_BUILD names the flow folder whose final layout the views come from.
@@ -661,21 +568,19 @@ check-views-bad:
 # step runs even when an earlier one fails; the target fails at the end if any did.
 FINAL := $(BUILD)/final/$(DESIGN)
 .PHONY: signoff
-signoff: $(FINAL).odb $(XB_FINAL).odb x-bounding-synth
-	@mkdir -p $(OWNCHECK) $(XB_CHECK)
+signoff: $(FINAL).odb
+	@mkdir -p $(OWNCHECK)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record > $(OWNCHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
 	$(MAKE) scan-sim SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v || failed="$$failed scan-sim"; \
-	$(MAKE) -j 3 own-checks mbist-sim || failed="$$failed own-checks"; \
+	$(MAKE) -j 3 own-checks mbist-sim scan-exit scan-exit-bad || failed="$$failed own-checks"; \
+	$(MAKE) -j 2 scan-x scan-x-bad SCAN_ODB=$(FINAL).odb || failed="$$failed scan-x"; \
+	$(MAKE) check-spares check-spares-bad || failed="$$failed check-spares"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) check-views || failed="$$failed check-views"; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -1 $(OWNCHECK)/signoff.log; \
-	signoff run signoff/$(DESIGN)_x_bounding.toml -j 8 --record > $(XB_CHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) x-bounding-checks || failed="$$failed x-bounding-checks"; \
-	wait $$signoff_pid || failed="$$failed signoff-x-bounding"; \
-	tail -1 $(XB_CHECK)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -1,0 +1,447 @@
+// Scan test exit testbench
+
+`timescale 1ns/1ps
+
+module scan_exit_tb;
+
+    localparam real         CLK_PERIOD_NS    = 1.176;
+    localparam real         TCK_PERIOD_NS    = 40.0;
+    localparam int          SCAN_PERIOD_NS   = 4;
+    localparam int          RESET_MIN_CYCLES = 4;
+    localparam logic [3:0]  IR_IDCODE        = 4'b0001;
+    localparam logic [3:0]  IR_MBIST_STATUS  = 4'b0101;
+    localparam logic [12:0] RESET_STATUS     = 13'h0000;
+    localparam logic [11:0] FALSE_PASS       = 12'hFFF;
+    localparam int          TARGETS          = 12;
+
+    // pins
+    logic         clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic [3:0]   scan_clk = 4'b0000;
+    logic         tap_tck = 1'b0;
+    logic         scan_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [15:0]  scan_in = 16'h0000;
+    wire  [15:0]  scan_out;
+    logic         tap_trst_n = 1'b0;
+    logic         tap_tms = 1'b1;
+    logic         tap_tdi = 1'b0;
+    wire          tap_tdo;
+    wire          tap_tdo_en;
+    wire          s_axis_tready;
+    wire          m_axis_tvalid;
+    wire  [127:0] m_axis_tdata;
+    wire          m_axis_tlast;
+    wire  [0:0]   m_axis_tuser;
+
+    // The stream is idle with every input driven, as the tester drives it in scan test.
+    nlm dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_clk0     (scan_clk[0]),
+        .scan_clk1     (scan_clk[1]),
+        .scan_clk2     (scan_clk[2]),
+        .scan_clk3     (scan_clk[3]),
+        .tap_tck       (tap_tck),
+        .s_axis_tvalid (1'b0),
+        .s_axis_tready (s_axis_tready),
+        .s_axis_tdata  (128'd0),
+        .s_axis_tlast  (1'b0),
+        .s_axis_tuser  (2'b00),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (1'b1),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tuser  (m_axis_tuser),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .tap_trst_n    (tap_trst_n),
+        .tap_tms       (tap_tms),
+        .tap_tdi       (tap_tdi),
+        .tap_tdo       (tap_tdo),
+        .tap_tdo_en    (tap_tdo_en)
+    );
+
+    // run settings
+    string case_name = "";
+    bit    skip_reset = 1'b0;
+    int    tck_lead = 0;
+
+    initial begin
+        void'($value$plusargs("case=%s", case_name));
+        skip_reset = $test$plusargs("skip_reset");
+        void'($value$plusargs("tck_lead=%d", tck_lead));
+    end
+
+    // Run clk and tap_tck only while enabled. Both stop low in scan test.
+    bit clk_on = 1'b0;
+    bit tck_on = 1'b0;
+
+    always #(CLK_PERIOD_NS / 2.0) if (clk_on) clk = ~clk;
+
+    initial begin
+        #13.37;
+        forever #(TCK_PERIOD_NS / 2.0) if (tck_on) tap_tck = ~tap_tck;
+    end
+
+    task automatic stop_clocks();
+        clk_on = 1'b0;
+        tck_on = 1'b0;
+        #(TCK_PERIOD_NS);
+        clk = 1'b0;
+        tap_tck = 1'b0;
+    endtask
+
+    // reporting
+    int cases = 0;
+    int misses = 0;
+
+    function automatic void note(input string text);
+        $display("[%11.3f ns] %s", $realtime, text);
+    endfunction
+
+    function automatic void outcome(input bit good, input string text);
+        cases++;
+        if (!good)
+            misses++;
+        $display("%s %s", good ? "PASS" : "FAIL", text);
+    endfunction
+
+    function automatic string status_text(input logic [12:0] status);
+        string text;
+        text = $sformatf("%h (done %b, error %b, ", status, status[0], status[12]);
+        if ($isunknown(status[11:1]))
+            return {text, "pass flags unknown)"};
+        if (status[11:1] == 11'd0)
+            return {text, "no pass flag set)"};
+        if (status[11:1] == 11'h7FF)
+            return {text, "every pass flag set)"};
+        return {text, $sformatf("pass flags %h)", status[11:1])};
+    endfunction
+
+    // TAP: TMS and TDI change after the falling edge, TDO is sampled at the rising edge
+    task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+        @(negedge tap_tck);
+        #1;
+        tap_tms = tms;
+        tap_tdi = tdi;
+        @(posedge tap_tck);
+        tdo = tap_tdo;
+    endtask
+
+    task automatic tap_to_idle();
+        logic tdo;
+        for (int i = 0; i < 6; i++)
+            tap_step(i < 5, 1'b0, tdo);
+    endtask
+
+    // Walk from Run-Test/Idle through one IR or DR scan and back, LSB first
+    task automatic tap_scan(input bit ir, input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+        logic tdo;
+        data_out = '0;
+        tap_step(1'b1, 1'b0, tdo);
+        if (ir)
+            tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        for (int i = 0; i < bits; i++) begin
+            tap_step(i == bits - 1, data_in[i], tdo);
+            data_out[i] = tdo;
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+    endtask
+
+    task automatic read_status(output logic [12:0] status);
+        logic [63:0] captured;
+        tap_scan(1'b1, 4, 64'(IR_MBIST_STATUS), captured);
+        if (captured[3:0] !== IR_IDCODE)
+            outcome(1'b0, $sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+        tap_scan(1'b0, 13, '0, captured);
+        status = captured[12:0];
+    endtask
+
+    // Capture with all four scan clocks pulsed together, a quiet period either side of scan_en.
+    // The RTL has no test clock muxes, so clk takes the scan clocks' place there.
+    task automatic capture();
+        scan_en = 1'b0;
+        #(SCAN_PERIOD_NS);
+        scan_clk = 4'b1111;
+`ifndef NETLIST
+        clk = 1'b1;
+`endif
+        #(SCAN_PERIOD_NS / 2);
+        scan_clk = 4'b0000;
+`ifndef NETLIST
+        clk = 1'b0;
+`endif
+        #(SCAN_PERIOD_NS);
+    endtask
+
+`ifdef NETLIST
+    `include "chains.vh"
+
+    reg load_bit [0:CHAINS*(LONGEST+1)-1];
+    int target [TARGETS];
+
+    // Find the chain positions of mbist.done and every mbist.pass flop in the scan-chain description
+    task automatic find_targets(output bit found);
+        string       file_name;
+        string       polarity;
+        string       name;
+        int          description;
+        int          chain;
+        int          position;
+        int          count;
+        reg [8*1024-1:0] line;
+        count = 0;
+        found = 1'b0;
+        if (!$value$plusargs("description=%s", file_name)) begin
+            note("no +description given");
+            return;
+        end
+        description = $fopen(file_name, "r");
+        if (description == 0) begin
+            note($sformatf("cannot read %s", file_name));
+            return;
+        end
+        while (!$feof(description)) begin
+            line = 0;
+            if ($fgets(line, description) > 0
+                && $sscanf(line, "flop %d %d %s %s", chain, position, polarity, name) == 4
+                && (name == "mbist.done_reg" || name.substr(0, 10) == "mbist.pass[")) begin
+                if (count < TARGETS)
+                    target[count] = chain * (LONGEST + 1) + position;
+                count++;
+                note($sformatf("%s at chain %0d position %0d (%s)", name, chain, position, polarity));
+            end
+        end
+        $fclose(description);
+        found = count == TARGETS;
+        if (!found)
+            note($sformatf("found %0d done and pass flops in the description, expected %0d", count, TARGETS));
+    endtask
+
+    // Shift one group's chains, rising at its offset in each period and taking the next bit at its falling edge
+    task automatic shift_group(input int group);
+        for (int chain = 0; chain < CHAINS; chain++)
+            if (chain_group[chain] == group)
+                scan_in[chain] = load_bit[chain * (LONGEST + 1)];
+        #(group);
+        for (int shifts = 1; shifts <= LONGEST; shifts++) begin
+            scan_clk[group] = 1'b1;
+            #(SCAN_PERIOD_NS / 2);
+            scan_clk[group] = 1'b0;
+            for (int chain = 0; chain < CHAINS; chain++)
+                if (chain_group[chain] == group && shifts < LONGEST)
+                    scan_in[chain] = load_bit[chain * (LONGEST + 1) + shifts];
+            if (group == 0 && shifts % 256 == 0)
+                note($sformatf("%0d of %0d shifts", shifts, LONGEST));
+            #(SCAN_PERIOD_NS - SCAN_PERIOD_NS / 2);
+        end
+    endtask
+
+    // Load the state found at entry with mbist.done and the pass flags set, so that the rest of the
+    // engine holds a reachable state. A flop found unknown gets a 0 bit from its chain, which keeps
+    // the shift activity and the run time low.
+    task automatic load_pattern(output bit loaded);
+        int unknown;
+        int wrong;
+        int index;
+        reg wanted [0:CHAINS*(LONGEST+1)-1];
+        foreach (load_bit[i])
+            load_bit[i] = 1'b0;
+        sample_state;
+        unknown = 0;
+        for (int chain = 0; chain < CHAINS; chain++)
+            for (int position = 1; position <= chain_length[chain]; position++) begin
+                index = chain * (LONGEST + 1) + position;
+                wanted[index] = flop_state[index];
+                if (flop_state[index] !== 1'b0 && flop_state[index] !== 1'b1) begin
+                    wanted[index] = flop_inverted[index];
+                    unknown++;
+                end
+            end
+        foreach (target[i])
+            wanted[target[i]] = 1'b1;
+        for (int chain = 0; chain < CHAINS; chain++)
+            for (int position = 1; position <= chain_length[chain]; position++)
+                load_bit[chain * (LONGEST + 1) + LONGEST - position] =
+                    wanted[chain * (LONGEST + 1) + position] ^ flop_inverted[chain * (LONGEST + 1) + position];
+        note($sformatf("shifting %0d chains of up to %0d flops, %0d flops unknown at entry", CHAINS, LONGEST,
+                       unknown));
+        scan_en = 1'b1;
+        #(SCAN_PERIOD_NS);
+        fork
+            shift_group(0);
+            shift_group(1);
+            shift_group(2);
+            shift_group(3);
+        join
+        #(SCAN_PERIOD_NS);
+
+        // check every chain flop against its bit
+        sample_state;
+        wrong = 0;
+        for (int chain = 0; chain < CHAINS; chain++)
+            for (int position = 1; position <= chain_length[chain]; position++)
+                if (flop_state[chain * (LONGEST + 1) + position] !== wanted[chain * (LONGEST + 1) + position])
+                    wrong++;
+        loaded = wrong == 0;
+        note($sformatf("load done, %0d flops differ from the pattern", wrong));
+    endtask
+
+    // Read the core's done and pass flags, done in bit 0, and the TAP's done synchronizer
+    task automatic read_flags(output logic [11:0] flags, output logic synchronizer);
+        sample_state;
+        foreach (target[i])
+            flags[i] = flop_state[target[i]];
+        synchronizer = ~dut.\tap.done_crossing.stage2_reg .QN;
+    endtask
+`else
+    // No chains in the RTL: run the core on a few shift periods, then deposit done and the pass flags
+    task automatic load_pattern(output bit loaded);
+        scan_en = 1'b1;
+        #(SCAN_PERIOD_NS);
+        repeat (16) begin
+            scan_clk = 4'b1111;
+            clk = 1'b1;
+            #(SCAN_PERIOD_NS / 2);
+            scan_clk = 4'b0000;
+            clk = 1'b0;
+            #(SCAN_PERIOD_NS - SCAN_PERIOD_NS / 2);
+        end
+        dut.mbist.done = 1'b1;
+        dut.mbist.pass = 11'h7FF;
+        note("deposited 1 in mbist.done and mbist.pass");
+        loaded = 1'b1;
+    endtask
+
+    // Read the core's done and pass flags, done in bit 0, and the TAP's done synchronizer
+    task automatic read_flags(output logic [11:0] flags, output logic synchronizer);
+        flags = {dut.mbist.pass, dut.mbist.done};
+        synchronizer = dut.tap.done_crossing.stage2;
+    endtask
+`endif
+
+    // Power up in mission mode with both resets low and both clocks running. The TAP's done
+    // synchronizer has no reset and takes the core's cleared done here.
+    task automatic power_up();
+        scan_mode = 1'b0;
+        scan_en = 1'b0;
+        rst_n = 1'b0;
+        tap_trst_n = 1'b0;
+        tap_tms = 1'b1;
+        note("power-up: rst_n and tap_trst_n low, clk and tap_tck running");
+        clk_on = 1'b1;
+        tck_on = 1'b1;
+        #(TCK_PERIOD_NS * 4);
+    endtask
+
+    // Enter scan test with the TAP in reset and rst_n high, load done and the pass flags high and capture
+    task automatic scan_test(output bit ready);
+        bit          loaded;
+        logic [11:0] flags;
+        logic        synchronizer;
+        power_up();
+        stop_clocks();
+        rst_n = 1'b1;
+        scan_mode = 1'b1;
+        #(SCAN_PERIOD_NS);
+        note("scan test: scan_mode high, tap_trst_n low, rst_n high, clk and tap_tck stopped");
+        load_pattern(loaded);
+        capture();
+        read_flags(flags, synchronizer);
+        ready = loaded && flags === 12'hFFF;
+        note($sformatf("after the capture mbist.done and the pass flags are %b, the TAP's done synchronizer holds %b",
+                       flags, synchronizer));
+    endtask
+
+    // Leave scan test, with or without a core reset ahead of the TAP release
+    task automatic leave_scan(input bit core_reset, output logic [11:0] flags, output logic [12:0] status);
+        logic synchronizer;
+        scan_mode = 1'b0;
+        #(SCAN_PERIOD_NS);
+        clk_on = 1'b1;
+        repeat (2) @(posedge clk);
+        if (core_reset) begin
+            note($sformatf("scan_mode low, rst_n low for %0d clk cycles", RESET_MIN_CYCLES));
+            #(CLK_PERIOD_NS * 0.3);
+            rst_n = 1'b0;
+            #(CLK_PERIOD_NS * RESET_MIN_CYCLES);
+            rst_n = 1'b1;
+        end else begin
+            note("scan_mode low, no core reset");
+            #(CLK_PERIOD_NS * (RESET_MIN_CYCLES + 0.3));
+        end
+        repeat (8) @(posedge clk);
+        read_flags(flags, synchronizer);
+        note($sformatf("before the TAP release mbist.done and the pass flags are %b", flags));
+
+        // Release tap_trst_n with TMS high and start tap_tck. Two or more tap_tck edges before the
+        // release (+tck_lead) fill the TAP's done synchronizer with done, and the TAP then sees no rise.
+        if (tck_lead > 0) begin
+            tck_on = 1'b1;
+            repeat (tck_lead) @(posedge tap_tck);
+            #(TCK_PERIOD_NS / 4.0);
+        end
+        tap_trst_n = 1'b1;
+        tck_on = 1'b1;
+        note("tap_trst_n released");
+        tap_to_idle();
+        read_status(status);
+        note($sformatf("MBIST_STATUS reads %s", status_text(status)));
+    endtask
+
+    // the cases
+    initial begin : run
+        logic [11:0] flags;
+        logic [12:0] status;
+        bit          ready;
+        bit          found;
+
+`ifdef NETLIST
+        find_targets(found);
+        if (!found) begin
+            $display("scan exit bench: FAIL (mbist done and pass flops not found)");
+            $finish;
+        end
+`endif
+
+        // case sequence
+        if (case_name == "" || case_name == "sequence") begin
+            scan_test(ready);
+            if (skip_reset)
+                note("sequence: core reset left out (+skip_reset)");
+            leave_scan(!skip_reset, flags, status);
+            outcome(ready && flags === 12'd0 && status === RESET_STATUS,
+                    $sformatf("sequence: core flags %b after the core reset, MBIST_STATUS %s, expected 0 and the reset value %h",
+                              flags, status_text(status), RESET_STATUS));
+        end
+
+        // case no core reset
+        if (case_name == "" || case_name == "no_reset") begin
+            scan_test(ready);
+            leave_scan(1'b0, flags, status);
+            if (ready && status[11:0] === FALSE_PASS)
+                outcome(1'b1, $sformatf("no core reset: HAZARD shown, MBIST_STATUS %s without a run",
+                                        status_text(status)));
+            else
+                outcome(1'b0, $sformatf("no core reset: hazard not shown, MBIST_STATUS %s, expected done and every pass flag",
+                                        status_text(status)));
+        end
+
+        if (cases == 0)
+            misses++;
+        if (misses == 0 && cases == 1)
+            $display("scan exit bench: PASS (1 case)");
+        else if (misses == 0)
+            $display("scan exit bench: PASS (%0d cases)", cases);
+        else
+            $display("scan exit bench: FAIL (%0d of %0d cases)", misses, cases);
+        $finish;
+    end
+
+endmodule
