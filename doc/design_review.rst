@@ -9,7 +9,10 @@ changed the resets, the MBIST flags and arm rule, and the scan clock and
 distribution plan of the specification's Clocking section before its first
 run. A fourth review (cases X1 to X14) worked the release 1.2 ECO, which holds
 the SRAM read data at zero in scan test, from the specification's section
-Read data in scan test and the ECO's RTL patch alone. Each case was worked through step by step until it
+Read data in scan test and the ECO's RTL patch alone. A fifth review (cases
+V1 to V14) worked the plan of release 1.3 from the specification and the plan
+alone: the read-data hold in the RTL, the spare cells, the two flow changes
+and the exit from scan test. Each case was worked through step by step until it
 failed. The table gives the failing case, its severity, the fix
 that the Solingen-NLM specification now contains, and the test or run that
 covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench,
@@ -442,3 +445,77 @@ whose run has not been made is marked planned.
        reset.
      - bench runs ``reset_core`` on the patched RTL and the ECO netlist
      - covered: x-bounding-2 bench and gatesim
+   * - V1
+     - Spare spacing against setup at SS. The plan costed the spare at a
+       10 ps input slew, but 24 um of wire from an x1 driver gives it about
+       80 ps, and a fix through a spare at 24 um then costs 104 ps
+       (``NAND2x1``) to 119 ps (``XOR2x2``) with the derate, not 90 ps.
+     - serious
+     - The specification now costs the whole fix with the slew that the
+       wire gives (``scripts/spare_spacing.py``), sets the margin that a fix
+       can expect at 130 ps (95% of endpoints) and keeps 24 um, and notes
+       that a weaker driver needs a nearer or a stronger spare.
+     - the specification's cost table, from ``scripts/spare_spacing.py``
+     - fixed
+   * - V2
+     - Nodes inside the macro row and the 84 um deep channels: a channel
+       without clusters would leave its cells about 100 um from a spare.
+     - serious
+     - The cluster search moves a node up to half a pitch, which brings the
+       nodes beside the five channels into them. The check reports the
+       worst distance of each type and the clusters by region.
+     - ``make check-spares`` on the placed database in CI and on the final
+       layout
+     - covered: spares-1 placement, 191 clusters, worst 16.42 um
+       (``XOR2x2``), 44 clusters in the northern regions
+   * - V3
+     - A cluster next to a macro's pin edge takes sites and M1 and M2 tracks
+       where the pin wires and hold buffers escape, and a spare in a clock
+       path would break the SLVT clock and the matched trunks.
+     - minor
+     - The 2 um clearance stays, since 4 um would leave no cluster in a
+       10 um channel. The mouths and the trunk band stay free. The
+       metal-only ECO procedure forbids spares in a clock path.
+     - routing and hold on the final layout
+     - planned: clean-5
+   * - V4
+     - Leakage, IR drop and rails of 2,292 spare cells with tied inputs.
+     - note
+     - At most 30 nW a cluster at SS, 5.7 uW in all, 0.5 points of
+       utilization. Each cluster row takes its row's orientation, so the
+       rails match.
+     - placement and grid checks of sign-off
+     - planned: clean-5
+   * - V5
+     - Equivalence, structure and timing with 191 spare flops whose D and
+       ``CLK`` are tied low and whose ``QN`` is open, and gates with open
+       outputs.
+     - serious
+     - None needed in the configuration: the spares drive nothing, and the
+       checks leave dead logic out. Their stuck-at faults are untestable
+       and must be left out of the fault count (integration notes, Scan).
+     - equivalence and structure on a database with the clusters, the early
+       sign-off of CI, and sign-off
+     - covered: equivalence passed on a scan database with the clusters
+       (51 s), structure raised no spare item, early sign-off constrained 33
+       of 33 (spares-1); sign-off planned: clean-5
+   * - V6
+     - Spare flops in the flow's own scripts: a swap into scan flops, a
+       chain, or a clock pin hung on the tree.
+     - minor
+     - The scan swap runs before the spares exist, stitching takes only
+       flops with a scan input, and the tree takes its sinks from the clock
+       nets. The check runs on the final layout, after every stage.
+     - ``make check-spares`` on the final layout, the scan-chain description
+     - planned: clean-5
+   * - V7
+     - A ``[frozen]`` exception of ``spare_*`` would also pass spares that
+       the fix did not mean to touch, and a used spare flop is not in a
+       chain and so is an unknown source in capture.
+     - serious
+     - The metal-only ECO procedure now names the used spares one by one in
+       the exception and asks for the scan X check after a spare flop is
+       used.
+     - integration notes, Metal-only ECO
+     - fixed
+

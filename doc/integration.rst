@@ -414,10 +414,22 @@ them as such:
 - the logic into the macro inputs (address, write data and enables), whose
   effect no flop observes through the gated read data
 
-To leave scan test, lower ``scan_mode``, hold ``rst_n`` low for at least its
-minimum length (interface specification, Resets), and only then release
-``tap_trst_n``. The last pattern can leave the MBIST done and pass flags high,
-and a TAP released first would copy them and report a pass without a run.
+To leave scan test:
+
+1. With the scan clocks stopped, drive ``rst_n`` low. While ``scan_mode`` is
+   high it resets the core directly.
+2. Lower ``scan_mode`` and ``scan_en``, keep ``rst_n`` low, and start ``clk``.
+3. Keep ``rst_n`` low for at least 4 ``clk`` cycles after ``scan_mode`` has
+   fallen, so that the reset synchronizer, which no chain reaches, fills with
+   the reset, and then release it.
+4. Only then release ``tap_trst_n``, with ``tap_tms`` high.
+
+The last pattern can leave the MBIST done and pass flags high, and a TAP
+released before the core reset would copy them and report a pass without a
+run. With ``rst_n`` high when ``scan_mode`` falls, the core runs for a few
+cycles from the state of the last capture. ``make scan-exit`` simulates this
+sequence, and the case without the core reset, on the RTL and on the final
+netlist.
 
 
 TAP and MBIST
@@ -599,3 +611,55 @@ handoff`` and checked them with ``make check-views``: every one of the 311
 signal pins matches the block and its edge, and setup, hold and
 clock-to-output agree within 0.50 ps at both corners (clean-1: 0.52 ps). Run views-1 made the
 same check on route-5.
+
+
+Metal-only ECO
+==============
+
+Release 1.3 has clusters of spare cells over the standard-cell area
+(specification, Spare cells), so that a functional fix found after tape-out
+can be made in the metal layers alone. A fix of this kind changes M1 to M7
+and the vias V1 to V7. It keeps every cell, its place and orientation, the
+fill, and the M8 and M9 mesh with its V8 vias, so the base layers and the
+top supply layers of the masks stay as released.
+
+To find a spare, list the instances named ``spare_NNN_cell`` of the type
+that the fix needs (for example ``spare_*_nand2x1``) and take the one
+nearest the logic that it joins. The specification keeps every standard
+cell within 24 um of a spare of each type, which costs at most about 29 ps
+of wire at SS each way. A fix needs a path with at least the spare's own
+delay and both wires of slack, so time it before choosing.
+
+Make the change on the final database of the release, with fill in place:
+
+1. Read the final database and the parasitics of both corners.
+2. Disconnect the spare's inputs from its tie net ``spare_NNN_tie`` and
+   connect them, and its output, to the nets of the fix. Unused inputs of
+   the spare stay on the tie net. A register that the fix needs is the
+   cluster's ``DFFHQNx1``, whose ``CLK`` then joins a leaf net of the clock
+   tree. The cluster's ``TIEHIx1`` gives a high level. Put no spare into a
+   clock path, since the tree uses SLVT cells and matched trunks.
+3. Start incremental global routing, destroy the wires of every net whose
+   pins changed (``odb::dbWire_destroy``), and end it, so that only those nets
+   get new guides. Route them in detail on M1 to M7. Fill cells carry only
+   the supply rails, so the new wires pass over them and no fill is removed.
+4. Extract, time every mode, and repair hold only with further spare
+   buffers. Write the GDS as in the final stage.
+
+Sign off such a fix with a copy of ``signoff/nlm.toml`` whose ``[frozen]``
+table compares the result with the released final database. The base layers
+and the kept metal layers must match, and only the spares that the fix uses,
+named one by one, may change their connections::
+
+   [frozen]
+   start = "build/flow/final/nlm.odb"    # the released final database, copied aside
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   layers = ["M8", "M9", "V8"]
+   except = ["spare_042_nand2x1", "spare_042_invx2"]
+   reason = "metal-only ECO on spare cells of release 1.3"
+
+The equivalence check then compares the changed netlist with the
+resynthesized RTL of the fix, as for any functional change. A used spare
+flop is in no scan chain, so it holds an unknown value in scan test. Run the
+scan X check (``make scan-x``) after such a fix, and mask the flops that it
+reaches or give the spare flop a defined value in test.

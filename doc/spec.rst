@@ -576,7 +576,7 @@ buffers on paths between groups (run recovery-1).
 Read data in scan test
 ----------------------
 
-Release 1.2 holds the SRAM read data at zero in scan test. Each SRAM wrapper
+The SRAM read data is held at zero in scan test. Each SRAM wrapper
 ANDs every read-data bit with the inverse of ``read_hold``, which is
 ``scan_mode`` high with ``tap_trst_n`` low, the state in which the tester
 holds the block through shift and capture. The registers behind the macros
@@ -640,28 +640,14 @@ The following stay untestable by scan with the gate in.
 - the logic into the macro inputs (address, write data, enables), whose
   effect reaches no flop through the gated read data
 
-ECO
-   The change is made as an ECO on release 1.1, so that release 1.1 still
-   rebuilds from the frozen RTL and scripts. ``eco/x_bounding/rtl.patch``
-   forms ``read_hold`` in ``nlm`` and adds it to both wrappers.
-   ``make x-bounding`` applies the patch to a copy of the RTL, synthesizes the
-   copy as the reference for equivalence, and changes release 1.1's routed
-   layout before fill (``eco/x_bounding/insert.tcl``). The script inserts one
-   ``AND2x2`` for each read-data pin and puts it in a free site next to the
-   pin, where the pin's net now ends. The loads keep their net, driven by the
-   gate. An inverter on the ``scan_mode`` branch behind its input buffer and
-   an ``OR2x6`` with the buffered ``tap_trst_n`` form ``read_hold_n``. Both sit
-   at the south edge beside their sources, and two ``BUFx12f`` repeaters carry
-   ``read_hold_n`` to a buffer tree of ``BUFx4`` (up to 32 gates a leaf). With
-   the inverter at the gates' centroid instead, its input at the end of the
-   226 um ``scan_mode`` branch reached 325 ps of slew at SS (run x-bounding-1). Only the new cells are legalized, and no cell of release 1.1 moves.
-   Setup is repaired by Vt swaps alone where mission setup falls under 15 ps.
-   The changed nets are routed again, the layout is extracted, and hold is
-   repaired in mission and capture modes as in the release 1.1 flow. Fill,
-   the final database, netlist, parasitics and GDS follow.
-   ``signoff/nlm_x_bounding.toml`` signs the result off with release 1.1's
-   targets and a ``[frozen]`` check against release 1.1's routed layout
-   (ports, pins, pin order, outline, clock tree and placement).
+Release 1.2 made the change as an ECO on release 1.1's routed layout, so
+that release 1.1 still rebuilt from its own RTL. From release 1.3 the hold is
+part of the RTL (``nlm`` forms ``read_hold`` and both wrappers gate their
+read data), and the layout is built from its synthesis. Synthesis keeps one
+``AND2x2`` for each of the 1,208 read-data bits and forms ``read_hold_n``
+with an inverter on ``tap_trst_n`` and a ``NAND2`` with ``scan_mode``. Its
+netlist is the same, byte for byte, as the synthesis that release 1.2 used as
+the reference for equivalence.
 
 MBIST
 -----
@@ -794,6 +780,120 @@ worst functional drop of the die (2.39% on VDD, run clean-1); with the M6
 straps it reads 1.94% there (run clean-3b). The IR script
 reports the worst drop in each corner of the die.
 
+
+Spare cells
+-----------
+
+Release 1.3 carries spare cells, so that a later functional fix can be made
+in the metal layers alone (integration notes, Metal-only ECO). They come in
+clusters, one near each node of a grid over the standard-cell area, and each
+cluster holds one cell of each type below. The types are ones that the
+netlist itself uses, at the RVT threshold, since a metal-only change cannot
+change a cell's threshold and RVT leaks least.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Inputs
+   * - ``INVx2``, ``BUFx4``
+     - inversion, a buffer or a stronger driver
+     - 1 each
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - two-input logic
+     - 2 each
+   * - ``AOI21x1``, ``OAI21x1``
+     - three-input logic in one stage
+     - 3 each
+   * - ``XOR2x2``
+     - a parity or compare bit
+     - 2
+   * - ``DFFHQNx1``
+     - a register without scan
+     - 2 (``D``, ``CLK``)
+   * - ``TIELOx1``
+     - ties the cluster's 20 inputs low
+     - none
+   * - ``TIEHIx1``
+     - a spare high level for a fix
+     - none
+
+Every input of a cluster, the flop's clock included, is tied to the
+cluster's ``TIELO``, and every output is left open. Cells are named
+``spare_NNN_cell`` (for example ``spare_042_nand2x1``) and their tie net
+``spare_NNN_tie``. A cluster is two abutting rows, 48 and 40 sites wide
+(2.59 um by 0.54 um), of 1.283 um2.
+
+The spacing follows from the setup slack that a fix can expect. On release
+1.2's final layout (run x-bounding-2), 95% of the 35,828 mission-mode
+endpoints have more than 131.6 ps of setup slack at SS (the worst has
+21.7 ps, the 1st percentile 67.4 ps and the median 840 ps), so a fix can
+expect 130 ps. A spare put into a path adds its own delay and two wires, from
+the driver to the spare and from the spare to the load, each as long as the
+distance to the spare. With the setup goal of 10 ps kept, 120 ps remain for
+both. ``scripts/spare_spacing.py`` computes that cost from the kit's SS RVT
+tables, the kit's signal wire (32.3 ohm/um, 0.173 fF/um), an x1 driver
+(``NAND2x1``), 0.6 fF loads, the slew that the first wire gives the spare,
+and the 5% late derate.
+
+.. list-table:: Cost of a fix through a spare at SS
+   :header-rows: 1
+
+   * - Distance
+     - ``INVx2``
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``
+     - ``AND2x2``, ``OR2x2``, ``BUFx4``
+     - ``XOR2x2``
+   * - 16 um
+     - 55.0 ps
+     - 68.6 to 75.7 ps
+     - 78.1 to 83.9 ps
+     - 97.1 ps
+   * - 20 um
+     - 66.4 ps
+     - 82.2 to 89.9 ps
+     - 89.0 to 94.6 ps
+     - 107.9 ps
+   * - 24 um
+     - 78.6 ps
+     - 96.3 to 104.4 ps
+     - 100.2 to 105.5 ps
+     - 119.0 ps
+
+So the distance from the centre of any standard cell to the centre of the
+nearest spare of each type must not exceed 24 um, measured in x plus y. A
+weaker driver than x1 (an ``xp33`` cell has about three times its
+resistance) or a path with less slack needs a nearer spare or a stronger
+spare (``BUFx4``) in front of it.
+
+The grid has 17 by 13 nodes at a pitch of 15.1 um. Inside the grid the worst
+distance to a node is one pitch, 15.1 um, which leaves room for the cells
+beside a macro or in the south band, where a node has no room. A cluster
+goes on the free sites nearest its node, within half a pitch, found by
+querying the rows, the placed cells and the blockages. That moves the nodes
+near a bank channel into the channel, so each of the five 10 um channels
+gets a cluster every 15.1 um of its depth. A cluster keeps 2 um from every
+macro (the 1 um halo and 1 um more). More would leave no room for a
+2.59 um cluster in a channel, whose cells would then be 40 um or more from a
+spare. It stays off the soft blockages at the channel mouths, and out of the
+lowest 5.4 um of the core, where the four clock trunks run east from the test
+clock multiplexers with their first stages (release 1.2: trunk buffers at
+y = 2.2 to 3.0 um). Of the 221 nodes, 30 lie inside a macro, too far from
+any free site, and take no cluster. That leaves 191 clusters of 2,292 cells
+and 245 um2, 1.5% of release 1.2's standard-cell area. A cluster leaks at
+most 30 nW at SS in any input state (the kit's SS RVT tables), 5.7 uW for
+all of them, so the spares add 0.5 points of utilization and draw no current
+that moves the IR drop.
+
+The placement stage inserts the clusters before global placement
+(``flow/spares.tcl``), so that the placer spreads the logic around them.
+They are fixed and don't-touch, so repair, resizing, power recovery and
+buffering leave them alone. Scan stitching takes only flops with a scan
+input, so the spare flops join no chain, and fill takes only free sites.
+``make check-spares`` counts them by type and region, checks their ties and
+open outputs, and measures the worst distance of each type against the
+24 um limit, on the placed database in CI and on the final layout.
 
 Clocking
 ========
