@@ -121,6 +121,8 @@ proc insert_spares {report} {
     set core [$block getCoreArea]
     set south [expr {[$core yMin] + round($::env(SPARE_SOUTH_BAND) * $dbu)}]
     set rows [spare_free_intervals $block $clearance]
+    set ::spare_cells {}
+    set ::spare_nets {}
 
     # the two rows of a cluster, as masters, and their widths
     set layout {}
@@ -205,10 +207,8 @@ proc insert_spares {report} {
                         }
                     }
                 }
-                foreach inst $cells {
-                    $inst setDoNotTouch 1
-                }
-                $tie_net setDoNotTouch 1
+                lappend ::spare_cells {*}$cells
+                lappend ::spare_nets $tie_net
                 incr clusters
                 set placed 1
                 break
@@ -218,6 +218,15 @@ proc insert_spares {report} {
             }
         }
     }
+    # Connect the supply pins before don't-touch, which global_connect respects
+    global_connect
+    foreach inst $::spare_cells {
+        $inst setDoNotTouch 1
+    }
+    foreach net $::spare_nets {
+        $net setDoNotTouch 1
+    }
+
     puts $report [format "spare cells: grid %d x %d, pitch %.2f x %.2f um, %d clusters placed, %d nodes without room" \
         $nx $ny [spare_um $px] [spare_um $py] $clusters [llength $skipped]]
     puts $report "nodes without room (in or beside a macro, or in the trunk channel): [join $skipped { }]"

@@ -23,7 +23,19 @@ foreach mode $::env(CI_MODES) {
     utl::redirectStringBegin
     check_setup -verbose
     set report [string trim [utl::redirectStringEnd]]
-    result [expr {$report eq ""}] constrained_$mode [expr {$report eq "" ? "check_setup clean" : $report}]
+
+    # Leave out the spare flops, whose clock pins are tied low (specification, Spare cells)
+    set spare_clocks [lsearch -all -regexp [split $report \n] {^\s*spare_[0-9]+_dffhqnx1/CLK$}]
+    set kept {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*spare_[0-9]+_dffhqnx1/CLK$} $line]} continue
+        if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && \
+            $count == [llength $spare_clocks]} continue
+        lappend kept $line
+    }
+    set report [string trim [join $kept \n]]
+    result [expr {$report eq ""}] constrained_$mode [expr {$report eq "" ? \
+        "check_setup clean but for [llength $spare_clocks] spare flops" : $report}]
 }
 
 # Every macro is placed and fixed inside the core, on the manufacturing grid, and overlaps nothing
