@@ -369,12 +369,20 @@ whose run has not been made is marked planned.
    * - X6
      - Leaving scan test without a reset: the last pattern can leave done and
        every pass flag high, and once ``tap_tck`` runs the TAP copies them, so
-       MBIST_STATUS reads a pass without a run. This predates the ECO.
+       MBIST_STATUS reads a pass without a run (``13'h0FFF``, the value of a
+       clean run). The copy needs a rise at the TAP's done synchronizer after
+       the release, which has no reset, so two ``tap_tck`` edges with
+       ``tap_trst_n`` still low hide the hazard. This predates the ECO.
      - minor
-     - The integration notes give the exit: lower ``scan_mode``, hold
-       ``rst_n`` low for its minimum length, then release ``tap_trst_n``.
-     - none; the locked testbench has no such case
-     - open
+     - The integration notes give the exit: ``rst_n`` low before
+       ``scan_mode`` falls, at least 4 ``clk`` cycles of it after the fall,
+       then the release of ``tap_trst_n``. The case without the core reset
+       stays as a documented hazard.
+     - ``make scan-exit`` on the RTL and the final netlist, each with the
+       sequence (reset value read) and without the core reset (pass without
+       a run shown); ``make scan-exit-bad`` fails without the reset
+     - covered: RTL in CI; release 1.2's final netlist (224 s); release
+       1.3's final netlist planned: clean-5
    * - X7
      - Read-path timing: the worst read path had 788 ps of setup slack at SS,
        and an AND2 adds about 37 ps with the derate. No fault found.
@@ -518,4 +526,78 @@ whose run has not been made is marked planned.
        used.
      - integration notes, Metal-only ECO
      - fixed
+   * - V8
+     - Exit order: once ``scan_mode`` falls, the core reset comes from the
+       reset synchronizer, which no chain reaches, so with ``rst_n`` high at
+       the fall the core runs from the last capture for a few cycles (a false
+       stream beat, a loader write, an MBIST start). A reset with ``clk``
+       stopped does nothing.
+     - serious
+     - The integration notes now drive ``rst_n`` low while ``scan_mode`` is
+       still high and keep it low for at least 4 ``clk`` cycles after the
+       fall, with ``clk`` running, before ``tap_trst_n`` is released.
+     - ``make scan-exit``, whose sequence case follows that order
+     - covered: RTL in CI; final netlist planned: clean-5
+   * - V9
+     - The TAP's done and error synchronizers have no reset. With
+       ``tap_tck`` stopped through the test, a stale first stage at the
+       release of ``tap_trst_n`` makes a late rise, and MBIST_STATUS reads
+       done with the cleared pass flags, not its reset value.
+     - minor
+     - No false pass can come of it after the core reset, since the pass
+       flags are then 0, and a run clears the TAP's copies at its start.
+       The simulation starts from a mission-mode power-up with
+       ``tap_tck`` running and so does not show the stale stage; this is
+       listed as open.
+     - none
+     - open
+   * - V10
+     - The exit simulation sets only done and the pass flags; a capture
+       leaves every chain flop arbitrary, and macro contents survive the
+       exit, so MBIST's cleared macros no longer hold after scan test.
+     - minor
+     - The netlist case loads a real pattern through all 16 chains, with
+       the 12 flags at 1 and the other flops at 0. A start from random
+       chain contents, and a tile after the exit, are not simulated.
+     - ``make scan-exit`` on the final netlist
+     - open: random chain contents not simulated
+   * - V11
+     - Giving recovered cells their size back loads their drivers more and
+       speeds their paths, which can cost setup or hold elsewhere.
+     - minor
+     - The earlier cell is restored exactly, and repair of slew, setup and
+       hold follows on the global routes, with legalization and a new
+       global route after it.
+     - the global-route stage's summary
+     - covered: spares-1, 215 cells restored, 3 pins over 288 ps left, 2
+       buffers from repair (clean-3: 362)
+   * - V12
+     - A BUFx2 in front of a D pin for capture hold adds about 30 ps at SS,
+       and mission setup is not timed in that session.
+     - serious
+     - The global-route stage records the mission setup slack of every
+       endpoint, and the route stage buffers a pin only where it is 45 ps or
+       more; the others are listed.
+     - the route stage's summary
+     - planned: spares-1 route session before detailed routing
+   * - V13
+     - The hold in the RTL: synthesis could merge the gates into the logic
+       or give the collar and the function separate copies, and equivalence
+       with ``scan_mode`` at 0 cannot see an open gate.
+     - serious
+     - Synthesis keeps one ``AND2x2`` a read bit, whose output
+       ``\A2.rdata[57]`` and the like both readers take, and its netlist is
+       release 1.2's reference synthesis byte for byte. The scan X check
+       runs on the final netlist, and fails on a copy with the hold open.
+     - ``make scan-x`` and ``make scan-x-bad``
+     - planned: clean-5
+   * - V14
+     - Read-path timing and the reset bypass with the TAP out of reset and
+       ``scan_mode`` high.
+     - note
+     - An ``AND2x2`` takes about 35 ps against at least 733 ps of read-path
+       setup slack. The locked testbench's ``reset_core`` runs cover the
+       bypass on the RTL.
+     - bench in CI, gatesim at sign-off
+     - covered: bench on the release 1.3 RTL; gatesim planned: clean-5
 

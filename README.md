@@ -144,11 +144,11 @@ example `ln -s /var/cache/nlm-build build`.
 ## Test command
 
 `make ci` is the test command. CI runs it through `.ci/run`. It checks the model and the
-generated cases, runs `signoff run signoff/nlm.toml --only lock,design,bench,coverage,mutants`,
-applies the release 1.2 patch to a copy of the RTL and runs `signoff run
-signoff/nlm_x_bounding.toml --only lock,design,bench,coverage` on it, and takes the flow through a
-legalized global placement and the DFT stage, with the constraint, macro, supply and floorplan
-checks and `signoff run --early` on that database. It takes about 20 minutes on 15 cores.
+generated cases, runs `signoff run signoff/nlm.toml --only lock,design,bench,coverage,mutants`
+(the read-hold bench included), runs the scan-exit simulation on the RTL and its bad case, and
+takes the flow through a legalized global placement with the spare cells and the DFT stage, with
+the constraint, macro, supply, floorplan and spare checks (the spare check's bad case included)
+and `signoff run --early` on that database.
 
 ## Flow
 
@@ -158,19 +158,19 @@ checks and `signoff run --early` on that database. It takes about 20 minutes on 
 | `make floorplan` | outline, macro row, pins, taps | flow/floorplan.tcl |
 | `make pdn` | M1 to M9 power grid | flow/pdn.tcl |
 | `make scan` | scan flop swap | flow/scan.tcl |
-| `make place` | timing-driven placement, buffer trees on scan_en and tap_trst_n, repair of slew, capacitance, long wires and failing paths | flow/place.tcl, flow/fanout_tree.tcl |
+| `make place` | spare-cell clusters fixed ahead of placement, timing-driven placement, buffer trees on scan_en and tap_trst_n, repair of slew, capacitance, long wires and failing paths | flow/place.tcl, flow/spares.tcl, flow/fanout_tree.tcl |
 | `make dft` | scan groups, test clock muxes, chains, scan outputs gated with scan_mode | flow/dft.tcl |
 | `make cts` | clock trunks, distribution and leaves, clock-gate copies, the scan_en tree built again with the copies, port registers on leaves near the mean, clock pins split below 60 ps at SS, repair | flow/cts.tcl, flow/clock_tree.tcl, flow/fanout_tree.tcl, flow/port_clock.tcl, flow/clock_slew.tcl |
-| `make global-route` | global routing; slew and setup repair, power recovery on paths with slack (the scan_en and tap_trst_n trees held out), slew and setup repair again, hold repair, on the global routes in mission mode | flow/route_global.tcl |
-| `make route` | hold repair in capture mode on the global routes, detailed routing | flow/route.tcl |
+| `make global-route` | global routing; slew and setup repair, power recovery on paths with slack (the scan_en and tap_trst_n trees held out), the recovered cells that drive a net within 10% of the slew limit given back their size, slew and setup repair again, hold repair, on the global routes in mission mode; the mission setup slack of every endpoint recorded | flow/route_global.tcl, flow/slew.tcl |
+| `make route` | hold repair in capture mode on the global routes, a buffer at each D pin still under the 10 ps margin where mission setup has 45 ps, detailed routing | flow/route.tcl |
 | `make eco` | extraction; mission mode: clock pins over 60 ps at SS split into clusters (normally none), hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of every net whose pins changed, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/eco.tcl, flow/eco_nets.tcl, flow/clock_slew.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
 | `make touchup` | extraction of the ECO's routed layout, hold repair where under 6 ps in mission mode (to 8 ps) and under 10 ps in capture mode (to 12 ps), routing of the changed nets | flow/eco_touchup.tcl |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
-| `make x-bounding` | release 1.2: the patched RTL copy and its synthesis, then on release 1.1's routed layout before fill the read-data gates, their hold logic and tree, routing of the changed nets, the touch-up and the final stage, in `build/flow/x-bounding` | eco/x_bounding/rtl.patch, eco/x_bounding/insert.tcl, eco/x_bounding/config.mk, and the touch-up and final scripts above |
-| `make x-bounding-checks` | release 1.2's own scripts: the gate check, the reset simulations, the scan-chain description, the shift simulation, the scan X check with its two bad cases, the clock, SLVT, chain, IR and shift-exception checks, the MBIST simulation, and the views | eco/x_bounding/check_gates.tcl, tests/scan/, scripts/ |
-| `make read-paths` | slack of the paths from the macros' read data, on release 1.1's layout (`READ_FROM=build/flow`) or the ECO's | eco/x_bounding/read_paths.tcl |
-| `make signoff` | the whole flow of release 1.1 and the ECO of release 1.2, both sign-off configurations, the own scripts of each, the MBIST simulations and the views; 4 h 03 min on 15 cores with THREADS=14 in clean-3 (shared), 3 h 42 min in clean-2, 2 h 45 min in clean-1 | |
+| `make check-spares` | spare cells by type and region, their ties and open outputs, and the worst distance from a cell to a spare of each type | scripts/check_spares.tcl, scripts/break_spares.tcl |
+| `make scan-exit` | the exit from scan test on the RTL and the final netlist, with the case without the core reset | tests/scan_exit/ |
+| `make scan-x` | the scan X check on the final netlist: no chain flop unknown after loads of zeros, ones and random bits | tests/scan/ |
+| `make signoff` | the whole flow, the sign-off command with `--record`, and the own scripts: scan-chain description, shift simulation, reset, clock, SLVT, chain, IR and shift-exception checks, the MBIST and scan-exit simulations, the scan X check with its bad case, the spare check with its bad case, and the views; 4 h 03 min for release 1.1 on 15 cores with THREADS=14 in clean-3 (shared), 3 h 42 min in clean-2, 2 h 45 min in clean-1 | |
 
 ## Hand-off views
 
