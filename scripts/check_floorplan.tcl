@@ -205,11 +205,17 @@ foreach net [$block getNets] {
 }
 result [expr {$supply_top == 9}] supply_layers "supply mesh up to M$supply_top (want M9)"
 
-# Scan: every clk flop is a scan flop on scan_en, apart from the listed exclusions
+# Scan: every clk flop is a scan flop on scan_en, apart from the listed exclusions and the
+# spare flops, whose clock is tied low (the spare check judges them)
 set plain {}
 set scan 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match DFFHQN* $master] && [string match spare_*_dffhqnx1 [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     if {[string match DFFHQN* $master]} { lappend plain [$inst getName] }
     if {[string match SDFH* $master]} { incr scan }
 }
@@ -223,7 +229,8 @@ if {[file exists $::env(SCAN_EXCLUDED)]} {
 }
 set unlisted [lmap name $plain {expr {$name in $listed ? [continue] : $name}}]
 result [expr {$scan > 0 && [llength $unlisted] == 0}] scan_flops \
-    "$scan scan flops, [llength $plain] plain flops, [llength $unlisted] of them not listed as excluded [lrange $unlisted 0 4]"
+    "$scan scan flops, [llength $plain] plain flops, [llength $unlisted] of them not listed as excluded\
+    [lrange $unlisted 0 4], $spare_flops spare flops"
 
 if {$failures} {
     puts "check_floorplan: FAIL ($failures)"
