@@ -14,7 +14,7 @@ FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc constraints/common.
 # routing and the ECO repair hold in capture mode as well
 REPAIR_CONSTRAINTS = $(FLOW_CONSTRAINTS) constraints/capture.sdc
 
-.PHONY: all synth floorplan pdn scan place ci-place signoff-early check-floorplan \
+.PHONY: all synth floorplan pdn scan place ci-place ci-place-checks signoff-early check-floorplan \
 	check-floorplan-bad clean FORCE
 all: place
 
@@ -82,6 +82,9 @@ place: $(BUILD)/place/$(DESIGN).odb
 ci-place: $(BUILD)/scan/$(DESIGN).odb
 	@mkdir -p $(BUILD)/ci
 	$(call run,ci,env STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl)
+
+# the checks on that database
+ci-place-checks:
 	CHECK_ODB=$(BUILD)/ci/$(DESIGN).odb $(OPENROAD) scripts/ci_checks.tcl
 	FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_ODB=$(BUILD)/ci/$(DESIGN).odb \
 		$(OPENROAD) scripts/check_floorplan.tcl
@@ -334,7 +337,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/route-global/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/route_global.tcl \
+	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/ndr.tcl flow/route_global.tcl \
 		$(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 	$(call run,route-global,$(OPENROAD) flow/route_global.tcl)
@@ -342,7 +345,7 @@ $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 global-route: $(BUILD)/route-global/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/route-global/$(DESIGN).odb FORCE
-	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/route.tcl \
+	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/ndr.tcl flow/route.tcl \
 		$(BUILD)/route-global/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
@@ -481,10 +484,15 @@ ci-function:
 
 ci-flow:
 	$(MAKE) ci-place BUILD=$(CI_BUILD)
-	mkdir -p $(CI_BUILD)/place
-	cp $(CI_BUILD)/ci/$(DESIGN).odb $(CI_BUILD)/place/$(DESIGN).odb
-	BUILD=$(CI_BUILD) $(OPENROAD) flow/dft.tcl > $(CI_BUILD)/dft.log 2>&1 || { tail -20 $(CI_BUILD)/dft.log; exit 1; }
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(CI_BUILD)/dft/$(DESIGN).odb --out build/ci/early
+	$(MAKE) -j 2 ci-place-checks ci-early BUILD=$(CI_BUILD)
+
+# the DFT stage and the early sign-off on the CI placement, beside its checks
+.PHONY: ci-early
+ci-early:
+	mkdir -p $(BUILD)/place
+	cp $(BUILD)/ci/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
+	$(OPENROAD) flow/dft.tcl > $(BUILD)/dft.log 2>&1 || { tail -20 $(BUILD)/dft.log; exit 1; }
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/dft/$(DESIGN).odb --out build/ci/early
 
 # picture of the final routed layout (runs/images holds the one of the last recorded run)
 .PHONY: final-image

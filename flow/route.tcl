@@ -14,7 +14,9 @@ set ::clock_tree_built 1
 # is timed in capture mode alone; the ECO and final stages time mission mode.
 read_sdc constraints/capture.sdc
 
-# route globally again, as the mission-mode repair left it
+# route globally again, as the mission-mode repair left it, without the clock rule
+source flow/ndr.tcl
+set clock_ndr [take_clock_ndr]
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -84,6 +86,10 @@ puts $summary "after hold repair on the global routes, capture mode, with $hold_
 write_stage_summary $summary global_route_capture
 close $summary
 puts [read [open $reports/global_route_summary.rpt]]
+
+# Route globally once more with the clock rule, for the detailed router's guides
+give_clock_ndr $clock_ndr
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_ndr_congestion.rpt
 
 # Stop here to judge the capture-mode repair before the long detailed route
 if {[info exists ::env(STOP_BEFORE_DETAIL)]} {

@@ -11,6 +11,9 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
 # Route globally on M2 to M7 and stop on any overflow. The tracks are derated as at placement.
+source flow/ndr.tcl
+set clock_ndr [take_clock_ndr]
+puts "[llength $clock_ndr] clock nets routed globally without their rule"
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -107,4 +110,5 @@ global_route -end_incremental -congestion_report_file $reports/route_repair_cong
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end \
     -digits 1 > $build/route-global/mission_setup.rpt
+give_clock_ndr $clock_ndr
 write_db $build/route-global/$::env(DESIGN).odb
