@@ -32,7 +32,7 @@ repair_timing -hold -hold_margin 10 -verbose
 # Buffer the D pins that hold repair leaves under its margin (RSZ-0064). In run clean-3 it
 # stopped at +5.1 ps on one endpoint, where it undid each of its own moves again. A BUFx2
 # adds about 30 ps at SS, so a pin gets one only where mission-mode setup, as the global
-# route stage left it, has 45 ps or more.
+# route stage left it, has 45 ps or more. insert_buffer needs the names, or it crashes.
 set mission [dict create]
 set record [open $build/route-global/mission_setup.rpt]
 foreach line [split [read $record] \n] {
@@ -53,7 +53,8 @@ for {set round 0} {$round < 3} {incr round} {
     set inserted 0
     dict for {name pin} $pins {
         if {![dict exists $mission $name] || [dict get $mission $name] < 45 || \
-            [catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin}]} {
+            [catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                -buffer_name capture_hold$hold_buffers -net_name capture_hold$hold_buffers}]} {
             lappend held_back $name
             continue
         }

@@ -9,15 +9,26 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Final routed layout](runs/images/layout_small.png)
 
-Release 1.2 is release 1.1 with a functional ECO that holds the SRAM read data at zero in scan
-test, so that no flop captures an unknown value and the SoC's pattern generation needs no masking
-for this block (section Release 1.2 below). Its layout is run x-bounding-2 (runs/x-bounding-2.rst):
-`make x-bounding` on release 1.1's routed database, then `signoff run signoff/nlm_x_bounding.toml
+Release 1.3 is the next full-layer revision of the released block. The read-data hold of release
+1.2 is part of the RTL, 191 clusters of spare cells make a later fix possible in the metal layers
+alone, and the flow's power recovery and capture-mode hold repair are fixed at their cause
+(section Release 1.3). Its build is one `make signoff` of the release commit from a clean
+checkout (run clean-5), which has not finished, so release 1.3 is **not yet signed off**. The
+signed-off design is release 1.2, run x-bounding-2 (runs/x-bounding-2.rst): `make x-bounding` at
+commit 57dca2c on release 1.1's routed database, then `signoff run signoff/nlm_x_bounding.toml
 --record`, which gave SIGNOFF PASS with 29 checks, the lock included, and every own script of
-release 1.2 passed. Release 1.1, run clean-3b (runs/clean-3b.rst, commit 87b497a), gave SIGNOFF
-PASS with 28 checks (sign-off run signoff-10). The design is **signed off** in both releases. The
-table gives each target, its figure from x-bounding-2 and the script that measured it. Run
-records are in `runs/`, and `runs/README.rst` holds the table of all runs.
+release 1.2 passed. The table gives each target, its figure from x-bounding-2 and the script that
+measured it. Run records are in `runs/`, and `runs/README.rst` holds the table of all runs.
+
+| Release | Commit | Command | Run | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 3c63793 | `make signoff` | clean-1 | SIGNOFF PASS (signoff-7); `--release`: 29 checks, none open |
+| 1.1 | 87b497a | `make signoff` on clean-3's stages (commit f68bdf3) | clean-3b | SIGNOFF PASS (signoff-10); `--release` at 814648b: 29 checks, none open |
+| 1.2 | 57dca2c | `make x-bounding` on a copy of clean-3b's stages, then `signoff run signoff/nlm_x_bounding.toml --record` | x-bounding-2 | SIGNOFF PASS, 29 checks; `--release` at efad63c: 30 checks, none open |
+| 1.3 | 1c4b168 | `make signoff THREADS=14` from a clean checkout | clean-5 | running, not signed off |
+
+Each release builds from its own commit. `make x-bounding` and `signoff/nlm_x_bounding.toml`
+exist only up to release 1.2's commits, since release 1.3 has the hold in its RTL.
 
 | Target (the specification's) | Limit | Measured in x-bounding-2 | Measured by |
 |---|---|---|---|
