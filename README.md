@@ -53,7 +53,53 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 | Views | LEF and Liberty match the block | pins and sides match; arcs within 0.50 ps at SS and FF, views of release 1.2 | `make check-views` |
 | Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 29 checks, the lock included, on the ECO of clean-3b's stages; release 1.1 SIGNOFF PASS in signoff-10 | x-bounding-2 sign-off |
 
+## Release 1.3
+
+Release 1.3 is a full-layer revision, built from synthesis by one `make signoff`.
+
+- RTL: `nlm` forms `read_hold = scan_mode & ~tap_trst_n` and both SRAM wrappers AND their read
+  data with its inverse, as release 1.2's patch did. Synthesis is byte for byte the reference
+  synthesis of release 1.2: 97,744 cells in sign-off's count, against 96,106 for release 1.1.
+  The read-hold bench runs in CI as an extra bench of `signoff/nlm.toml`.
+- Spare cells (specification, Spare cells): 191 clusters of `INVx2`, `BUFx4`, `NAND2x1`,
+  `NOR2x1`, `AND2x2`, `OR2x2`, `AOI21x1`, `OAI21x1`, `XOR2x2`, `DFFHQNx1`, `TIELOx1` and
+  `TIEHIx1`, all RVT, on a grid at 15.1 um, 2,292 cells and 245 um2. Inputs are tied to the
+  cluster's `TIELO`, outputs are open, and the cells are fixed and don't-touch. No standard cell
+  may lie more than 24 um from a spare of each type, the distance at which a fix through a spare
+  costs at most 119 ps at SS (`scripts/spare_spacing.py`). `make check-spares` measures them in
+  CI and on the final layout. The integration notes give the metal-only ECO procedure.
+- Power recovery: the cells that `repair_timing -recover_power` resized get their size back where
+  a net they drive comes within 10% of the slew limit, and repair then has little to mend.
+- Capture-mode hold: the route stage buffers each D pin that its hold repair leaves under the
+  10 ps margin, where mission setup has 45 ps for the buffer.
+- Global routing runs without the clock trunks' double-spacing rule, which the route stage gives
+  back for a last global route and the detailed router. With the rule, incremental global routing
+  stopped with GRT-0229 after hold repair (runs/spares-1.rst).
+- The exit from scan test is simulated on the RTL (in CI) and on the final netlist
+  (`make scan-exit`), with the case without the core reset as the documented hazard.
+
+Judged at placement and global route (run spares-1, runs/spares-1.rst), against release 1.1's
+clean run clean-3:
+
+| Figure | clean-3 | spares-1 |
+|---|---|---|
+| Placed instances, cell area | 102,487, 15,014.5 um2 | 106,036, 15,388.5 um2 (245 um2 spares) |
+| Setup at SS after placement | +31.7 ps | +33.5 ps |
+| Power recovery: nets over 288 ps after it, cells given back their size, buffers from repair | 217, none, 362 | 210, 209, 4 |
+| Global routes after repair: setup at SS, hold at FF | +9.8 ps, +10.0 ps | +15.0 ps, +10.0 ps |
+| Global routes after repair: instances, cell area | 108,049, 15,723.0 um2 | 111,385, 16,004.8 um2 |
+| Global-route overflow | none | none |
+| Spares: worst distance of a cell to a spare of each type | none | 15.93 to 16.42 um, limit 24 um |
+
+Run clean-5 is `make signoff THREADS=14` of commit ea2909c from a clean clone with an empty build
+folder, started at 04:41 UTC. Its figures, the views, the release run and the before-and-after
+table against release 1.2 follow when it ends. A rehearsal of `.ci/run` at commit 1c4b168 with an
+empty HOME passed in 994 s (16 min 34 s) while layout runs shared the machine.
+
 ## Release 1.2
+
+The files and targets named in this section are those of commit 57dca2c; release 1.3 retired them
+when the hold went into the RTL.
 
 Release 1.2 gates each SRAM read-data bit with `read_hold`, which is `scan_mode` high with
 `tap_trst_n` low, the state in which the tester holds the block through shift and capture
@@ -185,10 +231,10 @@ and `signoff run --early` on that database.
 
 ## Hand-off views
 
-`make handoff VIEW_BUILD=build/flow/x-bounding` writes the views of release 1.2 into
-`build/flow/x-bounding/handoff`, and `make handoff` those of release 1.1 into `build/flow/handoff`.
-They are built, never committed. The scan-chain description in `doc/` is release 1.2's, whose
-chains are release 1.1's.
+`make handoff` writes the views of the build's final layout into `build/flow/handoff`. They are
+built, never committed. The views of release 1.2 come from its own commit, with
+`make handoff VIEW_BUILD=build/flow/x-bounding`. The scan-chain description in `doc/` is release
+1.2's until clean-5 writes release 1.3's.
 
 | View | File | Made by |
 |---|---|---|
@@ -243,27 +289,25 @@ release 1.0 on run clean-1 (runs/clean-1.rst). The clock distribution is the spe
 root, taps and subtaps in each group's stripe, clock gates copied at the gate level and leaves of
 up to 20 registers (run route-6, runs/route-6.rst, for its design and trials).
 
-Open, none of them a failing target:
+Open:
 
-- `make signoff` with both releases has not run as one command from a clean checkout. Run clean-4
-  (runs/clean-4.rst) rebuilt release 1.1 from synthesis at commit 6b6f6c1, before the ECO existed:
-  every stage database up to the touch-up's repair is byte for byte clean-3's and clean-3b's, and
-  it was stopped in the touch-up's last routing for memory, so its final stage and sign-off have
-  not run. Release 1.2's stages and checks ran in a clone on a copy of clean-3b's stages, as
-  `make x-bounding`, its sign-off and the steps of `make x-bounding-checks` one by one.
+- Release 1.3 is not signed off. Its clean run clean-5 (commit ea2909c) has not finished, so none
+  of its final figures, views, own scripts or its release run exist yet. Its stages through the
+  global routes were judged in run spares-1; the route stage's capture-mode buffers and the last
+  global route with the clock rule ran there only up to detailed routing.
+- Review case V9: the TAP's done and error synchronizers have no reset, so with `tap_tck` stopped
+  through scan test a stale first stage can make MBIST_STATUS read done with cleared pass flags
+  after the exit, in place of its reset value. No false pass follows, and no test covers it.
+- Review case V10: the exit simulation loads the MBIST flags through the chains with every other
+  chain flop at 0; a start from random chain contents and a tile after the exit are not simulated.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
   test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
-- Leaving scan test without a core reset can let the TAP copy done and pass flags that a pattern
-  left, which reads as an MBIST pass without a run (review case X6). The integration notes give
-  the exit sequence; no test covers it.
-- The extra bench of release 1.2 catches the mutant that keeps `read_hold` low, but extra benches
-  do not count at a release, where that mutant is a survivor (29 of 30 caught with it, 28 without).
-- The power recovery on the global routes still leaves slew violations that the design repair
-  after it mends with 362 buffers in 211 nets (clean-3), and it lowered setup on the global routes
-  from +15.4 ps to +9.8 ps once hold was repaired; the ECO brought setup back to +21.9 ps.
-- The route stage's capture-mode hold repair ends above zero but under its 10 ps margin
-  (RSZ-0064, +4.6 ps in clean-3); the touch-up's capture-mode repair to 12 ps covers it.
-- `weight.readback_data` still has no enable. Since release 1.2 it loads zeros in every capture.
+- The extra bench of the read hold catches the mutant that keeps `read_hold` low, but extra
+  benches do not count at a release, where that mutant is a survivor (29 of 30 caught with it, 28
+  without).
+- Mission-mode hold repair on the global routes goes round about 1,400 times on
+  `L0.macro/wd_in[24]` at +7.1 ps before it stops (RSZ-0064); the stage still ends at +10.0 ps.
+- `weight.readback_data` still has no enable, and loads zeros in every capture.
 - Tried and not taken (runs/route-6.rst): clock nets on M5 to M7 with BUFx6f port buffers read
   351.5 ps on the global routes against 374.3 ps, and have not been through a detailed route.
 
@@ -271,6 +315,9 @@ Open, none of them a failing target:
 beside the own scripts that `make signoff` runs.
 
 RTL freeze: the RTL of commit f3ddcfb (with the later model-only change to the macro fault
-hook) is frozen. Its synthesis gives 96,117 cells and 26,095 um2 including 12,534 um2 of macros at their Liberty area (run route-4),
-and the outline that follows at 53% starting utilization and 1.3:1 is a core of 256.5 x 196.32 um
-(die 260.8 x 200.6 um). Later RTL changes need a reason from a report, a review or a failing test.
+hook) was frozen for releases 1.0 to 1.2. Its synthesis gives 96,117 cells and 26,095 um2 including
+12,534 um2 of macros at their Liberty area (run route-4), and the outline that follows at 53%
+starting utilization and 1.3:1 is a core of 256.5 x 196.32 um (die 260.8 x 200.6 um). Release 1.3
+adds the read-data hold, for the reason of the release 1.2 ECO and the scan X check's unknown
+captures; its synthesis gives 97,755 cells and 26,258.6 um2 with the same outline. Later RTL changes
+need a reason from a report, a review or a failing test.
