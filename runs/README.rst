@@ -215,3 +215,23 @@ signoff-10 of ``make signoff`` in run clean-3b, release 1.1), its
      - 0 (sign-off drc)
      - 16,056 (sign-off)
      - 115,395 cells and 155,616 fill
+   * - spares-1
+     - 4032b35 to 1c4b168
+     - release 1.3's changes through the global routes (runs/spares-1.rst): spares at placement, power recovery with sizes given back, global routing without the clock rule after GRT-0229 stopped two copies with it
+     - +15.0 (func, global routes)
+     - 0
+     - +10.0 (func, FF, global routes)
+     - 0
+     - not routed
+     - 16,005 (global routes)
+     - 111,374 cells (global routes)
+   * - clean-5
+     - ea2909c
+     - ``make signoff THREADS=14`` from a clean checkout, release 1.3; running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
