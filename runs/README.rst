@@ -228,10 +228,10 @@ signoff-10 of ``make signoff`` in run clean-3b, release 1.1), its
    * - clean-5
      - ea2909c
      - ``make signoff THREADS=14`` from a clean checkout, release 1.3; running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
