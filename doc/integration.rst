@@ -338,8 +338,9 @@ clocks around each change. ``scan_en`` must reach every load within that
 gap, and the capture constraints time it that way, with the port's input
 delay of 45%. The project's scan shift simulation includes these changes.
 
-Release 1.2 holds the SRAM read data at zero in scan test, so no flop captures
-an unknown value and pattern generation needs no masking for this block. Each
+From release 1.2 the SRAM read data is held at zero in scan test, so no flop
+captures an unknown value and pattern generation needs no masking for this
+block. Release 1.2 added the hold as an ECO, and release 1.3 has it in the RTL. Each
 SRAM wrapper gates its read data with ``read_hold``, which is ``scan_mode``
 high with ``tap_trst_n`` low (specification, Read data in scan test). With the
 TAP out of reset the read data passes even while ``scan_mode`` is high, so the
@@ -397,7 +398,9 @@ and fails if any chain flop then holds an unknown value. On release 1.1's final
 netlist (run clean-3b) it found 1,180, 1,164 and 748 unknown flops, 2,316
 different flops in all. On release 1.2's final netlist it found none (run
 x-bounding-2), and on a copy of that netlist with one gate's hold input tied
-high it found one unknown flop after each capture. The registers above still load at a capture when their clock
+high it found one unknown flop after each capture. From release 1.3 its bad
+case (``make scan-x-bad``) ties the ``scan_mode`` input of the gate that forms
+``read_hold_n`` low, which opens every gate. The registers above still load at a capture when their clock
 gate is enabled, and then take zeros. The scan-chain description lists them by
 macro in its header.
 
@@ -408,11 +411,13 @@ them as such:
 - stuck-at-0 on the gates' outputs and on the D paths of the registers above
 - the select of the read-data multiplexer in front of ``weight.readback_data``
   and the logic that feeds only that select
-- the hold logic itself: the inverter and OR gate that form ``read_hold_n``,
+- the hold logic itself: the inverter and gate that form ``read_hold_n``,
   its buffer tree and the gates' hold inputs (MBIST reads through the gates
   and so covers their stuck-at-0)
 - the logic into the macro inputs (address, write data and enables), whose
   effect no flop observes through the gated read data
+- every spare cell (specification, Spare cells), whose inputs are tied and
+  whose outputs drive nothing
 
 To leave scan test:
 

@@ -101,7 +101,7 @@ which changes the throughput but nothing at the ports.
      - static
      - high in shift and capture, selects the scan clocks and bypasses the
        reset synchronizer. High with ``tap_trst_n`` low, it holds every SRAM
-       read-data bit at zero (release 1.2).
+       read-data bit at zero (from release 1.2).
    * - ``scan_en``
      - in
      - 1
@@ -123,7 +123,7 @@ which changes the throughput but nothing at the ports.
      - 1
      - asynchronous
      - TAP reset, active low. Held low in scan test, where with
-       ``scan_mode`` high it holds the SRAM read data at zero (release 1.2).
+       ``scan_mode`` high it holds the SRAM read data at zero (from release 1.2).
    * - ``tap_tms``
      - in
      - 1

@@ -604,7 +604,7 @@ final netlist (run x-bounding-2, ``make scan-x-bad``), 2,316 different flops
 in all. On release 1.2's final netlist it found none.
 
 Two methods were measured on release 1.1's final database (run clean-3b,
-``eco/x_bounding/read_paths.tcl``). Gating the read data at the wrapper puts
+the read-path script of release 1.2). Gating the read data at the wrapper puts
 one AND gate on every path from a macro to a register. Those paths have
 788 ps of setup slack at SS or more (L0 to ``weight.readback_data``) and
 110 ps of hold slack at FF or more, so a gate of about 35 ps costs nothing.
@@ -633,7 +633,7 @@ The following stay untestable by scan with the gate in.
 - the select of the read-data multiplexer in front of
   ``weight.readback_data`` and the logic that feeds only that select, since
   both of its data inputs are zero in capture
-- the inverter and OR gate that form ``read_hold_n``, its buffer tree and the
+- the inverter and gate that form ``read_hold_n``, its buffer tree and the
   gates' B inputs. A stuck-at-1 there opens the gates in capture, and a
   stuck-at-0 gives the value that test holds anyway. MBIST detects stuck-at-0
   on the B paths, since it reads through the gates.
