@@ -1096,6 +1096,54 @@ per-unit-length figures, the stage on M5 and the global routes on the layers
 that the router chose, so the judge is the extracted layout.
 
 
+
+Repair margins
+==============
+
+Each stage of the flow repairs timing with a margin over zero, because the
+next stage sees other parasitics. Sign-off's goals are 10 ps of setup and
+5 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Setup margin
+     - Hold margin
+     - Parasitics
+   * - global route
+     - func
+     - 15 ps
+     - 10 ps
+     - global routes
+   * - route, before detailed routing
+     - capture
+     - none
+     - 10 ps in the repair, 0 ps at the stage's end
+     - global routes
+   * - ECO
+     - func, then capture
+     - 15 ps
+     - 10 ps
+     - extracted routed layout
+   * - touch-up
+     - func and capture
+     - none
+     - to 8 ps where under 6 ps (func), to 12 ps where under 10 ps (capture)
+     - extracted ECO layout
+
+The route stage repairs capture-mode hold to 10 ps on the global routes, and
+then puts a ``BUFx2`` in front of each D pin that the repair left under
+10 ps where mission setup has 45 ps for it. Its margin at the end of the
+stage is 0 ps, not 10 ps, for this reason. The repair judges the new buffers
+at their unlegalized places, and legalization and the last global route then
+lengthen or shorten wires throughout the repaired paths. In run spares-1 the
+repair reached 10 ps with no pin left for a D-pin buffer, and the stage ended
+at +2.7 ps at FF (release 1.1, clean-3: +4.6 ps). Capture-mode hold is
+judged again on the extracted layout, where the ECO repairs it to 10 ps and
+the touch-up to 12 ps.
+
 Figures from the runs
 =====================
 
