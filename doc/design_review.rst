@@ -579,7 +579,8 @@ whose run has not been made is marked planned.
        endpoint, and the route stage buffers a pin only where it is 45 ps or
        more; the others are listed.
      - the route stage's summary
-     - planned: spares-1 route session before detailed routing
+     - covered: spares-1 route session before detailed routing, 0 pins
+       under the margin after repair, none held back
    * - V13
      - The hold in the RTL: synthesis could merge the gates into the logic
        or give the collar and the function separate copies, and equivalence

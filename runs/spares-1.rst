@@ -84,3 +84,27 @@ CI found two faults of the spare cells that the stages had not shown: their
 supply pins were unconnected (``global_connect`` leaves don't-touch cells
 alone), and two own checks counted the spare flops as unclocked or unlisted
 registers. Both are fixed in the scripts of commit 1c4b168.
+
+The route stage of commit ea2909c then ran on this database up to detailed
+routing (``STOP_BEFORE_DETAIL=1``). Capture-mode hold repair on the global
+routes inserted 2,110 hold buffers and reached its 10 ps margin: no pin was
+left under it for a D-pin buffer, and none was held back for mission setup.
+After legalization and the last global route, with the trunks' rule back, the
+stage read:
+
+.. code-block:: text
+
+   stage global_route_capture
+   instances 116888, cells 116877 without fill, fill cells 0
+   cell area 16406.7 um2, macro area 12815.9 um2, core 50356.1 um2, utilization 58.0%
+   slow setup WNS 425.3 ps, TNS 0.0 ps; hold WNS 28.8 ps, TNS 0.0 ps
+   fast setup WNS 603.3 ps, TNS 0.0 ps; hold WNS 2.7 ps, TNS 0.0 ps
+
+with 22.94% of the global-route resources used and no overflow (clean-3:
+112,828 instances, 16,072.2 um2, hold +4.6 ps at FF). The specification's
+section Repair margins gives the stage's margin at its end and the reason.
+
+An earlier try of the D-pin buffers on this database crashed in
+``insert_buffer`` (signal 11 in ``makeNewName``) without ``-buffer_name`` and
+``-net_name``; with the names they were inserted. The scripts of commit
+ea2909c carry the names.

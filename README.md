@@ -71,7 +71,9 @@ Release 1.3 is a full-layer revision, built from synthesis by one `make signoff`
 - Power recovery: the cells that `repair_timing -recover_power` resized get their size back where
   a net they drive comes within 10% of the slew limit, and repair then has little to mend.
 - Capture-mode hold: the route stage buffers each D pin that its hold repair leaves under the
-  10 ps margin, where mission setup has 45 ps for the buffer.
+  10 ps margin, where mission setup has 45 ps for the buffer. In spares-1 the repair itself
+  reached the margin, and legalization and the last global route left +2.7 ps at FF; the
+  specification (Repair margins) gives the stage's margin at its end as 0 ps, with the reason.
 - Global routing runs without the clock trunks' double-spacing rule, which the route stage gives
   back for a last global route and the detailed router. With the rule, incremental global routing
   stopped with GRT-0229 after hold repair (runs/spares-1.rst).
@@ -88,6 +90,7 @@ clean run clean-3:
 | Power recovery: nets over 288 ps after it, cells given back their size, buffers from repair | 217, none, 362 | 210, 209, 4 |
 | Global routes after repair: setup at SS, hold at FF | +9.8 ps, +10.0 ps | +15.0 ps, +10.0 ps |
 | Global routes after repair: instances, cell area | 108,049, 15,723.0 um2 | 111,385, 16,004.8 um2 |
+| Route stage, capture mode: hold buffers, hold at FF at its end | 4,768 cells added, +4.6 ps | 5,503 cells added (2,110 hold buffers), +2.7 ps; no pin left under 10 ps after repair |
 | Global-route overflow | none | none |
 | Spares: worst distance of a cell to a spare of each type | none | 15.93 to 16.42 um, limit 24 um |
 
