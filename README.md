@@ -90,7 +90,7 @@ clean run clean-3:
 | Power recovery: nets over 288 ps after it, cells given back their size, buffers from repair | 217, none, 362 | 210, 209, 4 |
 | Global routes after repair: setup at SS, hold at FF | +9.8 ps, +10.0 ps | +15.0 ps, +10.0 ps |
 | Global routes after repair: instances, cell area | 108,049, 15,723.0 um2 | 111,385, 16,004.8 um2 |
-| Route stage, capture mode: hold buffers, hold at FF at its end | 4,768 cells added, +4.6 ps | 5,503 cells added (2,110 hold buffers), +2.7 ps; no pin left under 10 ps after repair |
+| Route stage, capture mode: hold buffers, hold at FF at its end | 4,779 cells added, +4.6 ps | 5,503 cells added (2,110 hold buffers), +2.7 ps; no pin left under 10 ps after repair |
 | Global-route overflow | none | none |
 | Spares: worst distance of a cell to a spare of each type | none | 15.93 to 16.42 um, limit 24 um |
 
