@@ -227,11 +227,11 @@ signoff-10 of ``make signoff`` in run clean-3b, release 1.1), its
      - 111,374 cells (global routes)
    * - clean-5
      - ea2909c
-     - ``make signoff THREADS=14`` from a clean checkout, release 1.3; running
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - ``make signoff THREADS=14`` from a clean checkout, release 1.3 (runs/clean-5.rst); through the global routes when its session ended, to resume at the route stage
+     - +15.0 (func, global routes)
+     - 0
+     - +10.0 (func, FF, global routes)
+     - 0
+     - not routed
+     - 16,005 (global routes)
+     - 111,374 cells (global routes)

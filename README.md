@@ -25,7 +25,7 @@ measured it. Run records are in `runs/`, and `runs/README.rst` holds the table o
 | 1.0 | 3c63793 | `make signoff` | clean-1 | SIGNOFF PASS (signoff-7); `--release`: 29 checks, none open |
 | 1.1 | 87b497a | `make signoff` on clean-3's stages (commit f68bdf3) | clean-3b | SIGNOFF PASS (signoff-10); `--release` at 814648b: 29 checks, none open |
 | 1.2 | 57dca2c | `make x-bounding` on a copy of clean-3b's stages, then `signoff run signoff/nlm_x_bounding.toml --record` | x-bounding-2 | SIGNOFF PASS, 29 checks; `--release` at efad63c: 30 checks, none open |
-| 1.3 | 1c4b168 | `make signoff THREADS=14` from a clean checkout | clean-5 | running, not signed off |
+| 1.3 | ea2909c | `make signoff THREADS=14` from a clean checkout | clean-5 | not finished, not signed off |
 
 Each release builds from its own commit. `make x-bounding` and `signoff/nlm_x_bounding.toml`
 exist only up to release 1.2's commits, since release 1.3 has the hold in its RTL.
@@ -94,9 +94,12 @@ clean run clean-3:
 | Global-route overflow | none | none |
 | Spares: worst distance of a cell to a spare of each type | none | 15.93 to 16.42 um, limit 24 um |
 
-Run clean-5 is `make signoff THREADS=14` of commit ea2909c from a clean clone with an empty build
-folder, started at 04:41 UTC. Its figures, the views, the release run and the before-and-after
-table against release 1.2 follow when it ends. A rehearsal of `.ci/run` at commit 1c4b168 with an
+Run clean-5 (runs/clean-5.rst) is `make signoff THREADS=14` of commit ea2909c from a clean clone
+with an empty build folder, started at 04:41 UTC. It had finished the stages through the global
+routes, with the same figures as spares-1, when its session ended in the route stage. Run again in
+a clone of ea2909c whose `build/` points to the same folder, it resumes at the route stage. Its
+final figures, the views, the release run and the before-and-after table against release 1.2
+follow when it ends. A rehearsal of `.ci/run` at commit 1c4b168 with an
 empty HOME passed in 994 s (16 min 34 s) while layout runs shared the machine.
 
 ## Release 1.2
@@ -294,10 +297,11 @@ up to 20 registers (run route-6, runs/route-6.rst, for its design and trials).
 
 Open:
 
-- Release 1.3 is not signed off. Its clean run clean-5 (commit ea2909c) has not finished, so none
-  of its final figures, views, own scripts or its release run exist yet. Its stages through the
-  global routes were judged in run spares-1; the route stage's capture-mode buffers and the last
-  global route with the clock rule ran there only up to detailed routing.
+- Release 1.3 is not signed off. Its clean run clean-5 (commit ea2909c) has finished the stages
+  through the global routes only, so none of its final figures, views, own scripts or its release
+  run exist yet. The route stage's capture-mode buffers and the last global route with the clock
+  rule ran in spares-1 only up to detailed routing, and the spare cells have not yet been through
+  detailed routing, the ECO or sign-off.
 - Review case V9: the TAP's done and error synchronizers have no reset, so with `tap_tck` stopped
   through scan test a stale first stage can make MBIST_STATUS read done with cleared pass flags
   after the exit, in place of its reset value. No false pass follows, and no test covers it.
