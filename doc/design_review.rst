@@ -545,12 +545,13 @@ whose run has not been made is marked planned.
        done with the cleared pass flags, not its reset value.
      - minor
      - No false pass can come of it after the core reset, since the pass
-       flags are then 0, and a run clears the TAP's copies at its start.
-       The simulation starts from a mission-mode power-up with
-       ``tap_tck`` running and so does not show the stale stage; this is
-       listed as open.
+       flags are then 0, and a run clears the TAP's copies at its start. The
+       integration notes' exit now runs ``tap_tck`` for two cycles with
+       ``tap_trst_n`` still low, which fills both stages with the cleared
+       flags. The simulation starts from a mission-mode power-up with
+       ``tap_tck`` running and so does not show the stale stage.
      - none
-     - open
+     - open: the step is reasoned, not simulated
    * - V10
      - The exit simulation sets only done and the pass flags; a capture
        leaves every chain flop arbitrary, and macro contents survive the

@@ -427,7 +427,9 @@ To leave scan test:
 3. Keep ``rst_n`` low for at least 4 ``clk`` cycles after ``scan_mode`` has
    fallen, so that the reset synchronizer, which no chain reaches, fills with
    the reset, and then release it.
-4. Only then release ``tap_trst_n``, with ``tap_tms`` high.
+4. Run ``tap_tck`` for at least two cycles with ``tap_trst_n`` still low, so
+   that the TAP's done and error synchronizers, which have no reset, take the
+   cleared flags. Only then release ``tap_trst_n``, with ``tap_tms`` high.
 
 The last pattern can leave the MBIST done and pass flags high, and a TAP
 released before the core reset would copy them and report a pass without a
