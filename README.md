@@ -304,7 +304,9 @@ Open:
   detailed routing, the ECO or sign-off.
 - Review case V9: the TAP's done and error synchronizers have no reset, so with `tap_tck` stopped
   through scan test a stale first stage can make MBIST_STATUS read done with cleared pass flags
-  after the exit, in place of its reset value. No false pass follows, and no test covers it.
+  after the exit, in place of its reset value. No false pass follows. The integration notes' exit
+  now runs `tap_tck` for two cycles before `tap_trst_n` is released; that step is reasoned, and the
+  exit simulation neither starts from a stale stage nor runs that step.
 - Review case V10: the exit simulation loads the MBIST flags through the chains with every other
   chain flop at 0; a start from random chain contents and a tile after the exit are not simulated.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
