@@ -108,3 +108,30 @@ An earlier try of the D-pin buffers on this database crashed in
 ``insert_buffer`` (signal 11 in ``makeNewName``) without ``-buffer_name`` and
 ``-net_name``; with the names they were inserted. The scripts of commit
 ea2909c carry the names.
+
+Own scripts on the global-route netlist
+---------------------------------------
+
+The simulations that ``make signoff`` runs on the final netlist were run
+ahead of time on spares-1's global-route database, written out with
+``write_verilog`` (the tap cells taken out for the reset simulation), with
+its spare cells and the read-data gates of the RTL, and the scan-chain
+description traced from it (16 chains, 16,889 scan flops, 270 registers
+outside the chains, 191 of them spare flops). This is not the final netlist,
+and these runs do not stand in for the final ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan X check (``make scan-x``)
+     - PASS, 0 / 0 / 0 unknown flops after loads of zeros, ones and random
+       bits, 119,851 bits checked, 1,613 s
+   * - MBIST simulation (``make mbist-sim``)
+     - PASS, 23 cases, 1,141 s
+   * - reset simulation (``make check-reset-netlist``)
+     - PASS, no control output or control register unknown after reset
+   * - scan-exit simulation (``tests/scan_exit/run.sh``)
+     - PASS, sequence to the reset value and the case without the core reset
+       showing a pass without a run, 234 s
