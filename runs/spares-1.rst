@@ -128,6 +128,10 @@ and these runs do not stand in for the final ones.
    * - scan X check (``make scan-x``)
      - PASS, 0 / 0 / 0 unknown flops after loads of zeros, ones and random
        bits, 119,851 bits checked, 1,613 s
+   * - scan X check's bad case (``make scan-x-bad``, the ``scan_mode`` input
+       of ``_109493_``, the gate that forms ``read_hold_n``, tied low)
+     - FAIL as it must: 748 / 1,596 / 2,260 unknown flops after the three
+       captures
    * - MBIST simulation (``make mbist-sim``)
      - PASS, 23 cases, 1,141 s
    * - reset simulation (``make check-reset-netlist``)
