@@ -3,7 +3,7 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-    echo "usage: tests/scan_exit/run.sh rtl|RTL_DIR|NETLIST OUT_DIR [DESCRIPTION] [+skip_reset] [+tck_lead=N]"
+    echo "usage: tests/scan_exit/run.sh rtl|RTL_DIR|NETLIST OUT_DIR [DESCRIPTION] [+skip_reset] [+tck_lead=N] [+stale=BB] [+seed=N]"
     exit 2
 fi
 design=$1
@@ -59,12 +59,14 @@ if ! iverilog -g2012 -o "$out/scan_exit.vvp" -s scan_exit_tb "${defines[@]}" \
 fi
 echo "compiled in $(( $(date +%s) - start )) s"
 
-# Run both cases side by side, leaving out the macro models' notes on an unknown ce_in before the
-# reset arrives. A part that times out gives no verdict line and so fails.
-parts=(sequence no_reset)
+# Run the parts side by side, leaving out the macro models' notes on an unknown ce_in before the
+# reset arrives. A part that times out gives no verdict line and so fails. The stale part runs its
+# two short cases one after the other, to keep to four processes.
+parts=(sequence no_reset stale random)
+declare -A part_cases=([sequence]=sequence [no_reset]=no_reset [stale]=stale,no_lead [random]=random)
 for part in "${parts[@]}"; do
     echo "part $part"
-    timeout 1800 stdbuf -oL vvp -n "$out/scan_exit.vvp" "+case=$part" "${options[@]}" "$@" 2>&1 \
+    timeout 1800 stdbuf -oL vvp -n "$out/scan_exit.vvp" "+case=${part_cases[$part]}" "${options[@]}" "$@" 2>&1 \
         | { grep --line-buffered -v "unknown ce_in" || true; } | tee "$out/$part.log" | sed -u "s/^/[$part] /" &
 done
 wait

@@ -65,15 +65,37 @@ module scan_exit_tb;
     );
 
     // run settings
-    string case_name = "";
-    bit    skip_reset = 1'b0;
-    int    tck_lead = 0;
+    string  case_name = "";
+    bit     skip_reset = 1'b0;
+    int     tck_lead = 0;
+    int     notes_lead = 2;
+    integer seed = 1056;
+    integer random_state;
+    string  stale = "10";
 
     initial begin
         void'($value$plusargs("case=%s", case_name));
         skip_reset = $test$plusargs("skip_reset");
-        void'($value$plusargs("tck_lead=%d", tck_lead));
+        if ($value$plusargs("tck_lead=%d", tck_lead))
+            notes_lead = tck_lead;
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("stale=%s", stale));
     end
+
+    // A part runs the cases named in +case, separated by commas, or every case without it
+    function automatic bit selected(input string name);
+        int first;
+        if (case_name == "")
+            return 1'b1;
+        first = 0;
+        for (int i = 0; i <= case_name.len(); i++)
+            if (i == case_name.len() || case_name[i] == ",") begin
+                if (case_name.substr(first, i - 1) == name)
+                    return 1'b1;
+                first = i + 1;
+            end
+        return 1'b0;
+    endfunction
 
     // Run clk and tap_tck only while enabled. Both stop low in scan test.
     bit clk_on = 1'b0;
@@ -245,33 +267,48 @@ module scan_exit_tb;
 
     // Load the state found at entry with mbist.done and the pass flags set, so that the rest of the
     // engine holds a reachable state. A flop found unknown gets a 0 bit from its chain, which keeps
-    // the shift activity and the run time low.
-    task automatic load_pattern(output bit loaded);
+    // the shift activity and the run time low. With random set, every other flop takes a random bit.
+    task automatic load_pattern(input bit random, output bit loaded);
         int unknown;
         int wrong;
         int index;
+        int ones;
+        int flops;
         reg wanted [0:CHAINS*(LONGEST+1)-1];
         foreach (load_bit[i])
             load_bit[i] = 1'b0;
         sample_state;
         unknown = 0;
+        ones = 0;
+        flops = 0;
         for (int chain = 0; chain < CHAINS; chain++)
             for (int position = 1; position <= chain_length[chain]; position++) begin
                 index = chain * (LONGEST + 1) + position;
+                flops++;
                 wanted[index] = flop_state[index];
                 if (flop_state[index] !== 1'b0 && flop_state[index] !== 1'b1) begin
                     wanted[index] = flop_inverted[index];
                     unknown++;
                 end
+                if (random) begin
+                    wanted[index] = $random(random_state);
+                    ones += wanted[index];
+                end
             end
         foreach (target[i])
             wanted[target[i]] = 1'b1;
+        if (random)
+            note($sformatf("random chain contents: %0d ones in %0d flops, then done and the pass flags set to 1",
+                           ones, flops));
         for (int chain = 0; chain < CHAINS; chain++)
             for (int position = 1; position <= chain_length[chain]; position++)
                 load_bit[chain * (LONGEST + 1) + LONGEST - position] =
                     wanted[chain * (LONGEST + 1) + position] ^ flop_inverted[chain * (LONGEST + 1) + position];
-        note($sformatf("shifting %0d chains of up to %0d flops, %0d flops unknown at entry", CHAINS, LONGEST,
-                       unknown));
+        if (random)
+            note($sformatf("shifting %0d chains of up to %0d flops", CHAINS, LONGEST));
+        else
+            note($sformatf("shifting %0d chains of up to %0d flops, %0d flops unknown at entry", CHAINS, LONGEST,
+                           unknown));
         scan_en = 1'b1;
         #(SCAN_PERIOD_NS);
         fork
@@ -300,6 +337,37 @@ module scan_exit_tb;
             flags[i] = flop_state[target[i]];
         synchronizer = ~dut.\tap.done_crossing.stage2_reg .QN;
     endtask
+
+    // Read the TAP's done and error synchronizer stages, first stage in bit 1
+    task automatic read_stages(output logic [1:0] done_stages, output logic [1:0] error_stages);
+        done_stages = ~{dut.\tap.done_crossing.stage1_reg .QN, dut.\tap.done_crossing.stage2_reg .QN};
+        error_stages = ~{dut.\tap.error_crossing.stage1_reg .QN, dut.\tap.error_crossing.stage2_reg .QN};
+    endtask
+
+    // Force the D pins of both first stages, or release them
+    task force_stage_inputs(input logic value);
+        if (value) begin
+            force dut.\tap.done_crossing.stage1_reg .D = 1'b1;
+            force dut.\tap.error_crossing.stage1_reg .D = 1'b1;
+        end else begin
+            force dut.\tap.done_crossing.stage1_reg .D = 1'b0;
+            force dut.\tap.error_crossing.stage1_reg .D = 1'b0;
+        end
+    endtask
+
+    task release_stage_inputs();
+        release dut.\tap.done_crossing.stage1_reg .D;
+        release dut.\tap.error_crossing.stage1_reg .D;
+    endtask
+
+    // The core is held in reset while the last two reset synchronizer stages are both high
+    function automatic logic core_reset();
+        return ~dut.\reset_sync.stage2_reg .QN & ~dut.\reset_sync.stage3_reg .QN;
+    endfunction
+
+    task automatic load_random(output bit loaded);
+        load_pattern(1'b1, loaded);
+    endtask
 `else
     // No chains in the RTL: run the core on a few shift periods, then deposit done and the pass flags
     task automatic load_pattern(output bit loaded);
@@ -323,6 +391,77 @@ module scan_exit_tb;
     task automatic read_flags(output logic [11:0] flags, output logic synchronizer);
         flags = {dut.mbist.pass, dut.mbist.done};
         synchronizer = dut.tap.done_crossing.stage2;
+    endtask
+
+    // Read the TAP's done and error synchronizer stages, first stage in bit 1
+    task automatic read_stages(output logic [1:0] done_stages, output logic [1:0] error_stages);
+        done_stages = {dut.tap.done_crossing.stage1, dut.tap.done_crossing.stage2};
+        error_stages = {dut.tap.error_crossing.stage1, dut.tap.error_crossing.stage2};
+    endtask
+
+    // Force the inputs of both synchronizers, or release them
+    task force_stage_inputs(input logic value);
+        if (value) begin
+            force dut.tap.done_crossing.d = 1'b1;
+            force dut.tap.error_crossing.d = 1'b1;
+        end else begin
+            force dut.tap.done_crossing.d = 1'b0;
+            force dut.tap.error_crossing.d = 1'b0;
+        end
+    endtask
+
+    task release_stage_inputs();
+        release dut.tap.done_crossing.d;
+        release dut.tap.error_crossing.d;
+    endtask
+
+    function automatic logic core_reset();
+        return dut.reset_sync.stage2 & dut.reset_sync.stage3;
+    endfunction
+
+    // Put random bits into every MBIST register and collar, done and the pass flags at 1
+    `define SCRAMBLE(register) register = {$random(random_state), $random(random_state), $random(random_state), $random(random_state)};
+    `define SCRAMBLE_COLLAR(collar) \
+        `SCRAMBLE(collar.bist_select) `SCRAMBLE(collar.background) `SCRAMBLE(collar.background_delay) \
+        `SCRAMBLE(collar.background_check) `SCRAMBLE(collar.word) `SCRAMBLE(collar.fail)
+
+    task automatic load_random(output bit loaded);
+        load_pattern(loaded);
+        note("the RTL has no scan chains, so random bits go into every MBIST register and collar instead");
+        `SCRAMBLE(dut.mbist.start_sync.stage1)
+        `SCRAMBLE(dut.mbist.start_sync.stage2)
+        `SCRAMBLE(dut.mbist.settle)
+        `SCRAMBLE(dut.mbist.armed)
+        `SCRAMBLE(dut.mbist.state)
+        `SCRAMBLE(dut.mbist.wait_count)
+        `SCRAMBLE(dut.mbist.element)
+        `SCRAMBLE(dut.mbist.address)
+        `SCRAMBLE(dut.mbist.second)
+        `SCRAMBLE(dut.mbist.op_ce)
+        `SCRAMBLE(dut.mbist.op_we)
+        `SCRAMBLE(dut.mbist.op_addr)
+        `SCRAMBLE(dut.mbist.op_list)
+        `SCRAMBLE(dut.mbist.clear)
+        `SCRAMBLE(dut.mbist.background_flip)
+        `SCRAMBLE(dut.mbist.hold)
+        `SCRAMBLE(dut.mbist.check_bank)
+        `SCRAMBLE(dut.mbist.check_list)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[0].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[1].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[2].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[3].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[4].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[5].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[6].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[7].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.bank[8].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.list[0].collar)
+        `SCRAMBLE_COLLAR(dut.mbist.list[1].collar)
+        dut.mbist.done = 1'b1;
+        dut.mbist.pass = 11'h7FF;
+        note($sformatf("MBIST state %0d, element %0d, address %0d, wait %0d, armed %b, collar fails %b",
+                       dut.mbist.state, dut.mbist.element, dut.mbist.address, dut.mbist.wait_count,
+                       dut.mbist.armed, dut.mbist.fail));
     endtask
 `endif
 
@@ -351,7 +490,11 @@ module scan_exit_tb;
         scan_mode = 1'b1;
         #(SCAN_PERIOD_NS);
         note("scan test: scan_mode high, tap_trst_n low, rst_n high, clk and tap_tck stopped");
+`ifdef NETLIST
+        load_pattern(1'b0, loaded);
+`else
         load_pattern(loaded);
+`endif
         capture();
         read_flags(flags, synchronizer);
         ready = loaded && flags === 12'hFFF;
@@ -395,6 +538,130 @@ module scan_exit_tb;
         note($sformatf("MBIST_STATUS reads %s", status_text(status)));
     endtask
 
+    // Power up in mission mode with tap_tck stopped throughout. The TAP's synchronizers have no reset,
+    // so they are given the stages of a tap_tck that stopped one edge after done rose (+stale, first
+    // stage first): two tap_tck pulses at their forced inputs, with tap_trst_n low and clk stopped.
+    task automatic power_up_stale(output bit ready);
+        logic [1:0] wanted;
+        logic [1:0] done_stages;
+        logic [1:0] error_stages;
+        scan_mode = 1'b0;
+        scan_en = 1'b0;
+        rst_n = 1'b0;
+        tap_trst_n = 1'b0;
+        tap_tms = 1'b1;
+        note("power-up: rst_n and tap_trst_n low, clk running, tap_tck stopped");
+        clk_on = 1'b1;
+        #(TCK_PERIOD_NS * 4);
+        stop_clocks();
+
+        if (stale != "00" && stale != "01" && stale != "10" && stale != "11") begin
+            note($sformatf("+stale=%s is not two bits", stale));
+            ready = 1'b0;
+            return;
+        end
+        wanted = {stale.substr(0, 0) == "1", stale.substr(1, 1) == "1"};
+        for (int pulse = 0; pulse < 2; pulse++) begin
+            force_stage_inputs(wanted[pulse]);
+            #(TCK_PERIOD_NS / 2.0);
+            tap_tck = 1'b1;
+            #(TCK_PERIOD_NS / 2.0);
+            tap_tck = 1'b0;
+        end
+        release_stage_inputs();
+        #(TCK_PERIOD_NS / 2.0);
+        read_stages(done_stages, error_stages);
+        ready = done_stages === wanted && error_stages === wanted;
+        note($sformatf("TAP synchronizer stages left at done %b, error %b (+stale=%s), tap_tck stopped from here",
+                       done_stages, error_stages, stale));
+    endtask
+
+    // Enter scan test from that power-up and capture, with random chain contents or with none loaded
+    task automatic scan_test_stale(input bit random, output bit ready);
+        bit          loaded;
+        logic [11:0] flags;
+        logic        synchronizer;
+        power_up_stale(ready);
+        rst_n = 1'b1;
+        scan_mode = 1'b1;
+        #(SCAN_PERIOD_NS);
+        note("scan test: scan_mode high, tap_trst_n low, rst_n high, clk and tap_tck stopped");
+        loaded = 1'b1;
+        if (random) begin
+            note($sformatf("random seed %0d (+seed)", seed));
+            random_state = seed;
+            load_random(loaded);
+        end
+        capture();
+        read_flags(flags, synchronizer);
+        ready &= loaded;
+        note($sformatf("after the capture mbist.done and the pass flags are %b", flags));
+    endtask
+
+    // Count the clk edges after the fall of scan_mode at which the core is out of reset while rst_n is
+    // low, and the edges with m_axis_tvalid high, up to the TAP release
+    bit watch = 1'b0;
+    int free_edges = 0;
+    int valid_edges = 0;
+
+    always @(posedge clk)
+        if (watch) begin
+            if (!rst_n && core_reset() !== 1'b1)
+                free_edges++;
+            if (m_axis_tvalid !== 1'b0)
+                valid_edges++;
+        end
+
+    // Leave scan test as the integration notes give it, steps 1 to 4
+    task automatic leave_scan_notes(input int lead, output logic [11:0] flags, output logic [12:0] status);
+        logic       synchronizer;
+        logic [1:0] done_stages;
+        logic [1:0] error_stages;
+
+        // step 1: rst_n low with the scan clocks stopped
+        if (skip_reset)
+            note("core reset left out (+skip_reset)");
+        else
+            rst_n = 1'b0;
+        #(SCAN_PERIOD_NS);
+
+        // step 2: scan_mode and scan_en low, clk started
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        free_edges = 0;
+        valid_edges = 0;
+        watch = 1'b1;
+        clk_on = 1'b1;
+        note($sformatf("step 1 and 2: rst_n %b, then scan_mode low and clk started", rst_n));
+
+        // step 3: rst_n low for the minimum number of clk cycles after the fall, then released
+        repeat (RESET_MIN_CYCLES) @(posedge clk);
+        #(CLK_PERIOD_NS * 0.3);
+        rst_n = 1'b1;
+        repeat (8) @(posedge clk);
+        read_flags(flags, synchronizer);
+        note($sformatf("step 3: rst_n released after %0d clk cycles, core out of reset at %0d clk edges with rst_n low, mbist.done and the pass flags %b",
+                       RESET_MIN_CYCLES, free_edges, flags));
+
+        // step 4: tap_tck with tap_trst_n low, then the release with tap_tms high
+        if (lead > 0) begin
+            tck_on = 1'b1;
+            repeat (lead) @(posedge tap_tck);
+            #(TCK_PERIOD_NS / 4.0);
+        end
+        read_stages(done_stages, error_stages);
+        note($sformatf("step 4: %0d tap_tck cycles with tap_trst_n low, stages done %b, error %b", lead,
+                       done_stages, error_stages));
+        tap_trst_n = 1'b1;
+        tck_on = 1'b1;
+        note("tap_trst_n released");
+        tap_to_idle();
+        read_status(status);
+        watch = 1'b0;
+        note($sformatf("MBIST_STATUS reads %s, m_axis_tvalid high at %0d clk edges since scan_mode fell",
+                       status_text(status), valid_edges));
+    endtask
+
     // the cases
     initial begin : run
         logic [11:0] flags;
@@ -411,7 +678,7 @@ module scan_exit_tb;
 `endif
 
         // case sequence
-        if (case_name == "" || case_name == "sequence") begin
+        if (selected("sequence")) begin
             scan_test(ready);
             if (skip_reset)
                 note("sequence: core reset left out (+skip_reset)");
@@ -422,7 +689,7 @@ module scan_exit_tb;
         end
 
         // case no core reset
-        if (case_name == "" || case_name == "no_reset") begin
+        if (selected("no_reset")) begin
             scan_test(ready);
             leave_scan(1'b0, flags, status);
             if (ready && status[11:0] === FALSE_PASS)
@@ -431,6 +698,36 @@ module scan_exit_tb;
             else
                 outcome(1'b0, $sformatf("no core reset: hazard not shown, MBIST_STATUS %s, expected done and every pass flag",
                                         status_text(status)));
+        end
+
+        // case stale synchronizer stages, the exit of the integration notes
+        if (selected("stale")) begin
+            scan_test_stale(1'b0, ready);
+            leave_scan_notes(notes_lead, flags, status);
+            outcome(ready && flags === 12'd0 && status === RESET_STATUS,
+                    $sformatf("stale: stages %s, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 and the reset value %h",
+                              stale, notes_lead, flags, status_text(status), RESET_STATUS));
+        end
+
+        // case stale stages without the tap_tck cycles
+        if (selected("no_lead")) begin
+            scan_test_stale(1'b0, ready);
+            leave_scan_notes(0, flags, status);
+            if (ready && status === 13'h0001)
+                outcome(1'b1, $sformatf("no tap_tck lead: HAZARD shown, stages %s, MBIST_STATUS %s instead of the reset value",
+                                        stale, status_text(status)));
+            else
+                outcome(1'b0, $sformatf("no tap_tck lead: hazard not shown, stages %s, MBIST_STATUS %s, expected done alone",
+                                        stale, status_text(status)));
+        end
+
+        // case random chain contents with done and the pass flags at 1
+        if (selected("random")) begin
+            scan_test_stale(1'b1, ready);
+            leave_scan_notes(notes_lead, flags, status);
+            outcome(ready && flags === 12'd0 && status === RESET_STATUS,
+                    $sformatf("random: seed %0d, stages %s, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 and the reset value %h",
+                              seed, stale, notes_lead, flags, status_text(status), RESET_STATUS));
         end
 
         if (cases == 0)
