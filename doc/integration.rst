@@ -421,8 +421,14 @@ them as such:
 
 To leave scan test:
 
-1. With the scan clocks stopped, drive ``rst_n`` low. While ``scan_mode`` is
-   high it resets the core directly.
+1. Hold ``scan_en`` low, drive ``rst_n`` low, and pulse the four scan clocks
+   together three times as in a capture. While ``scan_mode`` is high
+   ``rst_n`` resets the core directly at each pulse, and the pulses fill the
+   reset synchronizer, which the scan clocks also drive in scan test. A low
+   ``rst_n`` with the clocks stopped resets nothing, and the synchronizer
+   then still holds the last pattern's ``rst_n``, so the core would run for
+   up to three ``clk`` cycles from the last capture after ``scan_mode``
+   falls.
 2. Lower ``scan_mode`` and ``scan_en``, keep ``rst_n`` low, and start ``clk``.
 3. Keep ``rst_n`` low for at least 4 ``clk`` cycles after ``scan_mode`` has
    fallen, so that the reset synchronizer, which no chain reaches, fills with
@@ -436,7 +442,9 @@ released before the core reset would copy them and report a pass without a
 run. With ``rst_n`` high when ``scan_mode`` falls, the core runs for a few
 cycles from the state of the last capture. ``make scan-exit`` simulates this
 sequence, and the case without the core reset, on the RTL and on the final
-netlist.
+netlist. It also starts the sequence with ``tap_tck`` stopped since power-up
+and a stale 1 in the first stage of the TAP's done synchronizer, and, on the
+netlist, from random bits in every chain.
 
 
 TAP and MBIST

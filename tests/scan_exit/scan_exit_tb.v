@@ -72,6 +72,7 @@ module scan_exit_tb;
     integer seed = 1056;
     integer random_state;
     string  stale = "10";
+    int     reset_pulses = 3;
 
     initial begin
         void'($value$plusargs("case=%s", case_name));
@@ -80,6 +81,7 @@ module scan_exit_tb;
             notes_lead = tck_lead;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("stale=%s", stale));
+        void'($value$plusargs("reset_pulses=%d", reset_pulses));
     end
 
     // A part runs the cases named in +case, separated by commas, or every case without it
@@ -618,12 +620,13 @@ module scan_exit_tb;
         logic [1:0] done_stages;
         logic [1:0] error_stages;
 
-        // step 1: rst_n low with the scan clocks stopped
+        // step 1: rst_n low, then the scan clocks pulsed together with scan_en low
         if (skip_reset)
             note("core reset left out (+skip_reset)");
         else
             rst_n = 1'b0;
         #(SCAN_PERIOD_NS);
+        repeat (reset_pulses) capture();
 
         // step 2: scan_mode and scan_en low, clk started
         scan_en = 1'b0;
@@ -632,7 +635,8 @@ module scan_exit_tb;
         valid_edges = 0;
         watch = 1'b1;
         clk_on = 1'b1;
-        note($sformatf("step 1 and 2: rst_n %b, then scan_mode low and clk started", rst_n));
+        note($sformatf("step 1 and 2: rst_n %b for %0d scan clock pulses, then scan_mode low and clk started", rst_n,
+                       reset_pulses));
 
         // step 3: rst_n low for the minimum number of clk cycles after the fall, then released
         repeat (RESET_MIN_CYCLES) @(posedge clk);
@@ -704,9 +708,9 @@ module scan_exit_tb;
         if (selected("stale")) begin
             scan_test_stale(1'b0, ready);
             leave_scan_notes(notes_lead, flags, status);
-            outcome(ready && flags === 12'd0 && status === RESET_STATUS,
-                    $sformatf("stale: stages %s, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 and the reset value %h",
-                              stale, notes_lead, flags, status_text(status), RESET_STATUS));
+            outcome(ready && free_edges == 0 && flags === 12'd0 && status === RESET_STATUS,
+                    $sformatf("stale: stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
+                              stale, reset_pulses, free_edges, notes_lead, flags, status_text(status), RESET_STATUS));
         end
 
         // case stale stages without the tap_tck cycles
@@ -725,9 +729,9 @@ module scan_exit_tb;
         if (selected("random")) begin
             scan_test_stale(1'b1, ready);
             leave_scan_notes(notes_lead, flags, status);
-            outcome(ready && flags === 12'd0 && status === RESET_STATUS,
-                    $sformatf("random: seed %0d, stages %s, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 and the reset value %h",
-                              seed, stale, notes_lead, flags, status_text(status), RESET_STATUS));
+            outcome(ready && free_edges == 0 && flags === 12'd0 && status === RESET_STATUS,
+                    $sformatf("random: seed %0d, stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
+                              seed, stale, reset_pulses, free_edges, notes_lead, flags, status_text(status), RESET_STATUS));
         end
 
         if (cases == 0)
