@@ -3,7 +3,7 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-    echo "usage: tests/scan_exit/run.sh rtl|RTL_DIR|NETLIST OUT_DIR [DESCRIPTION] [+skip_reset] [+tck_lead=N] [+stale=BB] [+seed=N]"
+    echo "usage: tests/scan_exit/run.sh rtl|RTL_DIR|NETLIST OUT_DIR [DESCRIPTION] [+skip_reset] [+tck_lead=N] [+stale=BB] [+seed=N] [+reset_pulses=N]"
     exit 2
 fi
 design=$1
@@ -61,13 +61,20 @@ echo "compiled in $(( $(date +%s) - start )) s"
 
 # Run the parts side by side, leaving out the macro models' notes on an unknown ce_in before the
 # reset arrives. A part that times out gives no verdict line and so fails. The stale part runs its
-# two short cases one after the other, to keep to four processes.
-parts=(sequence no_reset stale random)
+# two short cases one after the other, to keep to four processes. SCAN_EXIT_PARTS can name fewer parts.
+read -r -a parts <<< "${SCAN_EXIT_PARTS:-sequence no_reset stale random}"
 declare -A part_cases=([sequence]=sequence [no_reset]=no_reset [stale]=stale,no_lead [random]=random)
 for part in "${parts[@]}"; do
+    [ -n "${part_cases[$part]:-}" ] || fail "no part $part"
+done
+for part in "${parts[@]}"; do
     echo "part $part"
-    timeout 1800 stdbuf -oL vvp -n "$out/scan_exit.vvp" "+case=${part_cases[$part]}" "${options[@]}" "$@" 2>&1 \
-        | { grep --line-buffered -v "unknown ce_in" || true; } | tee "$out/$part.log" | sed -u "s/^/[$part] /" &
+    (
+        part_start=$(date +%s)
+        timeout 1800 stdbuf -oL vvp -n "$out/scan_exit.vvp" "+case=${part_cases[$part]}" "${options[@]}" "$@" 2>&1 \
+            | { grep --line-buffered -v "unknown ce_in" || true; } | tee "$out/$part.log" | sed -u "s/^/[$part] /"
+        echo "part $part took $(( $(date +%s) - part_start )) s"
+    ) &
 done
 wait
 
