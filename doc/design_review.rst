@@ -546,22 +546,41 @@ whose run has not been made is marked planned.
      - minor
      - No false pass can come of it after the core reset, since the pass
        flags are then 0, and a run clears the TAP's copies at its start. The
-       integration notes' exit now runs ``tap_tck`` for two cycles with
+       integration notes' exit runs ``tap_tck`` for two cycles with
        ``tap_trst_n`` still low, which fills both stages with the cleared
-       flags. The simulation starts from a mission-mode power-up with
-       ``tap_tck`` running and so does not show the stale stage.
-     - none
-     - open: the step is reasoned, not simulated
+       flags. In simulation one cycle already hides the rise
+       (``+tck_lead=1``), because ``tap.done_prev`` leaves reset at 1.
+     - ``make scan-exit``, stale part: ``tap_tck`` stopped from power-up
+       with the done and error stages at 1 and 0, set by two ``tap_tck``
+       pulses at their forced inputs before the test, then the notes' exit.
+       MBIST_STATUS reads its reset value ``0000``, and ``0001`` (done
+       alone) without the two cycles, which shows the hazard. ``make
+       scan-exit-bad`` fails the first case with ``+tck_lead=0`` and the
+       second with ``+stale=00``.
+     - covered: RTL in CI (stale part 4 s); pre-layout netlist of run
+       spares-1 (71 s); final layout planned
    * - V10
      - The exit simulation sets only done and the pass flags; a capture
        leaves every chain flop arbitrary, and macro contents survive the
        exit, so MBIST's cleared macros no longer hold after scan test.
      - minor
-     - The netlist case loads a real pattern through all 16 chains, with
-       the 12 flags at 1 and the other flops at 0. A start from random
-       chain contents, and a tile after the exit, are not simulated.
-     - ``make scan-exit`` on the final netlist
-     - open: random chain contents not simulated
+     - The random part loads random bits with seed 1056 into all 16,889
+       chain flops of the netlist (8,457 ones), with the 12 flags at 1,
+       captures and takes the notes' exit with the stale stages of case V9.
+       The RTL has no chains, so there the MBIST registers and collars take
+       the random bits. The part found that a low ``rst_n`` with the scan
+       clocks stopped resets nothing, and the core ran 3 ``clk`` edges from
+       the capture after ``scan_mode`` fell (2 in the stale part). The
+       notes' step 1 now pulses the scan clocks three times with ``rst_n``
+       low, and no edge then runs out of reset. The flags and MBIST_STATUS
+       read their reset values.
+     - ``make scan-exit``, random part; ``make scan-exit-bad`` fails it
+       without the core reset, without the ``tap_tck`` cycles and without
+       the reset pulses (3 edges out of reset)
+     - covered: RTL in CI; pre-layout netlist of run spares-1 (449 s, no
+       flop off the pattern after the load); final layout planned; open:
+       one seed only, and the macro contents and a tile after the exit are
+       not simulated
    * - V11
      - Giving recovered cells their size back loads their drivers more and
        speeds their paths, which can cost setup or hold elsewhere.
