@@ -535,8 +535,12 @@ whose run has not been made is marked planned.
      - serious
      - The integration notes now drive ``rst_n`` low while ``scan_mode`` is
        still high and keep it low for at least 4 ``clk`` cycles after the
-       fall, with ``clk`` running, before ``tap_trst_n`` is released.
-     - ``make scan-exit``, whose sequence case follows that order
+       fall, with ``clk`` running, before ``tap_trst_n`` is released. Case
+       V10 later found that the low ``rst_n`` needs scan-clock pulses before
+       the fall, and step 1 of the notes now gives them.
+     - ``make scan-exit``: the sequence part follows the order above without
+       the pulses and the ``tap_tck`` cycles; the stale and random parts
+       follow every step of the notes
      - covered: RTL in CI; final netlist planned: clean-5
    * - V9
      - The TAP's done and error synchronizers have no reset. With

@@ -231,7 +231,7 @@ and `signoff run --early` on that database.
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
 | `make check-spares` | spare cells by type and region, their ties and open outputs, and the worst distance from a cell to a spare of each type | scripts/check_spares.tcl, scripts/break_spares.tcl |
-| `make scan-exit` | the exit from scan test on the RTL and the final netlist, with the case without the core reset | tests/scan_exit/ |
+| `make scan-exit` | the exit from scan test on the RTL and the final netlist, with the case without the core reset, stale TAP synchronizer stages and random chain contents | tests/scan_exit/ |
 | `make scan-x` | the scan X check on the final netlist: no chain flop unknown after loads of zeros, ones and random bits | tests/scan/ |
 | `make signoff` | the whole flow, the sign-off command with `--record`, and the own scripts: scan-chain description, shift simulation, reset, clock, SLVT, chain, IR and shift-exception checks, the MBIST and scan-exit simulations, the scan X check with its bad case, the spare check with its bad case, and the views; 4 h 03 min for release 1.1 on 15 cores with THREADS=14 in clean-3 (shared), 3 h 42 min in clean-2, 2 h 45 min in clean-1 | |
 
@@ -302,13 +302,11 @@ Open:
   run exist yet. The route stage's capture-mode buffers and the last global route with the clock
   rule ran in spares-1 only up to detailed routing, and the spare cells have not yet been through
   detailed routing, the ECO or sign-off.
-- Review case V9: the TAP's done and error synchronizers have no reset, so with `tap_tck` stopped
-  through scan test a stale first stage can make MBIST_STATUS read done with cleared pass flags
-  after the exit, in place of its reset value. No false pass follows. The integration notes' exit
-  now runs `tap_tck` for two cycles before `tap_trst_n` is released; that step is reasoned, and the
-  exit simulation neither starts from a stale stage nor runs that step.
-- Review case V10: the exit simulation loads the MBIST flags through the chains with every other
-  chain flop at 0; a start from random chain contents and a tile after the exit are not simulated.
+- Review cases V9 and V10 are simulated on the RTL and on run spares-1's pre-layout netlist only:
+  the exit from stale TAP synchronizer stages and from random chain contents (one seed). The macro
+  contents and a tile after the exit are not simulated. The random part found that a low `rst_n`
+  with the scan clocks stopped resets nothing, and step 1 of the integration notes' exit now pulses
+  the scan clocks three times.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
   test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
 - The extra bench of the read hold catches the mutant that keeps `read_hold` low, but extra
