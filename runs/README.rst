@@ -7,8 +7,8 @@ of the slow and fast corners. Areas are standard-cell areas without the
 macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
-Its ``nlm`` rows are written by ``signoff run signoff/nlm.toml --record`` (run
-signoff-10 of ``make signoff`` in run clean-3b, release 1.1), its
+Its ``nlm`` rows are written by ``signoff run signoff/nlm.toml --record`` (the
+sign-off run of ``make signoff`` in run clean-5, release 1.3), its
 ``nlm_x_bounding`` rows by ``signoff run signoff/nlm_x_bounding.toml --record``
 (run x-bounding-2, release 1.2), and neither is edited.
 
