@@ -522,25 +522,25 @@ assigns the flops to four groups as vertical stripes of equal flop count from
 west to east, inserts four test clock multiplexers at the southwest clock
 entry (``scan_mode`` selects ``scan_clkN`` for group N), clones clock gates so
 that none feeds two groups, and stitches four chains per group by location,
-balanced to one flop. Chains never cross groups. The TAP-domain flops and the
-reset synchronizer stages stay out of the chains, and the scan-chain
-description lists them with the reason.
+balanced to one flop. Chains never cross groups. The TAP-domain flops, the
+reset synchronizer stages and the spare flops stay out of the chains, and the
+scan-chain description lists them with the reason.
 
-.. list-table:: Scan as inserted (stage ``dft``)
+.. list-table:: Scan as inserted (stage ``dft`` of run clean-5)
    :header-rows: 1
 
    * - Item
      - Count
    * - scan flops
-     - 16,896, four groups of 4,224
+     - 16,889, groups of 4,223, 4,222, 4,222 and 4,222
    * - chains
-     - 16 of 1,056 flops
+     - 16 of 1,055 or 1,056 flops
    * - test clock multiplexers
      - 4 SLVT ``AO22x2`` at the clock entry
    * - clock gates
-     - 77 from synthesis, 50 cloned per scan group
+     - 77 from synthesis, 52 cloned per scan group
    * - registers outside the chains
-     - 79 (76 on ``tap_tck``, 3 reset synchronizer stages)
+     - 270 (76 on ``tap_tck``, 3 reset synchronizer stages, 191 spare flops)
 
 Every clock gate is ``nlm_clock_gate``, a wrapper around
 ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``.
@@ -557,11 +557,11 @@ together as related clocks, and carry a source latency of -25 ps early and
 flow's repair SDC leaves ``scan_en`` free, so that hold is repaired on shift
 paths behind clock gates as well.
 
-``scan_en`` reaches its 16,970 loads through a buffer tree that the placement
+``scan_en`` reaches its 16,971 loads through a buffer tree that the placement
 stage builds once the cells are placed (``flow/fanout_tree.tcl``). Each leaf
 is a ``BUFx4f`` at the middle of up to 48 loads, and each level above it a
-``BUFx12f`` at the middle of up to 10 buffers, 394 buffers in all.
-``tap_trst_n`` gets the same tree for its 72 loads. The clock-tree stage
+``BUFx12f`` at the middle of up to 10 buffers, 394 buffers in all in run
+clean-5. ``tap_trst_n`` gets the same tree for its 73 loads. The clock-tree stage
 copies clock gates whose registers span several subtaps, and each copy's
 ``SE`` pin would hang on the leaf of the original gate, so that stage builds
 the ``scan_en`` tree again below the port's input buffer with the copies among
@@ -720,11 +720,13 @@ height, which the macro row fills. The rounding adds 310 um2 (0.6%) of core,
 
 After the macros are placed, the stage inserts 7,720 taps and end cells
 (225.1 um2), and the starting utilization is (26,377.0 + 225.1) / 50,356.1 =
-52.83%, as ``make check-start-chains`` measured in run clean-1. Placement, its
-repair and the clock tree raise the utilization to 57.6% on the final layout
-of release 1.1 (run clean-3b, 16,168 um2 of cells without fill; release 1.0,
-run clean-1: 63.6% and 19,212 um2). The first plan, with about
-7,000 um2 of cells, had foreseen a core of about 221 by 170 um.
+52.83%, as ``make check-start-chains`` measured in run clean-1. Release 1.3's
+RTL, with the read-data gates, starts at 53.15% (13,724.6 um2 of cells, run
+clean-5). Placement, its repair and the clock tree raise the utilization to
+58.3% on the final layout of release 1.3 (run clean-5, 16,528.3 um2 of cells
+without fill, the spare cells included; release 1.2, run x-bounding-2: 57.8%
+and 16,281.4 um2). The first plan, with about 7,000 um2 of cells, had foreseen
+a core of about 221 by 170 um.
 
 Macro row and channels
 ----------------------
@@ -777,7 +779,7 @@ each rail crosses them. Their own grid adds M5 straps every 1.08 um over the
 macro, joined to its M4 supply pins, and M6 straps every 1.08 um, joined to
 the core's M7 straps. With the single M6 strap of release 1.0, L1 had the
 worst functional drop of the die (2.39% on VDD, run clean-1); with the M6
-straps it reads 1.94% there (run clean-3b). The IR script
+straps it reads 1.94% there (run clean-5, release 1.3). The IR script
 reports the worst drop in each corner of the die.
 
 
@@ -1138,11 +1140,13 @@ then puts a ``BUFx2`` in front of each D pin that the repair left under
 10 ps where mission setup has 45 ps for it. Its margin at the end of the
 stage is 0 ps, not 10 ps, for this reason. The repair judges the new buffers
 at their unlegalized places, and legalization and the last global route then
-lengthen or shorten wires throughout the repaired paths. In run spares-1 the
-repair reached 10 ps with no pin left for a D-pin buffer, and the stage ended
-at +2.7 ps at FF (release 1.1, clean-3: +4.6 ps). Capture-mode hold is
-judged again on the extracted layout, where the ECO repairs it to 10 ps and
-the touch-up to 12 ps.
+lengthen or shorten wires throughout the repaired paths. In run clean-5
+(release 1.3), as in run spares-1, the repair reached 10 ps with no pin left
+for a D-pin buffer. Capture-mode hold at FF read +2.7 ps after legalization
+and the last global route (release 1.1, clean-3: +4.6 ps), and the stage's
+summary read +1.5 ps after detailed routing. Capture-mode hold is judged again
+on the extracted layout, where the ECO repairs it to 10 ps and the touch-up to
+12 ps.
 
 Figures from the runs
 =====================
@@ -1192,28 +1196,28 @@ of the same name, and its figures come from the stage summary.
      - run place-2
    * - instances after the clock tree
      -
-     - 106,055 (release 1.0: 137,172)
-     - stage ``cts`` of run clean-3 (release 1.0: clean-1)
+     - 109,744 (release 1.2: 106,055)
+     - stage ``cts`` of run clean-5 (release 1.2: clean-3)
    * - cells on the final layout, without fill
      - 150,000 at most
-     - 114,110, cell area 16,168 um2, utilization 57.6% (release 1.0: 141,687, 19,212 um2, 63.6%)
-     - stage ``final`` of run clean-3b (release 1.0: clean-1)
+     - 118,523 with the 2,292 spare cells, cell area 16,528.3 um2, utilization 58.3%; sign-off, without the 7,720 taps and end cells: 110,803 and 16,303 um2 (release 1.2: 115,395, 16,281.4 um2, 57.8%)
+     - run clean-5, stage ``final`` and its sign-off run (release 1.2: x-bounding-2)
    * - insertion delay and skew, ``clk``, slow corner
      - 373 ps, 75 ps (limits 350 ps, 80 ps)
-     - 330.3 ps, 50.1 ps with the 5% derate, on the final layout (release 1.0: 333.9 ps, 52.9 ps)
-     - run clean-3b, ``make check-clock-tree``
+     - 349.1 ps, 66.5 ps with the 5% derate, on the final layout (release 1.2: 330.3 ps, 49.8 ps)
+     - run clean-5, ``make check-clock-tree`` (release 1.2: x-bounding-2)
    * - worst setup and hold slack per mode and corner on the final layout
      - 0 ps or more
-     - setup +21.8 ps (func and mbist, SS), hold +9.7 ps (capture, FF) and +11.4 ps (other modes, FF); release 1.0: +10.3 ps and +8.6 ps
-     - run clean-3b, sign-off run signoff-10 (release 1.0: clean-1, signoff-7)
+     - setup +14.1 ps (func and mbist, SS), hold +5.7 ps (capture, FF) and +11.6 ps (other modes, FF); release 1.2: +21.7 ps, +8.9 ps and +12.0 ps
+     - run clean-5, its sign-off run (release 1.2: x-bounding-2)
    * - SLVT share of instances
      - at most 28%
-     - 1.88% (release 1.0: 1.50%), the clock path
-     - run clean-3b, ``make check-slvt`` on the final netlist
+     - 1.73% (release 1.2: 1.86%), the clock path
+     - run clean-5, ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
      - at most 2.4% and 3%
-     - 1.94% at 71.91 mW, 0.82% in shift (release 1.0: 2.39% at 75.49 mW, 1.02%)
-     - run clean-3b, sign-off run signoff-10, ``make check-ir-shift``
+     - 1.94% at 71.81 mW, 0.83% in shift (release 1.2: 1.94% at 71.94 mW, 0.84%)
+     - run clean-5, its sign-off run, ``make check-ir-shift`` (release 1.2: x-bounding-2)
    * - cycles a target on the sustained workload
      - 38.35
      - 38.087
