@@ -942,7 +942,7 @@ latency.
    * - root delay
      - ``BUFx16f``
      - at the root, only where the groups' means still differ by over 10 ps
-     - normally none
+     - none, or one (group 0 in run clean-5)
    * - root
      - ``BUFx24``
      - middle of the stripe's registers
@@ -1065,10 +1065,11 @@ The lines add to 373 ps, which is 23 ps over the specification's 350 ps, so
 the budget alone does not show that the limit is met. The specification of
 release 1.0 counted the trunk at double width (100 ps) and gave a total of
 310 ps, although its lines added to 335 ps. The limit is met on the extracted
-layout, which is the judge. Run clean-3b (release 1.1) measured 330.3 ps there, 20 ps under
-the limit, and run clean-1 333.9 ps (see Measured figures). In run route-6 the extracted trunks came
-out about 40 ps faster than their global-route estimate, which is about the
-amount by which the budget exceeds the measured figure.
+layout, which is the judge. Run clean-5 (release 1.3) measured 349.1 ps there,
+0.9 ps under the limit, and release 1.2 330.3 ps (see Measured figures). In
+run route-6 the extracted trunks came out about 40 ps faster than their
+global-route estimate. The budget has no root delay buffer, and clean-5's
+latest sink lies behind one.
 
 Skew is the spread of the late-derated arrivals over all sinks of a clock,
 which is what the clock check measures. It comes from the leaves' different
@@ -1088,14 +1089,26 @@ Measured figures
 and of each scan group at SS and FF, with the derates and without them, on the
 clock-tree stage's database (``make check-clock-tree-cts``), on the global
 routes (``make check-clock-tree-global``) and on the extracted final layout.
-On the final layout of run clean-3b (release 1.1), ``clk`` has 330.3 ps of
-insertion delay and 50.1 ps of skew at SS with the derate, and the scan groups
-314.2 to 327.7 ps and 36.6 to 47.1 ps, against the budget's 373 ps and 75 ps
-(release 1.0, run clean-1: 333.9 ps and 52.9 ps, groups 314.5 to 331.2 ps and
-36.1 to 45.0 ps). In run route-6 the stage's wire estimate read 359.2 ps and
-the global routes 374.3 ps, both counting default-width wires at the kit's
-per-unit-length figures, the stage on M5 and the global routes on the layers
-that the router chose, so the judge is the extracted layout.
+On the final layout of run clean-5 (release 1.3), ``clk`` has 349.1 ps of
+insertion delay and 66.5 ps of skew at SS with the derate, and the scan groups
+311.3 to 346.4 ps and 31.3 to 42.6 ps, against the budget's 373 ps and 75 ps
+(release 1.2, run x-bounding-2 on release 1.1's tree: 330.3 ps and 49.8 ps,
+groups 314.5 to 327.8 ps and 36.5 to 46.9 ps). In run route-6 the stage's
+wire estimate read 359.2 ps and the global routes 374.3 ps, both counting
+default-width wires at the kit's per-unit-length figures, the stage on M5 and
+the global routes on the layers that the router chose, so the judge is the
+extracted layout.
+
+The rise in clean-5 comes from a root delay buffer that the clock-tree stage
+added on its wire estimate. At that stage the groups' mean latencies read
+362.1, 366.2, 373.0 and 366.9 ps. Group 0 lay 10.9 ps under group 2, over the 10 ps threshold, so the
+stage put one root delay buffer of 15.1 ps (``clock_delay0_1``) between group
+0's last trunk buffer and its root. On the extracted layout group 0 is the
+latest group instead, with a mean of 328.3 ps at SS against 320.8, 306.2 and
+299.3 ps for groups 1 to 3, and its sinks arrive about 18 ps later on average
+than in release 1.2. The latest ``clk`` sink is a group 0 register and the
+earliest a group 3 register, so the 29 ps between those groups' means, not
+the 10 ps of the budget, sets most of the skew.
 
 
 
