@@ -12,10 +12,9 @@ their behaviour are given in the Solingen-NLM interface specification, and
 these notes add what you need to place, time, test and power the block.
 
 Figures below name the run that measured them. The clock and power figures
-come from run clean-3b and its sign-off run signoff-10, the layout of release
-1.1 (commit 87b497a, on the stages of the clean run clean-3 up to detailed
-routing). Every figure that involves an SRAM macro rests on the kit's
-typical-only SRAM views and is an estimate.
+come from run clean-5 and its sign-off run, the layout of release 1.3 (one
+clean ``make signoff`` of commit ea2909c). Every figure that involves an SRAM
+macro rests on the kit's typical-only SRAM views and is an estimate.
 
 
 Pins
@@ -92,11 +91,11 @@ mode. ``tap_tck`` has a small tree of its own.
 
 The insertion delay of each clock, from the input of its pin's buffer to its
 register and SRAM clock pins, was measured by the project's clock script on
-the final layout of clean-3b (``make check-clock-tree``). The SS figures carry
-the constraints' 5% late derate; the nominal figure is in parentheses. The
+the final layout of clean-5 (``make check-clock-tree``). The SS figures carry
+the constraints' 5% late derate, and the nominal figure is in parentheses. The
 driving cell that the constraints put on each clock pin is not counted.
 
-.. list-table:: Insertion delay and skew as built (clean-3b)
+.. list-table:: Insertion delay and skew as built (clean-5)
    :header-rows: 1
 
    * - Clock
@@ -105,35 +104,38 @@ driving cell that the constraints put on each clock pin is not counted.
      - Latest sink at FF
      - Skew at FF
    * - ``clk``
-     - 330.3 ps (314.6 ps)
-     - 50.1 ps
-     - 230.7 ps
-     - 36.1 ps
+     - 349.1 ps (332.5 ps)
+     - 66.5 ps
+     - 241.9 ps
+     - 46.7 ps
    * - ``scan_clk0``
-     - 327.7 ps (312.1 ps)
-     - 37.4 ps
-     - 228.6 ps
-     - 24.9 ps
+     - 346.4 ps (330.0 ps)
+     - 35.7 ps
+     - 239.6 ps
+     - 22.5 ps
    * - ``scan_clk1``
-     - 325.0 ps (309.5 ps)
-     - 47.1 ps
-     - 227.5 ps
-     - 32.4 ps
+     - 338.1 ps (322.0 ps)
+     - 42.0 ps
+     - 237.1 ps
+     - 27.9 ps
    * - ``scan_clk2``
-     - 315.7 ps (300.7 ps)
-     - 36.8 ps
-     - 219.4 ps
-     - 23.8 ps
+     - 323.5 ps (308.0 ps)
+     - 42.6 ps
+     - 225.6 ps
+     - 29.0 ps
    * - ``scan_clk3``
-     - 314.2 ps (299.3 ps)
-     - 36.6 ps
-     - 218.8 ps
-     - 26.2 ps
+     - 311.3 ps (296.5 ps)
+     - 31.3 ps
+     - 217.1 ps
+     - 24.1 ps
 
 The specification allows 350 ps of insertion delay and 80 ps of skew for
-each clock at SS, and clean-3b meets both for every clock. Balance the SoC's
-clock to the registers next to the block against these figures. The insertion delay of
-``tap_tck`` is not measured.
+each clock at SS, and clean-5 meets both for every clock, ``clk`` with 0.9 ps
+to spare on the insertion delay. Its latest sinks are in group 0, at the west
+side, behind a root delay buffer that the clock-tree stage added
+(specification, Measured figures). Release 1.2 had 330.3 ps and 49.8 ps on
+``clk``. Balance the SoC's clock to the registers next to the block against the
+figures above. The insertion delay of ``tap_tck`` is not measured.
 
 The capture constraints model the +/-25 ps between the scan clock pins as a
 source latency of -25 ps early and +25 ps late on each scan clock, and hold
@@ -279,10 +281,10 @@ Scan
 The block has 16 scan chains in four groups. Each group is a vertical stripe
 of the block with its own scan clock, and chains never cross groups. The
 scan-chain description (``doc/scan_chains.txt``, generated from the final
-layout) lists each chain's flops in order with their polarity, and the 79
-registers kept out of the chains (76 on ``tap_tck`` and 3 reset synchronizer
-stages) with the reason. The lengths below are clean-3b's (as clean-1's), 16,889 scan flops
-in all.
+layout) lists each chain's flops in order with their polarity, and the 270
+registers kept out of the chains (76 on ``tap_tck``, 3 reset synchronizer
+stages and the 191 spare flops) with the reason. The lengths below are
+clean-5's, the same as release 1.2's, 16,889 scan flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -542,22 +544,24 @@ simulation.
      - Limit
      - Run
    * - functional, sustained workload
-     - 71.91 mW
+     - 71.81 mW
      - 1.94% (at macro L1)
-     - 1.64% (at a clock buffer on the north edge)
+     - 1.63% (at a clock buffer on the north edge)
      - 2.4%
-     - signoff-10 on clean-3b
+     - sign-off run of clean-5
    * - scan shift
-     - 37.4 mW
-     - 0.82%
-     - 0.72%
+     - 39.5 mW
+     - 0.83%
+     - 0.73%
      - 3%
-     - clean-3b, ``make check-ir-shift``
+     - clean-5, ``make check-ir-shift``
 
-Both powers are estimates, because the SRAM power is the specification's
-estimate of 2.5 mW for each 256x128 macro and 0.4 mW for each 64x28 macro,
-read every cycle (23.3 mW for the eleven). The shift figure counts it too,
-although the macros are disabled in shift. The limit covers the block from its
+Both powers are estimates, because the SRAM power rests on no measured
+model. Sign-off takes it from the macros' typical-only Liberty views, 49.92 mW
+of the functional 71.81 mW. The shift figure comes from the project's IR
+script, which counts the specification's estimate of 2.5 mW for each 256x128
+macro and 0.4 mW for each 64x28 macro, read every cycle (23.3 mW for the
+eleven), although the macros are disabled in shift. The limit covers the block from its
 bump pads down. The drop in the package, the bumps and the SoC's supply
 network above the pads is not included, and because the drops add, the SoC
 must keep its own share within the chip's supply tolerance.
