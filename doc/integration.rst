@@ -642,6 +642,84 @@ and the vias V1 to V7. It keeps every cell, its place and orientation, the
 fill, and the M8 and M9 mesh with its V8 vias, so the base layers and the
 top supply layers of the masks stay as released.
 
+The spare cells of release 1.3 are listed below. Every cluster
+(``spare_000`` to ``spare_190``) holds one cell of each type, all RVT. The
+cluster's ``TIELOx1`` drives its tie net ``spare_NNN_tie``, which holds every
+input of the cluster low, the flop's clock included, and no other output is
+connected. The cells are fixed and don't-touch. The last column is the worst
+distance, in x plus y, from the centre of a standard cell of the final layout
+to the nearest spare of that type (run clean-5, ``make check-spares``),
+against the specification's limit of 24 um.
+
+.. list-table:: Spare cells (run clean-5)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+     - Pins
+     - Worst distance
+   * - ``INVx2_ASAP7_75t_R``
+     - 191
+     - an inversion
+     - ``A`` on the tie net, ``Y`` open
+     - 16.31 um
+   * - ``BUFx4_ASAP7_75t_R``
+     - 191
+     - a buffer or a stronger driver
+     - ``A`` on the tie net, ``Y`` open
+     - 16.31 um
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 191
+     - two-input logic
+     - ``A``, ``B`` on the tie net, ``Y`` open
+     - 16.50 um
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 191
+     - two-input logic
+     - ``A``, ``B`` on the tie net, ``Y`` open
+     - 16.34 um
+   * - ``AND2x2_ASAP7_75t_R``
+     - 191
+     - two-input logic
+     - ``A``, ``B`` on the tie net, ``Y`` open
+     - 16.23 um
+   * - ``OR2x2_ASAP7_75t_R``
+     - 191
+     - two-input logic
+     - ``A``, ``B`` on the tie net, ``Y`` open
+     - 16.34 um
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 191
+     - three-input logic in one stage
+     - ``A1``, ``A2``, ``B`` on the tie net, ``Y`` open
+     - 16.12 um
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 191
+     - three-input logic in one stage
+     - ``A1``, ``A2``, ``B`` on the tie net, ``Y`` open
+     - 16.39 um
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 191
+     - a parity or compare bit
+     - ``A``, ``B`` on the tie net, ``Y`` open
+     - 16.42 um
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 191
+     - a register without scan
+     - ``D``, ``CLK`` on the tie net, ``QN`` open
+     - 16.44 um
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 191
+     - the cluster's tie
+     - ``L`` drives ``spare_NNN_tie``
+     - 16.31 um
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 191
+     - a high level for a fix
+     - ``H`` open
+     - 16.20 um
+
 To find a spare, list the instances named ``spare_NNN_cell`` of the type
 that the fix needs (for example ``spare_*_nand2x1``) and take the one
 nearest the logic that it joins. The specification keeps every standard
