@@ -367,7 +367,7 @@ The tester must drive the block as follows through shift and capture.
      - Flops
      - Source
      - Release 1.1 (zeros, ones, random load)
-     - Release 1.2
+     - Releases 1.2 and 1.3
    * - ``mbist.bank[0].collar.word`` to ``mbist.bank[8].collar.word``
      - 9 x 128
      - read data of A0 to C2
@@ -402,7 +402,9 @@ different flops in all. On release 1.2's final netlist it found none (run
 x-bounding-2), and on a copy of that netlist with one gate's hold input tied
 high it found one unknown flop after each capture. From release 1.3 its bad
 case (``make scan-x-bad``) ties the ``scan_mode`` input of the gate that forms
-``read_hold_n`` low, which opens every gate. The registers above still load at a capture when their clock
+``read_hold_n`` low, which opens every gate. On release 1.3's final netlist
+(run clean-5) the check found none, and its bad case 748, 1,596 and 2,260
+unknown flops. The registers above still load at a capture when their clock
 gate is enabled, and then take zeros. The scan-chain description lists them by
 macro in its header.
 

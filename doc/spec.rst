@@ -601,7 +601,8 @@ scan flops could capture an unknown value: the MBIST collar words (9 x 128 and
 project's scan X check, which loads zeros, ones and random bits and captures
 after each load, found 1,180, 1,164 and 748 of them unknown on release 1.1's
 final netlist (run x-bounding-2, ``make scan-x-bad``), 2,316 different flops
-in all. On release 1.2's final netlist it found none.
+in all. On the final netlists of release 1.2 and of release 1.3 (run clean-5)
+it found none.
 
 Two methods were measured on release 1.1's final database (run clean-3b,
 the read-path script of release 1.2). Gating the read data at the wrapper puts
