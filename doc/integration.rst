@@ -21,8 +21,8 @@ Pins
 ====
 
 The pins are placed by the floorplan stage, and later stages keep them. The
-positions are those of clean-3b's abstract (LEF), the same as release 1.0's, in um from the block's lower
-left corner.
+positions are those of clean-5's abstract (LEF), which is the same file, byte
+for byte, as release 1.2's, in um from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +627,11 @@ uncertainty. It compares setup, hold and clock-to-output on
 shows the check failing on an abstract with a moved pin and a slow model
 that is the fast one.
 
-On clean-3b's final database, ``make signoff`` wrote the views with ``make
+On clean-5's final database, ``make signoff`` wrote the views with ``make
 handoff`` and checked them with ``make check-views``: every one of the 311
 signal pins matches the block and its edge, and setup, hold and
-clock-to-output agree within 0.50 ps at both corners (clean-1: 0.52 ps). Run views-1 made the
-same check on route-5.
+clock-to-output agree within 0.37 ps at both corners (release 1.2,
+x-bounding-2: 0.50 ps). Run views-1 made the same check on route-5.
 
 
 Metal-only ECO
