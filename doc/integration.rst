@@ -558,12 +558,12 @@ simulation.
      - 3%
      - clean-5, ``make check-ir-shift``
 
-Both powers are estimates, because the SRAM power rests on no measured
-model. Sign-off takes it from the macros' typical-only Liberty views, 49.92 mW
-of the functional 71.81 mW. The shift figure comes from the project's IR
-script, which counts the specification's estimate of 2.5 mW for each 256x128
-macro and 0.4 mW for each 64x28 macro, read every cycle (23.3 mW for the
-eleven), although the macros are disabled in shift. The limit covers the block from its
+Both powers are estimates, because the SRAM power rests on no measured model.
+Sign-off takes it from the macros' typical-only Liberty views, 49.92 mW of the
+functional 71.81 mW. The shift figure comes from the project's IR script,
+which counts the specification's estimate of 2.5 mW for each 256x128 macro and
+0.4 mW for each 64x28 macro, read every cycle (23.3 mW for the eleven),
+although the macros are disabled in shift. The limit covers the block from its
 bump pads down. The drop in the package, the bumps and the SoC's supply
 network above the pads is not included, and because the drops add, the SoC
 must keep its own share within the chip's supply tolerance.

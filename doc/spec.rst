@@ -561,8 +561,8 @@ paths behind clock gates as well.
 stage builds once the cells are placed (``flow/fanout_tree.tcl``). Each leaf
 is a ``BUFx4f`` at the middle of up to 48 loads, and each level above it a
 ``BUFx12f`` at the middle of up to 10 buffers, 394 buffers in all in run
-clean-5. ``tap_trst_n`` gets the same tree for its 73 loads. The clock-tree stage
-copies clock gates whose registers span several subtaps, and each copy's
+clean-5. ``tap_trst_n`` gets the same tree for its 73 loads. The clock-tree
+stage copies clock gates whose registers span several subtaps, and each copy's
 ``SE`` pin would hang on the leaf of the original gate, so that stage builds
 the ``scan_en`` tree again below the port's input buffer with the copies among
 its loads. The power recovery on the global routes leaves both trees as they
@@ -1102,14 +1102,15 @@ extracted layout.
 
 The rise in clean-5 comes from a root delay buffer that the clock-tree stage
 added on its wire estimate. At that stage the groups' mean latencies read
-362.1, 366.2, 373.0 and 366.9 ps. Group 0 lay 10.9 ps under group 2, over the 10 ps threshold, so the
-stage put one root delay buffer of 15.1 ps (``clock_delay0_1``) between group
-0's last trunk buffer and its root. On the extracted layout group 0 is the
-latest group instead, with a mean of 328.3 ps at SS against 320.8, 306.2 and
-299.3 ps for groups 1 to 3, and its sinks arrive about 18 ps later on average
-than in release 1.2. The latest ``clk`` sink is a group 0 register and the
-earliest a group 3 register, so the 29 ps between those groups' means, not
-the 10 ps of the budget, sets most of the skew.
+362.1, 366.2, 373.0 and 366.9 ps. Group 0 lay 10.9 ps under group 2, over the
+10 ps threshold, so the stage put one root delay buffer of 15.1 ps
+(``clock_delay0_1``) between group 0's last trunk buffer and its root. On the
+extracted layout group 0 is the latest group instead, with a mean of 328.3 ps
+at SS against 320.8, 306.2 and 299.3 ps for groups 1 to 3, and its sinks
+arrive about 18 ps later on average than in release 1.2. The latest ``clk``
+sink is a group 0 register and the earliest a group 3 register, so the 29 ps
+between those groups' means, not the 10 ps of the budget, sets most of the
+skew.
 
 
 
@@ -1160,7 +1161,10 @@ for a D-pin buffer. Capture-mode hold at FF read +2.7 ps after legalization
 and the last global route (release 1.1, clean-3: +4.6 ps), and the stage's
 summary read +1.5 ps after detailed routing. Capture-mode hold is judged again
 on the extracted layout, where the ECO repairs it to 10 ps and the touch-up to
-12 ps.
+12 ps. Sign-off's own extraction of clean-5's final layout reads +5.7 ps at
+FF, above its 5 ps goal, on the path from
+``mbist.bank[0].collar.bist_select_reg`` in group 1 to the chip enable of A0
+(``A0.macro/ce_in``) in group 0.
 
 Figures from the runs
 =====================
@@ -1214,7 +1218,7 @@ of the same name, and its figures come from the stage summary.
      - stage ``cts`` of run clean-5 (release 1.2: clean-3)
    * - cells on the final layout, without fill
      - 150,000 at most
-     - 118,523 with the 2,292 spare cells, cell area 16,528.3 um2, utilization 58.3%; sign-off, without the 7,720 taps and end cells: 110,803 and 16,303 um2 (release 1.2: 115,395, 16,281.4 um2, 57.8%)
+     - 118,523 with the 2,292 spare cells, cell area 16,528.3 um2, utilization 58.3%, or 110,803 cells and 16,303 um2 in sign-off, which leaves out the 7,720 taps and end cells (release 1.2: 115,395, 16,281.4 um2, 57.8%)
      - run clean-5, stage ``final`` and its sign-off run (release 1.2: x-bounding-2)
    * - insertion delay and skew, ``clk``, slow corner
      - 373 ps, 75 ps (limits 350 ps, 80 ps)
