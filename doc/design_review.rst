@@ -382,7 +382,7 @@ whose run has not been made is marked planned.
        sequence (reset value read) and without the core reset (pass without
        a run shown); ``make scan-exit-bad`` fails without the reset
      - covered: RTL in CI; release 1.2's final netlist (224 s); release
-       1.3's final netlist planned: clean-5
+       1.3's final netlist in run clean-5 (189 s)
    * - X7
      - Read-path timing: the worst read path had 788 ps of setup slack at SS,
        and an AND2 adds about 37 ps with the derate. No fault found.
@@ -485,7 +485,8 @@ whose run has not been made is marked planned.
        10 um channel. The mouths and the trunk band stay free. The
        metal-only ECO procedure forbids spares in a clock path.
      - routing and hold on the final layout
-     - planned: clean-5
+     - covered: clean-5, 0 router violations, sign-off drc passed, hold
+       +5.7 ps at FF (capture) and +11.6 ps (other modes)
    * - V4
      - Leakage, IR drop and rails of 2,292 spare cells with tied inputs.
      - note
@@ -493,7 +494,8 @@ whose run has not been made is marked planned.
        utilization. Each cluster row takes its row's orientation, so the
        rails match.
      - placement and grid checks of sign-off
-     - planned: clean-5
+     - covered: clean-5, sign-off placement and grid passed, IR drop 1.94%
+       as in release 1.2, leakage 2.520 mW (release 1.2: 2.522 mW)
    * - V5
      - Equivalence, structure and timing with 191 spare flops whose D and
        ``CLK`` are tied low and whose ``QN`` is open, and gates with open
@@ -506,7 +508,8 @@ whose run has not been made is marked planned.
        sign-off of CI, and sign-off
      - covered: equivalence passed on a scan database with the clusters
        (51 s), structure raised no spare item, early sign-off constrained 33
-       of 33 (spares-1); sign-off planned: clean-5
+       of 33 (spares-1); sign-off equiv, structure and rtl passed in
+       clean-5
    * - V6
      - Spare flops in the flow's own scripts: a swap into scan flops, a
        chain, or a clock pin hung on the tree.
@@ -515,7 +518,10 @@ whose run has not been made is marked planned.
        flops with a scan input, and the tree takes its sinks from the clock
        nets. The check runs on the final layout, after every stage.
      - ``make check-spares`` on the final layout, the scan-chain description
-     - planned: clean-5
+     - covered: clean-5, check-spares passed on the final layout (191
+       clusters, no rule broken), and the scan-chain description holds
+       16,889 scan flops in its chains and lists the 191 spare flops as
+       excluded
    * - V7
      - A ``[frozen]`` exception of ``spare_*`` would also pass spares that
        the fix did not mean to touch, and a used spare flop is not in a
@@ -541,7 +547,7 @@ whose run has not been made is marked planned.
      - ``make scan-exit``: the sequence part follows the order above without
        the pulses and the ``tap_tck`` cycles; the stale and random parts
        follow every step of the notes
-     - covered: RTL in CI; final netlist planned: clean-5
+     - covered: RTL in CI; final netlist in clean-5 (sequence part)
    * - V9
      - The TAP's done and error synchronizers have no reset. With
        ``tap_tck`` stopped through the test, a stale first stage at the
@@ -562,7 +568,7 @@ whose run has not been made is marked planned.
        scan-exit-bad`` fails the first case with ``+tck_lead=0`` and the
        second with ``+stale=00``.
      - covered: RTL in CI (stale part 4 s); pre-layout netlist of run
-       spares-1 (71 s); final layout planned
+       spares-1 (71 s); final netlist of run clean-5 (84 s)
    * - V10
      - The exit simulation sets only done and the pass flags; a capture
        leaves every chain flop arbitrary, and macro contents survive the
@@ -582,7 +588,8 @@ whose run has not been made is marked planned.
        without the core reset, without the ``tap_tck`` cycles and without
        the reset pulses (3 edges out of reset)
      - covered: RTL in CI; pre-layout netlist of run spares-1 (449 s, no
-       flop off the pattern after the load); final layout planned; open:
+       flop off the pattern after the load); final netlist of run clean-5
+       (437 s); open:
        one seed only, and the macro contents and a tile after the exit are
        not simulated
    * - V11
@@ -615,7 +622,8 @@ whose run has not been made is marked planned.
        release 1.2's reference synthesis byte for byte. The scan X check
        runs on the final netlist, and fails on a copy with the hold open.
      - ``make scan-x`` and ``make scan-x-bad``
-     - planned: clean-5
+     - covered: clean-5, 0 unknown flops after zeros, ones and random
+       bits, and 748, 1,596 and 2,260 with the hold opened
    * - V14
      - Read-path timing and the reset bypass with the TAP out of reset and
        ``scan_mode`` high.
@@ -624,5 +632,6 @@ whose run has not been made is marked planned.
        setup slack. The locked testbench's ``reset_core`` runs cover the
        bypass on the RTL.
      - bench in CI, gatesim at sign-off
-     - covered: bench on the release 1.3 RTL; gatesim planned: clean-5
+     - covered: bench on the release 1.3 RTL; gatesim passed in clean-5
+       (24 items)
 

@@ -227,11 +227,11 @@ sign-off run of ``make signoff`` in run clean-5, release 1.3), its
      - 111,374 cells (global routes)
    * - clean-5
      - ea2909c
-     - ``make signoff THREADS=14`` from a clean checkout, release 1.3 (runs/clean-5.rst); through the global routes when its session ended, to resume at the route stage
-     - +15.0 (func, global routes)
+     - ``make signoff THREADS=14`` from a clean checkout, resumed once at the route stage after a stop; release 1.3, SIGNOFF PASS with 28 checks and every own script (runs/clean-5.rst)
+     - +14.1
      - 0
-     - +10.0 (func, FF, global routes)
+     - +5.7 (capture, FF)
      - 0
-     - not routed
-     - 16,005 (global routes)
-     - 111,374 cells (global routes)
+     - 0
+     - 16,303
+     - 118,523

@@ -195,7 +195,7 @@ Own scripts
    * - ``make scan-sim``
      - PASS, 51,481 bits checked, 0 captured bits unknown (825 s)
    * - ``make scan-x``, ``scan-x-bad``
-     - SCANX_RESULT
+     - PASS, 0 / 0 / 0 unknown after zeros, ones and random bits (1,490 s); the bad case with the hold opened fails with 748, 1,596 and 2,260
    * - ``check-reset-rtl``, ``check-reset-netlist``
      - PASS, 0 of 157 control registers unknown on the netlist
    * - ``check-clock-tree``
@@ -211,13 +211,13 @@ Own scripts
    * - ``make scan-exit``, ``scan-exit-bad``
      - PASS on the RTL and the final netlist (189 s); the bad case fails
    * - ``make check-spares``, ``check-spares-bad``
-     - SPARES_RESULT
+     - PASS, 191 clusters of 12 types, no rule broken, worst distance 16.12 um (AOI21x1) to 16.50 um (NAND2x1) against 24 um; the bad case with five clusters removed fails
    * - ``make handoff``, ``check-views``
      - VIEWS_RESULT
 
 The exit simulation of ea2909c has the sequence and no-reset parts only. The
 stale and random parts came later (review cases V9 and V10), and ran on the
-final netlist after the run: EXIT_LATER.
+final netlist after the run: PASS, stale part 84 s (the case without the tap_tck cycles shows the hazard, MBIST_STATUS 0001), random part 437 s with seed 1056, 456 s in all.
 
 Pictures from this run's final database: runs/images/clean5_layout.png,
 clean5_clock.png (clock nets), clean5_spares.png (the spare cells marked in

@@ -43,13 +43,13 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 | Clock-pin slew | <= 60 ps at TT | 37.4 ps | clean-5 sign-off |
 | SLVT share | <= 28% of instances | 1.73% (the clock path) | `make check-slvt` |
 | Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 51,481 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim` |
-| Unknown values in scan capture | none after any load, tester drive as the integration notes say | SCANX_ROW | `make scan-x` |
+| Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits; 748, 1,596 and 2,260 with the hold opened (bad case) | `make scan-x` |
 | Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-5 |
 | Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 1.94% at 71.81 mW (own maps: VDD 1.82%, VSS 1.47%) | clean-5 sign-off, `make check-ir-func` |
 | Static IR drop, shift | <= 3% | 0.83% VDD, 0.73% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
-| Spare cells | 12 types, each within 24 um of every cell | SPARES_ROW | `make check-spares` |
+| Spare cells | 12 types, each within 24 um of every cell | 191 clusters, 2,292 cells, worst distance 16.12 to 16.50 um by type on the final layout | `make check-spares` |
 | Views | LEF and Liberty match the block | VIEWS_ROW | `make check-views` |
 | Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, the lock included | clean-5 sign-off |
 
@@ -120,8 +120,8 @@ Release 1.3 against release 1.2 (figures of the sign-off command unless a script
 | Hold, capture, SS / TT / FF | +32.0 / +18.9 / +8.9 ps | +32.7 / +19.1 / +5.7 ps |
 | clk insertion and skew at SS, derated (`make check-clock-tree`) | 330.3 ps, 49.8 ps | 349.1 ps, 66.5 ps |
 | Scan groups insertion, skew (`make check-clock-tree`) | 314.5 to 327.8 ps, 36.5 to 46.9 ps | 311.3 to 346.4 ps, 31.3 to 42.6 ps |
-| Flops unknown after a capture, zeros / ones / random (`make scan-x`) | 0 / 0 / 0 | SCANX_SHORT |
-| Spare cells, worst distance to a spare of each type (`make check-spares`) | none | SPARES_SHORT |
+| Flops unknown after a capture, zeros / ones / random (`make scan-x`) | 0 / 0 / 0 | 0 / 0 / 0 |
+| Spare cells, worst distance to a spare of each type (`make check-spares`) | none | 191 clusters, 16.12 to 16.50 um (limit 24 um) |
 | Wire length | 839,490 um | 851,033 um |
 
 Setup fell by 7.6 ps and capture-mode hold at FF by 3.2 ps, both still above the goals of 10 ps
@@ -339,7 +339,7 @@ Open:
   capture-mode hold repair runs single-threaded for about an hour.
 - The worst setup path of release 1.3 carries three hold buffers of 87 ps in all; which repair
   added them was not traced.
-- Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and EXIT_NETLIST:
+- Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and clean-5's final netlist:
   the exit from stale TAP synchronizer stages and from random chain contents (one seed). The macro
   contents and a tile after the exit are not simulated. The random part found that a low `rst_n`
   with the scan clocks stopped resets nothing, and step 1 of the integration notes' exit now pulses
