@@ -53,9 +53,10 @@ Stage times
 
 The stages add up to 15,772 s (4 h 23 min). The first part ran 2 h 12 min up
 to the stop, of which about 45 min were a route stage that the resume started
-over, and the second part ran from 07:13 to END_TIME UTC, with sign-off and the
-own scripts. A run without the stop would take about SINGLE_RUN, over the five
-hours planned. The route stage is the largest part: its capture-mode hold
+over, and the second part ran from 07:13 to 11:23 UTC, with sign-off and the
+own scripts. The sign-off command ran from 10:12 to 10:56 beside the own
+scripts, which ended at 11:23 with ``make signoff: every step passed``. A run
+without the stop would take about 5 h 37 min, over the five hours planned. The route stage is the largest part: its capture-mode hold
 repair ran single-threaded for about 63 minutes (2,287 endpoints, 2,110
 buffers) and detailed routing for about 40 minutes.
 
@@ -181,6 +182,11 @@ touch-up's own timing read 12.0 ps for capture hold at FF; the cause of the
 Balancing against the routed latencies, or a threshold above one buffer's
 delay, would remove the buffer; neither is in the release commit.
 
+The worst setup path, ``loader.remaining[2]_reg`` in group 2 to
+``loader.ready_reg`` in group 0, gains from that buffer, but it carries three
+hold buffers (``hold21419``, ``hold20036``, ``hold16316``) of 87 ps in all.
+Which repair added them was not traced.
+
 Own scripts
 -----------
 
@@ -213,7 +219,7 @@ Own scripts
    * - ``make check-spares``, ``check-spares-bad``
      - PASS, 191 clusters of 12 types, no rule broken, worst distance 16.12 um (AOI21x1) to 16.50 um (NAND2x1) against 24 um; the bad case with five clusters removed fails
    * - ``make handoff``, ``check-views``
-     - VIEWS_RESULT
+     - PASS, views written; 311 signal pins match the block, Liberty arcs within 0.37 ps at SS and FF
 
 The exit simulation of ea2909c has the sequence and no-reset parts only. The
 stale and random parts came later (review cases V9 and V10), and ran on the

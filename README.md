@@ -50,7 +50,7 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
 | Spare cells | 12 types, each within 24 um of every cell | 191 clusters, 2,292 cells, worst distance 16.12 to 16.50 um by type on the final layout | `make check-spares` |
-| Views | LEF and Liberty match the block | VIEWS_ROW | `make check-views` |
+| Views | LEF and Liberty match the block | 311 signal pins on their edges and layers; stream arcs within 0.37 ps at SS and FF | `make check-views` |
 | Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, the lock included | clean-5 sign-off |
 
 ## Release 1.3
@@ -100,8 +100,8 @@ ea2909c from a clean clone with an empty build folder. It started at 04:41 UTC, 
 the route stage at the end of its session, and resumed at 07:13 UTC with the same command in a
 clone of the same commit whose `build/` pointed to the same folder. Its stages took 4 h 23 min in
 all (route 1 h 48 min, of it about 63 min of single-threaded capture-mode hold repair), and the
-second part ended at END_TIME UTC with the sign-off command and the own scripts. Without the stop
-a run would take about SINGLE_RUN, more than the five hours planned. A rehearsal of `.ci/run` at
+second part ended at 11:23 UTC with the sign-off command and the own scripts. Without the stop
+a run would take about 5 h 37 min, more than the five hours planned. A rehearsal of `.ci/run` at
 commit 6d5cc70 with an empty HOME passed in 1,155 s (19 min 15 s) beside this run's route
 stage; the CI run of that commit took 1,202 s.
 
@@ -266,7 +266,7 @@ and `signoff run --early` on that database.
 | `make check-spares` | spare cells by type and region, their ties and open outputs, and the worst distance from a cell to a spare of each type | scripts/check_spares.tcl, scripts/break_spares.tcl |
 | `make scan-exit` | the exit from scan test on the RTL and the final netlist, with the case without the core reset, stale TAP synchronizer stages and random chain contents | tests/scan_exit/ |
 | `make scan-x` | the scan X check on the final netlist: no chain flop unknown after loads of zeros, ones and random bits | tests/scan/ |
-| `make signoff` | the whole flow, the sign-off command with `--record`, and the own scripts: scan-chain description, shift simulation, reset, clock, SLVT, chain, IR and shift-exception checks, the MBIST and scan-exit simulations, the scan X check with its bad case, the spare check with its bad case, and the views; for release 1.3 (clean-5) 4 h 23 min of stages and about SINGLE_RUN in all on 15 cores with THREADS=14; 4 h 03 min for release 1.1 in clean-3 (shared) | |
+| `make signoff` | the whole flow, the sign-off command with `--record`, and the own scripts: scan-chain description, shift simulation, reset, clock, SLVT, chain, IR and shift-exception checks, the MBIST and scan-exit simulations, the scan X check with its bad case, the spare check with its bad case, and the views; for release 1.3 (clean-5) 4 h 23 min of stages and about 5 h 37 min in all on 15 cores with THREADS=14; 4 h 03 min for release 1.1 in clean-3 (shared) | |
 
 ## Hand-off views
 
