@@ -230,8 +230,18 @@ sign-off run of ``make signoff`` in run clean-5, release 1.3), its
      - ``make signoff THREADS=14`` from a clean checkout, resumed once at the route stage after a stop; release 1.3, SIGNOFF PASS with 28 checks and every own script (runs/clean-5.rst)
      - +14.1
      - 0
-     - +5.7 (capture, FF)
+     - +5.7 (capture, FF); +11.6 other modes
      - 0
+     - 0 (router and sign-off drc)
+     - 16,303 (sign-off; flow 16,528)
+     - 118,523 cells and 155,870 fill
+   * - release-1.3
+     - db094a5
+     - ``signoff run signoff/nlm.toml --release`` on clean-5's build (SIGNOFF PASS, 29 checks, none open; runs/release-1.3.rst)
+     - +14.1 (func)
      - 0
-     - 16,303
-     - 118,523
+     - +5.7 (capture, FF); +11.6 other modes
+     - 0
+     - 0 (sign-off drc)
+     - 16,303 (sign-off)
+     - 118,523 cells and 155,870 fill

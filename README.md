@@ -15,16 +15,17 @@ and the flow's power recovery and capture-mode hold repair are fixed at their ca
 Release 1.3). Its build is run clean-5 (runs/clean-5.rst): `make signoff THREADS=14` of commit
 ea2909c from a clean checkout with an empty build folder, resumed once after a stop in the route
 stage. Its sign-off gave **SIGNOFF PASS** with 28 checks, the lock included, and every own
-script passed. RELEASE_RUN_SENTENCE The table gives each target, its figure from clean-5 and the
-script that measured it. Run records are in `runs/`, and `runs/README.rst` holds the table of all
-runs.
+script passed. `signoff run signoff/nlm.toml --release` on that build gave **SIGNOFF PASS** with
+29 checks and none open (runs/release-1.3.rst, with the GDS's SHA-256). The table gives each
+target, its figure from clean-5 and the script that measured it. Run records are in `runs/`, and
+`runs/README.rst` holds the table of all runs.
 
 | Release | Commit | Command | Run | Sign-off |
 |---|---|---|---|---|
 | 1.0 | 3c63793 | `make signoff` | clean-1 | SIGNOFF PASS (signoff-7); `--release`: 29 checks, none open |
 | 1.1 | 87b497a | `make signoff` on clean-3's stages (commit f68bdf3) | clean-3b | SIGNOFF PASS (signoff-10); `--release` at 814648b: 29 checks, none open |
 | 1.2 | 57dca2c | `make x-bounding` on a copy of clean-3b's stages, then `signoff run signoff/nlm_x_bounding.toml --record` | x-bounding-2 | SIGNOFF PASS, 29 checks; `--release` at efad63c: 30 checks, none open |
-| 1.3 | ea2909c | `make signoff THREADS=14` from a clean checkout | clean-5 | SIGNOFF PASS, 28 checks; RELEASE_ROW |
+| 1.3 | ea2909c | `make signoff THREADS=14` from a clean checkout | clean-5 | SIGNOFF PASS, 28 checks; `--release` at db094a5: 29 checks, none open |
 
 Each release builds from its own commit. `make x-bounding` and `signoff/nlm_x_bounding.toml`
 exist only up to release 1.2's commits, since release 1.3 has the hold in its RTL.
@@ -346,9 +347,11 @@ Open:
   the scan clocks three times.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
   test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
-- The extra bench of the read hold catches the mutant that keeps `read_hold` low, but extra
-  benches do not count at a release, where that mutant is a survivor (29 of 30 caught with it, 28
-  without).
+- Mutants at release 1.3's release run: the locked testbench catches 28 of 30 (93.3%) and 90.0%
+  of the control class. The survivors are the mutant that keeps `read_hold` low, which the extra
+  read-hold bench catches but which counts at a release, an inverted clock at the CLK pin of
+  `front.window.frame[0].pair[2].staging_gate.gate`, and `row_index[1] == beat_next` stuck at 0
+  in `out.row_closes` (control). MUTANT_FOLLOWUP
 - Mission-mode hold repair on the global routes goes round about 1,400 times on
   `L0.macro/wd_in[24]` at +7.1 ps before it stops (RSZ-0064); the stage still ends at +10.0 ps.
 - `weight.readback_data` still has no enable, and loads zeros in every capture.
