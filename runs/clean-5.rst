@@ -172,7 +172,8 @@ group 2's mean latency at 373.0 ps (release 1.1: 363.3 ps), so the balancing
 step found group 0 10.9 ps early and added one root delay buffer
 (``clock_delay0_1``, 15.1 ps), which left group 0 4.2 ps late at that stage.
 On the routed layout group 2 is no longer the latest, and group 0's sinks
-arrive 18.1 ps later on average than in release 1.2 (group 1 9.8 ps, group 2
+arrive 18.1 ps later on average than on release 1.1's final layout (clean-3b,
+whose clock tree release 1.2 kept; group 1 9.8 ps, group 2
 3.9 ps, group 3 0.2 ps), which gives 349.1 ps against the limit of 350 ps. The
 same buffer is in the worst capture-mode hold path, from
 ``mbist.bank[0].collar.bist_select_reg`` on ``scan_clk1`` to

@@ -130,7 +130,7 @@ and 5 ps, and the clock insertion of clk rose by 18.8 ps to within 0.9 ps of its
 insertion comes from one buffer: at the clock-tree stage the estimate put group 2's mean latency
 at 373.0 ps (release 1.1: 363.3 ps), so the balancing step added a 15.1 ps root delay buffer ahead
 of group 0, which on the routed layout made group 0 the latest group (its sinks 18.1 ps later on
-average than in release 1.2). The worst capture hold path runs from group 1 into `A0.macro` in
+average than on release 1.1's final layout, whose clock tree release 1.2 kept). The worst capture hold path runs from group 1 into `A0.macro` in
 group 0 through that buffer. Balancing against routed latencies would remove it; that change is
 not in release 1.3. The worst setup path (`loader.remaining[2]_reg` to `loader.ready_reg`) ends
 in group 0 and gains from the buffer, but carries three hold buffers of 87 ps in all; which
