@@ -178,8 +178,12 @@ whose clock tree release 1.2 kept; group 1 9.8 ps, group 2
 same buffer is in the worst capture-mode hold path, from
 ``mbist.bank[0].collar.bist_select_reg`` on ``scan_clk1`` to
 ``A0.macro/ce_in`` on ``scan_clk0``, at +5.7 ps against the goal's 5 ps. The
-touch-up's own timing read 12.0 ps for capture hold at FF; the cause of the
-6.3 ps gap to sign-off (3.1 ps in release 1.2) was not traced.
+touch-up's own timing read 12.0 ps for capture hold at FF after its repair,
+with placement estimates on the nets it had changed. A session of its own on
+the final layout, at FF with the capture constraints, reads +5.7252 ps on that
+path both with the flow's extraction (``final/nlm_fast.spef``) and with
+sign-off's, and the same with both corners loaded, so the 6.3 ps (3.1 ps in
+release 1.2) are lost when the touch-up's changes are routed.
 Balancing against the routed latencies, or a threshold above one buffer's
 delay, would remove the buffer; neither is in the release commit.
 

@@ -335,23 +335,33 @@ Open:
 - Release 1.3's clk insertion at SS is 349.1 ps against the limit of 350 ps, and its capture-mode
   hold at FF +5.7 ps against the goal of 5 ps, both from a root delay buffer that the clock-tree
   stage's balancing added ahead of group 0 on estimated latencies (section Release 1.3). The
-  touch-up's own timing read 12.0 ps for that hold, and the gap to sign-off was not traced.
+  touch-up's own timing read 12.0 ps for that hold with placement estimates on the nets it had
+  just changed; the flow's own extraction of the final layout reads 5.7 ps there, as sign-off
+  does, so the touch-up's margin is eaten by routing its changes.
 - A clean `make signoff` takes longer than the five hours planned: the route stage's
   capture-mode hold repair runs single-threaded for about an hour.
 - The worst setup path of release 1.3 carries three hold buffers of 87 ps in all; which repair
   added them was not traced.
-- Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and clean-5's final netlist:
-  the exit from stale TAP synchronizer stages and from random chain contents (one seed). The macro
-  contents and a tile after the exit are not simulated. The random part found that a low `rst_n`
-  with the scan clocks stopped resets nothing, and step 1 of the integration notes' exit now pulses
-  the scan clocks three times.
+- Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and
+  clean-5's final netlist: the exit from stale TAP synchronizer stages and from random chain
+  contents (one seed). The macro contents and a tile after the exit are not simulated. The random
+  part found that a low `rst_n` with the scan clocks stopped resets nothing, and step 1 of the
+  integration notes' exit now pulses the scan clocks three times.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
   test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
 - Mutants at release 1.3's release run: the locked testbench catches 28 of 30 (93.3%) and 90.0%
-  of the control class. The survivors are the mutant that keeps `read_hold` low, which the extra
-  read-hold bench catches but which counts at a release, an inverted clock at the CLK pin of
-  `front.window.frame[0].pair[2].staging_gate.gate`, and `row_index[1] == beat_next` stuck at 0
-  in `out.row_closes` (control). MUTANT_FOLLOWUP
+  of the control class, above both bars. The mutant that keeps `read_hold` low survives there,
+  since extra benches do not count at a release, though the read-hold bench catches it. Three
+  more survive every bench, and no extra bench was written for them. The inverted clock at the
+  CLK pin of `front.window.frame[0].pair[2].staging_gate.gate` loads that staging column half a
+  cycle early, at least 29 cycles before any read in the locked bench's runs, so it is equivalent
+  with `scan_en` low. `aggregate.pick_go` stuck at 1 in `aggregate.row_rest` is equivalent, since
+  a row is never left half done without a pick in the next cycle (0 such cycles counted). With
+  `row_index[1] == beat_next` stuck at 0 in `out.row_closes` a beat leaves one cycle later (latency
+  bound 70 cycles against 69, workload 7,634 cycles against 7,633), inside the specification's
+  48-cycle latency limit, so only a test that fixed the RTL's own beat timing, which the
+  specification leaves free, would catch it. These were measured with a monitor on a scratch copy
+  of the RTL, not kept.
 - Mission-mode hold repair on the global routes goes round about 1,400 times on
   `L0.macro/wd_in[24]` at +7.1 ps before it stops (RSZ-0064); the stage still ends at +10.0 ps.
 - `weight.readback_data` still has no enable, and loads zeros in every capture.
