@@ -57,7 +57,15 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,pdn,$(COMMON) flow/pdn.tcl $(BUILD)/floorplan/$(DESIGN).odb)
 $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
-pdn: $(BUILD)/pdn/$(DESIGN).odb
+
+# Check each supply net in a session of its own, since check_power_grid takes about a minute
+# a net on one thread. Placement waits for both checks, and CI runs them beside the scan stage.
+PDN_CHECKS = $(BUILD)/pdn/grid_VDD/runtime.txt $(BUILD)/pdn/grid_VSS/runtime.txt
+$(BUILD)/pdn/grid_%/runtime.txt: $(BUILD)/pdn/$(DESIGN).odb flow/pdn_check.tcl
+	$(call run,grid_$*,env THREADS=1 GRID_NET=$* openroad -no_init -exit -threads 1 flow/pdn_check.tcl,$(BUILD)/pdn)
+.PHONY: pdn-checks
+pdn-checks: $(PDN_CHECKS)
+pdn: $(BUILD)/pdn/$(DESIGN).odb pdn-checks
 
 # scan flops
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
@@ -67,7 +75,7 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
 scan: $(BUILD)/scan/$(DESIGN).odb
 
 # placement, with its pictures and congestion map
-$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(DESIGN).odb $(PDN_CHECKS) FORCE
 	$(call stamp,place,$(COMMON) $(FLOW_CONSTRAINTS) flow/place.tcl flow/spares.tcl flow/fanout_tree.tcl flow/clock_tree.tcl flow/images.tcl $(BUILD)/scan/$(DESIGN).odb)
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)
@@ -500,7 +508,7 @@ ci-function:
 	$(MAKE) --no-print-directory scan-exit-bad OWNCHECK=build/ci
 
 ci-flow:
-	$(MAKE) ci-place BUILD=$(CI_BUILD)
+	$(MAKE) -j 3 ci-place pdn-checks BUILD=$(CI_BUILD)
 	$(MAKE) -j 2 ci-place-checks ci-early BUILD=$(CI_BUILD)
 
 # the DFT stage and the early sign-off on the CI placement, beside its checks

@@ -71,9 +71,4 @@ add_pdn_connect -grid sram_small -layers {M5 M6}
 add_pdn_connect -grid sram_small -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
-
-# Check and save
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
 write_db $build/pdn/$::env(DESIGN).odb

@@ -256,7 +256,7 @@ and `signoff run --early` on that database.
 |---|---|---|
 | `make synth` | Yosys synthesis to ASAP7 LVT and RVT | flow/synth.tcl |
 | `make floorplan` | outline, macro row, pins, taps | flow/floorplan.tcl |
-| `make pdn` | M1 to M9 power grid | flow/pdn.tcl |
+| `make pdn` | M1 to M9 power grid, and a connectivity check of each supply net in a session of its own | flow/pdn.tcl, flow/pdn_check.tcl |
 | `make scan` | scan flop swap | flow/scan.tcl |
 | `make place` | spare-cell clusters fixed ahead of placement, timing-driven placement, buffer trees on scan_en and tap_trst_n, repair of slew, capacitance, long wires and failing paths | flow/place.tcl, flow/spares.tcl, flow/fanout_tree.tcl |
 | `make dft` | scan groups, test clock muxes, chains, scan outputs gated with scan_mode | flow/dft.tcl |
