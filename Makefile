@@ -511,13 +511,17 @@ ci-flow:
 	$(MAKE) -j 3 ci-place pdn-checks BUILD=$(CI_BUILD)
 	$(MAKE) -j 2 ci-place-checks ci-early BUILD=$(CI_BUILD)
 
-# the DFT stage and the early sign-off on the CI placement, beside its checks
+# The DFT stage and the early sign-off on the CI placement, beside its checks. The sign-off
+# times four modes at three corners on a core each, and then audits each mode in one more
+# session. Below 10 cores an audit waits for another to end (with 4, two run at a time), and
+# with 12 the timing runs in one wave.
+EARLY_CORES ?= 12
 .PHONY: ci-early
 ci-early:
 	mkdir -p $(BUILD)/place
 	cp $(BUILD)/ci/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) flow/dft.tcl > $(BUILD)/dft.log 2>&1 || { tail -20 $(BUILD)/dft.log; exit 1; }
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(BUILD)/dft/$(DESIGN).odb --out build/ci/early
+	signoff run signoff/$(DESIGN).toml -j $(EARLY_CORES) --early $(BUILD)/dft/$(DESIGN).odb --out build/ci/early
 
 # picture of the final routed layout (runs/images holds the one of the last recorded run)
 .PHONY: final-image
