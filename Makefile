@@ -91,11 +91,15 @@ ci-place: $(BUILD)/scan/$(DESIGN).odb
 	@mkdir -p $(BUILD)/ci
 	$(call run,ci,env STOP_AFTER_GLOBAL=1 $(OPENROAD) flow/place.tcl)
 
-# the checks on that database
-ci-place-checks:
+# the checks on that database, each in a session of its own
+.PHONY: ci-checks ci-check-floorplan ci-check-spares
+ci-place-checks: ci-checks ci-check-floorplan ci-check-spares
+ci-checks:
 	CHECK_ODB=$(BUILD)/ci/$(DESIGN).odb $(OPENROAD) scripts/ci_checks.tcl
+ci-check-floorplan:
 	FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_ODB=$(BUILD)/ci/$(DESIGN).odb \
 		$(OPENROAD) scripts/check_floorplan.tcl
+ci-check-spares:
 	$(MAKE) --no-print-directory check-spares check-spares-bad SPARES_ODB=$(BUILD)/ci/$(DESIGN).odb \
 		SPARES_CHECK=$(BUILD)/ci/spares
 
@@ -509,7 +513,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) -j 3 ci-place pdn-checks BUILD=$(CI_BUILD)
-	$(MAKE) -j 2 ci-place-checks ci-early BUILD=$(CI_BUILD)
+	$(MAKE) -j 4 ci-place-checks ci-early BUILD=$(CI_BUILD)
 
 # The DFT stage and the early sign-off on the CI placement, beside its checks. The sign-off
 # times four modes at three corners on a core each, and then audits each mode in one more
