@@ -1,9 +1,11 @@
 # Power grid
-source flow/kit.tcl
+set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 file mkdir $build/pdn
+
+# Read the database alone, which holds the abstracts. The stage times nothing, so it skips
+# the kit's Liberty views, about 16 s to read.
 read_db $build/floorplan/$::env(DESIGN).odb
-source flow/setup.tcl
 
 # Connect every supply pin, taps and macros included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,9 +1,11 @@
 # Scan flop swap
-source flow/kit.tcl
+set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 file mkdir $build/scan
+
+# Read the database alone, which holds the abstracts. The stage times nothing, so it skips
+# the kit's Liberty views, about 16 s to read.
 read_db $build/pdn/$::env(DESIGN).odb
-source flow/setup.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
