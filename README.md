@@ -102,12 +102,12 @@ the route stage at the end of its session, and resumed at 07:13 UTC with the sam
 clone of the same commit whose `build/` pointed to the same folder. Its stages took 4 h 23 min in
 all (route 1 h 48 min, of it about 63 min of single-threaded capture-mode hold repair), and the
 second part ended at 11:23 UTC with the sign-off command and the own scripts. Without the stop
-a run would take about 5 h 37 min, more than the five hours planned. CI is not reliably under 20 minutes.
-Rehearsals of `.ci/run` with an empty HOME passed in 1,155 s (19 min 15 s) at commit 6d5cc70
-beside this run's route stage, and in 1,241 s (20 min 41 s) at commit 7163fa0 on an otherwise
-idle machine; the CI run of 6d5cc70 took 1,202 s. The same stages ran at different speeds
-(synthesis 324 to 426 s, the power grid 121 to 167 s, the early sign-off 320 to 461 s), and the
-flow branch, synthesis to the early sign-off, sets the time.
+a run would take about 5 h 37 min, more than the five hours planned.
+A rehearsal of `.ci/run` at commit 2ee22ef with an empty HOME passed in 707 s (11 min 47 s) on
+a shared machine, at a load average of 3 to 16 with another run's clock-tree stage on 8 threads.
+Rehearsals before that commit took 1,155 to 1,241 s. The flow branch, synthesis to the early
+sign-off, sets the time. In that rehearsal synthesis took 353 s, the CI placement 75 s, the DFT
+stage 31 s and the early sign-off 220 s.
 
 Release 1.3 against release 1.2 (figures of the sign-off command unless a script is named):
 
@@ -248,7 +248,9 @@ generated cases, runs `signoff run signoff/nlm.toml --only lock,design,bench,cov
 (the read-hold bench included), runs the scan-exit simulation on the RTL and its bad case, and
 takes the flow through a legalized global placement with the spare cells and the DFT stage, with
 the constraint, macro, supply, floorplan and spare checks (the spare check's bad case included)
-and `signoff run --early` on that database.
+and `signoff run --early` on that database. The flow branch checks each supply net of the power
+grid beside the scan stage and the placement, and runs the placement checks beside the DFT stage
+and the early sign-off, which uses 12 cores.
 
 ## Flow
 
@@ -343,8 +345,8 @@ Open:
   does, so the touch-up's margin is eaten by routing its changes.
 - A clean `make signoff` takes longer than the five hours planned: the route stage's
   capture-mode hold repair runs single-threaded for about an hour.
-- CI takes about 19 to 21 minutes (1,155 s, 1,202 s and 1,241 s in the last three runs), not
-  reliably within 20 minutes.
+- CI at commit 2ee22ef was timed once, on a shared machine (707 s). No time on an idle machine
+  has been measured for it.
 - The worst setup path of release 1.3 carries three hold buffers of 87 ps in all; which repair
   added them was not traced.
 - Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and
