@@ -3,8 +3,8 @@
 # parasitic estimates
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate clock wires on M5, where the trunk runs, in place of the kit's 51 ohm/um
-set_wire_rc -clock -layer M5
+# clock wire estimate
+source flow/clock_rc.tcl
 
 # Give M8 and M9 the extraction rules' resistance, which the kit leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
@@ -18,5 +18,5 @@ foreach pattern $::env(DONT_USE) {
 # Keep repair off the clock Vt, which the clock scripts place by name
 set_dont_use [get_lib_cells */*_ASAP7_75t_$::env(CLOCK_VT)]
 
-# routing layers, signals on M2 to M7
+# Route signals on M2 to M7, and the clock tree above its leaves on M4 to M7
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)

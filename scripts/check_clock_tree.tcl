@@ -106,9 +106,9 @@ if {$parasitics eq "extract"} {
         finish
     }
 } elseif {$parasitics eq "estimate"} {
-    puts "Estimating wires from placement (clock nets on M5): no routed layout yet"
+    puts "Estimating wires from placement with the flow's clock wire model: no routed layout yet"
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
+    source flow/clock_rc.tcl
     estimate_parasitics -placement
 } elseif {[file exists $parasitics]} {
     puts "Reading parasitics from $parasitics"
