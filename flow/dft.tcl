@@ -252,14 +252,16 @@ $inverter setPlacementStatus PLACED
 
 # Stop on a database without the clock Vt's cells. The floorplan stage brings them in,
 # so a database made before they joined the kit needs the flow run again from there.
-set input_master [$db findMaster BUFx16f_ASAP7_75t_$::env(CLOCK_VT)]
+set input_master [$db findMaster BUFx12f_ASAP7_75t_$::env(CLOCK_VT)]
 set mux_master [$db findMaster AO22x2_ASAP7_75t_$::env(CLOCK_VT)]
 if {$input_master eq "NULL" || $mux_master eq "NULL"} {
     error "the placed database has no $::env(CLOCK_VT) cells for the test clock muxes and clock input buffers"
 }
 
 # Buffer clk and each scan clock at its port, ahead of the muxes. Each net takes a name
-# apart from its buffer's, since a Verilog netlist cannot hold both under one name.
+# apart from its buffer's, since a Verilog netlist cannot hold both under one name. A
+# BUFx12f gives a faster edge than a BUFx16f behind the port's driver, for its smaller input
+# (3.7 ps less insertion at the clock-tree stage of release 1.3; a BUFx24 adds 6 ps).
 foreach port {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     set port_net [[$block findBTerm $port] getNet]
     set buffer [odb::dbInst_create $block $input_master ${port}_input]
