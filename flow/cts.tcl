@@ -97,7 +97,9 @@ proc subtap_of {group x y} {
 # mux and then one every 100 um or less. Every trunk is as long as the longest, so that the
 # groups match wire for wire at every corner and on every layer: it runs east along the
 # south edge, north to the root's height, and back west to the root where it has length to
-# spare.
+# spare. The trunk buffers and the root are BUFx12f: on the clock wire model, a BUFx16f
+# root read 4 ps later and a BUFx24 root 5 ps later, for the larger input that the last
+# trunk stage drives.
 lassign [center [[$block findInst test_clock_mux0] getBBox]] entry_x entry_y
 set longest 0
 for {set group 0} {$group < $groups} {incr group} {
@@ -155,10 +157,10 @@ for {set group 0} {$group < $groups} {incr group} {
     lappend trunk_nets $net
     for {set stage 0} {$stage < $stages} {incr stage} {
         lassign [trunk_point $group [expr {double($stage) / $stages}]] x y
-        set net [add_buffer clock_trunk${group}_$stage [clock_master BUFx16f] $net $x $y]
+        set net [add_buffer clock_trunk${group}_$stage [clock_master BUFx12f] $net $x $y]
         lappend trunk_nets $net
     }
-    set root_net [add_buffer clock_root$group [clock_master BUFx24] $net $root_x $root_y]
+    set root_net [add_buffer clock_root$group [clock_master BUFx12f] $net $root_x $root_y]
     lappend trunk_nets $root_net
     for {set tap 0} {$tap < 4} {incr tap} {
         lassign [tap_point $group $tap] x y
@@ -350,51 +352,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clocks clk -include_internal_latency -digits 1 > $reports/cts_latency_built.rpt
 
-# Balance the groups for clk by delay ahead of the nearer groups' roots. One buffer is
-# added first to measure what a stage adds, and then as many more as the gap still holds.
-proc mean_latency {group} {
-    set latencies [sink_latencies [clock_sinks [[ord::get_db_block] findNet test_clock$group]]]
-    return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-}
-proc add_root_delay {group count} {
-    set block [ord::get_db_block]
-    set root [$block findInst clock_root$group]
-    lassign [center [$root getBBox]] x y
-    for {set index 0} {$index < $count} {incr index} {
-        set input [[$root findITerm A] getNet]
-        set name clock_delay${group}_[incr ::root_delays]
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect [add_buffer $name [clock_master BUFx16f] $input $x [expr {$y - 1000}]]
-    }
-}
-set means [lmap group [lsort -integer [dict keys $stripes]] {mean_latency $group}]
-set target [tcl::mathfunc::max {*}$means]
-puts "Group mean latencies [lmap mean $means {format %.1f $mean}] ps, target [format %.1f $target] ps"
-set root_delays 0
-set probed {}
-for {set group 0} {$group < $groups} {incr group} {
-    if {$target - [lindex $means $group] > 10.0} {
-        add_root_delay $group 1
-        lappend probed $group
-    }
-}
-if {[llength $probed]} {
-    detailed_placement
-    estimate_parasitics -placement
-    foreach group $probed {
-        set mean [mean_latency $group]
-        set stage [expr {$mean - [lindex $means $group]}]
-        set more [expr {int(round(($target - $mean) / $stage))}]
-        puts [format "group %d: a root delay stage adds %.1f ps, %d more" $group $stage $more]
-        if {$more > 0} {
-            add_root_delay $group $more
-        }
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-puts "Group mean latencies [lmap group [lsort -integer [dict keys $stripes]] {format %.1f [mean_latency $group]}] ps\
-    with $root_delays root delay buffers"
+# Balance the groups for clk on the clock wire model (flow/clock_balance.tcl). Release
+# 1.3's stage added a root delay buffer of 15.1 ps where the gap was 10.9 ps, which left
+# its group the latest on the extracted layout; a change now has to fit into the gap. The
+# ECO balances again on the extracted wires.
+source flow/clock_balance.tcl
+set balance [open $reports/cts_balance.rpt w]
+balance_groups $groups 5.0 60.0 [expr {$stages - 1}] clock_delay {estimate_parasitics -placement} $balance
+close $balance
+puts [read [open $reports/cts_balance.rpt]]
+detailed_placement
+estimate_parasitics -placement
 
 # Move far port registers to leaves nearer the mean of all port registers
 source flow/port_clock.tcl

@@ -34,6 +34,19 @@ close $summary
 # Estimate the nets that the ECO changes from their placement
 est::set_parasitics_src placement
 
+# Balance the groups on the extracted wires, before any repair: the clock-tree stage
+# balances on its wire model, which cannot know each trunk's coupling (run clean-5: 7.0 to
+# 14.6 fF on trunk stages of equal length)
+source flow/clock_tree.tcl
+source flow/clock_balance.tcl
+set last_stage [expr {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_trunk0_[0-9]+$}]] - 1}]
+set balance [open $reports/eco_balance.rpt w]
+set balance_swaps [balance_groups $::env(SCAN_GROUPS) 5.0 60.0 $last_stage clock_delay_eco {} $balance]
+close $balance
+set summary [open $reports/eco_summary.rpt a]
+puts $summary "clock groups on the extracted wires: [exec tail -1 $reports/eco_balance.rpt]"
+close $summary
+
 # Check the clock pins against 60 ps at the slow corner on the routed wires. The clock-tree
 # stage builds the tree to that limit, so this normally finds nothing; a pin over it gets a
 # cluster buffer (flow/clock_slew.tcl) ahead of the timing repair.
@@ -46,7 +59,7 @@ close $summary
 # Repair setup at the slow corner, then hold at both corners with a margin. The routed wires
 # stay in place, so the repair times every net that it leaves alone from the extracted
 # parasitics; the new nets are estimated from wire loads, and the margin covers that.
-set clean [expr {$clock_buffers == 0}]
+set clean [expr {$clock_buffers == 0 && $balance_swaps == 0}]
 foreach corner {slow fast} {
     foreach side {max min} {
         if {[sta::worst_slack -$side -corner $corner] < 0} {
@@ -153,4 +166,6 @@ if {!$clean} {
     }
     check_placement -verbose
 }
+source flow/mission_paths.tcl
+write_critical_nets $eco/mission_critical_nets.txt 60
 write_db $eco/func.odb

@@ -70,7 +70,10 @@ if {$clean && $changed == 0} {
 # routed database's guides reach only some pins of some nets and stop repair_design
 # (RSZ-0074), so it works on placement estimates.
 if {!$clean} {
+    source flow/mission_paths.tcl
+    set protected [protect_nets $eco/mission_critical_nets.txt]
     repair_timing -hold -hold_margin 10 -verbose
+    release_nets $protected
 }
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

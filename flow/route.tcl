@@ -26,8 +26,19 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+# Report the capture-mode hold endpoints by launch and capture group before repair
+source flow/hold_crossings.tcl
+set crossings [open $reports/route_hold_crossings.rpt w]
+report_hold_crossings $crossings 10 $::env(SCAN_GROUPS)
+close $crossings
+puts [read [open $reports/route_hold_crossings.rpt]]
+
 global_route -start_incremental
+source flow/mission_paths.tcl
+set protected [protect_nets $build/route-global/mission_critical_nets.txt]
+set repair_start [clock seconds]
 repair_timing -hold -hold_margin 10 -verbose
+set repair_time [expr {[clock seconds] - $repair_start}]
 
 # Buffer the D pins that hold repair leaves under its margin (RSZ-0064). In run clean-3 it
 # stopped at +5.1 ps on one endpoint, where it undid each of its own moves again. A BUFx2
@@ -65,6 +76,7 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -global_routing
 }
 set held_back [lsort -unique $held_back]
+release_nets $protected
 repair_design -slew_margin 10 -cap_margin 10
 set locked {}
 foreach inst [$block getInsts] {
@@ -82,6 +94,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set summary [open $reports/global_route_summary.rpt a]
+puts $summary "capture-mode hold repair on the global routes: $repair_time s"
 puts $summary "after hold repair on the global routes, capture mode, with $hold_buffers buffers at pins under the margin,\
     [llength $held_back] pins held back for mission setup: $held_back"
 write_stage_summary $summary global_route_capture

@@ -110,5 +110,7 @@ global_route -end_incremental -congestion_report_file $reports/route_repair_cong
 estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format end \
     -digits 1 > $build/route-global/mission_setup.rpt
+source flow/mission_paths.tcl
+write_critical_nets $build/route-global/mission_critical_nets.txt 60
 give_clock_ndr $clock_ndr
 write_db $build/route-global/$::env(DESIGN).odb
