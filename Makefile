@@ -8,7 +8,7 @@ export QT_QPA_PLATFORM := offscreen
 
 # settings that every stage depends on, besides its files
 SETTINGS = $(DESIGN) $(LANES) $(VT_LIST) $(RTL_DIR)
-COMMON = flow/config.mk flow/kit.tcl flow/setup.tcl
+COMMON = flow/config.mk flow/kit.tcl flow/setup.tcl flow/clock_rc.tcl
 # the constraints that the flow reads: flow.sdc and the files it sources
 FLOW_CONSTRAINTS = constraints/flow.sdc constraints/func.sdc constraints/common.sdc constraints/tap.sdc
 # routing and the ECO repair hold in capture mode as well
@@ -342,14 +342,14 @@ scan-sim-bad: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
 .PHONY: cts global-route route eco touchup final gds
 $(BUILD)/cts/inputs.sha: $(BUILD)/dft/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/cts.tcl flow/clock_tree.tcl \
-		flow/port_clock.tcl flow/clock_slew.tcl flow/fanout_tree.tcl $(BUILD)/dft/$(DESIGN).odb)
+		flow/port_clock.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/fanout_tree.tcl $(BUILD)/dft/$(DESIGN).odb)
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_summary.rpt
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/route-global/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/ndr.tcl flow/route_global.tcl \
+	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/ndr.tcl flow/mission_paths.tcl flow/route_global.tcl \
 		$(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 	$(call run,route-global,$(OPENROAD) flow/route_global.tcl)
@@ -357,7 +357,7 @@ $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 global-route: $(BUILD)/route-global/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/route-global/$(DESIGN).odb FORCE
-	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/ndr.tcl flow/route.tcl \
+	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/ndr.tcl flow/hold_crossings.tcl flow/mission_paths.tcl flow/route.tcl \
 		$(BUILD)/route-global/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
@@ -370,7 +370,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 # timing ECO on the extracted routed layout, in mission mode and then in capture mode,
 # rerouting only the changed nets
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/extract.tcl flow/eco.tcl \
+	$(call stamp,eco,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/extract.tcl flow/eco.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/mission_paths.tcl \
 		flow/clock_slew.tcl flow/eco_nets.tcl flow/eco_capture.tcl flow/eco_setup.tcl \
 		flow/eco_route.tcl flow/eco_route.sh \
 		$(BUILD)/route/$(DESIGN).odb)
@@ -384,23 +384,20 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@cat $(BUILD)/reports/eco_summary.rpt
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-# hold touch-up on the ECO's routed layout, extracted, routed in a build folder of its own
+# hold touch-up rounds on the ECO's routed layout, each extracted and timed, routed in folders of their own
 $(BUILD)/touchup/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,touchup,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/eco_touchup.tcl \
+	$(call stamp,touchup,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/extract.tcl flow/touchup.sh flow/eco_touchup.tcl flow/mission_paths.tcl \
 		flow/eco_nets.tcl flow/eco_route.tcl flow/eco_route.sh $(BUILD)/eco/$(DESIGN).odb)
-$(BUILD)/touchup/eco/$(DESIGN).odb: $(BUILD)/touchup/inputs.sha
-	@mkdir -p $(BUILD)/touchup/eco
-	$(call run,touchup-extract,env EXTRACT_ODB=$(BUILD)/eco/$(DESIGN).odb \
-		EXTRACT_SPEF=$(BUILD)/touchup/eco/routed.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,touchup-func,env TOUCHUP_MODE=func $(OPENROAD) flow/eco_touchup.tcl)
-	$(call run,touchup-capture,env TOUCHUP_MODE=capture $(OPENROAD) flow/eco_touchup.tcl)
-	@BUILD=$(BUILD)/touchup flow/eco_route.sh
+$(BUILD)/touchup/$(DESIGN).odb: $(BUILD)/touchup/inputs.sha
+	@mkdir -p $(BUILD)/touchup
+	@start=$$(date +%s); flow/touchup.sh || exit 1; \
+		echo "touchup $$(( $$(date +%s) - start )) s" | tee $(BUILD)/touchup/runtime.txt
 	@cat $(BUILD)/touchup/reports/eco_summary.rpt
-touchup: $(BUILD)/touchup/eco/$(DESIGN).odb
+touchup: $(BUILD)/touchup/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/touchup/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/touchup/$(DESIGN).odb FORCE
 	$(call stamp,final,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
-		$(BUILD)/touchup/eco/$(DESIGN).odb)
+		$(BUILD)/touchup/$(DESIGN).odb)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call run,final,$(OPENROAD) flow/finish.tcl)
 	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
@@ -605,25 +602,39 @@ check-views-bad:
 	@echo "check_views failed on the broken views, as it must"
 
 # ---- Sign-off: the whole flow from a clean checkout, the sign-off command and the own scripts ----
-# The sign-off command runs in the background while the own scripts run three at a time. Every
-# step runs even when an earlier one fails; the target fails at the end if any did.
+# The sign-off command runs in the background while the own scripts run five at a time once
+# the scan-chain description is written. Every step runs even when an earlier one fails
+# (make -k); the target fails at the end if any did, and each failed step is named.
 FINAL := $(BUILD)/final/$(DESIGN)
-.PHONY: signoff
+SIGNOFF_STEPS = step-shift step-views check-reset-rtl check-reset-netlist check-clock-tree check-slvt \
+	check-start-chains check-ir-func check-shift-exceptions mbist-sim scan-exit scan-exit-bad scan-x scan-x-bad \
+	check-spares check-spares-bad
+.PHONY: signoff signoff-steps step-shift step-views
 signoff: $(FINAL).odb
 	@mkdir -p $(OWNCHECK)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record > $(OWNCHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
-	$(MAKE) scan-sim SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v || failed="$$failed scan-sim"; \
-	$(MAKE) -j 3 own-checks mbist-sim scan-exit scan-exit-bad || failed="$$failed own-checks"; \
-	$(MAKE) -j 2 scan-x scan-x-bad SCAN_ODB=$(FINAL).odb || failed="$$failed scan-x"; \
-	$(MAKE) check-spares check-spares-bad || failed="$$failed check-spares"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
-	$(MAKE) check-views || failed="$$failed check-views"; \
+	$(MAKE) -j 5 -k signoff-steps SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v 2>&1 | tee $(OWNCHECK)/steps.log; \
+	steps_failed=$$(grep -o "\*\*\* \[[^]]*\]" $(OWNCHECK)/steps.log | sed 's/.*\[//; s/\]//' | sort -u | tr '\n' ' '); \
+	if [ -n "$$steps_failed" ] || ! grep -q "^signoff steps: done" $(OWNCHECK)/steps.log; then \
+		failed="$$failed $${steps_failed:-own scripts}"; fi; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -1 $(OWNCHECK)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-steps: $(SIGNOFF_STEPS)
+	@echo "signoff steps: done"
+
+# the shift simulation writes the activity that the shift IR analysis reads
+step-shift:
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory check-ir-shift
+
+step-views:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-views
 
 # ---- MBIST simulation on the final netlist, through the TAP ----
 # IDCODE, a clean run, a stuck read bit in each macro in turn and core resets around the end of a

@@ -3,9 +3,9 @@
 # with -2.7 ps of hold at the fast corner on shift paths of group 0 (the ECO had read +3.1 ps):
 # its copies of a clock leaf's driver load a parent net whose extraction did not know them.
 # Run once in mission mode (TOUCHUP_MODE=func), then in capture mode (capture); each repairs
-# hold at both corners where it is under 6 ps (capture mode: 10 ps). The capture session
-# lists the changed nets, which flow/eco_route.sh then routes in the touch-up's own build
-# folder.
+# hold at both corners where it is under 9 ps (capture mode: 10 ps), unless TOUCHUP_REPAIR is
+# 0. The capture session lists the changed nets, which flow/eco_route.sh then routes in the
+# touch-up's own build folder. flow/touchup.sh runs the rounds.
 source flow/kit.tcl
 source flow/summary.tcl
 set build $::env(BUILD)
@@ -29,7 +29,7 @@ source flow/eco_nets.tcl
 if {$mode eq "func"} {
     record_layout $block $touch/route_cells.txt $touch/route_nets.txt
     set summary [open $reports/eco_summary.rpt w]
-    puts $summary "touch-up on the ECO's routed layout, extracted"
+    puts $summary "touch-up round $::env(TOUCHUP_ROUND) on the routed layout, extracted"
 } else {
     set summary [open $reports/eco_summary.rpt a]
 }
@@ -43,10 +43,14 @@ puts $summary "before: [slacks $mode]"
 # Capture mode repairs to a wider margin: in run clean-2 the touch-up read 8.5 ps at the
 # fast corner after its repair, where sign-off's extraction read 4.458 ps on a path between
 # scan groups.
-set threshold [expr {$mode eq "func" ? 6.0 : 10.0}]
-set margin [expr {$mode eq "func" ? 8 : 12}]
-if {[sta::worst_slack -min -corner slow] < $threshold || [sta::worst_slack -min -corner fast] < $threshold} {
+set threshold [expr {$mode eq "func" ? 9.0 : 10.0}]
+set margin [expr {$mode eq "func" ? 11 : 12}]
+if {$::env(TOUCHUP_REPAIR) && ([sta::worst_slack -min -corner slow] < $threshold
+    || [sta::worst_slack -min -corner fast] < $threshold)} {
+    source flow/mission_paths.tcl
+    set protected [expr {$mode eq "capture" ? [protect_nets $touch/mission_critical_nets.txt] : {}}]
     repair_timing -hold -hold_margin $margin -verbose
+    release_nets $protected
 
     # Legalize the new cells alone
     set record [open $touch/route_cells.txt]
@@ -73,6 +77,8 @@ if {[sta::worst_slack -min -corner slow] < $threshold || [sta::worst_slack -min 
 
 if {$mode eq "func"} {
     close $summary
+    source flow/mission_paths.tcl
+    write_critical_nets $touch/mission_critical_nets.txt 60
     write_db $touch/func.odb
     exit
 }
