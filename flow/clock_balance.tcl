@@ -69,28 +69,35 @@ proc remove_root_delay {name} {
 }
 
 # Delay the groups whose mean clk arrival lies more than a tolerance ahead of the latest
-# group's, first by delay buffers ahead of the root and then by swapping the root or last
-# trunk buffer to a weaker drive. Each change is tried and timed, and a change is kept only
-# if it fits: no group passes the latest group's mean, no sink passes the latest sink of
-# all, and no load of a swapped buffer sees more than the slew limit. Of the swaps, the one
-# that adds the most delay is taken. The refresh script runs after every swap: a swap on
-# a net made in the same session drops its placement estimate (22 to 41 ps less delay on
-# the clock-tree stage's trunks), while extracted parasitics read from a file stay.
-# Returns the number of changes.
-proc balance_groups {groups tolerance slew_limit last_stage prefix refresh channel} {
+# group's, by delay buffers ahead of the root and by swapping the root or last trunk buffer
+# to another drive. A change is kept only if it fits: no group passes the latest group's
+# mean, no sink passes the latest sink of all, and no load of a swapped buffer sees more
+# than the slew limit. Of the swaps, the one that adds the most delay is taken.
+#
+# With insertion "measure", each delay buffer is tried and timed ahead of the swaps, and the
+# refresh script runs after every change: a change on a net made in the same session drops
+# its placement estimate (22 to 41 ps less delay on the clock-tree stage's trunks). With
+# extracted parasitics, a swap keeps them, but a buffer put in and taken out again left its
+# trunk net without them (run clean-5's routed layout: 20 to 32 ps less delay after it). So
+# there insertion is a predicted stage delay in ps, and one buffer goes in ahead of the swaps
+# only where the gap is at least that; its delay is first measured by the touch-up's
+# extraction. Returns the number of changes.
+proc balance_groups {groups tolerance slew_limit last_stage prefix refresh insertion channel} {
     set block [ord::get_db_block]
     set stats [all_group_arrivals $groups]
     set target [tcl::mathfunc::max {*}[lmap entry $stats {lindex $entry 0}]]
     set latest [tcl::mathfunc::max {*}[lmap entry $stats {lindex $entry 1}]]
     puts $channel [format "before: group means %s ps, latest sink %.1f ps, tolerance %.1f ps" \
         [join [lmap entry $stats {format %.1f [lindex $entry 0]}] " "] $latest $tolerance]
-    set swaps 0
+    set changes 0
+    set predicted 0.0
     for {set group 0} {$group < $groups} {incr group} {
         lassign [lindex $stats $group] mean group_latest
         set gap [expr {$target - $mean}]
         if {$gap <= $tolerance} continue
-        # Add delay buffers while one still fits into the gap
-        while {$gap > $tolerance} {
+
+        # Add measured delay buffers while one still fits into the gap
+        while {$insertion eq "measure" && $gap > $tolerance} {
             set name [add_root_delay $group ${prefix}${group}_]
             uplevel #0 $refresh
             lassign [group_arrivals $group] trial_mean trial_latest
@@ -105,11 +112,26 @@ proc balance_groups {groups tolerance slew_limit last_stage prefix refresh chann
             set mean $trial_mean
             set group_latest $trial_latest
             set gap [expr {$target - $mean}]
-            incr swaps
+            incr changes
             puts $channel [format "group %d: delay buffer %s adds %.1f ps, mean %.1f ps, latest %.1f ps" \
                 $group $name $added $mean $group_latest]
         }
 
+        # Add one predicted delay buffer where the gap holds it
+        if {$insertion ne "measure" && $gap >= $insertion && $group_latest + $insertion <= $latest} {
+            set name [add_root_delay $group ${prefix}${group}_]
+            set mean [expr {$mean + $insertion}]
+            set group_latest [expr {$group_latest + $insertion}]
+            set gap [expr {$target - $mean}]
+            set predicted [expr {$predicted + $insertion}]
+            incr changes
+            puts $channel [format "group %d: delay buffer %s, predicted to add %.1f ps, mean about %.1f ps" \
+                $group $name $insertion $mean]
+        }
+
+        # Take swaps one at a time while the gap exceeds half the tolerance. Each is judged by
+        # the change that it makes to the group's timed arrivals, which holds after a
+        # predicted delay buffer too.
         set candidates {}
         foreach {name kind} [list clock_root$group clock_root clock_trunk${group}_$last_stage clock_trunk_last] {
             set current [[[$block findInst $name] getMaster] getName]
@@ -119,10 +141,9 @@ proc balance_groups {groups tolerance slew_limit last_stage prefix refresh chann
                 }
             }
         }
-
-        # Take swaps one at a time while the gap exceeds half the tolerance
         set taken {}
         while {$gap > $tolerance / 2.0} {
+            lassign [group_arrivals $group] base_mean base_latest
             set best ""
             foreach candidate $candidates {
                 lassign $candidate name master
@@ -135,7 +156,9 @@ proc balance_groups {groups tolerance slew_limit last_stage prefix refresh chann
                 set slew [load_slew $inst]
                 $inst swapMaster $original
                 uplevel #0 $refresh
-                set added [expr {$trial_mean - $mean}]
+                set added [expr {$trial_mean - $base_mean}]
+                set trial_mean [expr {$mean + $added}]
+                set trial_latest [expr {$group_latest + $trial_latest - $base_latest}]
                 puts $channel [format "  group %d trial: %s to %s adds %.1f ps, mean %.1f ps, latest %.1f ps, load slew %.1f ps" \
                     $group $name $master $added $trial_mean $trial_latest $slew]
                 if {$added <= 0 || $trial_mean > $target || $trial_latest > $latest || $slew > $slew_limit} continue
@@ -149,20 +172,26 @@ proc balance_groups {groups tolerance slew_limit last_stage prefix refresh chann
             uplevel #0 $refresh
             lappend taken $best
             set gap [expr {$target - $mean}]
-            incr swaps
+            incr changes
             puts $channel [format "group %d: %s to %s adds %.1f ps, mean %.1f ps, latest %.1f ps, load slew %.1f ps" \
                 $group $name $master $added $mean $group_latest $slew]
         }
         if {$gap > $tolerance} {
-            puts $channel [format "group %d: %.1f ps behind the latest group's mean after %d swaps, no further swap fits" \
-                $group $gap [llength $taken]]
+            puts $channel [format "group %d: %.1f ps behind the latest group's mean, no further change fits" \
+                $group $gap]
         }
+        lset stats $group [list $mean $group_latest]
     }
-    set stats [all_group_arrivals $groups]
+
+    # Time the result, unless a predicted buffer makes the tracked figures the better ones
+    if {$predicted == 0} {
+        set stats [all_group_arrivals $groups]
+    }
     set means [lmap entry $stats {lindex $entry 0}]
-    puts $channel [format "after: group means %s ps, spread %.1f ps, latest sink %.1f ps, %d swaps" \
+    puts $channel [format "after: group means %s ps, spread %.1f ps, latest sink %.1f ps, %d changes%s" \
         [join [lmap mean $means {format %.1f $mean}] " "] \
         [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] \
-        [tcl::mathfunc::max {*}[lmap entry $stats {lindex $entry 1}]] $swaps]
-    return $swaps
+        [tcl::mathfunc::max {*}[lmap entry $stats {lindex $entry 1}]] $changes \
+        [expr {$predicted > 0 ? ", predicted for the delay buffers" : ""}]]
+    return $changes
 }

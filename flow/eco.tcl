@@ -41,7 +41,7 @@ source flow/clock_tree.tcl
 source flow/clock_balance.tcl
 set last_stage [expr {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_trunk0_[0-9]+$}]] - 1}]
 set balance [open $reports/eco_balance.rpt w]
-set balance_swaps [balance_groups $::env(SCAN_GROUPS) 5.0 60.0 $last_stage clock_delay_eco {} $balance]
+set balance_swaps [balance_groups $::env(SCAN_GROUPS) 5.0 60.0 $last_stage clock_delay_eco {} 17.5 $balance]
 close $balance
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "clock groups on the extracted wires: [exec tail -1 $reports/eco_balance.rpt]"
