@@ -929,7 +929,7 @@ latency.
      - Placement
      - Count a group
    * - clock port buffer
-     - ``BUFx16f``
+     - ``BUFx12f``
      - clock entry
      - 1, shared
    * - test clock multiplexer
@@ -937,15 +937,15 @@ latency.
      - clock entry
      - 1
    * - trunk
-     - ``BUFx16f``
+     - ``BUFx12f``, the last one ``BUFx6f`` to ``BUFx24`` after balancing
      - beside the multiplexer, then every 97 um along a path of 290 um
      - 3
    * - root delay
      - ``BUFx16f``
-     - at the root, only where the groups' means still differ by over 10 ps
-     - none, or one (group 0 in run clean-5)
+     - 1 um south of the root, only where it fits into the group's gap
+     - none, or one
    * - root
-     - ``BUFx24``
+     - ``BUFx12f``, or ``BUFx6f`` to ``BUFx24`` after balancing
      - middle of the stripe's registers
      - 1
    * - tap
@@ -972,15 +972,40 @@ a non-default rule (``clock_trunk``) of double spacing at the default width
 on M4 to M7. Double width is no legal width on these layers, because the width
 tables of M4 and M5 go from 24 nm to 120 nm and those of M6 and M7 from 32 nm
 to 160 nm. A first route with double width left 75 such shapes (run route-6).
-The router takes long clock runs to M5 and M6 (route-5's trunk ran 60 um on
-M6). Every trunk is as long as group 3's, 290 um, with its three buffers
-97 um apart, so the groups match wire for wire on whatever layer and at
-whatever corner. A nearer group's trunk runs east along the south edge past
-its stripe, north to its root's height and back west to the root. A balance
-by buffer delay alone, sized on the stage's wire estimate, would leave the
-nearer groups late once the routed trunk of group 3 comes out faster than
-that estimate. Buffers ahead of a root are added only if the groups' means
-still differ by over 10 ps.
+The router takes the trunks to M4 and M5 (run clean-5: 97 um stages on M4,
+or mostly on M5). Every trunk is as long as group 3's, 290 um, with its three
+buffers 97 um apart, so the groups match wire for wire on whatever layer and
+at whatever corner. A nearer group's trunk runs east along the south edge
+past its stripe, north to its root's height and back west to the root.
+
+The trunk buffers and the roots are ``BUFx12f``. The SLVT ``BUFx12f``,
+``BUFx16f`` and ``BUFx24`` have the same 2.34 fF input, and into these loads
+the larger ones are slower: on the clock wire model a ``BUFx16f`` root reads
+4 ps later than a ``BUFx12f`` and a ``BUFx24`` root 5 ps later, and
+``BUFx12f`` trunk buffers save 2 to 3 ps a stage against ``BUFx16f``. The
+clock port buffer behind the port's driving cell is a ``BUFx12f`` too, 3.7 ps
+less insertion than a ``BUFx16f``, where a ``BUFx24`` adds 6 ps.
+
+The groups are balanced twice, on their mean ``clk`` arrival. The clock-tree
+stage balances on the clock wire model (see Budget), and the ECO balances
+again on the extracted routed layout, before any repair, because no estimate
+knows each trunk's coupling to its neighbours (run clean-5: 7.0 to 14.6 fF on
+trunk stages of equal length, and 19 to 42 ps between the model and the
+extraction on the groups' means before calibration). A group whose mean lies
+more than 5 ps ahead of the latest group's gets changes that fit into its gap,
+so that no change makes it the latest group or moves its latest sink past the
+latest sink of all. The changes are a delay buffer ahead of the root, about
+15 to 17.5 ps, and a swap of the root or the last trunk buffer between
+``BUFx6f`` and ``BUFx24``, which moves the group by about -5 to +9 ps without
+a change of wires. Each is timed before it is kept. On the extracted layout a
+delay buffer that is put in and taken out again leaves its trunk net without
+parasitics, so the ECO puts one in only where the gap holds 17.5 ps, the
+largest that the stage measured, and judges the swaps by the change that they
+make. The tracked figures go to ``reports/eco_balance.rpt``, and the
+touch-up's extraction measures the result. Release 1.3's stage added a root
+delay buffer of 15.1 ps where group 0 lay 10.9 ps behind group 2 on the
+uncalibrated estimate, and group 0 became the latest group on the extracted
+layout, 29 ps behind group 3.
 
 The taps of a stripe are placed symmetrically around the root. Each register
 belongs to the subtap of its quadrant's quadrant, and the subtap stands at the
@@ -1010,67 +1035,68 @@ insertion delay and skew for 40% less leaf power (run recovery-1).
 Budget
 ------
 
-The budget is for the latest sink of group 3, with the 5% late derate of the
+The budget is for the latest ``clk`` sink, with the 5% late derate of the
 sign-off at the slow corner, from the input of the clock port buffer. The
 driving cell that the constraints put on the clock port stands for the SoC's
-clock driver, and its delay is not counted.
+clock driver, and its delay is not counted. Each line is a cell and the wire
+that ends on it, as the timer reports them, on the clock wire model of the
+flow (``flow/clock_rc.tcl``) at the clock-tree stage.
 
-.. list-table:: Insertion budget at SS with the late derate
+The model gives every clock net 19.8 ohm/um and 0.13 fF/um. The resistance
+is that of the extracted trunks of run clean-5 on M4 and M5 (the kit gives
+M4 20.31 and M5 19.30 ohm/um, and its extraction rules agree). The
+capacitance is a fit: the double-spaced trunks extracted at 0.10 fF/um, the
+roots and taps at 0.13, the branches and subtaps at 0.13 to 0.15 and the
+leaves at 0.18, against the kit's 0.17 to 0.19. With 0.13 fF/um the model put
+clean-5's four group means within 2 ps of the extraction on average, where
+the kit's M5 figures read them 19 to 42 ps high. The leaves route on M2 and M3,
+at 67 ohm/um with their vias, and the model's lower resistance there is made
+up by its lower capacitance to within about 2 ps, since a leaf's delay is
+mostly its 20 pin loads.
+
+.. list-table:: Insertion budget of the latest sink, at SS with the late derate
    :header-rows: 1
 
    * - Segment
      - Delay
    * - clock port buffer and the wire to the multiplexers
-     - 22 ps
+     - 20.7 ps
    * - test clock multiplexer
-     - 25 ps
-   * - trunk, three stages over 290 um, default width on M5
-     - 138 ps
-   * - root to taps, four branches of 53 um
-     - 40 ps
-   * - tap to subtaps
-     - 37 ps
-   * - subtap to gates
-     - 35 ps
-   * - gate to leaves
-     - 30 ps
-   * - leaf to registers
-     - 26 ps
-   * - latest sink over the typical path of its group
-     - 20 ps
+     - 24.8 ps
+   * - first trunk buffer, beside the multiplexer
+     - 20.6 ps
+   * - second and third trunk buffers, each after a 97 um stage
+     - 74.2 ps
+   * - root, after the last 97 um stage
+     - 40.6 ps
+   * - tap, after the root's branch
+     - 34.5 ps
+   * - subtap
+     - 35.9 ps
+   * - clock gate
+     - 28.5 ps
+   * - leaf buffer, and the wire to the register
+     - 32.9 ps
+   * - Total on the model
+     - 313 ps
+   * - allowance for the model's error on one group
+     - 15 ps
    * - Total
-     - 373 ps
+     - 328 ps
 
-The trunk line is the three buffers' own 25 ps each and the wire of the three
-97 um stages at the default width on M5, the layer on which the flow
-estimates every clock wire (``set_wire_rc -clock -layer M5``). The kit gives
-M5 19.30 ohm/um and 0.1716 fF/um, and M6 11.86 ohm/um and 0.1761 fF/um. Its
-extraction rules agree on the resistance, with 19.0 ohm/um at the 24 nm width
-of M5 (0.46 ohm per square) and 11.9 ohm/um at the 32 nm width of M6
-(0.38 ohm per square). A stage has 97 * 19.30 = 1,872 ohm and
-97 * 0.1716 = 16.64 fF of wire and drives the 2.34 fF input of the next
-buffer::
-
-   wire  = 1,872 ohm * (16.64 / 2 + 2.34) fF = 20.0 ps, 21.0 ps with the derate
-   trunk = 3 * 25 ps + 3 * 21.0 ps = 138 ps
-
-With the derate, the same stage takes 13 ps of wire on M6 and 24 ps on M4.
-The double spacing lowers the coupling to the neighbours, which the kit's
-average capacitance does not separate. The clock-tree stage, which uses the
-same wire figures, read group 3's trunk at about 130 ps in run route-5. The
-last line covers the registers farthest from their subtap and the most loaded
-leaves. The far SRAM clock pin passes the same subtaps and then one buffer,
-so it arrives ahead of the registers of its group.
-
-The lines add to 373 ps, which is 23 ps over the specification's 350 ps, so
-the budget alone does not show that the limit is met. The specification of
-release 1.0 counted the trunk at double width (100 ps) and gave a total of
-310 ps, although its lines added to 335 ps. The limit is met on the extracted
-layout, which is the judge. Run clean-5 (release 1.3) measured 349.1 ps there,
-0.9 ps under the limit, and release 1.2 330.3 ps (see Measured figures). In
-run route-6 the extracted trunks came out about 40 ps faster than their
-global-route estimate. The budget has no root delay buffer, and clean-5's
-latest sink lies behind one.
+The lines are the latest sink of the trial run balance-1 on the stage's
+model (``make check-clock-tree-cts``), a register of group 1 under the
+clock gate of ``front.window.frame[1].pair[1]``. A trunk stage has
+97 * 19.8 = 1,921 ohm and 97 * 0.13 = 12.6 fF of wire and drives the
+2.34 fF input of the next ``BUFx12f``, which gives 1,921 ohm *
+(12.6 / 2 + 2.34) fF = 16.6 ps of wire, 17.4 ps with the derate, and the
+buffer adds about 20 ps. The allowance is the model's largest error on one
+group's mean in clean-5 (14.2 ps, group 3, faster on the extracted layout)
+rounded up. Clean-5's latest sink read 10.8 ps later on the extracted layout
+than on the model. The total stays 22 ps under the specification's 350 ps and
+7 ps under the release goal of 335 ps. The ECO's balancing can add delay to
+an early group, but never past the latest sink, so it does not raise the
+total.
 
 Skew is the spread of the late-derated arrivals over all sinks of a clock,
 which is what the clock check measures. It comes from the leaves' different

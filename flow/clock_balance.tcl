@@ -26,7 +26,7 @@ proc load_slew {inst} {
 }
 
 # Other drives for a group's root or last trunk stage, which change its delay without a
-# change of wires. A larger drive can be the slower one, for its larger input.
+# change of wires. A larger drive can be the slower one.
 set ::balance_swaps {
     clock_root       {BUFx6f BUFx12f BUFx16f BUFx24}
     clock_trunk_last {BUFx6f BUFx12f BUFx16f BUFx24}

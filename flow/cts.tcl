@@ -97,9 +97,8 @@ proc subtap_of {group x y} {
 # mux and then one every 100 um or less. Every trunk is as long as the longest, so that the
 # groups match wire for wire at every corner and on every layer: it runs east along the
 # south edge, north to the root's height, and back west to the root where it has length to
-# spare. The trunk buffers and the root are BUFx12f: on the clock wire model, a BUFx16f
-# root read 4 ps later and a BUFx24 root 5 ps later, for the larger input that the last
-# trunk stage drives.
+# spare. The trunk buffers and the root are BUFx12f: at the same input load, a BUFx16f
+# root read 4 ps later on the clock wire model and a BUFx24 root 5 ps later.
 lassign [center [[$block findInst test_clock_mux0] getBBox]] entry_x entry_y
 set longest 0
 for {set group 0} {$group < $groups} {incr group} {

@@ -260,8 +260,8 @@ if {$input_master eq "NULL" || $mux_master eq "NULL"} {
 
 # Buffer clk and each scan clock at its port, ahead of the muxes. Each net takes a name
 # apart from its buffer's, since a Verilog netlist cannot hold both under one name. A
-# BUFx12f gives a faster edge than a BUFx16f behind the port's driver, for its smaller input
-# (3.7 ps less insertion at the clock-tree stage of release 1.3; a BUFx24 adds 6 ps).
+# BUFx12f is faster than a BUFx16f behind the port's driver, at the same input load (3.7 ps
+# less insertion at the clock-tree stage of release 1.3; a BUFx24 adds 6 ps).
 foreach port {clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     set port_net [[$block findBTerm $port] getNet]
     set buffer [odb::dbInst_create $block $input_master ${port}_input]
