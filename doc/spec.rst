@@ -903,9 +903,9 @@ Clocking
 
 Every clock enters at the southwest corner, and the registers of each scan
 group fill one vertical stripe of the logic band and the channels above it
-(group 0 from x = 3 to 55 um, group 3 from x = 172 to 257 um). Group 3's far
-corner is about 290 um of wire from the clock pins, so the trunk to that
-stripe sets the insertion delay, and the distribution inside each stripe sets
+(group 0 from x = 3 to 55 um, group 3 from x = 172 to 257 um). Group 3's
+root is about 290 um of wire from the clock pins, so the trunk to that stripe
+sets the length of every trunk, and the distribution inside each stripe sets
 the skew. The tree is built by the clock-tree stage (``flow/cts.tcl``) from
 the floorplan and the registers' positions. The tree builder of the tool
 builds only the TAP clock's small tree.
@@ -953,8 +953,8 @@ latency.
      - middles of the stripe's quadrants
      - 4
    * - subtap
-     - ``BUFx16f``
-     - middles of the quadrants' quadrants, split in parallel above eight loads
+     - ``BUFx16f``, ``BUFx24`` above six loads
+     - middles of the quadrants' quadrants, split in parallel above twelve loads
      - 16 and more
    * - gate
      - ``ICGx2`` or ``ICGx4``, or a branch buffer for free-running registers
@@ -965,8 +965,9 @@ latency.
      - middle of up to 20 registers
      - about 300
 
-Every cell of the clock path is SLVT. The tree has about 2,100 cells of some
-140,000 instances, which stays far below the 28% SLVT share. The trunks, the
+Every cell of the clock path is SLVT. The tree has about 1,900 cells of some
+118,500 (release 1.3's final layout without fill), which stays far below the
+28% SLVT share. The trunks, the
 nets from the roots to the taps and the nets from the taps to the subtaps use
 a non-default rule (``clock_trunk``) of double spacing at the default width
 on M4 to M7. Double width is no legal width on these layers, because the width
@@ -989,23 +990,32 @@ less insertion than a ``BUFx16f``, where a ``BUFx24`` adds 6 ps.
 The groups are balanced twice, on their mean ``clk`` arrival. The clock-tree
 stage balances on the clock wire model (see Budget), and the ECO balances
 again on the extracted routed layout, before any repair, because no estimate
-knows each trunk's coupling to its neighbours (run clean-5: 7.0 to 14.6 fF on
-trunk stages of equal length, and 19 to 42 ps between the model and the
-extraction on the groups' means before calibration). A group whose mean lies
+knows each trunk's coupling to its neighbours. On clean-5's final layout the
+trunk stages of equal length extracted at 7.0 to 14.6 fF, and the groups'
+means on the fitted model lay 3.6 ps over to 14.2 ps under the extraction. A group whose mean lies
 more than 5 ps ahead of the latest group's gets changes that fit into its gap,
 so that no change makes it the latest group or moves its latest sink past the
-latest sink of all. The changes are a delay buffer ahead of the root, about
-15 to 17.5 ps, and a swap of the root or the last trunk buffer between
-``BUFx6f`` and ``BUFx24``, which moves the group by about -5 to +9 ps without
-a change of wires. Each is timed before it is kept. On the extracted layout a
-delay buffer that is put in and taken out again leaves its trunk net without
-parasitics, so the ECO puts one in only where the gap holds 17.5 ps, the
-largest that the stage measured, and judges the swaps by the change that they
-make. The tracked figures go to ``reports/eco_balance.rpt``, and the
-touch-up's extraction measures the result. Release 1.3's stage added a root
-delay buffer of 15.1 ps where group 0 lay 10.9 ps behind group 2 on the
-uncalibrated estimate, and group 0 became the latest group on the extracted
-layout, 29 ps behind group 3.
+latest sink of all. The changes are a delay buffer ahead of the root and a
+swap of the root or the last trunk buffer to another of ``BUFx6f``,
+``BUFx12f``, ``BUFx16f`` and ``BUFx24``, which changes the group's delay
+without a change of wires. On the trial run balance-1's model one delay buffer
+added 15.2 to 17.5 ps, one swap 0.6 to 8.7 ps, and two swaps together up to
+13 ps. A change that moves the group earlier is never taken, so every change
+shrinks the group's gap. A delay buffer goes in only where the gap holds
+17.5 ps, and is not taken out again: on the extracted layout a buffer put in
+and taken out left its trunk net without parasitics (20 to 32 ps less delay on
+clean-5's routed layout). After the ECO puts one in, the resizer times the
+trunk net that now ends on it with the clock wire model until the touch-up
+extracts it. Each swap is timed before it is kept and judged by the change
+that it makes to the group's arrivals. The stages write their figures to
+``reports/cts_balance.rpt`` and ``reports/eco_balance.rpt``, and the
+touch-up's extraction measures the ECO's result. The balancing neither
+speeds up the latest group nor removes a change, so a group that one stage
+made late stays late (see Measured figures).
+
+Release 1.3's stage added a root delay buffer of 15.1 ps where group 0 arrived
+10.9 ps earlier than group 2 on the kit's M5 figures, and group 0 became the
+latest group on the extracted layout, 29 ps later than group 3.
 
 The taps of a stripe are placed symmetrically around the root. Each register
 belongs to the subtap of its quadrant's quadrant, and the subtap stands at the
@@ -1049,10 +1059,12 @@ capacitance is a fit: the double-spaced trunks extracted at 0.10 fF/um, the
 roots and taps at 0.13, the branches and subtaps at 0.13 to 0.15 and the
 leaves at 0.18, against the kit's 0.17 to 0.19. With 0.13 fF/um the model put
 clean-5's four group means within 2 ps of the extraction on average, where
-the kit's M5 figures read them 19 to 42 ps high. The leaves route on M2 and M3,
-at 67 ohm/um with their vias, and the model's lower resistance there is made
-up by its lower capacitance to within about 2 ps, since a leaf's delay is
-mostly its 20 pin loads.
+the kit's M5 figures, timed the same way on clean-5's clock-tree database,
+read them 19 to 42 ps high (``make check-clock-tree-cts`` against the
+extracted final layout). The leaves route on M2 and M3, at 67 ohm/um with
+their vias and 0.18 fF/um, so the model times a leaf early, by about 3 ps for
+a 10 um leaf and 5 ps for a 20 um one. The fit takes that up in the groups'
+means, and the allowance below in a single group.
 
 .. list-table:: Insertion budget of the latest sink, at SS with the late derate
    :header-rows: 1

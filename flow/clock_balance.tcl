@@ -32,7 +32,7 @@ set ::balance_swaps {
     clock_trunk_last {BUFx6f BUFx12f BUFx16f BUFx24}
 }
 
-# Put a delay buffer ahead of a group's root, 1 um south of it, and remove one again.
+# Put a delay buffer ahead of a group's root, 1 um south of it.
 # insert_buffer takes the names as prefixes, so the buffer is found as the root's driver;
 # returns its name.
 proc add_root_delay {group prefix} {
@@ -53,35 +53,21 @@ proc add_root_delay {group prefix} {
     error "no delay buffer drives clock_root$group"
 }
 
-proc remove_root_delay {name} {
-    set block [ord::get_db_block]
-    set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
-
 # Delay the groups whose mean clk arrival lies more than a tolerance ahead of the latest
-# group's, by delay buffers ahead of the root and by swapping the root or last trunk buffer
+# group's, by a delay buffer ahead of the root and by swapping the root or last trunk buffer
 # to another drive. A change is kept only if it fits: no group passes the latest group's
 # mean, no sink passes the latest sink of all, and no load of a swapped buffer sees more
-# than the slew limit. Of the swaps, the one that adds the most delay is taken.
+# than the slew limit.
 #
-# With insertion "measure", each delay buffer is tried and timed ahead of the swaps, and the
-# refresh script runs after every change: a change on a net made in the same session drops
-# its placement estimate (22 to 41 ps less delay on the clock-tree stage's trunks). With
-# extracted parasitics, a swap keeps them, but a buffer put in and taken out again left its
-# trunk net without them (run clean-5's routed layout: 20 to 32 ps less delay after it). So
-# there insertion is a predicted stage delay in ps, and one buffer goes in ahead of the swaps
-# only where the gap is at least that; its delay is first measured by the touch-up's
-# extraction. Returns the number of changes.
+# The delay buffer goes in first, and only where the gap holds the given stage delay, which
+# it is not measured against: taken out again, a trial buffer left its trunk net without
+# parasitics on release 1.3's extracted layout (20 to 32 ps less delay). The swaps are then
+# tried one at a time and timed, and the one that adds the most delay is taken, judged by
+# the change that it makes to the group's arrivals. The refresh script runs after every
+# swap, since a swap on a net made in the same session drops its placement estimate (22 to
+# 41 ps less delay on the clock-tree stage's trunks). Where the groups still spread over the
+# tolerance after that, the latest group takes the swap that speeds it up most without
+# passing the next group. Returns the number of changes.
 proc balance_groups {groups tolerance slew_limit last_stage prefix refresh insertion channel} {
     set block [ord::get_db_block]
     set stats [all_group_arrivals $groups]
@@ -96,29 +82,8 @@ proc balance_groups {groups tolerance slew_limit last_stage prefix refresh inser
         set gap [expr {$target - $mean}]
         if {$gap <= $tolerance} continue
 
-        # Add measured delay buffers while one still fits into the gap
-        while {$insertion eq "measure" && $gap > $tolerance} {
-            set name [add_root_delay $group ${prefix}${group}_]
-            uplevel #0 $refresh
-            lassign [group_arrivals $group] trial_mean trial_latest
-            set added [expr {$trial_mean - $mean}]
-            puts $channel [format "  group %d trial: delay buffer %s adds %.1f ps, mean %.1f ps, latest %.1f ps" \
-                $group $name $added $trial_mean $trial_latest]
-            if {$added <= 0 || $trial_mean > $target || $trial_latest > $latest} {
-                remove_root_delay $name
-                uplevel #0 $refresh
-                break
-            }
-            set mean $trial_mean
-            set group_latest $trial_latest
-            set gap [expr {$target - $mean}]
-            incr changes
-            puts $channel [format "group %d: delay buffer %s adds %.1f ps, mean %.1f ps, latest %.1f ps" \
-                $group $name $added $mean $group_latest]
-        }
-
         # Add one predicted delay buffer where the gap holds it
-        if {$insertion ne "measure" && $gap >= $insertion && $group_latest + $insertion <= $latest} {
+        if {$gap >= $insertion && $group_latest + $insertion <= $latest} {
             set name [add_root_delay $group ${prefix}${group}_]
             set mean [expr {$mean + $insertion}]
             set group_latest [expr {$group_latest + $insertion}]
@@ -181,6 +146,47 @@ proc balance_groups {groups tolerance slew_limit last_stage prefix refresh inser
                 $group $gap]
         }
         lset stats $group [list $mean $group_latest]
+    }
+
+    # Where the groups still spread over the tolerance, speed up the latest group by the swap
+    # that moves it earliest without passing the next group's mean
+    set means [lmap entry $stats {lindex $entry 0}]
+    set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+    if {$spread > $tolerance} {
+        set group [lsearch -exact $means [tcl::mathfunc::max {*}$means]]
+        lassign [lindex $stats $group] mean group_latest
+        set next [tcl::mathfunc::max {*}[lreplace $means $group $group]]
+        lassign [group_arrivals $group] base_mean base_latest
+        set best ""
+        foreach name [list clock_root$group clock_trunk${group}_$last_stage] {
+            set inst [$block findInst $name]
+            set original [$inst getMaster]
+            foreach master [lsort -unique [concat {*}[dict values $::balance_swaps]]] {
+                if {[string match ${master}_* [$original getName]]} continue
+                $inst swapMaster [clock_master $master]
+                uplevel #0 $refresh
+                lassign [group_arrivals $group] trial_mean trial_latest
+                set slew [load_slew $inst]
+                $inst swapMaster $original
+                uplevel #0 $refresh
+                set added [expr {$trial_mean - $base_mean}]
+                puts $channel [format "  group %d trial: %s to %s adds %.1f ps, load slew %.1f ps" \
+                    $group $name $master $added $slew]
+                if {$added >= 0 || $mean + $added < $next || $slew > $slew_limit} continue
+                if {$best eq "" || $added < [lindex $best 2]} {
+                    set best [list $name $master $added $slew]
+                }
+            }
+        }
+        if {$best ne ""} {
+            lassign $best name master added slew
+            [$block findInst $name] swapMaster [clock_master $master]
+            uplevel #0 $refresh
+            lset stats $group [list [expr {$mean + $added}] [expr {$group_latest + $added}]]
+            incr changes
+            puts $channel [format "group %d, the latest: %s to %s adds %.1f ps, mean %.1f ps, load slew %.1f ps" \
+                $group $name $master $added [expr {$mean + $added}] $slew]
+        }
     }
 
     # Time the result, unless a predicted buffer makes the tracked figures the better ones

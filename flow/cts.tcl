@@ -357,7 +357,7 @@ report_clock_latency -clocks clk -include_internal_latency -digits 1 > $reports/
 # ECO balances again on the extracted wires.
 source flow/clock_balance.tcl
 set balance [open $reports/cts_balance.rpt w]
-balance_groups $groups 5.0 60.0 [expr {$stages - 1}] clock_delay {estimate_parasitics -placement} measure $balance
+balance_groups $groups 5.0 60.0 [expr {$stages - 1}] clock_delay {estimate_parasitics -placement} 17.5 $balance
 close $balance
 puts [read [open $reports/cts_balance.rpt]]
 detailed_placement
