@@ -12,8 +12,10 @@ the SRAM read data at zero in scan test, from the specification's section
 Read data in scan test and the ECO's RTL patch alone. A fifth review (cases
 V1 to V14) worked the plan of release 1.3 from the specification and the plan
 alone: the read-data hold in the RTL, the spare cells, the two flow changes
-and the exit from scan test. Each case was worked through step by step until it
-failed. The table gives the failing case, its severity, the fix
+and the exit from scan test. A sixth review (cases K1 to K14) worked the
+changed Clocking section of release 1.4 from the specification alone: the
+clock wire model, the insertion budget and the two balancing steps. Each case
+was worked through step by step until it failed. The table gives the failing case, its severity, the fix
 that the Solingen-NLM specification now contains, and the test or run that
 covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench,
 which pass in the function sign-off run of ``make ci-function``. A case is
@@ -634,4 +636,133 @@ whose run has not been made is marked planned.
      - bench in CI, gatesim at sign-off
      - covered: bench on the release 1.3 RTL; gatesim passed in clean-5
        (24 items)
-
+   * - K1
+     - The budget's margin (328 ps against 350 ps and the 335 ps goal) rests
+       on one trial's model figures, while the figures table and Measured
+       figures still gave release 1.3's 373 ps budget, and the 335 ps goal
+       appeared nowhere else.
+     - serious
+     - Budget, figures table and Measured figures give the one budget of
+       328 ps, the goal is stated as release 1.4's, and the margins are
+       called predictions until the new tree is extracted.
+     - ``make check-clock-tree`` on the final layout
+     - planned: release 1.4's run
+   * - K2
+     - The 15 ps allowance came from a group that extracted faster than the
+       model, the wrong side for a late budget, and from the run that the
+       model was fitted to.
+     - minor
+     - The allowance covers clean-5's latest sink, 10.8 ps later on the
+       extraction than on the model, and is checked on a run that the fit
+       did not use.
+     - ``make check-clock-tree`` on balance-1's extracted layout
+     - planned: balance-1
+   * - K3
+     - The SRAM clock pins have no line in the budget.
+     - minor
+     - The SRAM pin passes the subtap and one buffer, 61 ps of gate and leaf
+       less than a register, and the check reports the latest macro clock
+       pin (clean-5: ``A0.macro/clk`` at 320.4 ps, 28.7 ps before the latest
+       sink).
+     - ``make check-clock-tree``
+     - covered: clean-5
+   * - K4
+     - "Balancing never raises the latest sink" holds on the model only: a
+       group delayed on the model can come out later on the extraction.
+     - minor
+     - Reworded. The allowance must cover every group, and the ECO's
+       balancing works on the extracted wires.
+     - ``make check-clock-tree`` on the final layout
+     - planned: release 1.4's run
+   * - K5
+     - In capture mode a group that balancing delays by 26.5 ps turns a
+       crossing from an untouched group from -25 ps to +1.5 ps of clock
+       difference, and a swap that moves a group earlier would widen a gap.
+     - serious
+     - A change that moves a group earlier is never taken. The ECO balances
+       before its capture-mode hold repair, on the extracted wires, and the
+       route stage reports the capture-mode hold endpoints by launch and
+       capture group.
+     - ``reports/route_hold_crossings.rpt``, capture hold at sign-off
+     - planned: release 1.4's run
+   * - K6
+     - Shift with the 1 ns offsets: the largest change moves a group by
+       26.5 ps against 1,000 ps, and chains stay inside a group.
+     - note
+     - None needed.
+     - shift sign-off and ``make scan-sim``
+     - covered: clean-5
+   * - K7
+     - The section bounds nothing at FF, where a balance made with cell
+       delay at SS against a wire mismatch leaves part of it.
+     - minor
+     - Measured figures give each group's mean and the skew at FF from the
+       clock check's FF sessions.
+     - ``make check-clock-tree`` at FF
+     - planned: release 1.4's run
+   * - K8
+     - The levels table gave the subtap as a ``BUFx16f`` split above eight
+       loads, the text a ``BUFx24`` above six loads, split above twelve.
+     - minor
+     - The table follows the stage (``BUFx24`` above six, split above
+       twelve).
+     - ``flow/cts.tcl``
+     - covered
+   * - K9
+     - "The groups match wire for wire" and "about 10 ps between the means":
+       clean-5's trunk stages of equal length extracted at 7.0 to 14.6 fF,
+       11.2 to 18.5 ps of wire, and its groups differed by 21.5 ps before
+       the root delay buffer.
+     - serious
+     - The trunks match in length and resistance only. The ECO balances the
+       groups on the extracted wires to a 5 ps tolerance, and the skew
+       budget allows 10 ps.
+     - ``reports/eco_balance.rpt``, ``make check-clock-tree``
+     - planned: release 1.4's run
+   * - K10
+     - With one delay buffer in the early group and only swaps left, two
+       groups can stay 24 ps apart, and 45 + 24.4 + 20 = 89.4 ps exceeds the
+       80 ps skew limit. The latest group was never sped up.
+     - serious
+     - Where the spread stays over the tolerance, the ECO swaps the latest
+       group's root or last trunk buffer to the drive that speeds it up
+       most without passing the next group. The spread left is reported.
+     - ``reports/eco_balance.rpt``, ``make check-clock-tree``
+     - planned: release 1.4's run
+   * - K11
+     - A delay buffer that the ECO puts in without a trial leaves the trunk
+       net that ends on it without parasitics during the ECO's repairs,
+       17 ps of wire on the model.
+     - minor
+     - Measured on clean-5's routed layout: after the insertion the resizer
+       times that net with the clock wire model (12.54 fF against 8.58 fF
+       extracted), so the ECO's repairs see the group a few ps late. The
+       touch-up's extraction times it from its wires.
+     - ``reports/eco_balance.rpt``, touch-up round figures
+     - covered on clean-5's routed layout, planned: release 1.4's run
+   * - K12
+     - The leaf argument was wrong: the model's lower resistance and lower
+       capacitance both make a leaf faster, by 2.7 ps at 10 um and 5.4 ps at
+       20 um.
+     - minor
+     - The text gives the leaf error and lets the fit and the allowance take
+       it.
+     - ``make check-clock-tree-cts`` against the extraction
+     - covered: clean-5
+   * - K13
+     - "19 to 42 ps before calibration" named no comparison; the stage's own
+       summary differs from the extraction by 45 to 68 ps.
+     - minor
+     - The text names the comparison: the clock check on clean-5's
+       clock-tree database against the extracted final layout. The stage's
+       summary counts the port's driving cell as well.
+     - ``make check-clock-tree-cts``
+     - covered: clean-5
+   * - K14
+     - Wording and figures without runs: group 0 "behind" where it was
+       earlier, a far corner of 290 um where the root is, a planning cell
+       count, and swap and cell figures that named no run.
+     - minor
+     - Corrected, with balance-1 and clean-5 named.
+     - the specification
+     - covered

@@ -975,9 +975,11 @@ tables of M4 and M5 go from 24 nm to 120 nm and those of M6 and M7 from 32 nm
 to 160 nm. A first route with double width left 75 such shapes (run route-6).
 The router takes the trunks to M4 and M5 (run clean-5: 97 um stages on M4,
 or mostly on M5). Every trunk is as long as group 3's, 290 um, with its three
-buffers 97 um apart, so the groups match wire for wire on whatever layer and
-at whatever corner. A nearer group's trunk runs east along the south edge
-past its stripe, north to its root's height and back west to the root.
+buffers 97 um apart, so the groups match in wire length and resistance. They
+do not match in capacitance, which depends on the neighbours of each stage,
+so the balancing on the extracted wires below sets the spread of the groups'
+means. A nearer group's trunk runs east along the south edge past its stripe,
+north to its root's height and back west to the root.
 
 The trunk buffers and the roots are ``BUFx12f``. The SLVT ``BUFx12f``,
 ``BUFx16f`` and ``BUFx24`` have the same 2.34 fF input, and into these loads
@@ -1114,10 +1116,12 @@ Skew is the spread of the late-derated arrivals over all sinks of a clock,
 which is what the clock check measures. It comes from the leaves' different
 loads, the gate against the branch buffer, the legalized positions of the
 subtaps, and the registers far from their subtap. The budget is 45 ps within
-a group. Across groups the matched trunks leave about 10 ps between the
-groups' means, and in the worst case one group's late tail and another's
-early tail add, so the ``clk`` budget is 45 + 10 + 20 = 75 ps against the
-specification's 80 ps. A scan clock sees only its own group. Timed with the
+a group. Across groups the ECO's balancing leaves the groups' means within
+its 5 ps tolerance where its changes fit, and the budget allows 10 ps. In the
+worst case one group's late tail and another's early tail add, so the ``clk``
+budget is 45 + 10 + 20 = 75 ps against the specification's 80 ps. A spread
+that the changes cannot close is reported by the ECO (``eco_balance.rpt``) and
+measured by ``make check-clock-tree``. A scan clock sees only its own group. Timed with the
 early derate on the earliest sink, as setup and hold see it, the spread is
 about 27 ps more; sign-off's setup and hold checks include that.
 

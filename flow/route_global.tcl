@@ -36,9 +36,10 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
+source flow/incremental.tcl
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+incremental_repair {repair_design -slew_margin 10 -cap_margin 10}
+incremental_repair {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose}
 
 # Recover power on the paths with slack by downsizing and RVT for LVT, then repair any
 # path that this left under the margin. The recovery reads no slew margin: in run clean-2
@@ -50,7 +51,7 @@ set_dont_touch $trees
 foreach inst [$block getInsts] {
     set recovered([$inst getName]) [[$inst getMaster] getName]
 }
-repair_timing -recover_power 100 -setup_margin 15 -verbose
+incremental_repair {repair_timing -recover_power 100 -setup_margin 15 -verbose}
 unset_dont_touch $trees
 
 # Give the cells that the recovery resized back their size where a net they drive is now
@@ -77,14 +78,14 @@ for {set round 0} {$round < 3 && [llength $over]} {incr round} {
 }
 set_max_transition 320.0 [current_design]
 set buffers_before [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10
+incremental_repair {repair_design -slew_margin 10 -cap_margin 10}
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary [format "power recovery: %d pins of %d nets over %.0f ps of slew after it, %d cells given back\
  their size, %d pins over after that, %d buffers added by repair" $recovery_over $recovery_nets $slew_limit \
     $restored [llength $over] [expr {[llength [$block getInsts]] - $buffers_before}]]
 close $summary
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+incremental_repair {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose}
+incremental_repair {repair_timing -hold -hold_margin 10 -verbose}
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "after repair on the global routes, mission mode"
 write_stage_summary $summary global_route_repaired
@@ -103,7 +104,7 @@ foreach inst $locked {
     $inst setPlacementStatus [lindex $cells([$inst getName]) 1]
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+end_incremental $reports/route_repair_congestion.rpt
 
 # Record the mission-mode setup slack of every endpoint for the route stage, which repairs
 # hold in capture mode alone
