@@ -357,7 +357,7 @@ $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 global-route: $(BUILD)/route-global/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/route-global/$(DESIGN).odb FORCE
-	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/ndr.tcl flow/incremental.tcl flow/hold_crossings.tcl flow/mission_paths.tcl flow/route.tcl \
+	$(call stamp,route,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/ndr.tcl flow/hold_crossings.tcl flow/mission_paths.tcl flow/route.tcl \
 		$(BUILD)/route-global/$(DESIGN).odb)
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)

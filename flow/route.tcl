@@ -33,12 +33,11 @@ report_hold_crossings $crossings 10 $::env(SCAN_GROUPS)
 close $crossings
 puts [read [open $reports/route_hold_crossings.rpt]]
 
-source flow/incremental.tcl
 global_route -start_incremental
 source flow/mission_paths.tcl
 set protected [protect_nets $build/route-global/mission_critical_nets.txt]
 set repair_start [clock seconds]
-incremental_repair {repair_timing -hold -hold_margin 10 -verbose}
+repair_timing -hold -hold_margin 10 -verbose
 set repair_time [expr {[clock seconds] - $repair_start}]
 
 # Buffer the D pins that hold repair leaves under its margin (RSZ-0064). In run clean-3 it
@@ -78,7 +77,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set held_back [lsort -unique $held_back]
 release_nets $protected
-incremental_repair {repair_design -slew_margin 10 -cap_margin 10}
+repair_design -slew_margin 10 -cap_margin 10
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -92,7 +91,7 @@ foreach inst $locked {
     $inst setPlacementStatus [lindex $cells([$inst getName]) 1]
 }
 check_placement -verbose
-end_incremental $reports/route_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "capture-mode hold repair on the global routes: $repair_time s"

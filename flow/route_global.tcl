@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 }
 source flow/incremental.tcl
 global_route -start_incremental
-incremental_repair {repair_design -slew_margin 10 -cap_margin 10}
-incremental_repair {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
 # Recover power on the paths with slack by downsizing and RVT for LVT, then repair any
 # path that this left under the margin. The recovery reads no slew margin: in run clean-2
@@ -51,7 +51,8 @@ set_dont_touch $trees
 foreach inst [$block getInsts] {
     set recovered([$inst getName]) [[$inst getMaster] getName]
 }
-incremental_repair {repair_timing -recover_power 100 -setup_margin 15 -verbose}
+fresh_incremental $reports/route_repair_congestion.rpt
+repair_timing -recover_power 100 -setup_margin 15 -verbose
 unset_dont_touch $trees
 
 # Give the cells that the recovery resized back their size where a net they drive is now
@@ -78,14 +79,16 @@ for {set round 0} {$round < 3 && [llength $over]} {incr round} {
 }
 set_max_transition 320.0 [current_design]
 set buffers_before [llength [$block getInsts]]
-incremental_repair {repair_design -slew_margin 10 -cap_margin 10}
+repair_design -slew_margin 10 -cap_margin 10
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary [format "power recovery: %d pins of %d nets over %.0f ps of slew after it, %d cells given back\
  their size, %d pins over after that, %d buffers added by repair" $recovery_over $recovery_nets $slew_limit \
     $restored [llength $over] [expr {[llength [$block getInsts]] - $buffers_before}]]
 close $summary
-incremental_repair {repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose}
-incremental_repair {repair_timing -hold -hold_margin 10 -verbose}
+fresh_incremental $reports/route_repair_congestion.rpt
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+fresh_incremental $reports/route_repair_congestion.rpt
+repair_timing -hold -hold_margin 10 -verbose
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "after repair on the global routes, mission mode"
 write_stage_summary $summary global_route_repaired
@@ -104,7 +107,7 @@ foreach inst $locked {
     $inst setPlacementStatus [lindex $cells([$inst getName]) 1]
 }
 check_placement -verbose
-end_incremental $reports/route_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 
 # Record the mission-mode setup slack of every endpoint for the route stage, which repairs
 # hold in capture mode alone
