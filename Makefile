@@ -349,7 +349,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/route-global/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/ndr.tcl flow/incremental.tcl flow/mission_paths.tcl flow/route_global.tcl \
+	$(call stamp,route-global,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/slew.tcl flow/ndr.tcl flow/global_repair.tcl flow/mission_paths.tcl flow/route_global.tcl \
 		$(BUILD)/cts/$(DESIGN).odb)
 $(BUILD)/route-global/$(DESIGN).odb: $(BUILD)/route-global/inputs.sha
 	$(call run,route-global,$(OPENROAD) flow/route_global.tcl)

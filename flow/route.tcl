@@ -33,7 +33,9 @@ report_hold_crossings $crossings 10 $::env(SCAN_GROUPS)
 close $crossings
 puts [read [open $reports/route_hold_crossings.rpt]]
 
-global_route -start_incremental
+# Repair on the global routes without incremental routing, estimating the nets that it
+# changes from placement, as the global-route stage does (flow/global_repair.tcl)
+est::set_parasitics_src placement
 source flow/mission_paths.tcl
 set protected [protect_nets $build/route-global/mission_critical_nets.txt]
 set repair_start [clock seconds]
@@ -73,7 +75,6 @@ for {set round 0} {$round < 3} {incr round} {
         incr inserted
     }
     if {!$inserted} break
-    estimate_parasitics -global_routing
 }
 set held_back [lsort -unique $held_back]
 release_nets $protected
@@ -91,7 +92,7 @@ foreach inst $locked {
     $inst setPlacementStatus [lindex $cells([$inst getName]) 1]
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_repair_congestion.rpt
 estimate_parasitics -global_routing
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "capture-mode hold repair on the global routes: $repair_time s"

@@ -36,8 +36,8 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-source flow/incremental.tcl
-global_route -start_incremental
+source flow/global_repair.tcl
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
@@ -51,7 +51,7 @@ set_dont_touch $trees
 foreach inst [$block getInsts] {
     set recovered([$inst getName]) [[$inst getMaster] getName]
 }
-fresh_incremental $reports/route_repair_congestion.rpt
+route_and_estimate $reports/route_repair_congestion.rpt
 repair_timing -recover_power 100 -setup_margin 15 -verbose
 unset_dont_touch $trees
 
@@ -85,9 +85,9 @@ puts $summary [format "power recovery: %d pins of %d nets over %.0f ps of slew a
  their size, %d pins over after that, %d buffers added by repair" $recovery_over $recovery_nets $slew_limit \
     $restored [llength $over] [expr {[llength [$block getInsts]] - $buffers_before}]]
 close $summary
-fresh_incremental $reports/route_repair_congestion.rpt
+route_and_estimate $reports/route_repair_congestion.rpt
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
-fresh_incremental $reports/route_repair_congestion.rpt
+route_and_estimate $reports/route_repair_congestion.rpt
 repair_timing -hold -hold_margin 10 -verbose
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "after repair on the global routes, mission mode"
@@ -107,7 +107,7 @@ foreach inst $locked {
     $inst setPlacementStatus [lindex $cells([$inst getName]) 1]
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_repair_congestion.rpt
 
 # Record the mission-mode setup slack of every endpoint for the route stage, which repairs
 # hold in capture mode alone

@@ -54,6 +54,35 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 | Views | LEF and Liberty match the block | 311 signal pins on their edges and layers; stream arcs within 0.37 ps at SS and FF | `make check-views` |
 | Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, the lock included | clean-5 sign-off |
 
+## Release 1.4 (in work)
+
+Release 1.4 is a full-layer revision of release 1.3 with the same RTL, synthesis, spare cells,
+outline and scan plan. Its clock groups are balanced on the latencies that the layout will have,
+to restore the insertion and hold margins that release 1.3 lost to a root delay buffer added on
+an estimate. Its build, one clean `make signoff` of the release commit, has not been run yet.
+The flow changes so far:
+
+- Clock wire model (`flow/clock_rc.tcl`): 19.8 ohm/um and 0.13 fF/um for every clock net, the
+  trunks' resistance and a capacitance fitted to release 1.3's extraction, where the kit's M5
+  figures read the groups' means 19 to 42 ps high (specification, Clocking, Budget).
+- Clock port buffers, trunk buffers and roots are `BUFx12f`, faster than `BUFx16f` and `BUFx24`
+  at the same input load.
+- The groups are balanced at the clock-tree stage on the model and again in the ECO on the
+  extracted wires, before any repair, by changes that fit into each group's gap
+  (`flow/clock_balance.tcl`, reports `cts_balance.rpt` and `eco_balance.rpt`). On release 1.3's
+  routed layout the ECO's balancing reads the groups' spread from 28.8 ps down to 7.4 ps.
+- Capture-mode hold repair keeps the nets of mission setup paths under 60 ps from buffering
+  (`flow/mission_paths.tcl`). In release 1.3 it put two hold buffers in the route stage and one in
+  the touch-up, 87 ps in all, on the D net of the worst setup path. The route stage reports the
+  capture-mode hold endpoints by launch and capture group before its repair, with its repair time.
+- The touch-up runs in rounds (`flow/touchup.sh`): each extracts and times the layout that the
+  last one routed, and repairs again only where it is under the threshold, so that its last
+  figures are those of an extracted, routed layout.
+- The global-route stage opens a fresh incremental session before each long repair, since a long
+  session met GRT-0229 (an edge's usage below zero) in the trial runs.
+- `make signoff` runs the own scripts five at a time beside the sign-off command, and CI runs the
+  power-grid checks, the placement checks and the early sign-off side by side.
+
 ## Release 1.3
 
 Release 1.3 is a full-layer revision, built from synthesis by one `make signoff`.
