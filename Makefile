@@ -19,12 +19,13 @@ REPAIR_CONSTRAINTS = $(FLOW_CONSTRAINTS) constraints/capture.sdc
 all: place
 
 # Rewrite a stage's input stamp only when the content of its inputs changed, so
-# that a stage reruns on new content and never on a newer date alone.
+# that a stage reruns on new content and never on a newer date alone. The new stamp takes
+# the shell's process number, since the sign-off steps' makes check the same stamps at once.
 define stamp
 	@mkdir -p $(BUILD)/$(1)
-	@{ sha256sum $(2); echo "$(SETTINGS)"; } > $(BUILD)/$(1)/inputs.new
-	@if cmp -s $(BUILD)/$(1)/inputs.new $(BUILD)/$(1)/inputs.sha; then \
-		rm $(BUILD)/$(1)/inputs.new; else mv $(BUILD)/$(1)/inputs.new $(BUILD)/$(1)/inputs.sha; fi
+	@{ sha256sum $(2); echo "$(SETTINGS)"; } > $(BUILD)/$(1)/inputs.new.$$$$; \
+	if cmp -s $(BUILD)/$(1)/inputs.new.$$$$ $(BUILD)/$(1)/inputs.sha; then \
+		rm $(BUILD)/$(1)/inputs.new.$$$$; else mv $(BUILD)/$(1)/inputs.new.$$$$ $(BUILD)/$(1)/inputs.sha; fi
 endef
 
 # Run a stage with its log and its run time, in $(BUILD) or the folder given third.

@@ -1160,8 +1160,8 @@ Repair margins
 ==============
 
 Each stage of the flow repairs timing with a margin over zero, because the
-next stage sees other parasitics. Sign-off's goals are 10 ps of setup and
-5 ps of hold.
+next stage sees other parasitics. Release 1.4's goals are 15 ps of setup at
+SS and 8 ps of hold at FF in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -1175,22 +1175,39 @@ next stage sees other parasitics. Sign-off's goals are 10 ps of setup and
      - func
      - 15 ps
      - 10 ps
-     - global routes
+     - global routes, changed nets from placement
    * - route, before detailed routing
      - capture
-     - none
+     - none, tight mission paths kept
      - 10 ps in the repair, 0 ps at the stage's end
-     - global routes
+     - global routes, changed nets from placement
    * - ECO
      - func, then capture
      - 15 ps
      - 10 ps
-     - extracted routed layout
-   * - touch-up
+     - extracted routed layout, changed nets from placement
+   * - touch-up, each round
      - func and capture
-     - none
-     - to 8 ps where under 6 ps (func), to 12 ps where under 10 ps (capture)
-     - extracted ECO layout
+     - none, tight mission paths kept in capture
+     - to 11 ps where under 9 ps (func), to 12 ps where under 10 ps (capture)
+     - extracted layout of the last round
+
+The repairs on the global routes run without incremental global routing. A
+full global route is made and timed before each repair, and the repair
+estimates the nets that it changes from their placement. In the trials of
+release 1.4 the incremental updates drove an edge's usage below zero
+(GRT-0228 and GRT-0229) in the setup repair after power recovery, and the
+session could not go on.
+
+Capture mode's scan clocks run at 4 ns, so a hold repair in capture mode alone
+sees some 3 ns of setup slack on every register path. In release 1.3 it put
+two hold buffers in the route stage and one in the touch-up, 87 ps in all, on
+the D net of ``loader.ready_reg``, the end of the worst mission setup path
+(+21.8 ps on the global routes before them, +14.1 ps at sign-off). The stage
+before each capture-mode repair therefore lists the nets of every mission
+setup path under 60 ps at SS, the most that two hold buffers take, and the
+capture-mode repair may not buffer them. A hold fix then goes to the branch
+that only the hold path uses.
 
 The route stage repairs capture-mode hold to 10 ps on the global routes, and
 then puts a ``BUFx2`` in front of each D pin that the repair left under
@@ -1198,15 +1215,18 @@ then puts a ``BUFx2`` in front of each D pin that the repair left under
 stage is 0 ps, not 10 ps, for this reason. The repair judges the new buffers
 at their unlegalized places, and legalization and the last global route then
 lengthen or shorten wires throughout the repaired paths. In run clean-5
-(release 1.3), as in run spares-1, the repair reached 10 ps with no pin left
-for a D-pin buffer. Capture-mode hold at FF read +2.7 ps after legalization
-and the last global route (release 1.1, clean-3: +4.6 ps), and the stage's
-summary read +1.5 ps after detailed routing. Capture-mode hold is judged again
-on the extracted layout, where the ECO repairs it to 10 ps and the touch-up to
-12 ps. Sign-off's own extraction of clean-5's final layout reads +5.7 ps at
-FF, above its 5 ps goal, on the path from
-``mbist.bank[0].collar.bist_select_reg`` in group 1 to the chip enable of A0
-(``A0.macro/ce_in``) in group 0.
+(release 1.3) capture-mode hold at FF read +2.7 ps after legalization and the
+last global route, and +1.5 ps after detailed routing. Capture-mode hold is
+judged again on the extracted layout, where the ECO repairs it to 10 ps.
+
+The touch-up runs in rounds. Each round extracts the layout that the last one
+routed, times it in both modes and repairs hold where it is under the
+threshold, then routes the nets that it changed in a folder of its own. A
+round that changes nothing ends the loop, and a third round only times, so
+the touch-up's last figures are always those of an extracted, routed layout.
+In release 1.3 a single round read +12.0 ps of capture hold after its repair,
+with placement estimates on the nets that it had changed, and the routed
+layout gave +5.7 ps, as sign-off did.
 
 Figures from the runs
 =====================
