@@ -6,13 +6,12 @@ proc write_critical_nets {file slack_max} {
     set nets [dict create]
     set paths [find_timing_paths -path_delay max -corner slow -slack_max $slack_max -group_path_count 100000 \
         -endpoint_path_count 1]
+    # A path's points include its clock source, which has no pin or net
     foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net]} {
-                dict set nets [get_full_name $net] 1
-            }
+        if {[catch {get_property $path points} points]} continue
+        foreach point $points {
+            if {[catch {get_full_name [get_nets -of_objects [get_property $point pin]]} name] || $name eq ""} continue
+            dict set nets $name 1
         }
     }
     set record [open $file w]
