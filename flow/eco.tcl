@@ -131,7 +131,7 @@ proc upsize_slew_drivers {block limit file} {
 }
 
 if {!$clean} {
-    repair_timing -hold -hold_margin 10 -verbose
+    repair_timing -hold -hold_margin 10 -setup_margin 15 -verbose
 
     # A cell swap crashes in the global router's callbacks unless it holds routes (signal 11
     # in addDirtyNet), and the routes that it reads from a routed database reach only some

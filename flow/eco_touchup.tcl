@@ -49,7 +49,8 @@ if {$::env(TOUCHUP_REPAIR) && ([sta::worst_slack -min -corner slow] < $threshold
     || [sta::worst_slack -min -corner fast] < $threshold)} {
     source flow/mission_paths.tcl
     set protected [expr {$mode eq "capture" ? [protect_nets $touch/mission_critical_nets.txt] : {}}]
-    repair_timing -hold -hold_margin $margin -verbose
+    set setup_margin [expr {$mode eq "func" ? 15 : 0}]
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
     release_nets $protected
 
     # Legalize the new cells alone

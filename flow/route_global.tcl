@@ -88,7 +88,9 @@ close $summary
 route_and_estimate $reports/route_repair_congestion.rpt
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 route_and_estimate $reports/route_repair_congestion.rpt
-repair_timing -hold -hold_margin 10 -verbose
+# Hold repair keeps the setup repair's 15 ps. In trial balance-2, without that margin, it
+# took setup at SS from +15.2 ps to +2.0 ps.
+repair_timing -hold -hold_margin 10 -setup_margin 15 -verbose
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "after repair on the global routes, mission mode"
 write_stage_summary $summary global_route_repaired
