@@ -78,8 +78,10 @@ The flow changes so far:
 - The touch-up runs in rounds (`flow/touchup.sh`): each extracts and times the layout that the
   last one routed, and repairs again only where it is under the threshold, so that its last
   figures are those of an extracted, routed layout.
-- The global-route stage opens a fresh incremental session before each long repair, since a long
-  session met GRT-0229 (an edge's usage below zero) in the trial runs.
+- The repairs on the global routes (global-route and route stages) run without incremental
+  global routing, on a full global route made before each, with the nets that they change
+  estimated from placement (`flow/global_repair.tcl`). Incremental routing met GRT-0228 and
+  GRT-0229 in every trial. Mission-mode hold repairs keep 15 ps of setup.
 - `make signoff` runs the own scripts five at a time beside the sign-off command, and CI runs the
   power-grid checks, the placement checks and the early sign-off side by side.
 
@@ -366,18 +368,30 @@ level and leaves of up to 20 registers (run route-6, runs/route-6.rst, for its d
 
 Open:
 
-- Release 1.3's clk insertion at SS is 349.1 ps against the limit of 350 ps, and its capture-mode
-  hold at FF +5.7 ps against the goal of 5 ps, both from a root delay buffer that the clock-tree
-  stage's balancing added ahead of group 0 on estimated latencies (section Release 1.3). The
-  touch-up's own timing read 12.0 ps for that hold with placement estimates on the nets it had
-  just changed; the flow's own extraction of the final layout reads 5.7 ps there, as sign-off
-  does, so the touch-up's margin is eaten by routing its changes.
-- A clean `make signoff` takes longer than the five hours planned: the route stage's
-  capture-mode hold repair runs single-threaded for about an hour.
-- CI at commit 2ee22ef was timed once, on a shared machine (707 s). No time on an idle machine
-  has been measured for it.
-- The worst setup path of release 1.3 carries three hold buffers of 87 ps in all; which repair
-  added them was not traced.
+- Release 1.4 is not built yet. Its flow changes (section Release 1.4) ran in trials balance-1 and
+  balance-2 on release 1.3's placement (runs/balance-1.rst). Release 1.3's clk insertion at SS is
+  349.1 ps against the limit of 350 ps, and its capture-mode hold at FF +5.7 ps, both from a root
+  delay buffer that its clock-tree stage added on an estimate. The fitted clock wire model reads
+  the new tree at 312.9 ps at the clock-tree stage, and the specification's budget (Clocking,
+  Budget) allows 15 ps for the model's error on one group.
+- The repairs on the global routes no longer use incremental global routing, which met GRT-0228
+  and GRT-0229 (an edge's usage below zero) in every trial. Without it the route stage's
+  capture-mode hold repair took 94 s in balance-2 (clean-5: about 63 minutes) and inserted 4,854
+  hold buffers (clean-5: 2,110), and capture-mode hold at FF read -15.6 ps after legalization and
+  the last global route (clean-5: +2.7 ps), for the ECO to repair on the extracted layout.
+- A clean `make signoff` took about 5 h 37 min for release 1.3. The parallel own scripts of
+  `make signoff` took 30 min on clean-5's build (they ran one after another for 71 min there).
+- CI took 539 s at commit 9628ca5 beside a detailed route on 12 threads; no time on an idle
+  machine has been measured since the CI changes.
+- The worst setup path of release 1.3 carries three hold buffers of 87 ps in all. Two came from
+  the route stage's capture-mode hold repair and one from the touch-up's capture session, all on
+  the D net of `loader.ready_reg`, which had +21.8 ps of mission setup before them. Capture-mode
+  repair now keeps the nets of mission setup paths under 60 ps from buffering.
+- The mission-mode hold repair on the global routes does not go round on `L0.macro/wd_in[24]`:
+  clean-5's log has no RSZ-0064, and the progress lines name the design's worst endpoint, which
+  stayed at that pin at +7.1 ps from iteration 520 to 1,550 while one buffer an iteration went in
+  elsewhere. The next pass mended it (`hold15019`). The pin is last because the macro's 50 ps
+  hold time and its clock, 22 ps after the launching leaf, face a path of one gate.
 - Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and
   clean-5's final netlist: the exit from stale TAP synchronizer stages and from random chain
   contents (one seed). The macro contents and a tile after the exit are not simulated. The random
@@ -398,11 +412,10 @@ Open:
   48-cycle latency limit, so only a test that fixed the RTL's own beat timing, which the
   specification leaves free, would catch it. These were measured with a monitor on a scratch copy
   of the RTL, not kept.
-- Mission-mode hold repair on the global routes goes round about 1,400 times on
-  `L0.macro/wd_in[24]` at +7.1 ps before it stops (RSZ-0064); the stage still ends at +10.0 ps.
 - `weight.readback_data` still has no enable, and loads zeros in every capture.
-- Tried and not taken (runs/route-6.rst): clock nets on M5 to M7 with BUFx6f port buffers read
-  351.5 ps on the global routes against 374.3 ps, and have not been through a detailed route.
+- Tried and not taken: clock nets on M5 to M7 (runs/route-6.rst: 351.5 ps on the global routes
+  against 374.3 ps); in trial balance-1 they met GRT-0229 in the global-route stage like every
+  other trial, before the repairs left incremental routing, and have not been tried since.
 
 `make check-shift-exceptions` proves the shift-mode exceptions by constant propagation. It stands
 beside the own scripts that `make signoff` runs.
