@@ -29,7 +29,7 @@ for round in 1 2 3; do
         fi
     done
     echo "touch-up round $round timing $(( $(date +%s) - start )) s"
-    if [ ! -s "$folder/eco/changed_nets.txt" ]; then
+    if ! grep -q . "$folder/eco/changed_nets.txt"; then
         echo "touch-up round $round changed nothing"
         break
     fi
