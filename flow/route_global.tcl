@@ -88,9 +88,14 @@ close $summary
 route_and_estimate $reports/route_repair_congestion.rpt
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 route_and_estimate $reports/route_repair_congestion.rpt
-# Hold repair keeps the setup repair's 15 ps. In trial balance-2, without that margin, it
-# took setup at SS from +15.2 ps to +2.0 ps.
 repair_timing -hold -hold_margin 10 -setup_margin 15 -verbose
+
+# Repair setup once more on a fresh global route. Hold repair judges its buffers' nets from
+# placement and took setup at SS from +15.2 ps to +2.0 ps in trial balance-2, and from +15.2
+# to -0.2 ps in balance-1 with a setup margin of 15 ps. Buffer removal is left out, so that
+# the hold buffers stay.
+route_and_estimate $reports/route_repair_congestion.rpt
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -verbose
 set summary [open $reports/global_route_summary.rpt a]
 puts $summary "after repair on the global routes, mission mode"
 write_stage_summary $summary global_route_repaired

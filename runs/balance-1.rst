@@ -102,3 +102,110 @@ fresh session before the repair met the same error after 114 iterations. The
 repairs on the global routes now run without incremental routing
 (``flow/global_repair.tcl``): a full global route is timed before each, and
 the nets that a repair changes are estimated from placement.
+
+Balance-2's global-route stage took about 17 min on 6 threads (clean-5: 40 min
+on 14). Its summary, before and after the repairs:
+
+.. code-block:: text
+
+   stage global_route
+   slow setup WNS -29.8 ps, TNS -393.3 ps; fast hold WNS -5.0 ps
+   clk: 16903 sinks, insertion delay 387.5 ps, skew 50.9 ps (with the port's driver)
+   stage global_route_repaired
+   slow setup WNS 2.0 ps, TNS 0.0 ps; fast hold WNS 10.0 ps
+
+The setup repair had reached +15.2 ps, and the hold repair, which judges its
+buffers' nets from placement, took it to +2.0 ps (balance-1, with a 15 ps
+setup margin in the hold repair: -0.2 ps). The stage now repairs setup once
+more on a fresh global route after hold repair.
+
+Route stage
+-----------
+
+Capture-mode hold endpoints under 10 ps at FF before the route stage's repair,
+by launch and capture clock, on the global routes
+(``reports/route_hold_crossings.rpt``; the latency column is the capture
+group's mean early arrival at FF less the launch group's):
+
+.. code-block:: text
+
+   group mean clock arrivals at FF, early: 178.6 183.8 195.1 192.8 ps
+   2165 endpoints under 10.0 ps of hold at FF
+   launch     capture       under  violating   worst ps   latency ps
+   scan_clk0  scan_clk0        20          0        5.8          0.0
+   scan_clk0  scan_clk1       137         82      -45.1          5.2
+   scan_clk0  scan_clk2        31         10      -15.9         16.6
+   scan_clk1  scan_clk0       738        533      -36.2         -5.2
+   scan_clk1  scan_clk1        43          0        5.4          0.0
+   scan_clk1  scan_clk2       709        555      -42.1         11.4
+   scan_clk2  scan_clk0         4          3      -14.8        -16.6
+   scan_clk2  scan_clk1        74         28      -22.9        -11.4
+   scan_clk2  scan_clk2        26          0        6.1          0.0
+   scan_clk2  scan_clk3       314        218      -42.6         -2.4
+   scan_clk3  scan_clk2        58         48      -40.6          2.4
+   scan_clk3  scan_clk3        11          0        4.0          0.0
+
+Every violating endpoint lies on a path between groups, and none within one.
+The tester's skew of the scan clock pins (25 ps each way, 50 ps between two
+groups) is most of each shortfall; the groups' differences on the global
+routes add up to 16.6 ps or take as much away. The repair kept 3,129 nets of
+mission setup paths under 60 ps from buffering, inserted 4,854 hold buffers
+in 94 s (clean-5: 2,110 in about 63 minutes, inside an incremental session)
+and reached its 10 ps margin. After legalization and the last global route
+the stage read -15.3 ps of capture-mode hold at FF, on one endpoint (clean-5:
++2.7 ps). The detailed route ended with 0 violations, and the stage took
+2,204 s on 12 threads (clean-5: 6,466 s on 14).
+
+Clock on the routed layout
+--------------------------
+
+``make check-clock-tree`` on balance-2's routed layout with the ECO's
+extraction, before the ECO's balancing (SS with the late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Stage, fitted model
+     - Global routes
+     - Extracted routed layout
+     - Extracted less model
+   * - 0
+     - 294.1 / 307.8
+     - 325.1 / 340.0
+     - 302.1 / 325.3
+     - +8.0 / +17.5
+   * - 1
+     - 297.6 / 312.9
+     - 332.9 / 350.3
+     - 300.7 / 321.3
+     - +3.1 / +8.4
+   * - 2
+     - 294.7 / 307.2
+     - 345.5 / 361.3
+     - 292.0 / 310.3
+     - -2.7 / +3.1
+   * - 3
+     - 298.4 / 310.9
+     - 343.2 / 358.2
+     - 288.1 / 302.7
+     - -10.3 / -8.2
+
+``clk`` insertion 325.3 ps and skew 57.0 ps at SS (clean-5's final layout:
+349.1 ps and 66.5 ps), 225.3 ps and 40.0 ps at FF. The model's error on the
+groups' means has the same signs as in clean-5 (+3.6, +7.8, -4.5 and -14.2
+ps): groups 0 and 1 come out later than the model and groups 2 and 3 earlier.
+The latest sink came out 12.4 ps later than on the model, inside the budget's
+15 ps allowance. The extraction moves the latest sink from group 1 to group 0.
+
+The ECO's balancing on those wires (``reports/eco_balance.rpt``, means from
+the clock port with its driver):
+
+.. code-block:: text
+
+   before: group means 326.2 324.7 316.1 312.2 ps, latest sink 349.4 ps, tolerance 5.0 ps
+   group 2: clock_trunk2_2 to BUFx24 adds 7.1 ps, mean 323.2 ps, latest 341.4 ps, load slew 42.6 ps
+   group 2: clock_root2 to BUFx16f adds 1.6 ps, mean 324.8 ps, latest 343.0 ps, load slew 51.8 ps
+   group 3: clock_trunk3_2 to BUFx24 adds 7.8 ps, mean 320.0 ps, latest 334.6 ps, load slew 36.9 ps
+   group 3: clock_root3 to BUFx24 adds 4.7 ps, mean 324.8 ps, latest 339.2 ps, load slew 42.6 ps
+   after: group means 326.2 324.7 324.8 324.8 ps, spread 1.4 ps, latest sink 349.4 ps, 4 changes
