@@ -1130,31 +1130,56 @@ Measured figures
 
 ``make check-clock-tree`` measures the insertion delay and skew of ``clk``
 and of each scan group at SS and FF, with the derates and without them, on the
-clock-tree stage's database (``make check-clock-tree-cts``), on the global
-routes (``make check-clock-tree-global``) and on the extracted final layout.
-On the final layout of run clean-5 (release 1.3), ``clk`` has 349.1 ps of
-insertion delay and 66.5 ps of skew at SS with the derate, and the scan groups
-311.3 to 346.4 ps and 31.3 to 42.6 ps, against the budget's 373 ps and 75 ps
-(release 1.2, run x-bounding-2 on release 1.1's tree: 330.3 ps and 49.8 ps,
-groups 314.5 to 327.8 ps and 36.5 to 46.9 ps). In run route-6 the stage's
-wire estimate read 359.2 ps and the global routes 374.3 ps, both counting
-default-width wires at the kit's per-unit-length figures, the stage on M5 and
-the global routes on the layers that the router chose, so the judge is the
-extracted layout.
+clock-tree stage's database (``make check-clock-tree-cts``, on the clock wire
+model), on the global routes (``make check-clock-tree-global``) and on the
+extracted final layout. The budget of 328 ps and the release goals of 335 ps
+for insertion and 60 ps for skew are predictions until a layout of the new
+tree is extracted and signed off.
 
-The rise in clean-5 comes from a root delay buffer that the clock-tree stage
-added on its wire estimate. At that stage the groups' mean latencies read
-362.1, 366.2, 373.0 and 366.9 ps. Group 0 lay 10.9 ps under group 2, over the
-10 ps threshold, so the stage put one root delay buffer of 15.1 ps
-(``clock_delay0_1``) between group 0's last trunk buffer and its root. On the
-extracted layout group 0 is the latest group instead, with a mean of 328.3 ps
-at SS against 320.8, 306.2 and 299.3 ps for groups 1 to 3, and its sinks
-arrive about 18 ps later on average than in release 1.2. The latest ``clk``
-sink is a group 0 register and the earliest a group 3 register, so the 29 ps
-between those groups' means, not the 10 ps of the budget, sets most of the
-skew.
+Each group's mean and latest sink at SS with the late derate, in ps:
 
+.. list-table::
+   :header-rows: 1
 
+   * - Group
+     - clean-5, model
+     - clean-5, extracted final
+     - balance-2, model
+     - balance-2, extracted routed
+   * - 0
+     - 324.7 / 338.3
+     - 328.3 / 349.1
+     - 294.1 / 307.8
+     - 302.1 / 325.3
+   * - 1
+     - 313.0 / 328.4
+     - 320.8 / 340.9
+     - 297.6 / 312.9
+     - 300.7 / 321.3
+   * - 2
+     - 310.7 / 323.2
+     - 306.2 / 326.3
+     - 294.7 / 307.2
+     - 292.0 / 310.3
+   * - 3
+     - 313.5 / 326.0
+     - 299.3 / 314.0
+     - 298.4 / 310.9
+     - 288.1 / 302.7
+
+Run clean-5 is release 1.3, whose clock-tree stage added a root delay buffer
+of 15.1 ps ahead of group 0; its model figures are the fitted model on its
+clock-tree database. Trial balance-2 is the new tree without the stage's
+balancing, before the ECO's (runs/balance-1.rst). On its routed layout ``clk``
+has 325.3 ps of insertion and 57.0 ps of skew at SS, and 225.3 ps and 40.0 ps
+at FF (clean-5's final layout: 349.1 and 66.5 ps at SS). Both runs show the
+same pattern: groups 0 and 1 come out later than the model and groups 2 and 3
+earlier, by up to 14.2 ps on a mean. The ECO's balancing then brought
+balance-2's means to within 1.4 ps of each other, with swaps of the last trunk
+buffer and the root of groups 2 and 3. On the global routes every group reads
+31 to 60 ps later than on the extraction, in another order (clean-5: group 3
+among the latest there, the earliest on the extraction), so no step balances
+on them.
 
 Repair margins
 ==============
@@ -1283,9 +1308,9 @@ of the same name, and its figures come from the stage summary.
      - 118,523 with the 2,292 spare cells, cell area 16,528.3 um2, utilization 58.3%, or 110,803 cells and 16,303 um2 in sign-off, which leaves out the 7,720 taps and end cells (release 1.2: 115,395, 16,281.4 um2, 57.8%)
      - run clean-5, stage ``final`` and its sign-off run (release 1.2: x-bounding-2)
    * - insertion delay and skew, ``clk``, slow corner
-     - 373 ps, 75 ps (limits 350 ps, 80 ps)
-     - 349.1 ps, 66.5 ps with the 5% derate, on the final layout (release 1.2: 330.3 ps, 49.8 ps)
-     - run clean-5, ``make check-clock-tree`` (release 1.2: x-bounding-2)
+     - 328 ps, 75 ps (limits 350 ps, 80 ps; release 1.4 goals 335 ps, 60 ps)
+     - 349.1 ps, 66.5 ps with the 5% derate, on the final layout (release 1.2: 330.3 ps, 49.8 ps); release 1.4's tree, trial balance-2, 325.3 ps and 57.0 ps on the routed layout before the ECO
+     - run clean-5, ``make check-clock-tree`` (release 1.2: x-bounding-2; balance-2)
    * - worst setup and hold slack per mode and corner on the final layout
      - 0 ps or more
      - setup +14.1 ps (func and mbist, SS), hold +5.7 ps (capture, FF) and +11.6 ps (other modes, FF); release 1.2: +21.7 ps, +8.9 ps and +12.0 ps
