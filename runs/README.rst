@@ -245,3 +245,23 @@ sign-off run of ``make signoff`` in run clean-5, release 1.3), its
      - 0 (sign-off drc)
      - 16,303 (sign-off)
      - 118,523 cells and 155,870 fill
+   * - balance-1
+     - 3599713 to 51f03b3
+     - release 1.4's clock-tree changes on clean-5's placement, through the global routes (runs/balance-1.rst): fitted clock wire model, BUFx12f port, trunk and root buffers, balancing at the clock-tree stage; repairs on the global routes without incremental routing after GRT-0229
+     - +15.1 (func, global routes, after repair); +11.0 on the final global routes
+     - 0
+     - +6.9 (func, FF, global routes)
+     - 0
+     - not routed
+     - 15,996 (global routes)
+     - 111,291 cells (global routes)
+   * - balance-2
+     - 9628ca5 and later scripts
+     - balance-1 without the clock-tree stage's balancing, taken through the detailed route and the ECO (runs/balance-1.rst)
+     - +9.7 (func, routed, extracted, before the ECO); +28.4 after the ECO's repairs
+     - 0
+     - -15.3 (capture, FF, route stage); +1.6 (func, FF) after the ECO's capture repair
+     - 0
+     - 0 (router)
+     - 16,359 (route stage)
+     - 116,174 cells (route stage)
