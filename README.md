@@ -85,6 +85,19 @@ The flow changes so far:
 - `make signoff` runs the own scripts five at a time beside the sign-off command, and CI runs the
   power-grid checks, the placement checks and the early sign-off side by side.
 
+Trials on release 1.3's placement (runs/balance-1.rst; balance-2 leaves out the clock-tree
+stage's balancing and went through the detailed route and the ECO):
+
+| Figure | clean-5 (release 1.3) | Trials |
+|---|---|---|
+| clk insertion, skew at SS, derated, extracted | 349.1 ps, 66.5 ps (final layout) | 325.3 ps, 57.0 ps (balance-2, routed, before the ECO) |
+| Group means on the extracted wires | 328.3 to 299.3 ps, 29.0 ps apart | 302.1 to 288.1 ps, 14.0 ps apart; 1.4 ps after the ECO's balancing |
+| clk latest sink on the clock-tree stage's model | 338.3 ps (fitted model on its database) | 312.9 ps |
+| Global-route stage, setup at SS after repair; on the final global routes | +15.0 ps; +9.3 ps | +15.1 ps; +11.0 ps (balance-1) |
+| Route stage, capture-mode hold buffers and repair time | 2,110, about 63 min | 4,854, 94 s (balance-2) |
+| Route stage time | 6,466 s on 14 threads | 2,204 s on 12 threads (balance-2) |
+| ECO time (extraction, repairs, routing) | 2,125 s | 1,577 s (balance-2) |
+
 ## Release 1.3
 
 Release 1.3 is a full-layer revision, built from synthesis by one `make signoff`.
