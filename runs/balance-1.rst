@@ -209,3 +209,84 @@ the clock port with its driver):
    group 3: clock_trunk3_2 to BUFx24 adds 7.8 ps, mean 320.0 ps, latest 334.6 ps, load slew 36.9 ps
    group 3: clock_root3 to BUFx24 adds 4.7 ps, mean 324.8 ps, latest 339.2 ps, load slew 42.6 ps
    after: group means 326.2 324.7 324.8 324.8 ps, spread 1.4 ps, latest sink 349.4 ps, 4 changes
+
+ECO, touch-up and final
+-----------------------
+
+Balance-2's ECO took 1,577 s (extraction 55, mission repair 203, capture
+repair 202, setup 104, routing of 1,683 nets 1,013; clean-5: 2,125 s). Before
+its repairs the extracted layout read +9.7 ps of setup at SS and -2.8 ps of
+hold at FF in mission mode; its capture-mode repair found -20.5 ps and added
+745 cells, and after it mission mode read +28.4 ps of setup and +1.6 ps of
+hold at FF. Its setup stage found setup met. The slew check found 519 pins
+over 288 ps and sized 48 drivers up, which left none.
+
+The touch-up took 1,540 s in two rounds (clean-5: 1,630 s in one):
+
+.. code-block:: text
+
+   touch-up round 1 on the routed layout, extracted
+   before: func mode: slow setup WNS 30.8 ps, slow hold WNS 26.8 ps, fast hold WNS 1.2 ps
+   after hold repair: func mode: slow setup WNS 30.8 ps, slow hold WNS 29.3 ps, fast hold WNS 11.0 ps
+   before: capture mode: slow setup WNS 489.9 ps, slow hold WNS 29.3 ps, fast hold WNS 3.8 ps
+   after hold repair: capture mode: slow setup WNS 489.9 ps, slow hold WNS 32.6 ps, fast hold WNS 12.0 ps
+   routing 2157 nets, 0 of them for pins without access point or broken, 54 ending on a pin at a cell edge
+   touch-up round 2 on the routed layout, extracted
+   before: func mode: slow setup WNS 30.9 ps, slow hold WNS 32.6 ps, fast hold WNS 10.3 ps
+   before: capture mode: slow setup WNS 489.9 ps, slow hold WNS 32.6 ps, fast hold WNS 10.3 ps
+   nets to route again 0
+
+Round 1 read 11.0 and 12.0 ps of hold at FF after its repair, with placement
+estimates on the 386 and 676 hold buffers that it added, and round 2 read
+10.3 ps in both modes on the routed, extracted result: 0.7 and 1.7 ps less.
+Both are over the thresholds (9 and 10 ps), so round 2 changed nothing.
+
+The final stage (driven by hand, with the same scripts) read:
+
+.. code-block:: text
+
+   stage final
+   instances 273807, cells 117981 without fill, fill cells 155815
+   cell area 16493.0 um2, macro area 12815.9 um2, core 50356.1 um2, utilization 58.2%
+   slow setup WNS 30.9 ps, TNS 0.0 ps; hold WNS 32.6 ps, TNS 0.0 ps
+   fast setup WNS 349.7 ps, TNS 0.0 ps; hold WNS 10.3 ps, TNS 0.0 ps
+
+``make check-clock-tree`` on the final layout, extracted, at SS with the
+late derate: ``clk`` 325.5 ps of insertion and 48.3 ps of skew (clean-5:
+349.1 and 66.5 ps), scan groups 308.3 to 322.5 ps and 30.1 to 43.9 ps; at FF
+``clk`` 225.4 and 31.6 ps. The groups' means are 302.3, 300.6, 303.2 and
+297.9 ps, 5.3 ps apart (1.4 ps on the ECO's figures before the ECO routed the
+trunk nets of the swapped buffers again). The sign-off command did not run on
+balance-2, whose clock-tree stage left out the balancing that the committed
+flow has.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clean-5 (14 threads)
+     - trials
+   * - cts
+     - 428 s
+     - 679 s (balance-1, 8 threads)
+   * - route-global
+     - 2,417 s
+     - about 1,000 to 1,500 s (4 to 6 threads)
+   * - route
+     - 6,466 s
+     - 2,204 s (balance-2, 12 threads)
+   * - eco
+     - 2,125 s
+     - 1,577 s (balance-2)
+   * - touchup
+     - 1,630 s
+     - 1,540 s (balance-2, two rounds)
+   * - own scripts after the final stage
+     - 71 min
+     - 30 min, five at a time (on clean-5's build)
+
+Not done in these trials: the sign-off command, the committed flow from the
+clock-tree stage to the end in one run, and a run at 14 threads.
