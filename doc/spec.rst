@@ -1176,7 +1176,10 @@ at FF (clean-5's final layout: 349.1 and 66.5 ps at SS). Both runs show the
 same pattern: groups 0 and 1 come out later than the model and groups 2 and 3
 earlier, by up to 14.2 ps on a mean. The ECO's balancing then brought
 balance-2's means to within 1.4 ps of each other, with swaps of the last trunk
-buffer and the root of groups 2 and 3. On the global routes every group reads
+buffer and the root of groups 2 and 3. On balance-2's final layout, after the
+ECO routed those trunks again and the touch-up, ``clk`` has 325.5 ps of
+insertion and 48.3 ps of skew at SS, the scan groups 308.3 to 322.5 ps, and
+the means lie within 5.3 ps (302.3, 300.6, 303.2 and 297.9 ps). On the global routes every group reads
 31 to 60 ps later than on the extraction, in another order (clean-5: group 3
 among the latest there, the earliest on the extraction), so no step balances
 on them.

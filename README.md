@@ -90,8 +90,11 @@ stage's balancing and went through the detailed route and the ECO):
 
 | Figure | clean-5 (release 1.3) | Trials |
 |---|---|---|
-| clk insertion, skew at SS, derated, extracted | 349.1 ps, 66.5 ps (final layout) | 325.3 ps, 57.0 ps (balance-2, routed, before the ECO) |
-| Group means on the extracted wires | 328.3 to 299.3 ps, 29.0 ps apart | 302.1 to 288.1 ps, 14.0 ps apart; 1.4 ps after the ECO's balancing |
+| clk insertion, skew at SS, derated, extracted | 349.1 ps, 66.5 ps (final layout) | 325.5 ps, 48.3 ps (balance-2, final layout); 325.3 ps, 57.0 ps before the ECO |
+| Scan groups' insertion at SS, final layout | 311.3 to 346.4 ps | 308.3 to 322.5 ps (balance-2) |
+| Group means on the extracted wires | 328.3 to 299.3 ps, 29.0 ps apart | 302.1 to 288.1 ps, 14.0 ps apart before the ECO; 5.3 ps apart on the final layout |
+| Flow's last figures, setup at SS and hold at FF | +14.1 and +5.7 ps at sign-off | +30.9 and +10.3 ps (balance-2, final stage, both modes); not signed off |
+| Touch-up's own figure against the routed result | 12.0 ps, routed 5.7 ps | 11.0 / 12.0 ps, routed 10.3 / 10.3 ps (func / capture) |
 | clk latest sink on the clock-tree stage's model | 338.3 ps (fitted model on its database) | 312.9 ps |
 | Global-route stage, setup at SS after repair; on the final global routes | +15.0 ps; +9.3 ps | +15.1 ps; +11.0 ps (balance-1) |
 | Route stage, capture-mode hold buffers and repair time | 2,110, about 63 min | 4,854, 94 s (balance-2) |
