@@ -384,8 +384,12 @@ level and leaves of up to 20 registers (run route-6, runs/route-6.rst, for its d
 
 Open:
 
-- Release 1.4 is not built yet. Its flow changes (section Release 1.4) ran in trials balance-1 and
-  balance-2 on release 1.3's placement (runs/balance-1.rst). Release 1.3's clk insertion at SS is
+- Release 1.4 is not built yet. Its build, run clean-6, is `make signoff THREADS=14` of commit
+  81ece71 from a clean clone with an empty build folder, started at 17:43 UTC on the 27th; a stop
+  ends it, and it resumes with the same command and commit in the same build folder. Its flow
+  changes (section Release 1.4) ran in trials balance-1 and balance-2 on release 1.3's placement
+  (runs/balance-1.rst), but not from the clock-tree stage to the end in one run of the committed
+  flow, and the sign-off command has not run on them. Release 1.3's clk insertion at SS is
   349.1 ps against the limit of 350 ps, and its capture-mode hold at FF +5.7 ps, both from a root
   delay buffer that its clock-tree stage added on an estimate. The fitted clock wire model reads
   the new tree at 312.9 ps at the clock-tree stage, and the specification's budget (Clocking,
@@ -397,8 +401,8 @@ Open:
   the last global route (clean-5: +2.7 ps), for the ECO to repair on the extracted layout.
 - A clean `make signoff` took about 5 h 37 min for release 1.3. The parallel own scripts of
   `make signoff` took 30 min on clean-5's build (they ran one after another for 71 min there).
-- CI took 539 s at commit 9628ca5 beside a detailed route on 12 threads; no time on an idle
-  machine has been measured since the CI changes.
+- CI took 539 s at commit 9628ca5 and 605 s at 6423b34, each beside a detailed route on 12
+  threads; no time on an idle machine has been measured since the CI changes.
 - The worst setup path of release 1.3 carries three hold buffers of 87 ps in all. Two came from
   the route stage's capture-mode hold repair and one from the touch-up's capture session, all on
   the D net of `loader.ready_reg`, which had +21.8 ps of mission setup before them. Capture-mode
