@@ -691,7 +691,7 @@ whose run has not been made is marked planned.
      - note
      - None needed.
      - shift sign-off and ``make scan-sim``
-     - covered: clean-5
+     - planned: release 1.4's run
    * - K7
      - The section bounds nothing at FF, where a balance made with cell
        delay at SS against a wire mismatch leaves part of it.
