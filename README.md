@@ -59,8 +59,8 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 Release 1.4 is a full-layer revision of release 1.3 with the same RTL, synthesis, spare cells,
 outline and scan plan. Its clock groups are balanced on the latencies that the layout will have,
 to restore the insertion and hold margins that release 1.3 lost to a root delay buffer added on
-an estimate. Its build, one clean `make signoff` of the release commit, has not been run yet.
-The flow changes so far:
+an estimate. Its build, run clean-6, one clean `make signoff THREADS=14` of commit 81ece71, was
+started at 17:43 UTC on the 27th and has not ended. The flow changes:
 
 - Clock wire model (`flow/clock_rc.tcl`): 19.8 ohm/um and 0.13 fF/um for every clock net, the
   trunks' resistance and a capacitance fitted to release 1.3's extraction, where the kit's M5
