@@ -60,7 +60,10 @@ Release 1.4 is a full-layer revision of release 1.3 with the same RTL, synthesis
 outline and scan plan. Its clock groups are balanced on the latencies that the layout will have,
 to restore the insertion and hold margins that release 1.3 lost to a root delay buffer added on
 an estimate. Its build, run clean-6, one clean `make signoff THREADS=14` of commit 81ece71, was
-started at 17:43 UTC on the 27th and has not ended. The flow changes:
+started at 17:43 UTC on the 27th and has not ended. Up to the route stage it took 2,714 s
+(synthesis 189, placement 1,092, clock tree 426, global route 829), against 5,238 s for the same
+stages in clean-5, with the same clock-tree and global-route figures as trial balance-1 (setup
++15.1 ps after repair and +11.0 ps on the final global routes). The flow changes:
 
 - Clock wire model (`flow/clock_rc.tcl`): 19.8 ohm/um and 0.13 fF/um for every clock net, the
   trunks' resistance and a capacitance fitted to release 1.3's extraction, where the kit's M5
