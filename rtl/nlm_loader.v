@@ -293,10 +293,12 @@ module nlm_loader (
 
     // Ready is registered, so it is decided two beats ahead. It must leave room for the beat in
     // the pin register and one more, and stays low at a tile boundary until the next half is free.
+    // While ready is low no beat is in flight, so the next beat taken is the tile's last one
+    // whenever one beat remains, and it never waits for the next half.
     wire [9:0] remaining_next = tile_start ? tile_beats - 10'd1 :
                                 tile_beat  ? remaining - 10'd1 : remaining;
     wire       half_after     = tile_start ? ~next_half : next_half;
-    wire       inside_tile    = (remaining_next >= 10'd2);
+    wire       inside_tile    = ready ? (remaining_next >= 10'd2) : (remaining_next != 10'd0);
     wire       half_free      = ab_free[half_after] & c_free[half_after];
     wire [2:0] fill           = count + {2'd0, tile_beat} + {2'd0, ready};
     wire       room           = (fill <= 3'd3);

@@ -34,9 +34,10 @@ module nlm_mbist (
     wire request;
 
     nlm_sync #(.WIDTH(1)) start_sync (
-        .clk (clk),
-        .d   (start_level),
-        .q   (request)
+        .clk   (clk),
+        .set_n (1'b1),
+        .d     (start_level),
+        .q     (request)
     );
 
     // The synchronizer still holds the level from before the reset, so it is ignored until it has
@@ -68,6 +69,18 @@ module nlm_mbist (
     wire commit = (state == QUIESCE) & (wait_count == 3'd0) & request & engine_idle;
     wire select_leave = (state == DRAIN) & (wait_count == 3'd0);
 
+    // watch for the request falling
+    reg request_prev;
+
+    always @(posedge clk) begin
+        if (rst)
+            request_prev <= 1'b0;
+        else
+            request_prev <= request;
+    end
+
+    wire request_fall = request_prev & ~request;
+
     always @(posedge clk) begin
         if (rst)
             armed <= 1'b0;
@@ -97,6 +110,12 @@ module nlm_mbist (
             second      <= 1'b0;
         end else begin
             clear <= 1'b0;
+
+            // Done falls with the request, so the TAP sees it low before the next run can start,
+            // whether or not tap_tck runs during that run. A run that ends sets it again below.
+            if (request_fall)
+                done <= 1'b0;
+
             case (state)
                 IDLE: begin
                     if (launch) begin
@@ -248,11 +267,10 @@ module nlm_mbist (
         end
     endgenerate
 
-    // set the pass flags of a complete run
+    // Set the pass flags at the end of a run and keep them through the next run, so that the TAP
+    // never loads flags that no complete run produced.
     always @(posedge clk) begin
         if (rst)
-            pass <= 11'd0;
-        else if (clear)
             pass <= 11'd0;
         else if (state == DRAIN && wait_count == 3'd0)
             pass <= ~fail;

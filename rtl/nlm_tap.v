@@ -74,19 +74,22 @@ module nlm_tap (
     reg [3:0] instruction;
 
     always @(posedge tap_tck or negedge tap_trst_n) begin
-        if (!tap_trst_n) begin
-            ir_shift    <= 4'b0001;
+        if (!tap_trst_n)
+            ir_shift <= 4'b0001;
+        else if (state == CAPTURE_IR)
+            ir_shift <= 4'b0001;
+        else if (state == SHIFT_IR)
+            ir_shift <= {tap_tdi, ir_shift[3:1]};
+    end
+
+    // update the instruction on the falling edge, as IEEE 1149.1 asks
+    always @(negedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n)
             instruction <= IDCODE;
-        end else begin
-            if (state == CAPTURE_IR)
-                ir_shift <= 4'b0001;
-            else if (state == SHIFT_IR)
-                ir_shift <= {tap_tdi, ir_shift[3:1]};
-            if (state == TEST_LOGIC_RESET)
-                instruction <= IDCODE;
-            else if (state == UPDATE_IR)
-                instruction <= ir_shift;
-        end
+        else if (state == TEST_LOGIC_RESET)
+            instruction <= IDCODE;
+        else if (state == UPDATE_IR)
+            instruction <= ir_shift;
     end
 
     wire select_id     = (instruction == IDCODE);
@@ -97,16 +100,20 @@ module nlm_tap (
     wire done_sync;
     wire error_sync;
 
-    nlm_sync #(.WIDTH(1)) done_crossing (
-        .clk (tap_tck),
-        .d   (mbist_done),
-        .q   (done_sync)
+    // Both stages reset to 1, so a stale done left in them from before the reset never
+    // looks like a rise.
+    nlm_sync #(.WIDTH(1), .PRESET(1)) done_crossing (
+        .clk   (tap_tck),
+        .set_n (tap_trst_n),
+        .d     (mbist_done),
+        .q     (done_sync)
     );
 
     nlm_sync #(.WIDTH(1)) error_crossing (
-        .clk (tap_tck),
-        .d   (config_error),
-        .q   (error_sync)
+        .clk   (tap_tck),
+        .set_n (1'b1),
+        .d     (config_error),
+        .q     (error_sync)
     );
 
     // own copies of done and the pass flags
@@ -115,7 +122,7 @@ module nlm_tap (
     reg [10:0] pass_copy;
     reg [31:0] dr_shift;
 
-    wire new_start = (state == UPDATE_DR) & select_ctrl & dr_shift[0] & ~start_level;
+    reg  new_start;
     wire done_rise = done_sync & ~done_prev;
 
     // The pass flags are stable in clk once done is set, so they are sampled here without a synchronizer.
@@ -139,8 +146,7 @@ module nlm_tap (
     // data registers
     always @(posedge tap_tck or negedge tap_trst_n) begin
         if (!tap_trst_n) begin
-            dr_shift    <= 32'd0;
-            start_level <= 1'b0;
+            dr_shift <= 32'd0;
         end else begin
             if (state == CAPTURE_DR) begin
                 if (select_id)
@@ -159,8 +165,20 @@ module nlm_tap (
                 else
                     dr_shift[0] <= tap_tdi;
             end
-            if (state == UPDATE_DR && select_ctrl)
-                start_level <= dr_shift[0];
+        end
+    end
+
+    // Write the start level on the falling edge in Update-DR, as IEEE 1149.1 asks. A write of
+    // 1 over 0 clears the copies at the rising edge that leaves Update-DR.
+    always @(negedge tap_tck or negedge tap_trst_n) begin
+        if (!tap_trst_n) begin
+            start_level <= 1'b0;
+            new_start   <= 1'b0;
+        end else if (state == UPDATE_DR && select_ctrl) begin
+            start_level <= dr_shift[0];
+            new_start   <= dr_shift[0] & ~start_level;
+        end else begin
+            new_start   <= 1'b0;
         end
     end
 
