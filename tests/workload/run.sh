@@ -3,7 +3,7 @@
 set -euo pipefail
 
 if [ $# -lt 3 ]; then
-    echo "usage: tests/workload/run.sh NETLIST OUT_DIR VCD [+vcd_from=CYCLES] [+vcd_cycles=CYCLES]"
+    echo "usage: tests/workload/run.sh NETLIST OUT_DIR VCD"
     exit 2
 fi
 netlist=$1

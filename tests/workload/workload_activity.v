@@ -4,33 +4,32 @@
 
 module workload_activity;
 
-    string  path;
-    integer from = 3000;
-    integer length = 1000;
+    string path;
+    longint from_cycle;
 
     // Dump two levels, the dut and the ports of its cells, because the power analysis takes
     // activity by cell pin and matches none of the netlist's wires. The cell models' internal
     // wires come along and are ignored there.
     initial begin
         if ($value$plusargs("vcd=%s", path)) begin
-            void'($value$plusargs("vcd_from=%d", from));
-            void'($value$plusargs("vcd_cycles=%d", length));
 
-            // wait for the case's first beat, then for the window
-            wait (nlm_tb.in_limit > 0);
-            wait (nlm_tb.cycle >= nlm_tb.in_started_at + from);
+            // The window is the workload's steady state, from the last block of its first tile
+            // to its last block, as in the bench's busy_from_ns and busy_to_ns figures.
+            wait (nlm_tb.in_limit > 0 && nlm_tb.tile_first_block.size() > 1);
+            wait (nlm_tb.block_done_at[nlm_tb.tile_first_block[1] - 1] != 0);
             @(negedge nlm_tb.clk);
-            $display("activity: dumping nlm_tb.dut to %s for %0d clk cycles from cycle %0d of the case", path,
-                     length, from);
+            from_cycle = nlm_tb.cycle;
+            $display("activity: dumping nlm_tb.dut to %s from %.1f ns (cycle %0d of the case)", path, $realtime,
+                     from_cycle - nlm_tb.in_started_at);
             $dumpfile(path);
             $dumpvars(2, nlm_tb.dut);
 
-            // stop half a cycle after the last edge of the window
-            repeat (length) @(posedge nlm_tb.clk);
+            // stop half a cycle after the last block
+            wait (nlm_tb.block_done_at[nlm_tb.block_done_at.size() - 1] != 0);
             @(negedge nlm_tb.clk);
             $dumpoff;
             $dumpflush;
-            $display("activity: window closed at %0t", $time);
+            $display("activity: window closed at %.1f ns after %0d clk cycles", $realtime, nlm_tb.cycle - from_cycle);
         end
     end
 
