@@ -432,8 +432,9 @@ scan-x-bad: $(SCAN_X_DESCRIPTION)
 	@echo "the X check failed on the netlist with the hold open, as it must"
 
 # Leave scan test after a capture that set the MBIST done and pass flags: the sequence of the
-# integration notes must give MBIST_STATUS its reset value, and without the core reset the TAP
-# reads a pass without a run. Both on the RTL and on the final netlist.
+# integration notes must give MBIST_STATUS its reset value, also without the core reset, with
+# stale synchronizer stages and from random bits in every chain. Both on the RTL and on the
+# final netlist.
 SCAN_EXIT_NETLIST     ?= $(FINAL_NETLIST)
 SCAN_EXIT_DESCRIPTION ?= $(BUILD)/dft/scan_chains.txt
 SCAN_EXIT_SIM         ?= $(OWNCHECK)/scan-exit
@@ -441,32 +442,24 @@ scan-exit: $(SCAN_EXIT_DESCRIPTION)
 	tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)/rtl
 	tests/scan_exit/run.sh $(SCAN_EXIT_NETLIST) $(SCAN_EXIT_SIM)/netlist $(SCAN_EXIT_DESCRIPTION)
 
-# The simulation must fail when the sequence leaves out the core reset, the tap_tck cycles ahead
-# of the TAP release or the reset pulses, and the hazard case must fail without the stale stages
+# The simulation must fail when the sequence leaves out the core reset or the reset pulses
 scan-exit-bad:
 	@mkdir -p $(SCAN_EXIT_SIM)-bad
 	@if tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)-bad +skip_reset > $(SCAN_EXIT_SIM)-bad/run.log 2>&1; then \
 		echo "the scan exit simulation passed a sequence without the core reset"; exit 1; fi
-	@grep "^\[sequence\] FAIL\|^\[no_reset\] PASS\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad/run.log
+	@grep "^\[sequence\] FAIL\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad/run.log
 	@grep -q "^\[sequence\] FAIL sequence" $(SCAN_EXIT_SIM)-bad/run.log && \
-		grep -q "^\[no_reset\] PASS no core reset: HAZARD shown" $(SCAN_EXIT_SIM)-bad/run.log && \
 		grep -q "^\[random\] FAIL random" $(SCAN_EXIT_SIM)-bad/run.log
 	@echo "the scan exit simulation failed without the core reset, as it must"
-	@mkdir -p $(SCAN_EXIT_SIM)-bad-lead $(SCAN_EXIT_SIM)-bad-pulses
-	@if tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)-bad-lead +tck_lead=0 > $(SCAN_EXIT_SIM)-bad-lead/run.log 2>&1; then \
-		echo "the scan exit simulation passed a TAP release without the tap_tck cycles"; exit 1; fi
-	@grep "^\[stale\] \(PASS\|FAIL\)\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad-lead/run.log
-	@grep -q "^\[stale\] FAIL stale: .* MBIST_STATUS 0001" $(SCAN_EXIT_SIM)-bad-lead/run.log && \
-		grep -q "^\[random\] FAIL random: .* MBIST_STATUS 0001" $(SCAN_EXIT_SIM)-bad-lead/run.log && \
-		grep -q "^\[stale\] PASS no tap_tck lead: HAZARD shown" $(SCAN_EXIT_SIM)-bad-lead/run.log
+	@mkdir -p $(SCAN_EXIT_SIM)-bad-pulses
 	@if tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)-bad-pulses +reset_pulses=0 +stale=00 \
 		> $(SCAN_EXIT_SIM)-bad-pulses/run.log 2>&1; then \
 		echo "the scan exit simulation passed an exit without the reset pulses"; exit 1; fi
 	@grep "^\[stale\] FAIL\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad-pulses/run.log
 	@grep -q "^\[stale\] FAIL stale: .* core out of reset at [1-9]" $(SCAN_EXIT_SIM)-bad-pulses/run.log && \
 		grep -q "^\[random\] FAIL random: .* core out of reset at [1-9]" $(SCAN_EXIT_SIM)-bad-pulses/run.log && \
-		grep -q "^\[stale\] FAIL no tap_tck lead: hazard not shown" $(SCAN_EXIT_SIM)-bad-pulses/run.log
-	@echo "the scan exit simulation failed without the tap_tck cycles, the reset pulses and the stale stages, as it must"
+		grep -q "^\[stale\] FAIL lead: .* core out of reset at [1-9]" $(SCAN_EXIT_SIM)-bad-pulses/run.log
+	@echo "the scan exit simulation failed without the reset pulses, as it must"
 
 # Spare cells by type and region, their ties, and the worst distance from a cell to a spare
 SPARES_ODB   ?= $(FINAL_ODB)

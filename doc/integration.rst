@@ -437,19 +437,19 @@ To leave scan test:
 3. Keep ``rst_n`` low for at least 4 ``clk`` cycles after ``scan_mode`` has
    fallen, so that the reset synchronizer, which no chain reaches, fills with
    the reset, and then release it.
-4. Run ``tap_tck`` for at least two cycles with ``tap_trst_n`` still low, so
-   that the TAP's done and error synchronizers, which have no reset, take the
-   cleared flags. Only then release ``tap_trst_n``, with ``tap_tms`` high.
+4. Release ``tap_trst_n`` with ``tap_tms`` high.
 
-The last pattern can leave the MBIST done and pass flags high, and a TAP
-released before the core reset would copy them and report a pass without a
-run. With ``rst_n`` high when ``scan_mode`` falls, the core runs for a few
+The last pattern can leave the MBIST done and pass flags high. ``tap_trst_n``
+holds both stages of the TAP's done synchronizer at 1, so the TAP sees no rise
+of done after its release and copies nothing, with or without the core reset
+and whatever ``tap_tck`` did before. The core reset is needed for the core
+itself. With ``rst_n`` high when ``scan_mode`` falls, the core runs for a few
 cycles from the state of the last capture. ``make scan-exit`` simulates this
 sequence, and the case without the core reset, on the RTL and on the final
 netlist. It also starts the sequence with ``tap_tck`` stopped since power-up
-and a stale 1 in the first stage of the TAP's done synchronizer, and, on the
-netlist, from random bits in every chain.
-
+and a stale 1 in the first stage of the TAP's error synchronizer, with and
+without two ``tap_tck`` cycles ahead of the TAP release, and, on the netlist,
+from random bits in every chain.
 
 TAP and MBIST
 =============

@@ -63,7 +63,7 @@ echo "compiled in $(( $(date +%s) - start )) s"
 # reset arrives. A part that times out gives no verdict line and so fails. The stale part runs its
 # two short cases one after the other, to keep to four processes. SCAN_EXIT_PARTS can name fewer parts.
 read -r -a parts <<< "${SCAN_EXIT_PARTS:-sequence no_reset stale random}"
-declare -A part_cases=([sequence]=sequence [no_reset]=no_reset [stale]=stale,no_lead [random]=random)
+declare -A part_cases=([sequence]=sequence [no_reset]=no_reset [stale]=stale,lead [random]=random)
 for part in "${parts[@]}"; do
     [ -n "${part_cases[$part]:-}" ] || fail "no part $part"
 done

@@ -11,7 +11,6 @@ module scan_exit_tb;
     localparam logic [3:0]  IR_IDCODE        = 4'b0001;
     localparam logic [3:0]  IR_MBIST_STATUS  = 4'b0101;
     localparam logic [12:0] RESET_STATUS     = 13'h0000;
-    localparam logic [11:0] FALSE_PASS       = 12'hFFF;
     localparam int          TARGETS          = 12;
 
     // pins
@@ -68,7 +67,7 @@ module scan_exit_tb;
     string  case_name = "";
     bit     skip_reset = 1'b0;
     int     tck_lead = 0;
-    int     notes_lead = 2;
+    int     notes_lead = 0;
     integer seed = 1056;
     integer random_state;
     string  stale = "10";
@@ -525,8 +524,7 @@ module scan_exit_tb;
         read_flags(flags, synchronizer);
         note($sformatf("before the TAP release mbist.done and the pass flags are %b", flags));
 
-        // Release tap_trst_n with TMS high and start tap_tck. Two or more tap_tck edges before the
-        // release (+tck_lead) fill the TAP's done synchronizer with done, and the TAP then sees no rise.
+        // release tap_trst_n with TMS high and start tap_tck, after +tck_lead cycles with tap_trst_n low
         if (tck_lead > 0) begin
             tck_on = 1'b1;
             repeat (tck_lead) @(posedge tap_tck);
@@ -540,9 +538,10 @@ module scan_exit_tb;
         note($sformatf("MBIST_STATUS reads %s", status_text(status)));
     endtask
 
-    // Power up in mission mode with tap_tck stopped throughout. The TAP's synchronizers have no reset,
-    // so they are given the stages of a tap_tck that stopped one edge after done rose (+stale, first
-    // stage first): two tap_tck pulses at their forced inputs, with tap_trst_n low and clk stopped.
+    // Power up in mission mode with tap_tck stopped throughout. The error synchronizer has no reset,
+    // so it is given the stages of a tap_tck that stopped one edge after the flag rose (+stale, first
+    // stage first): two tap_tck pulses at the forced inputs, with tap_trst_n low and clk stopped.
+    // tap_trst_n holds both stages of the done synchronizer at 1 meanwhile.
     task automatic power_up_stale(output bit ready);
         logic [1:0] wanted;
         logic [1:0] done_stages;
@@ -573,8 +572,8 @@ module scan_exit_tb;
         release_stage_inputs();
         #(TCK_PERIOD_NS / 2.0);
         read_stages(done_stages, error_stages);
-        ready = done_stages === wanted && error_stages === wanted;
-        note($sformatf("TAP synchronizer stages left at done %b, error %b (+stale=%s), tap_tck stopped from here",
+        ready = done_stages === 2'b11 && error_stages === wanted;
+        note($sformatf("TAP synchronizer stages left at done %b (set by tap_trst_n), error %b (+stale=%s), tap_tck stopped from here",
                        done_stages, error_stages, stale));
     endtask
 
@@ -696,12 +695,9 @@ module scan_exit_tb;
         if (selected("no_reset")) begin
             scan_test(ready);
             leave_scan(1'b0, flags, status);
-            if (ready && status[11:0] === FALSE_PASS)
-                outcome(1'b1, $sformatf("no core reset: HAZARD shown, MBIST_STATUS %s without a run",
-                                        status_text(status)));
-            else
-                outcome(1'b0, $sformatf("no core reset: hazard not shown, MBIST_STATUS %s, expected done and every pass flag",
-                                        status_text(status)));
+            outcome(ready && status[11:0] === 12'd0,
+                    $sformatf("no core reset: MBIST_STATUS %s, expected no done and no pass flag without a run",
+                              status_text(status)));
         end
 
         // case stale synchronizer stages, the exit of the integration notes
@@ -713,16 +709,13 @@ module scan_exit_tb;
                               stale, reset_pulses, free_edges, notes_lead, flags, status_text(status), RESET_STATUS));
         end
 
-        // case stale stages without the tap_tck cycles
-        if (selected("no_lead")) begin
+        // case stale stages with two tap_tck cycles ahead of the TAP release
+        if (selected("lead")) begin
             scan_test_stale(1'b0, ready);
-            leave_scan_notes(0, flags, status);
-            if (ready && status === 13'h0001)
-                outcome(1'b1, $sformatf("no tap_tck lead: HAZARD shown, stages %s, MBIST_STATUS %s instead of the reset value",
-                                        stale, status_text(status)));
-            else
-                outcome(1'b0, $sformatf("no tap_tck lead: hazard not shown, stages %s, MBIST_STATUS %s, expected done alone",
-                                        stale, status_text(status)));
+            leave_scan_notes(2, flags, status);
+            outcome(ready && free_edges == 0 && flags === 12'd0 && status === RESET_STATUS,
+                    $sformatf("lead: stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, 2 tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
+                              stale, reset_pulses, free_edges, flags, status_text(status), RESET_STATUS));
         end
 
         // case random chain contents with done and the pass flags at 1
