@@ -207,8 +207,9 @@ whose run has not been made is marked planned.
        loaded its copies cleared the flags, and the TAP copied done with no
        failure from a run that had found one.
      - serious
-     - Pass flags, set only by a complete run without error and cleared at
-       reset and start. A cleared flag reads as a failure.
+     - Pass flags, set only by a complete run without error, cleared at
+       reset and kept through the next run. A cleared flag reads as a
+       failure.
      - bench run ``mbist``
      - covered
    * - S3
@@ -378,13 +379,13 @@ whose run has not been made is marked planned.
      - minor
      - The integration notes give the exit: ``rst_n`` low before
        ``scan_mode`` falls, at least 4 ``clk`` cycles of it after the fall,
-       then the release of ``tap_trst_n``. The case without the core reset
-       stays as a documented hazard.
+       then the release of ``tap_trst_n``. ``tap_trst_n`` sets both stages
+       of the TAP's done synchronizer, so the case without the core reset
+       reads ``0000`` too.
      - ``make scan-exit`` on the RTL and the final netlist, each with the
-       sequence (reset value read) and without the core reset (pass without
-       a run shown); ``make scan-exit-bad`` fails without the reset
-     - covered: RTL in CI; release 1.2's final netlist (224 s); release
-       1.3's final netlist in run clean-5 (189 s)
+       sequence and without the core reset (reset value read in both);
+       ``make scan-exit-bad`` fails without the reset
+     - covered: RTL in CI; the final netlist in ``make signoff``
    * - X7
      - Read-path timing: the worst read path had 788 ps of setup slack at SS,
        and an AND2 adds about 37 ps with the derate. No fault found.
@@ -556,21 +557,17 @@ whose run has not been made is marked planned.
        release of ``tap_trst_n`` makes a late rise, and MBIST_STATUS reads
        done with the cleared pass flags, not its reset value.
      - minor
-     - No false pass can come of it after the core reset, since the pass
-       flags are then 0, and a run clears the TAP's copies at its start. The
-       integration notes' exit runs ``tap_tck`` for two cycles with
-       ``tap_trst_n`` still low, which fills both stages with the cleared
-       flags. In simulation one cycle already hides the rise
-       (``+tck_lead=1``), because ``tap.done_prev`` leaves reset at 1.
+     - Both stages of the done synchronizer are set to 1 by ``tap_trst_n``,
+       and ``tap.done_prev`` leaves reset at 1, so no stale value gives a
+       rise. The error synchronizer feeds bit 12 alone and is refreshed by
+       every ``tap_tck`` edge.
      - ``make scan-exit``, stale part: ``tap_tck`` stopped from power-up
-       with the done and error stages at 1 and 0, set by two ``tap_tck``
-       pulses at their forced inputs before the test, then the notes' exit.
-       MBIST_STATUS reads its reset value ``0000``, and ``0001`` (done
-       alone) without the two cycles, which shows the hazard. ``make
-       scan-exit-bad`` fails the first case with ``+tck_lead=0`` and the
-       second with ``+stale=00``.
-     - covered: RTL in CI (stale part 4 s); pre-layout netlist of run
-       spares-1 (71 s); final netlist of run clean-5 (84 s)
+       with the error stages at 1 and 0, set by two ``tap_tck`` pulses at
+       their forced inputs, then the notes' exit, with and without two
+       ``tap_tck`` cycles ahead of the release. MBIST_STATUS reads its
+       reset value ``0000`` in both. ``make scan-exit-bad`` fails the exit
+       without the core reset and without the reset pulses.
+     - covered: RTL in CI
    * - V10
      - The exit simulation sets only done and the pass flags; a capture
        leaves every chain flop arbitrary, and macro contents survive the

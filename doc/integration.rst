@@ -89,6 +89,9 @@ mode. ``tap_tck`` has a small tree of its own.
      - every mode
      - asynchronous to the others
 
+The scan clocks can run or stop while ``scan_mode`` is low, and the core
+ignores them.
+
 The insertion delay of each clock, from the input of its pin's buffer to its
 register and SRAM clock pins, was measured by the project's clock script on
 the final layout of clean-5 (``make check-clock-tree``). The SS figures carry

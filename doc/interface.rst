@@ -213,8 +213,8 @@ pixel 0 is the leftmost column. ``s_axis_tdata[127:120]`` is ignored.
 While ``s_axis_tvalid`` is low, the other input pins are ignored, whatever
 they carry. ``s_axis_tuser[1]`` on a later beat of the tile is ignored, and
 so is ``s_axis_tlast``. Sources should still set ``s_axis_tlast`` on the last beat
-of a tile. A data beat outside a tile, before any first beat, is taken and
-dropped.
+of a tile. A data beat outside a tile, before the first tile or between
+tiles, is taken and dropped.
 
 Back-pressure
 -------------
@@ -302,8 +302,9 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tap_tms``
 and ``tap_tdi`` are sampled on the rising edge of ``tap_tck``. ``tap_tdo``
 changes on the falling edge, and ``tap_tdo_en`` is registered on the same
-edge and is high while the controller is in Shift-IR or Shift-DR. Registers
-shift LSB first.
+edge and is high while the controller is in Shift-IR or Shift-DR. The
+instruction and the start level are written on the falling edge of
+``tap_tck`` in Update-IR and Update-DR. Registers shift LSB first.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -388,8 +389,12 @@ EXTEST and SAMPLE/PRELOAD are not provided. Capture-IR loads ``0001``.
 
 A pass flag is 1 only when a complete run found no error in that macro. The
 TAP loads its copies of done and the pass flags when the synchronized done
-rises, and clears them at ``tap_trst_n`` and when Update-DR of MBIST_CTRL
-writes 1 over 0.
+rises, and clears them at ``tap_trst_n`` and at the rising edge that leaves
+Update-DR of MBIST_CTRL after a write of 1 over 0. The core's done falls when
+the core sees the start level fall or a run start, so the TAP sees it low
+before the next run can end, and a run's result reaches MBIST_STATUS within
+about two ``tap_tck`` periods of ``tap_tck`` running after the run has ended,
+even where ``tap_tck`` was stopped through the run.
 
 
 MBIST sequence
@@ -413,7 +418,7 @@ TAP:
 6. Shift 0 into MBIST_CTRL before you ask for another run.
 
 When the armed core sees the request with the engine idle, it first holds
-``s_axis_tready`` low for four cycles. MBIST starts only if the engine is
+``s_axis_tready`` low for five cycles. MBIST starts only if the engine is
 still idle and the request still high after them. Otherwise
 ``s_axis_tready`` is released and the core waits for the engine to become
 idle again. Once MBIST has started, ``s_axis_tready`` stays low until the
@@ -444,7 +449,10 @@ earliest, so the first beat can be taken at edge 5.
 ``rst_n`` must stay low for at least 4 ``clk`` cycles (4.704 ns) with
 ``clk`` running. A shorter pulse may be missed or may reset only part of the
 engine. While ``scan_mode`` is high the synchronizer is bypassed and
-``rst_n`` drives the core reset directly.
+``rst_n`` drives the core reset directly. The pin registers and the core are
+then reset at every rising edge at which ``rst_n`` is low, transfers at the
+first such edge complete as usual, and ``s_axis_tready`` can rise after the
+first edge at which ``rst_n`` is high.
 
 A core reset alone:
 
@@ -477,6 +485,9 @@ the first ``tap_tck`` edge samples. A TAP reset alone:
   flags,
 * never starts MBIST and does not disturb mission traffic. A running MBIST
   goes on to its end.
+
+Test-Logic-Reset entered with ``tap_tms`` keeps the start level and the
+copies.
 
 Both resets together leave the engine and the TAP as after power-up. Their
 order is free.
@@ -520,12 +531,15 @@ buffer or register, or states that their order is free.
      - ``s_axis_tready`` stays low until both parts of the half are released.
    * - start request while the engine is busy
      - The request waits, armed, while the engine goes on taking tiles, so
-       you must stop the stream for MBIST to start. A beat taken before
-       ``s_axis_tready`` falls for the four-cycle check is processed as
-       usual and makes the core wait again, so no beat is lost.
+       you must stop the stream for MBIST to start. A first beat taken
+       before ``s_axis_tready`` falls for the five-cycle check makes the
+       core wait again. A configuration beat or a stray data beat is
+       processed, and the run goes ahead. No beat is lost.
    * - start request while MBIST runs
      - No second run starts until the first has ended. If the core saw the
-       level low during the run, a high level then starts a new run.
+       level low during the run, a high level then starts a new run. Until
+       the new run ends, MBIST_STATUS bits 11:0 read 0 or the result of the
+       run before it.
    * - Update-DR writing 1 over 0 and the synchronized rise of done, at one
        ``tap_tck`` edge
      - The clear wins, and the copies keep done and the pass flags at 0.
@@ -546,4 +560,5 @@ buffer or register, or states that their order is free.
        end of the run.
    * - TAP reset around the end of a run
      - The order is free. MBIST_STATUS bits 11:0 read 0 if done reached the
-       TAP before the reset, and the run's result if it arrives after it.
+       TAP before the reset, and the run's result if it arrives after it. A
+       reset held low across the end gives 0 or the run's result.

@@ -69,7 +69,7 @@ Since the first entry always has D = 0, d0 is 0 in every list::
    weight = (n >= 20) ? 0 : (LUT[f] >> n)       20 bits
 
 LUT[f] is round(2^19 * 2^(-f/16)), rounded half up. The weight is therefore
-2^19 * 2^(-k*x/16), truncated, and halves for every 16/k units of x. The first
+within one of 2^19 * 2^(-k*x/16), and halves for every 16/k units of x. The first
 entry always has weight 524,288.
 
 .. list-table:: Exponent table
@@ -272,7 +272,11 @@ From the last distance of a target entering selection to that target's last
 output beat, at most 48 clk cycles pass, provided that ``m_axis_tready`` has
 been high since the previous target's last beat and no list is waiting in L0
 or L1. An immediate assertion in the RTL checks this bound in every
-simulation. The budget is:
+simulation. Seen at the ports, on an idle engine with ``m_axis_tready`` high,
+the last beat of target j leaves at most 67 + C * (j + 1) cycles after the
+tile's last input beat (C = 38 at 16 lanes, 50 at 12). The 67 cycles are the
+48 below, the tile start of at most 16 cycles and 3 cycles from the pin to
+the bank. The budget of the 48 cycles is:
 
 .. list-table:: Latency, worst case
    :header-rows: 1
@@ -320,10 +324,12 @@ slot B runs frame 2, in 50 cycles. A synthesis at 12 lanes gives 92,455 cells
 against 96,013 at 16, a saving too small to give up the throughput goal, so
 ``LANES`` stays 16.
 
-The tile start costs 8 to 16 cycles a tile. At W = 16 (46 targets) that gives
+The tile start costs at most 16 cycles a tile. At W = 16 (46 targets) that gives
 (46 * 38 + 16) / 46 = 38.35 cycles a target, and about 40.3 at W = 3. The
 specification's goal of 38.5 cycles a target on the sustained workload
-(W = 16) therefore leaves 23 cycles a tile for the tile start and any stall.
+(W = 16 tiles back to back, a beat offered every cycle, ``m_axis_tready``
+always high) therefore leaves 23 cycles a tile for the tile start and any
+stall.
 Each target yields 16 pixels, so 38 cycles are 358 Mpixel/s at 850 MHz and
 38.35 cycles are 355 Mpixel/s. The ``workload`` bench run measures 38.087
 cycles a target (function sign-off run of ``make ci-function``). At 12 lanes the engine delivers 272 Mpixel/s,
@@ -487,11 +493,14 @@ clocks.
    * - MBIST done
      - ``clk``
      - ``tap_tck``
-     - two-flop synchronizer
+     - two-flop synchronizer, both stages set to 1 by ``tap_trst_n``. Done
+       falls when the core sees the start level fall or a run start, so the
+       TAP sees it low before the next run can end
    * - MBIST pass flags
      - ``clk``
      - ``tap_tck``
-     - data, loaded on the synchronized rise of done
+     - data, loaded on the synchronized rise of done. They change only at
+       the edge at which done rises and are kept through the next run
    * - configuration error flag
      - ``clk``
      - ``tap_tck``
