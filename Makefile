@@ -318,6 +318,27 @@ $(BUILD)/dft/scan_chains.txt: $(SCAN_ODB) scripts/scan_chains.tcl
 scan-chains: $(BUILD)/dft/scan_chains.txt
 	cp $< doc/scan_chains.txt
 
+# Chain count, groups by the scan clock at each flop and balance, on the DFT database or
+# the one SCAN_ODB names
+.PHONY: check-chains check-chains-bad
+check-chains:
+	CHAINS_ODB=$(SCAN_ODB) $(OPENROAD) scripts/check_chains.tcl
+
+# The chain check must fail on a copy with two flops moved from chain 0 to chain 4 and with
+# the ports of chains 8 and 12 swapped
+check-chains-bad:
+	@mkdir -p $(BUILD)/check
+	CHAINS_ODB=$(SCAN_ODB) BROKEN_ODB=$(BUILD)/check/broken_chains.odb $(OPENROAD) scripts/break_chains.tcl \
+		> $(BUILD)/check/break_chains.log 2>&1 || { tail -5 $(BUILD)/check/break_chains.log; exit 1; }
+	@if CHAINS_ODB=$(BUILD)/check/broken_chains.odb $(OPENROAD) scripts/check_chains.tcl \
+		> $(BUILD)/check/broken_chains.log 2>&1; then \
+		echo "check_chains passed the broken chains"; exit 1; fi
+	@grep "^FAIL\|^check_chains" $(BUILD)/check/broken_chains.log
+	@grep -q "^FAIL chain_groups: .* 2 chains on the ports of another group" $(BUILD)/check/broken_chains.log && \
+		grep -q "^FAIL flop_groups" $(BUILD)/check/broken_chains.log && \
+		grep -q "^FAIL chain_balance" $(BUILD)/check/broken_chains.log
+	@echo "check_chains failed on the broken chains, as it must"
+
 # Flush two patterns through every chain, with one capture between them, and dump the
 # shift activity for the shift IR analysis
 scan-sim: $(SCAN_NETLIST) $(BUILD)/dft/scan_chains.txt
@@ -432,9 +453,9 @@ scan-x-bad: $(SCAN_X_DESCRIPTION)
 	@echo "the X check failed on the netlist with the hold open, as it must"
 
 # Leave scan test after a capture that set the MBIST done and pass flags: the sequence of the
-# integration notes must give MBIST_STATUS its reset value, also without the core reset, with
-# stale synchronizer stages and from random bits in every chain. Both on the RTL and on the
-# final netlist.
+# integration notes must give MBIST_STATUS its reset value, with stale synchronizer stages and
+# from random bits in every chain, and without the core reset the TAP reads a pass without a
+# run. Both on the RTL and on the final netlist.
 SCAN_EXIT_NETLIST     ?= $(FINAL_NETLIST)
 SCAN_EXIT_DESCRIPTION ?= $(BUILD)/dft/scan_chains.txt
 SCAN_EXIT_SIM         ?= $(OWNCHECK)/scan-exit
@@ -447,8 +468,9 @@ scan-exit-bad:
 	@mkdir -p $(SCAN_EXIT_SIM)-bad
 	@if tests/scan_exit/run.sh rtl $(SCAN_EXIT_SIM)-bad +skip_reset > $(SCAN_EXIT_SIM)-bad/run.log 2>&1; then \
 		echo "the scan exit simulation passed a sequence without the core reset"; exit 1; fi
-	@grep "^\[sequence\] FAIL\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad/run.log
+	@grep "^\[sequence\] FAIL\|^\[no_reset\] PASS\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad/run.log
 	@grep -q "^\[sequence\] FAIL sequence" $(SCAN_EXIT_SIM)-bad/run.log && \
+		grep -q "^\[no_reset\] PASS no core reset: HAZARD shown" $(SCAN_EXIT_SIM)-bad/run.log && \
 		grep -q "^\[random\] FAIL random" $(SCAN_EXIT_SIM)-bad/run.log
 	@echo "the scan exit simulation failed without the core reset, as it must"
 	@mkdir -p $(SCAN_EXIT_SIM)-bad-pulses
@@ -506,16 +528,17 @@ ci-flow:
 	$(MAKE) -j 3 ci-place pdn-checks BUILD=$(CI_BUILD)
 	$(MAKE) -j 4 ci-place-checks ci-early BUILD=$(CI_BUILD)
 
-# The DFT stage and the early sign-off on the CI placement, beside its checks. The sign-off
-# times four modes at three corners on a core each, and then audits each mode in one more
-# session. Below 10 cores an audit waits for another to end (with 4, two run at a time), and
-# with 12 the timing runs in one wave.
+# The DFT stage, the chain check and the early sign-off on the CI placement, beside the
+# placement's checks. The sign-off times four modes at three corners on a core each, and
+# then audits each mode in one more session. Below 10 cores an audit waits for another to
+# end (with 4, two run at a time), and with 12 the timing runs in one wave.
 EARLY_CORES ?= 12
 .PHONY: ci-early
 ci-early:
 	mkdir -p $(BUILD)/place
 	cp $(BUILD)/ci/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) flow/dft.tcl > $(BUILD)/dft.log 2>&1 || { tail -20 $(BUILD)/dft.log; exit 1; }
+	$(MAKE) --no-print-directory check-chains check-chains-bad
 	signoff run signoff/$(DESIGN).toml -j $(EARLY_CORES) --early $(BUILD)/dft/$(DESIGN).odb --out build/ci/early
 
 # picture of the final routed layout (runs/images holds the one of the last recorded run)

@@ -379,12 +379,11 @@ whose run has not been made is marked planned.
      - minor
      - The integration notes give the exit: ``rst_n`` low before
        ``scan_mode`` falls, at least 4 ``clk`` cycles of it after the fall,
-       then the release of ``tap_trst_n``. ``tap_trst_n`` sets both stages
-       of the TAP's done synchronizer, so the case without the core reset
-       reads ``0000`` too.
+       then the release of ``tap_trst_n``. The case without the core reset
+       stays as a documented hazard.
      - ``make scan-exit`` on the RTL and the final netlist, each with the
-       sequence and without the core reset (reset value read in both);
-       ``make scan-exit-bad`` fails without the reset
+       sequence (reset value read) and without the core reset (pass without
+       a run shown); ``make scan-exit-bad`` fails without the reset
      - covered: RTL in CI; the final netlist in ``make signoff``
    * - X7
      - Read-path timing: the worst read path had 788 ps of setup slack at SS,
@@ -557,10 +556,9 @@ whose run has not been made is marked planned.
        release of ``tap_trst_n`` makes a late rise, and MBIST_STATUS reads
        done with the cleared pass flags, not its reset value.
      - minor
-     - Both stages of the done synchronizer are set to 1 by ``tap_trst_n``,
-       and ``tap.done_prev`` leaves reset at 1, so no stale value gives a
-       rise. The error synchronizer feeds bit 12 alone and is refreshed by
-       every ``tap_tck`` edge.
+     - Both stages of the done synchronizer are cleared by ``tap_trst_n``,
+       so no stale value gives a rise. The error synchronizer feeds bit 12
+       alone and is refreshed by every ``tap_tck`` edge.
      - ``make scan-exit``, stale part: ``tap_tck`` stopped from power-up
        with the error stages at 1 and 0, set by two ``tap_tck`` pulses at
        their forced inputs, then the notes' exit, with and without two

@@ -442,11 +442,11 @@ To leave scan test:
    the reset, and then release it.
 4. Release ``tap_trst_n`` with ``tap_tms`` high.
 
-The last pattern can leave the MBIST done and pass flags high. ``tap_trst_n``
-holds both stages of the TAP's done synchronizer at 1, so the TAP sees no rise
-of done after its release and copies nothing, with or without the core reset
-and whatever ``tap_tck`` did before. The core reset is needed for the core
-itself. With ``rst_n`` high when ``scan_mode`` falls, the core runs for a few
+The last pattern can leave the MBIST done and pass flags high, and a TAP
+released before the core reset would copy them and report a pass without a
+run. ``tap_trst_n`` clears both stages of the TAP's done synchronizer, so no
+``tap_tck`` cycles are needed ahead of its release. With ``rst_n`` high when
+``scan_mode`` falls, the core runs for a few
 cycles from the state of the last capture. ``make scan-exit`` simulates this
 sequence, and the case without the core reset, on the RTL and on the final
 netlist. It also starts the sequence with ``tap_tck`` stopped since power-up

@@ -561,4 +561,6 @@ buffer or register, or states that their order is free.
    * - TAP reset around the end of a run
      - The order is free. MBIST_STATUS bits 11:0 read 0 if done reached the
        TAP before the reset, and the run's result if it arrives after it. A
-       reset held low across the end gives 0 or the run's result.
+       reset held low across the end gives 0 or the run's result. If the
+       start level was already 0 when the run ended, the TAP loads the
+       result again after the reset.

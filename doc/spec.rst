@@ -493,7 +493,7 @@ clocks.
    * - MBIST done
      - ``clk``
      - ``tap_tck``
-     - two-flop synchronizer, both stages set to 1 by ``tap_trst_n``. Done
+     - two-flop synchronizer, both stages cleared by ``tap_trst_n``. Done
        falls when the core sees the start level fall or a run start, so the
        TAP sees it low before the next run can end
    * - MBIST pass flags

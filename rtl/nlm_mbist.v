@@ -34,10 +34,10 @@ module nlm_mbist (
     wire request;
 
     nlm_sync #(.WIDTH(1)) start_sync (
-        .clk   (clk),
-        .set_n (1'b1),
-        .d     (start_level),
-        .q     (request)
+        .clk     (clk),
+        .reset_n (1'b1),
+        .d       (start_level),
+        .q       (request)
     );
 
     // The synchronizer still holds the level from before the reset, so it is ignored until it has

@@ -2,10 +2,10 @@
 
 module nlm_sync #(
     parameter WIDTH = 1,
-    parameter PRESET = 0
+    parameter RESET = 0
 ) (
     input  wire             clk,
-    input  wire             set_n,
+    input  wire             reset_n,
     input  wire [WIDTH-1:0] d,
     output wire [WIDTH-1:0] q
 );
@@ -14,12 +14,12 @@ module nlm_sync #(
     reg [WIDTH-1:0] stage2;
 
     generate
-        if (PRESET) begin : preset
-            // set both stages to 1 while set_n is low
-            always @(posedge clk or negedge set_n) begin
-                if (!set_n) begin
-                    stage1 <= {WIDTH{1'b1}};
-                    stage2 <= {WIDTH{1'b1}};
+        if (RESET) begin : cleared
+            // clear both stages while reset_n is low
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    stage1 <= {WIDTH{1'b0}};
+                    stage2 <= {WIDTH{1'b0}};
                 end else begin
                     stage1 <= d;
                     stage2 <= stage1;

@@ -100,20 +100,21 @@ module nlm_tap (
     wire done_sync;
     wire error_sync;
 
-    // Both stages reset to 1, so a stale done left in them from before the reset never
-    // looks like a rise.
-    nlm_sync #(.WIDTH(1), .PRESET(1)) done_crossing (
-        .clk   (tap_tck),
-        .set_n (tap_trst_n),
-        .d     (mbist_done),
-        .q     (done_sync)
+    // Clear both stages at the reset, so that no stale done left in them gives a rise, while a
+    // run that ends after the reset still does, whether or not tap_tck ran in between. The core
+    // drops done when a TAP reset takes the start level from 1 to 0.
+    nlm_sync #(.WIDTH(1), .RESET(1)) done_crossing (
+        .clk     (tap_tck),
+        .reset_n (tap_trst_n),
+        .d       (mbist_done),
+        .q       (done_sync)
     );
 
     nlm_sync #(.WIDTH(1)) error_crossing (
-        .clk   (tap_tck),
-        .set_n (1'b1),
-        .d     (config_error),
-        .q     (error_sync)
+        .clk     (tap_tck),
+        .reset_n (1'b1),
+        .d       (config_error),
+        .q       (error_sync)
     );
 
     // own copies of done and the pass flags

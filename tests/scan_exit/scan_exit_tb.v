@@ -11,6 +11,7 @@ module scan_exit_tb;
     localparam logic [3:0]  IR_IDCODE        = 4'b0001;
     localparam logic [3:0]  IR_MBIST_STATUS  = 4'b0101;
     localparam logic [12:0] RESET_STATUS     = 13'h0000;
+    localparam logic [11:0] FALSE_PASS       = 12'hFFF;
     localparam int          TARGETS          = 12;
 
     // pins
@@ -541,7 +542,7 @@ module scan_exit_tb;
     // Power up in mission mode with tap_tck stopped throughout. The error synchronizer has no reset,
     // so it is given the stages of a tap_tck that stopped one edge after the flag rose (+stale, first
     // stage first): two tap_tck pulses at the forced inputs, with tap_trst_n low and clk stopped.
-    // tap_trst_n holds both stages of the done synchronizer at 1 meanwhile.
+    // tap_trst_n holds both stages of the done synchronizer at 0 meanwhile.
     task automatic power_up_stale(output bit ready);
         logic [1:0] wanted;
         logic [1:0] done_stages;
@@ -572,8 +573,8 @@ module scan_exit_tb;
         release_stage_inputs();
         #(TCK_PERIOD_NS / 2.0);
         read_stages(done_stages, error_stages);
-        ready = done_stages === 2'b11 && error_stages === wanted;
-        note($sformatf("TAP synchronizer stages left at done %b (set by tap_trst_n), error %b (+stale=%s), tap_tck stopped from here",
+        ready = done_stages === 2'b00 && error_stages === wanted;
+        note($sformatf("TAP synchronizer stages left at done %b (cleared by tap_trst_n), error %b (+stale=%s), tap_tck stopped from here",
                        done_stages, error_stages, stale));
     endtask
 
@@ -695,9 +696,12 @@ module scan_exit_tb;
         if (selected("no_reset")) begin
             scan_test(ready);
             leave_scan(1'b0, flags, status);
-            outcome(ready && status[11:0] === 12'd0,
-                    $sformatf("no core reset: MBIST_STATUS %s, expected no done and no pass flag without a run",
-                              status_text(status)));
+            if (ready && status[11:0] === FALSE_PASS)
+                outcome(1'b1, $sformatf("no core reset: HAZARD shown, MBIST_STATUS %s without a run",
+                                        status_text(status)));
+            else
+                outcome(1'b0, $sformatf("no core reset: hazard not shown, MBIST_STATUS %s, expected done and every pass flag",
+                                        status_text(status)));
         end
 
         // case stale synchronizer stages, the exit of the integration notes
