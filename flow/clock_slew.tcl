@@ -37,8 +37,11 @@ proc clock_clusters {items max_span max_sinks} {
         [clock_clusters [lrange $sorted $half end] $max_span $max_sinks]]
 }
 
-# Returns the number of buffers inserted; writes each net and cluster to the summary
-proc repair_clock_pin_slew {block limit_ps max_span_um leaf_span_um max_sinks buffer summary} {
+# Returns the number of buffers inserted; writes each net and cluster to the summary. The
+# refresh script runs after each net: on placement estimates, an insert_buffer after the
+# copies' odb edits stopped with EST-0104 (inconsistent parasitics state) until the wires
+# were estimated again.
+proc repair_clock_pin_slew {block limit_ps max_span_um leaf_span_um max_sinks buffer summary {refresh {}}} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set offenders {}
     set worst 0
@@ -125,6 +128,7 @@ proc repair_clock_pin_slew {block limit_ps max_span_um leaf_span_um max_sinks bu
                 }
                 incr index
             }
+            uplevel #0 $refresh
             continue
         }
         foreach cluster $clusters {
@@ -134,6 +138,7 @@ proc repair_clock_pin_slew {block limit_ps max_span_um leaf_span_um max_sinks bu
                 -buffer_name clock_slew$inserted -net_name clock_slew$inserted
             incr inserted
         }
+        uplevel #0 $refresh
     }
     return $inserted
 }

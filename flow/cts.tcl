@@ -371,7 +371,7 @@ estimate_parasitics -placement
 
 # Split clock nets whose pins exceed 60 ps of slew at the slow corner
 source flow/clock_slew.tcl
-repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_$clock_vt $summary
+repair_clock_pin_slew $block 60 25 50 16 BUFx12f_ASAP7_75t_$clock_vt $summary {estimate_parasitics -placement}
 close $summary
 detailed_placement
 
