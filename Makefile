@@ -258,8 +258,8 @@ check-ir-func: $(WORKLOAD_VCD)
 		timeout 1800 openroad -gui -no_init -threads 2 scripts/ir_drop.tcl 2>&1 | grep -v "STA-1212" | tee $(OWNCHECK)/ir_func.log; \
 		grep -q "^ir_drop func: DONE" $(OWNCHECK)/ir_func.log
 
-# Gate-level workload run on the final netlist, which dumps 1,000 busy cycles for the functional
-# IR map. The netlist is named by its absolute path, so that make compares its date without
+# Gate-level workload run on the final netlist, which dumps the steady state (from the last
+# block of the first tile to the last block) for the functional IR map. The netlist is named by its absolute path, so that make compares its date without
 # remaking the flow that built it.
 WORKLOAD_NETLIST ?= $(FINAL_NETLIST)
 WORKLOAD_SIM     := $(OWNCHECK)/workload

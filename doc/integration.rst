@@ -535,9 +535,14 @@ Power
 
 The block has one supply pair. The static IR drop limit is the
 specification's 3% per rail, in two cases: at 1.25 times the peak functional
-power of the sustained workload, which is signed off as 2.4% at the
-workload's own power, and in scan shift with the activity of the shift
-simulation.
+power, with every lane busy, which is signed off as 2.4% at the power of the
+sustained workload's steady state, and in scan shift with the activity of the
+shift simulation. The steady state runs from the last block of the workload's
+first tile to its last block (the bench's ``busy_from_ns`` and ``busy_to_ns``
+figures, 3,119.3 to 9,300.4 ns), so the reset, the TAP preamble, the first
+tile's load with the lanes idle and the drain after the last tile are left
+out. Sign-off takes the power on that window, and the project's functional IR
+map dumps the same window from the gate-level workload run.
 
 .. list-table::
    :header-rows: 1

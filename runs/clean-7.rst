@@ -1,0 +1,116 @@
+Release 1.4 from a clean checkout (clean-7)
+===========================================
+
+Run clean-7 is ``make signoff THREADS=14`` in a fresh clone with an empty
+build folder (``/var/cache/nlm-rel14``), release 1.4's build. It started at
+01:39 UTC on the 28th with commit 1dd57b1. Its clock-tree stage stopped with
+EST-0104 (below), and the same command with commit 0501245, which changes
+only ``flow/clock_slew.tcl`` and the call in ``flow/cts.tcl``, resumed it in
+the same clone and build folder at 02:57 UTC. Make kept synthesis to DFT,
+whose inputs are the same in both commits, and ran the clock-tree stage
+again. Two earlier starts of the day, with commits bab4308 and ee4a070, were
+stopped in synthesis and placement when the RTL and the scan-exit bench
+changed.
+
+Stage times
+-----------
+
+The machine ran other work beside the first stages: gate-level workload and
+MBIST simulations of the synthesized netlist, Verilator builds and the CI
+flow of a check in development, up to about 8 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clean-7 (s)
+     - clean-5 (s)
+   * - synthesis
+     - 461
+     - 305
+   * - floorplan, power grid (with its two supply checks), scan swap
+     - 29, 5 + 98 + 88, 7
+     - 22, 136, 19
+   * - placement with the spare cells, and its pictures
+     - 2,058 and 82
+     - 1,774 and 95
+   * - DFT
+     - 39
+     - 42
+   * - clock tree (after the resume)
+     - 1,199
+     - 428
+   * - global route and mission-mode repair
+     - 1,373
+     - 2,417
+
+Clock-tree stage
+----------------
+
+The first clock-tree stage stopped in the clock-pin slew repair, which had two
+nets to split (report ``cts_clock.rpt`` of the second run):
+
+.. code-block:: text
+
+   port registers of clk: 243, mean clock arrival 314.2 ps
+     loader.ready_reg: +56.5 ps from the mean, no leaf within 30 um is nearer
+   clock pins: worst slew 124.1 ps at the slow corner; 2 nets with pins over 60 ps
+     clock_leaf0_116_0_out: 4 pins over, 14 clock pins in 5 clusters, copies of the driver beside it
+     clknet_3_6__leaf_tap_tck: 1 pins over, 1 clock pins in 1 clusters, buffers below the driver
+
+The copies of a leaf driver are made with odb edits, and the ``insert_buffer``
+for the next net then stopped with ``[ERROR EST-0104] inconsistent parasitics
+state``. In a session on the DFT database, odb edits followed by
+``insert_buffer`` gave the same error, and an ``estimate_parasitics
+-placement`` between them let it through; commit 0501245 estimates the wires
+after each net. The balancing then swapped group 1's last trunk buffer to a
+``BUFx6f`` (+3.2 ps) and left group 0 7.6 ps behind the latest mean, since
+every change to group 0 moved its latest sink, ``loader.ready_reg``, past the
+latest sink of all:
+
+.. code-block:: text
+
+   before: group means 319.8 322.2 327.4 322.6 ps, latest sink 370.7 ps, tolerance 5.0 ps
+   group 0: 7.6 ps behind the latest group's mean, no further change fits
+   group 1: clock_trunk1_2 to BUFx6f adds 3.2 ps, mean 325.4 ps, latest 337.8 ps, load slew 53.5 ps
+   after: group means 319.8 325.4 327.4 322.6 ps, spread 7.6 ps, latest sink 370.7 ps, 1 changes
+
+``make check-clock-tree-cts`` (SS derated, from the port buffer's input):
+
+.. code-block:: text
+
+   derated: latest 324.2 ps at loader.ready_reg/CLK, earliest 274.3 ps at L0.macro/clk
+   group 0: 4225 sinks, mean 294.5 ps derated
+   group 1: 4225 sinks, mean 299.9 ps derated
+   group 2: 4228 sinks, mean 295.0 ps derated
+   group 3: 4226 sinks, mean 297.0 ps derated
+   PASS clk_insertion: 324.2 ps derated at loader.ready_reg/CLK, at most 350 ps (nominal 308.7 ps)
+   PASS clk_skew: 49.9 ps derated, at most 80 ps (nominal 47.5 ps)
+   FF: clk 228.8 ps, skew 39.6 ps
+
+Trial balance-1 read 312.9 ps on release 1.3's placement, with its latest sink
+in the window staging. Here the latest sink is the ``s_axis_tready`` pin
+register, 29.7 ps after group 0's mean.
+
+Global route
+------------
+
+.. code-block:: text
+
+   stage global_route
+   slow setup WNS -32.5 ps, TNS -311.6 ps; hold WNS 6.8 ps, TNS 0.0 ps
+   fast setup WNS 366.1 ps, TNS 0.0 ps; hold WNS -10.7 ps, TNS -11.6 ps
+   clk: 16904 sinks, insertion delay 388.8 ps, skew 51.3 ps (slow corner, with derates)
+   power recovery: 7810 pins of 187 nets over 288 ps of slew after it, 184 cells given back their size, 10 pins over after that, 6 buffers added by repair
+   stage global_route_repaired
+   instances 111299, cells 111288 without fill, fill cells 0
+   cell area 16004.1 um2, macro area 12815.9 um2, core 50356.1 um2, utilization 57.2%
+   slow setup WNS 16.0 ps, TNS 0.0 ps; hold WNS 29.4 ps, TNS 0.0 ps
+   fast setup WNS 355.1 ps, TNS 0.0 ps; hold WNS 6.2 ps, TNS 0.0 ps
+
+The worst setup paths before repair run from ``aggregate.pr_valid[0]_reg`` to
+the accumulators of aggregation. On the final global routes of the stage, after
+legalization (``mission_setup.rpt``), three endpoints read -3.6, -2.6 and
+-0.5 ps, all row sums of the SAD lanes, and ``loader.ready_reg/D``, release
+1.3's worst endpoint, which the first RTL change touches, has +57.3 ps (its
+clock arrives 29.7 ps after group 0's mean).

@@ -56,14 +56,44 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 
 ## Release 1.4 (in work)
 
-Release 1.4 is a full-layer revision of release 1.3 with the same RTL, synthesis, spare cells,
-outline and scan plan. Its clock groups are balanced on the latencies that the layout will have,
-to restore the insertion and hold margins that release 1.3 lost to a root delay buffer added on
-an estimate. Its build, run clean-6, one clean `make signoff THREADS=14` of commit 81ece71, was
-started at 17:43 UTC on the 27th and has not ended. Up to the route stage it took 2,714 s
-(synthesis 189, placement 1,092, clock tree 426, global route 829), against 5,238 s for the same
-stages in clean-5, with the same clock-tree and global-route figures as trial balance-1 (setup
-+15.1 ps after repair and +11.0 ps on the final global routes). The flow changes:
+Release 1.4 is a full-layer revision of release 1.3. It mends three RTL defects seen at the
+ports, balances the clock groups on the latencies that the layout will have, to restore the
+insertion and hold margins that release 1.3 lost to a root delay buffer added on an estimate,
+and takes the functional power and IR drop on the sustained workload's steady state.
+
+RTL changes (commits f6002e3 and 1dd57b1):
+
+- `nlm_loader`: while `s_axis_tready` is low no beat is in flight, so a tile's last beat counts
+  as inside the tile and never waits for the next tile's half. Before, a last beat offered after
+  an idle source cycle waited until aggregation had read the tile before, which hung the stream
+  when the sink held `m_axis_tready` low.
+- MBIST result crossing (`nlm_mbist`, `nlm_tap`, `nlm_sync`): the core's done falls when the core
+  sees the start level fall, the pass flags change only at the end of a run, and `tap_trst_n`
+  clears both stages of the TAP's done synchronizer. A result now reaches MBIST_STATUS when
+  `tap_tck` was stopped through the run, a run that starts right after another never reads done
+  with cleared flags, and no stale done is copied after the resets (specification, Clock-domain
+  crossings).
+- `nlm_tap` writes the start level and the instruction on the falling `tap_tck` edge in Update-DR
+  and Update-IR, as IEEE 1149.1 asks, so a run starts a few `clk` cycles after that edge.
+- Synthesis gives 97,926 cells in Yosys's count (release 1.3: 97,755).
+
+`tests/defects/defects_tb.sv` is a second extra bench of `signoff/nlm.toml`, with the cases
+`last_beat`, `last_beat_rate`, `done_stopped_tck`, `quick_restart`, `stale_done`,
+`trst_during_run` and `update_dr_edge`. The first six fail on release 1.3's RTL and pass on
+release 1.4's. `trst_during_run` (a TAP reset during a run with `tap_tck` stopped until after
+it) passes on release 1.3's RTL and failed on a first version of the mend that set the
+synchronizer's stages to 1. The bench's seven runs take about 3 s. The scan-exit simulation
+keeps its cases; `tap_trst_n` now clears the done stages, so the exit needs no `tap_tck` cycles
+ahead of the TAP release (integration notes, Scan).
+
+CI also checks the scan chains on the DFT result of its placement (`make check-chains`,
+`scripts/check_chains.tcl`): 16 chains from `scan_in[c]` to `scan_out[c]`, four in each scan
+group by the scan clock that reaches each flop, every scan flop in exactly one chain, and lengths
+within one flop. On the CI placement of commit f6002e3 it read 16 chains of 1,055 or 1,056 flops
+and passed; `make check-chains-bad` moves two flops of chain 0 into chain 4 and swaps the ports
+of chains 8 and 12, and the check fails on `chain_groups`, `flop_groups` and `chain_balance`.
+
+The flow changes:
 
 - Clock wire model (`flow/clock_rc.tcl`): 19.8 ohm/um and 0.13 fF/um for every clock net, the
   trunks' resistance and a capacitance fitted to release 1.3's extraction, where the kit's M5
@@ -87,6 +117,19 @@ stages in clean-5, with the same clock-tree and global-route figures as trial ba
   GRT-0229 in every trial. Mission-mode hold repairs keep 15 ps of setup.
 - `make signoff` runs the own scripts five at a time beside the sign-off command, and CI runs the
   power-grid checks, the placement checks and the early sign-off side by side.
+- The clock-tree stage's pin-slew repair estimates the wires again after each net that it splits
+  (commit 0501245). On release 1.4's placement it split two nets, and the `insert_buffer` after
+  the first net's odb edits stopped with EST-0104 (inconsistent parasitics state).
+- The gate-level workload run dumps the steady state for the functional IR map, the window of the
+  sign-off power figure (3,119.9 to 9,301.0 ns, 5,256 cycles, on the synthesized netlist).
+
+Release 1.4's build is run clean-7 (runs/clean-7.rst): `make signoff THREADS=14` in a fresh clone
+with an empty build folder, started at 01:39 UTC on the 28th with commit 1dd57b1. Its clock-tree
+stage stopped with EST-0104, and the same command with commit 0501245 in the same clone and build
+folder resumed it at 02:57 UTC: make kept synthesis to DFT, whose inputs the two commits share,
+and ran the clock-tree stage again. The release commit is therefore 0501245, built from a
+checkout whose stages up to DFT came from 1dd57b1 with the same inputs, as release 1.1's clean-3b
+was.
 
 Trials on release 1.3's placement (runs/balance-1.rst; balance-2 leaves out the clock-tree
 stage's balancing and went through the detailed route and the ECO):
