@@ -114,3 +114,36 @@ legalization (``mission_setup.rpt``), three endpoints read -3.6, -2.6 and
 -0.5 ps, all row sums of the SAD lanes, and ``loader.ready_reg/D``, release
 1.3's worst endpoint, which the first RTL change touches, has +57.3 ps (its
 clock arrives 29.7 ps after group 0's mean).
+
+The chain check of CI (``make check-chains``) passes on this run's DFT
+database and on its global-route database: 16 chains of 1,055 or 1,056
+flops, four in each group by the scan clock at each flop, all 16,890 scan
+flops in exactly one chain.
+
+Route stage
+-----------
+
+The capture-mode hold endpoints by launch and capture group, before the
+repair (``route_hold_crossings.rpt``), at FF:
+
+.. code-block:: text
+
+   group mean clock arrivals at FF, early: 196.8 185.4 188.9 191.0 ps
+   2568 endpoints under 10.0 ps of hold at FF
+   launch     capture       under  violating   worst ps   latency ps
+   scan_clk0  scan_clk1        69         39      -27.6        -11.4
+   scan_clk1  scan_clk0      1147       1004      -55.3         11.4
+   scan_clk1  scan_clk2       669        529      -41.3          3.5
+   scan_clk2  scan_clk1       203        101      -26.3         -3.5
+   scan_clk2  scan_clk3       260        205      -42.4          2.1
+   scan_clk3  scan_clk2        64         55      -38.5         -2.1
+
+No endpoint within one group violates. The repair took 250 s:
+
+.. code-block:: text
+
+   capture-mode hold repair on the global routes: 250 s
+   after hold repair on the global routes, capture mode, with 30 buffers at pins under the margin, 2 pins held back for mission setup: {aggregate.read_base[5]_reg/D} loader.ready_reg/D
+   stage global_route_capture
+   slow setup WNS 429.0 ps, TNS 0.0 ps; hold WNS 30.5 ps, TNS 0.0 ps
+   fast setup WNS 598.1 ps, TNS 0.0 ps; hold WNS -8.0 ps, TNS -116.6 ps
