@@ -792,6 +792,15 @@ worst functional drop of the die (2.39% on VDD, run clean-1); with the M6
 straps it reads 1.94% there (run clean-5, release 1.3). The IR script
 reports the worst drop in each corner of the die.
 
+The functional case is the specification's peak: 1.25 times the power of the
+sustained workload's steady state, with every lane busy, judged as 2.4% at
+that power. The steady state runs from the last block of the workload's first
+tile to its last block (the bench's ``busy_from_ns`` and ``busy_to_ns``,
+3,119.3 to 9,300.4 ns on the RTL). Sign-off takes the power on that window,
+and the functional IR map reads a dump of the same window from the gate-level
+workload run. Up to release 1.3 both figures were taken on the whole run,
+reset, TAP preamble, the first tile's load and the drain included.
+
 
 Spare cells
 -----------
@@ -1333,7 +1342,7 @@ of the same name, and its figures come from the stage summary.
      - run clean-5, ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
      - at most 2.4% and 3%
-     - 1.94% at 71.81 mW, 0.83% in shift (release 1.2: 1.94% at 71.94 mW, 0.84%)
+     - 1.94% at 71.81 mW on the whole workload run, 0.83% in shift (release 1.2: 1.94% at 71.94 mW, 0.84%); from release 1.4 the functional case is the workload's steady state (Power grid)
      - run clean-5, its sign-off run, ``make check-ir-shift`` (release 1.2: x-bounding-2)
    * - cycles a target on the sustained workload
      - 38.35
