@@ -798,8 +798,7 @@ that power. The steady state runs from the last block of the workload's first
 tile to its last block (the bench's ``busy_from_ns`` and ``busy_to_ns``,
 3,119.3 to 9,300.4 ns on the RTL). Sign-off takes the power on that window,
 and the functional IR map reads a dump of the same window from the gate-level
-workload run. Up to release 1.3 both figures were taken on the whole run,
-reset, TAP preamble, the first tile's load and the drain included.
+workload run.
 
 
 Spare cells
