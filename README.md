@@ -46,7 +46,7 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 | Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 51,481 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim` |
 | Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits; 748, 1,596 and 2,260 with the hold opened (bad case) | `make scan-x` |
 | Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-5 |
-| Static IR drop, functional | <= 3% at 1.25 times the workload's power, judged as <= 2.4% at the workload's power (0.03 / 1.25 = 2.4%) | 1.94% at 71.81 mW (own maps: VDD 1.82%, VSS 1.47%) | clean-5 sign-off, `make check-ir-func` |
+| Static IR drop, functional | <= 3% at 1.25 times the peak functional power, the sustained workload's steady state with every lane busy, judged as <= 2.4% at that power (0.03 / 1.25 = 2.4%) | 1.94% at 71.81 mW, taken on the whole workload run, reset and first tile included (own maps on 1,000 busy cycles: VDD 1.82%, VSS 1.47%); the steady state is first measured by release 1.4's build | clean-5 sign-off, `make check-ir-func` |
 | Static IR drop, shift | <= 3% | 0.83% VDD, 0.73% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
