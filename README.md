@@ -430,54 +430,69 @@ level and leaves of up to 20 registers (run route-6, runs/route-6.rst, for its d
 
 Open:
 
-- Release 1.4 is not built yet. Its build, run clean-6, is `make signoff THREADS=14` of commit
-  81ece71 from a clean clone with an empty build folder, started at 17:43 UTC on the 27th; a stop
-  ends it, and it resumes with the same command and commit in the same build folder. Its flow
-  changes (section Release 1.4) ran in trials balance-1 and balance-2 on release 1.3's placement
-  (runs/balance-1.rst), but not from the clock-tree stage to the end in one run of the committed
-  flow, and the sign-off command has not run on them. Release 1.3's clk insertion at SS is
-  349.1 ps against the limit of 350 ps, and its capture-mode hold at FF +5.7 ps, both from a root
-  delay buffer that its clock-tree stage added on an estimate. The fitted clock wire model reads
-  the new tree at 312.9 ps at the clock-tree stage, and the specification's budget (Clocking,
-  Budget) allows 15 ps for the model's error on one group.
+- Release 1.4 is not signed off. Its build, run clean-7 (runs/clean-7.rst), `make signoff
+  THREADS=14` of commit 0501245 in a fresh clone whose stages up to DFT came from commit 1dd57b1
+  with the same inputs, was in the route stage (detailed routing) when this checkout was last written; a stop
+  ends it, and `make signoff` in the same clone and build folder resumes it at the interrupted
+  stage. Its sign-off, the own scripts on its final layout, `signoff run --release` and the
+  hand-off views have not run, so none of release 1.4's goals (setup at SS +15 ps, hold at FF
+  +8 ps in every mode, clk and scan-group insertion 335 ps and clk skew 60 ps at SS, cell area
+  17,000 um2, power 73.0 mW, functional IR drop 2.30%) is measured on a final layout yet. The
+  goals of setup and hold in `signoff/nlm.toml` are still release 1.1's (10 ps and 5 ps), and
+  the clock goals are in no check; the release table will judge them.
+- On this machine (2.0 GHz, 15 cores) the stages take longer than on the machine of clean-5 and
+  clean-6: placement 2,058 s, clock tree 1,199 s and global route 1,373 s in clean-7, against
+  1,092, 426 and 829 s in clean-6, whose build was lost with its machine. A clean `make signoff`
+  would take about 6 to 7 hours here, over the five hours planned.
+- At the clock-tree stage the latest clk sink is `loader.ready_reg` (the `s_axis_tready` pin
+  register), 324.2 ps on the model, 29.7 ps after group 0's mean. Trial balance-2 read 12.4 ps
+  more on its routed layout than on the model, which would take this build to about 337 ps
+  against the goal of 335 ps. The balancing left group 0 7.6 ps behind the latest group's mean,
+  since every change to group 0 moved that register past the latest sink of all.
+- The functional power and IR drop are now taken on the workload's steady state
+  (`busy_from_ns` to `busy_to_ns`), which leaves out the first tile's load with the lanes idle
+  and the drain. The power is expected to read higher than release 1.3's 71.81 mW on the whole
+  run, and it is not yet measured against the goal of 73.0 mW.
+- The MBIST result crossing, as mended: after a TAP reset, a run that ended with the start level
+  already 0 is loaded again (the interface specification's table says so), and where both
+  resets come with the TAP released before the core reset takes effect, with tap_tck running,
+  such a result can reach the copies before the core reset clears it. The defect bench runs at
+  16 lanes only, with all flops at 0 from power-up (Verilator), so power-ups from random states
+  are not simulated, and its `quick_restart` case cannot place its write at a `tap_tck` of
+  400 ns or slower.
 - The repairs on the global routes no longer use incremental global routing, which met GRT-0228
-  and GRT-0229 (an edge's usage below zero) in every trial. Without it the route stage's
-  capture-mode hold repair took 94 s in balance-2 (clean-5: about 63 minutes) and inserted 4,854
-  hold buffers (clean-5: 2,110), and capture-mode hold at FF read -15.6 ps after legalization and
-  the last global route (clean-5: +2.7 ps), for the ECO to repair on the extracted layout.
-- A clean `make signoff` took about 5 h 37 min for release 1.3. The parallel own scripts of
-  `make signoff` took 30 min on clean-5's build (they ran one after another for 71 min there).
-- CI took 539 s at commit 9628ca5 and 605 s at 6423b34, each beside a detailed route on 12
-  threads; no time on an idle machine has been measured since the CI changes.
-- The worst setup path of release 1.3 carries three hold buffers of 87 ps in all. Two came from
-  the route stage's capture-mode hold repair and one from the touch-up's capture session, all on
-  the D net of `loader.ready_reg`, which had +21.8 ps of mission setup before them. Capture-mode
-  repair now keeps the nets of mission setup paths under 60 ps from buffering.
+  and GRT-0229 (an edge's usage below zero) in every trial. In clean-7 the route stage's
+  capture-mode hold repair took 250 s for 2,568 endpoints under 10 ps, all between groups
+  (clean-5: about 63 minutes), and capture-mode hold at FF read -8.0 ps after legalization and
+  the last global route, for the ECO to repair on the extracted layout.
+- CI passed in 454 s when the last stop landed (commit b5539e5, with no other run on the
+  machine). The defect bench and the chain check have been added since, and no rehearsal of
+  `.ci/run` on an idle machine has been made with them; the release build has held the machine
+  since.
+- Capture-mode repair keeps the nets of mission setup paths under 60 ps from buffering. In
+  clean-7 it held back `loader.ready_reg/D` and `aggregate.read_base[5]_reg/D`;
+  `loader.ready_reg/D` had +57.3 ps of mission setup on the final global routes.
 - The mission-mode hold repair on the global routes does not go round on `L0.macro/wd_in[24]`:
   clean-5's log has no RSZ-0064, and the progress lines name the design's worst endpoint, which
   stayed at that pin at +7.1 ps from iteration 520 to 1,550 while one buffer an iteration went in
   elsewhere. The next pass mended it (`hold15019`). The pin is last because the macro's 50 ps
   hold time and its clock, 22 ps after the launching leaf, face a path of one gate.
-- Review cases V9 and V10 are simulated on the RTL, run spares-1's pre-layout netlist and
-  clean-5's final netlist: the exit from stale TAP synchronizer stages and from random chain
-  contents (one seed). The macro contents and a tile after the exit are not simulated. The random
-  part found that a low `rst_n` with the scan clocks stopped resets nothing, and step 1 of the
-  integration notes' exit now pulses the scan clocks three times.
+- Review case V10 is simulated on the RTL, run spares-1's pre-layout netlist and clean-5's final
+  netlist: the exit from random chain contents (one seed). The macro contents and a tile after
+  the exit are not simulated.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
   test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
-- Mutants at release 1.3's release run: the locked testbench catches 28 of 30 (93.3%) and 90.0%
-  of the control class, above both bars. The mutant that keeps `read_hold` low survives there,
-  since extra benches do not count at a release, though the read-hold bench catches it. Three
-  more survive every bench, and no extra bench was written for them. The inverted clock at the
-  CLK pin of `front.window.frame[0].pair[2].staging_gate.gate` loads that staging column half a
-  cycle early, at least 29 cycles before any read in the locked bench's runs, so it is equivalent
-  with `scan_en` low. `aggregate.pick_go` stuck at 1 in `aggregate.row_rest` is equivalent, since
-  a row is never left half done without a pick in the next cycle (0 such cycles counted). With
-  `row_index[1] == beat_next` stuck at 0 in `out.row_closes` a beat leaves one cycle later (latency
-  bound 70 cycles against 69, workload 7,634 cycles against 7,633), inside the specification's
-  48-cycle latency limit, so only a test that fixed the RTL's own beat timing, which the
-  specification leaves free, would catch it. These were measured with a monitor on a scratch copy
-  of the RTL, not kept.
+- Mutants (run at commit 1dd57b1's tree): the locked testbench catches 28 of 30 (93.3%) and
+  90.0% of the control class, above both bars, with the same three survivors as at release 1.3.
+  The inverted clock at the CLK pin of `front.window.frame[0].pair[2].staging_gate.gate` loads
+  that staging column half a cycle early, at least 29 cycles before any read in the locked
+  bench's runs, so it is equivalent with `scan_en` low. `aggregate.pick_go` stuck at 1 in
+  `aggregate.row_rest` is equivalent, since a row is never left half done without a pick in the
+  next cycle (0 such cycles counted). With `row_index[1] == beat_next` stuck at 0 in
+  `out.row_closes` a beat leaves one cycle later (latency bound 70 cycles against 69, workload
+  7,634 cycles against 7,633), inside the specification's 48-cycle latency limit, so only a test
+  that fixed the RTL's own beat timing, which the specification leaves free, would catch it.
+  These were measured with a monitor on a scratch copy of the RTL, not kept.
 - `weight.readback_data` still has no enable, and loads zeros in every capture.
 - Tried and not taken: clock nets on M5 to M7 (runs/route-6.rst: 351.5 ps on the global routes
   against 374.3 ps); in trial balance-1 they met GRT-0229 in the global-route stage like every
