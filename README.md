@@ -43,7 +43,7 @@ exist only up to release 1.2's commits, since release 1.3 has the hold in its RT
 | Clock skew at SS, derated, clk and each group | <= 80 ps | clk 66.5 ps; scan groups 31.3 to 42.6 ps; at FF clk 46.7 ps | `make check-clock-tree` |
 | Clock-pin slew | <= 60 ps at TT | 37.4 ps | clean-5 sign-off |
 | SLVT share | <= 28% of instances | 1.73% (the clock path) | `make check-slvt` |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 51,481 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim` |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 51,481 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim`; in CI, `make check-chains` on the DFT result |
 | Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits; 748, 1,596 and 2,260 with the hold opened (bad case) | `make scan-x` |
 | Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-5 |
 | Static IR drop, functional | <= 3% at 1.25 times the peak functional power, the sustained workload's steady state with every lane busy, judged as <= 2.4% at that power (0.03 / 1.25 = 2.4%) | 1.94% at 71.81 mW, taken on the whole workload run, reset and first tile included (own maps on 1,000 busy cycles: VDD 1.82%, VSS 1.47%); the steady state is first measured by release 1.4's build | clean-5 sign-off, `make check-ir-func` |
@@ -338,10 +338,11 @@ example `ln -s /var/cache/nlm-build build`.
 
 `make ci` is the test command. CI runs it through `.ci/run`. It checks the model and the
 generated cases, runs `signoff run signoff/nlm.toml --only lock,design,bench,coverage,mutants`
-(the read-hold bench included), runs the scan-exit simulation on the RTL and its bad case, and
-takes the flow through a legalized global placement with the spare cells and the DFT stage, with
-the constraint, macro, supply, floorplan and spare checks (the spare check's bad case included)
-and `signoff run --early` on that database. The flow branch checks each supply net of the power
+(the read-hold and defect benches included), runs the scan-exit simulation on the RTL and its bad
+case, and takes the flow through a legalized global placement with the spare cells and the DFT
+stage, with the constraint, macro, supply, floorplan and spare checks, the chain check on the DFT
+result (the bad cases of the spare and chain checks included) and `signoff run --early` on that
+database. The flow branch checks each supply net of the power
 grid beside the scan stage and the placement, and runs the placement checks beside the DFT stage
 and the early sign-off, which uses 12 cores.
 
