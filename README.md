@@ -364,6 +364,7 @@ and the early sign-off, which uses 12 cores.
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
 | `make check-spares` | spare cells by type and region, their ties and open outputs, and the worst distance from a cell to a spare of each type | scripts/check_spares.tcl, scripts/break_spares.tcl |
+| `make check-chains` | on the DFT database (or the one `SCAN_ODB` names): 16 chains, four per scan group by the scan clock at each flop, every scan flop in one chain, lengths within one flop | scripts/check_chains.tcl, scripts/break_chains.tcl |
 | `make scan-exit` | the exit from scan test on the RTL and the final netlist, with the case without the core reset, stale TAP synchronizer stages and random chain contents | tests/scan_exit/ |
 | `make scan-x` | the scan X check on the final netlist: no chain flop unknown after loads of zeros, ones and random bits | tests/scan/ |
 | `make signoff` | the whole flow, the sign-off command with `--record`, and the own scripts: scan-chain description, shift simulation, reset, clock, SLVT, chain, IR and shift-exception checks, the MBIST and scan-exit simulations, the scan X check with its bad case, the spare check with its bad case, and the views; for release 1.3 (clean-5) 4 h 23 min of stages and about 5 h 37 min in all on 15 cores with THREADS=14; 4 h 03 min for release 1.1 in clean-3 (shared) | |
