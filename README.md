@@ -468,9 +468,10 @@ Open:
   (clean-5: about 63 minutes), and capture-mode hold at FF read -8.0 ps after legalization and
   the last global route, for the ECO to repair on the extracted layout.
 - CI passed in 454 s when the last stop landed (commit b5539e5, with no other run on the
-  machine). The defect bench and the chain check have been added since, and no rehearsal of
-  `.ci/run` on an idle machine has been made with them; the release build has held the machine
-  since.
+  machine). With the defect bench and the chain check, a rehearsal of `.ci/run` at commit
+  f31f971 with an empty HOME passed in 1,281 s (21 min 21 s) while the release build's ECO ran
+  beside it on 14 threads. No rehearsal on an idle machine has been made with them, since the
+  release build has held the machine.
 - Capture-mode repair keeps the nets of mission setup paths under 60 ps from buffering. In
   clean-7 it held back `loader.ready_reg/D` and `aggregate.read_base[5]_reg/D`;
   `loader.ready_reg/D` had +57.3 ps of mission setup on the final global routes.
