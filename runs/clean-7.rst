@@ -147,3 +147,49 @@ No endpoint within one group violates. The repair took 250 s:
    stage global_route_capture
    slow setup WNS 429.0 ps, TNS 0.0 ps; hold WNS 30.5 ps, TNS 0.0 ps
    fast setup WNS 598.1 ps, TNS 0.0 ps; hold WNS -8.0 ps, TNS -116.6 ps
+
+Detailed routing took most of the stage's 4,970 s (0th iteration 41,313
+violations, then 6,606, 5,439 and down to 0 in the stubborn-tile
+iterations):
+
+.. code-block:: text
+
+   stage route
+   instances 117939, cells 117928 without fill, fill cells 0
+   cell area 16496.5 um2, macro area 12815.9 um2, core 50356.1 um2, utilization 58.2%
+   slow setup WNS 429.0 ps, TNS 0.0 ps; hold WNS 30.7 ps, TNS 0.0 ps
+   fast setup WNS 598.1 ps, TNS 0.0 ps; hold WNS -9.1 ps, TNS -58.4 ps
+   router violations 0
+   global route usage 23.04%, overflow H/V/total 0/0/0
+
+ECO
+---
+
+Extraction took 149 s. On the extracted wires, before any repair, the ECO's
+balancing took the groups' means from a spread of 17.2 ps to 5.1 ps with four
+swaps (``eco_balance.rpt``, from the port with its driver):
+
+.. code-block:: text
+
+   before: group means 325.2 321.0 311.9 308.0 ps, latest sink 356.3 ps, tolerance 5.0 ps
+   group 2: clock_root2 to BUFx6f adds 8.1 ps, mean 320.0 ps, latest 338.3 ps, load slew 58.7 ps
+   group 2: clock_trunk2_2 to BUFx16f adds 2.5 ps, mean 322.6 ps, latest 340.8 ps, load slew 36.7 ps
+   group 3: clock_trunk3_2 to BUFx24 adds 7.5 ps, mean 315.5 ps, latest 329.9 ps, load slew 36.2 ps
+   group 3: clock_root3 to BUFx24 adds 4.6 ps, mean 320.1 ps, latest 334.4 ps, load slew 40.8 ps
+   group 3: 5.1 ps behind the latest group's mean, no further change fits
+   after: group means 325.2 321.0 322.6 320.1 ps, spread 5.1 ps, latest sink 356.3 ps, 4 changes
+
+.. code-block:: text
+
+   before repair, routed layout extracted, mission mode
+   slow setup WNS -58.6 ps, TNS -404.2 ps; hold WNS 28.5 ps, TNS 0.0 ps
+   fast setup WNS 369.0 ps, TNS 0.0 ps; hold WNS -1.0 ps, TNS -1.0 ps
+   clock pins: worst slew 51.9 ps at the slow corner; 0 nets with pins over 60 ps
+   slew: 559 pins over 288 ps, 49 drivers sized up, 0 pins over after
+   after mission-mode repair, 258 cells added, resized or moved
+   capture mode, fast hold WNS -24.1 ps
+   cells added 331, resized 56, removed 0
+
+The mission setup before repair (-58.6 ps) reads the four swaps' later
+clocks at the launching groups; the stage repairs setup by sizing after the
+capture-mode repair. ECO stage times: repairs 403 s, capture 438 s.
