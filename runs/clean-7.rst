@@ -193,3 +193,12 @@ swaps (``eco_balance.rpt``, from the port with its driver):
 The mission setup before repair (-58.6 ps) reads the four swaps' later
 clocks at the launching groups; the stage repairs setup by sizing after the
 capture-mode repair. ECO stage times: repairs 403 s, capture 438 s.
+
+The ECO's extraction reads 714 nodes of the four driver copies' nets
+(``clock_slew0`` to ``clock_slew3``) as pins of the instances of the same
+names (``[WARNING STA-1652] ... pin clock_slew0:18 not found``), so the ECO's
+and the touch-up's own timing see those four leaf nets with part of their
+parasitics. The copies and their nets share names until the final stage
+renames every net that shares its name with a cell; the final SPEF and the
+sign-off's extraction are not affected. The clock-tree stage should name the
+nets apart, which is not in the release commit.

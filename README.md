@@ -472,6 +472,10 @@ Open:
   f31f971 with an empty HOME passed in 1,281 s (21 min 21 s) while the release build's ECO ran
   beside it on 14 threads. No rehearsal on an idle machine has been made with them, since the
   release build has held the machine.
+- The clock-tree stage names each driver copy of its pin-slew repair and the copy's net alike
+  (`clock_slew0` to `clock_slew3` in clean-7), so the ECO's and the touch-up's timing read part
+  of those four leaf nets' parasitics as pins of the copies (714 STA-1652 warnings). The final
+  stage renames such nets, so the final SPEF and sign-off are not affected.
 - Capture-mode repair keeps the nets of mission setup paths under 60 ps from buffering. In
   clean-7 it held back `loader.ready_reg/D` and `aggregate.read_base[5]_reg/D`;
   `loader.ready_reg/D` had +57.3 ps of mission setup on the final global routes.
