@@ -190,9 +190,18 @@ swaps (``eco_balance.rpt``, from the port with its driver):
    capture mode, fast hold WNS -24.1 ps
    cells added 331, resized 56, removed 0
 
-The mission setup before repair (-58.6 ps) reads the four swaps' later
-clocks at the launching groups; the stage repairs setup by sizing after the
-capture-mode repair. ECO stage times: repairs 403 s, capture 438 s.
+.. code-block:: text
+
+   after capture-mode repair, mission mode
+   slow setup WNS -30.0 ps, hold WNS 28.5 ps
+   fast setup WNS 382.7 ps, hold WNS 8.5 ps
+   after setup repair: slow setup WNS 15.7 ps, fast hold WNS 8.5 ps; nets to route again 796
+   routing 873 nets, 0 of them for pins without access point or broken, 77 ending on a pin at a cell edge
+
+The setup before repair (-58.6 ps) is taken after the four swaps, which clock
+groups 2 and 3 later; its paths were not read. The setup repair by sizing
+ends at +15.7 ps in the flow's own timing. ECO stage times: repairs 403 s,
+capture 438 s, setup 407 s.
 
 The ECO's extraction reads 714 nodes of the four driver copies' nets
 (``clock_slew0`` to ``clock_slew3``) as pins of the instances of the same
