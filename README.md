@@ -18,7 +18,8 @@ stage. Its sign-off gave **SIGNOFF PASS** with 28 checks, the lock included, and
 script passed. `signoff run signoff/nlm.toml --release` on that build gave **SIGNOFF PASS** with
 29 checks and none open (runs/release-1.3.rst, with the GDS's SHA-256). The table gives each
 target, its figure from clean-5 and the script that measured it. Run records are in `runs/`, and
-`runs/README.rst` holds the table of all runs.
+`runs/README.rst` holds the table of all runs. Release 1.4, with three RTL mends at the ports and
+clock groups balanced on the layout's latencies, is not signed off yet (section Release 1.4).
 
 | Release | Commit | Command | Run | Sign-off |
 |---|---|---|---|---|
