@@ -268,10 +268,10 @@ sign-off run of ``make signoff`` in run clean-5, release 1.3), its
    * - clean-7
      - 1dd57b1, resumed at 0501245
      - release 1.4's build, ``make signoff THREADS=14`` from a fresh clone with an empty build folder, in progress (runs/clean-7.rst)
-     - +16.0 (func, global routes, after repair); -3.6 on the final global routes
+     - +16.0 (func, global routes, after repair); -3.6 on the final global routes; +15.7 after the ECO's repairs
      - 0
-     - +6.2 (func, FF, global routes); -8.0 (capture, FF, after the route stage's repair and legalization)
+     - +6.2 (func, FF, global routes); -9.1 (capture, FF, route stage); +8.5 (func, FF) after the ECO's capture repair
      - 0
-     - routing
+     - 0 (router, ECO)
      - 16,004 (global routes)
      - 111,288 cells (global routes)

@@ -43,6 +43,13 @@ flow of a check in development, up to about 8 cores.
    * - global route and mission-mode repair
      - 1,373
      - 2,417
+   * - route (capture-mode hold repair 250 s, legalization, last global
+       route, detailed route)
+     - 4,970
+     - 6,466
+   * - ECO (extraction 149, repair 403, capture 438, setup 407, route 1,636)
+     - 3,033
+     - 2,125
 
 Clock-tree stage
 ----------------
@@ -200,8 +207,18 @@ swaps (``eco_balance.rpt``, from the port with its driver):
 
 The setup before repair (-58.6 ps) is taken after the four swaps, which clock
 groups 2 and 3 later; its paths were not read. The setup repair by sizing
-ends at +15.7 ps in the flow's own timing. ECO stage times: repairs 403 s,
-capture 438 s, setup 407 s.
+ends at +15.7 ps in the flow's own timing. The ECO's routing of 873 nets took
+one attempt and ended with 0 router violations. ECO stage times: extraction
+149 s, repairs 403 s, capture 438 s, setup 407 s, routing 1,636 s (3,033 s in
+all; clean-5: 2,125 s).
+
+Touch-up
+--------
+
+Round 1 of the touch-up started at 06:03 UTC. The stop of the session that
+ran this build ended it there; the touch-up, the final stage, the sign-off
+command and the own scripts have not run. ``make signoff`` in the same clone
+and build folder resumes at the touch-up.
 
 The ECO's extraction reads 714 nodes of the four driver copies' nets
 (``clock_slew0`` to ``clock_slew3``) as pins of the instances of the same

@@ -435,7 +435,7 @@ Open:
 
 - Release 1.4 is not signed off. Its build, run clean-7 (runs/clean-7.rst), `make signoff
   THREADS=14` of commit 0501245 in a fresh clone whose stages up to DFT came from commit 1dd57b1
-  with the same inputs, was in the route stage (detailed routing) when this checkout was last written; a stop
+  with the same inputs, had finished the ECO (setup +15.7 ps at SS and hold +8.5 ps at FF in the flow's own timing, 0 router violations) and was in the touch-up when this checkout was last written; a stop
   ends it, and `make signoff` in the same clone and build folder resumes it at the interrupted
   stage. Its sign-off, the own scripts on its final layout, `signoff run --release` and the
   hand-off views have not run, so none of release 1.4's goals (setup at SS +15 ps, hold at FF
