@@ -215,10 +215,12 @@ all; clean-5: 2,125 s).
 Touch-up
 --------
 
-Round 1 of the touch-up started at 06:03 UTC. The stop of the session that
-ran this build ended it there; the touch-up, the final stage, the sign-off
-command and the own scripts have not run. ``make signoff`` in the same clone
-and build folder resumes at the touch-up.
+Round 1 of the touch-up started at 06:03 UTC and was stopped by hand a
+minute later, to rehearse CI on an idle machine before the session ended; a
+resumed run starts the interrupted stage over, so nothing of it was lost. The
+touch-up, the final stage, the sign-off command and the own scripts have not
+run. ``make signoff`` in the same clone and build folder resumes at the
+touch-up.
 
 The ECO's extraction reads 714 nodes of the four driver copies' nets
 (``clock_slew0`` to ``clock_slew3``) as pins of the instances of the same

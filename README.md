@@ -435,14 +435,15 @@ Open:
 
 - Release 1.4 is not signed off. Its build, run clean-7 (runs/clean-7.rst), `make signoff
   THREADS=14` of commit 0501245 in a fresh clone whose stages up to DFT came from commit 1dd57b1
-  with the same inputs, had finished the ECO (setup +15.7 ps at SS and hold +8.5 ps at FF in the flow's own timing, 0 router violations) and was in the touch-up when this checkout was last written; a stop
-  ends it, and `make signoff` in the same clone and build folder resumes it at the interrupted
-  stage. Its sign-off, the own scripts on its final layout, `signoff run --release` and the
-  hand-off views have not run, so none of release 1.4's goals (setup at SS +15 ps, hold at FF
-  +8 ps in every mode, clk and scan-group insertion 335 ps and clk skew 60 ps at SS, cell area
-  17,000 um2, power 73.0 mW, functional IR drop 2.30%) is measured on a final layout yet. The
-  goals of setup and hold in `signoff/nlm.toml` are still release 1.1's (10 ps and 5 ps), and
-  the clock goals are in no check; the release table will judge them.
+  with the same inputs, finished the ECO (setup +15.7 ps at SS and hold +8.5 ps at FF in the
+  flow's own timing, 0 router violations) and was stopped at the start of the touch-up to
+  rehearse CI on an idle machine. `make signoff` in the same clone and build folder resumes it
+  at the touch-up. Its sign-off, the own scripts on its final layout, `signoff run --release`
+  and the hand-off views have not run, so none of release 1.4's goals (setup at SS +15 ps, hold
+  at FF +8 ps in every mode, clk and scan-group insertion 335 ps and clk skew 60 ps at SS, cell
+  area 17,000 um2, power 73.0 mW, functional IR drop 2.30%) is measured on a final layout yet.
+  The goals of setup and hold in `signoff/nlm.toml` are still release 1.1's (10 ps and 5 ps),
+  and the clock goals are in no check; the release table will judge them.
 - On this machine (2.0 GHz, 15 cores) the stages take longer than on the machine of clean-5 and
   clean-6: placement 2,058 s, clock tree 1,199 s and global route 1,373 s in clean-7, against
   1,092, 426 and 829 s in clean-6, whose build was lost with its machine. A clean `make signoff`
