@@ -469,11 +469,11 @@ Open:
   capture-mode hold repair took 250 s for 2,568 endpoints under 10 ps, all between groups
   (clean-5: about 63 minutes), and capture-mode hold at FF read -8.0 ps after legalization and
   the last global route, for the ECO to repair on the extracted layout.
-- CI passed in 454 s when the last stop landed (commit b5539e5, with no other run on the
-  machine). With the defect bench and the chain check, a rehearsal of `.ci/run` at commit
-  f31f971 with an empty HOME passed in 1,281 s (21 min 21 s) while the release build's ECO ran
-  beside it on 14 threads. No rehearsal on an idle machine has been made with them, since the
-  release build has held the machine.
+- CI with the defect bench and the chain check: a rehearsal of `.ci/run` with an empty HOME at
+  commit ee467bd passed in 890 s (14 min 50 s) on the idle machine (synthesis 428 s, CI placement
+  99 s, early sign-off 276 s, mutants 270 s), and one at f31f971 passed in 1,281 s while the
+  release build's ECO ran beside it on 14 threads. CI passed in 454 s when the last stop landed
+  (commit b5539e5), on a faster machine.
 - The clock-tree stage names each driver copy of its pin-slew repair and the copy's net alike
   (`clock_slew0` to `clock_slew3` in clean-7), so the ECO's and the touch-up's timing read part
   of those four leaf nets' parasitics as pins of the copies (714 STA-1652 warnings). The final
