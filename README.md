@@ -471,7 +471,8 @@ Open:
   the last global route, for the ECO to repair on the extracted layout.
 - CI with the defect bench and the chain check: a rehearsal of `.ci/run` with an empty HOME at
   commit ee467bd passed in 890 s (14 min 50 s) on the idle machine (synthesis 428 s, CI placement
-  99 s, early sign-off 276 s, mutants 270 s), and one at f31f971 passed in 1,281 s while the
+  99 s, early sign-off 276 s, mutants 270 s), a second one at 3ec739b in 996 s (16 min 36 s),
+  both under the 18 minutes planned, and one at f31f971 passed in 1,281 s while the
   release build's ECO ran beside it on 14 threads. CI passed in 454 s when the last stop landed
   (commit b5539e5), on a faster machine.
 - The clock-tree stage names each driver copy of its pin-slew repair and the copy's net alike
