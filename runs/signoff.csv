@@ -1,20 +1,22 @@
 name,figure,value
+nlm,bench_busy_from_ns,3119.3
+nlm,bench_busy_to_ns,9300.4
 nlm,bench_cycles,7633
 nlm,bench_latency_bound_cycles,69
 nlm,bench_target_cycles,38.087
-nlm,cell_area_um2,16303.1
+nlm,cell_area_um2,16437.9
 nlm,core_area_um2,50356.1
 nlm,die_area_um2,52330.9
-nlm,excepted_endpoints,59132
+nlm,excepted_endpoints,59174
 nlm,exceptions,33
-nlm,hold_slack_ns,0.005725
+nlm,hold_slack_ns,0.009845
 nlm,max_delays_ns,25.176
 nlm,period_ns,1.176
-nlm,power_mw,71.8129
-nlm,setup_slack_ns,0.014073
-nlm,synth_cells,97744
-nlm,timed_endpoints,160620
-nlm,wire_length_um,851033
+nlm,power_mw,72.8834
+nlm,setup_slack_ns,0.020702
+nlm,synth_cells,97915
+nlm,timed_endpoints,160675
+nlm,wire_length_um,857042
 nlm_x_bounding,bench_cycles,7633
 nlm_x_bounding,bench_latency_bound_cycles,69
 nlm_x_bounding,bench_target_cycles,38.087
