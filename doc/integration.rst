@@ -12,8 +12,8 @@ their behaviour are given in the Solingen-NLM interface specification, and
 these notes add what you need to place, time, test and power the block.
 
 Figures below name the run that measured them. The clock and power figures
-come from run clean-5 and its sign-off run, the layout of release 1.3 (one
-clean ``make signoff`` of commit ea2909c). Every figure that involves an SRAM
+come from run clean-7 and its sign-off run, the layout of release 1.4
+(``make signoff`` of commit 0501245 from a fresh clone). Every figure that involves an SRAM
 macro rests on the kit's typical-only SRAM views and is an estimate.
 
 
@@ -21,8 +21,8 @@ Pins
 ====
 
 The pins are placed by the floorplan stage, and later stages keep them. The
-positions are those of clean-5's abstract (LEF), which is the same file, byte
-for byte, as release 1.2's, in um from the block's lower left corner.
+positions are those of clean-7's abstract (LEF), in um from the block's lower
+left corner. The floorplan and its pins are the same as in releases 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +94,11 @@ ignores them.
 
 The insertion delay of each clock, from the input of its pin's buffer to its
 register and SRAM clock pins, was measured by the project's clock script on
-the final layout of clean-5 (``make check-clock-tree``). The SS figures carry
+the final layout of clean-7 (``make check-clock-tree``). The SS figures carry
 the constraints' 5% late derate, and the nominal figure is in parentheses. The
 driving cell that the constraints put on each clock pin is not counted.
 
-.. list-table:: Insertion delay and skew as built (clean-5)
+.. list-table:: Insertion delay and skew as built (clean-7)
    :header-rows: 1
 
    * - Clock
@@ -107,37 +107,37 @@ driving cell that the constraints put on each clock pin is not counted.
      - Latest sink at FF
      - Skew at FF
    * - ``clk``
-     - 349.1 ps (332.5 ps)
-     - 66.5 ps
-     - 241.9 ps
-     - 46.7 ps
+     - 336.4 ps (320.4 ps)
+     - 61.3 ps
+     - 239.1 ps
+     - 53.0 ps
    * - ``scan_clk0``
-     - 346.4 ps (330.0 ps)
-     - 35.7 ps
-     - 239.6 ps
-     - 22.5 ps
+     - 329.9 ps (314.2 ps)
+     - 50.1 ps
+     - 236.6 ps
+     - 41.7 ps
    * - ``scan_clk1``
-     - 338.1 ps (322.0 ps)
-     - 42.0 ps
-     - 237.1 ps
-     - 27.9 ps
+     - 313.3 ps (298.4 ps)
+     - 40.9 ps
+     - 214.1 ps
+     - 30.2 ps
    * - ``scan_clk2``
-     - 323.5 ps (308.0 ps)
-     - 42.6 ps
-     - 225.6 ps
-     - 29.0 ps
+     - 333.3 ps (317.5 ps)
+     - 45.8 ps
+     - 232.5 ps
+     - 31.5 ps
    * - ``scan_clk3``
-     - 311.3 ps (296.5 ps)
-     - 31.3 ps
-     - 217.1 ps
-     - 24.1 ps
+     - 308.2 ps (293.5 ps)
+     - 32.7 ps
+     - 215.0 ps
+     - 22.4 ps
 
 The specification allows 350 ps of insertion delay and 80 ps of skew for
-each clock at SS, and clean-5 meets both for every clock, ``clk`` with 0.9 ps
-to spare on the insertion delay. Its latest sinks are in group 0, at the west
-side, behind a root delay buffer that the clock-tree stage added
-(specification, Measured figures). Release 1.2 had 330.3 ps and 49.8 ps on
-``clk``. Balance the SoC's clock to the registers next to the block against the
+each clock at SS, and clean-7 meets both for every clock. The latest ``clk``
+sink at SS is in group 2 (``front.slot_b.row[5].value[83]_reg``), whose mean
+arrival is about 15 ps later than that of the other three groups (specification,
+Measured figures). Release 1.3 had 349.1 ps and 66.5 ps on ``clk``.
+Balance the SoC's clock to the registers next to the block against the
 figures above. The insertion delay of ``tap_tck`` is not measured.
 
 The capture constraints model the +/-25 ps between the scan clock pins as a
@@ -285,9 +285,9 @@ The block has 16 scan chains in four groups. Each group is a vertical stripe
 of the block with its own scan clock, and chains never cross groups. The
 scan-chain description (``doc/scan_chains.txt``, generated from the final
 layout) lists each chain's flops in order with their polarity, and the 270
-registers kept out of the chains (76 on ``tap_tck``, 3 reset synchronizer
+registers kept out of the chains (77 on ``tap_tck``, 3 reset synchronizer
 stages and the 191 spare flops) with the reason. The lengths below are
-clean-5's, the same as release 1.2's, 16,889 scan flops in all.
+clean-7's, 16,890 scan flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +308,8 @@ clean-5's, the same as release 1.2's, 16,889 scan flops in all.
      - ``scan_clk1``
      - 1 ns
      - centre west
-     - 4, 5: 1,056. 6, 7: 1,055
-     - 6, 7
+     - 4 to 6: 1,056. 7: 1,055
+     - 7
    * - 2
      - ``scan_clk2``
      - 2 ns
@@ -405,9 +405,10 @@ different flops in all. On release 1.2's final netlist it found none (run
 x-bounding-2), and on a copy of that netlist with one gate's hold input tied
 high it found one unknown flop after each capture. From release 1.3 its bad
 case (``make scan-x-bad``) ties the ``scan_mode`` input of the gate that forms
-``read_hold_n`` low, which opens every gate. On release 1.3's final netlist
-(run clean-5) the check found none, and its bad case 748, 1,596 and 2,260
-unknown flops. The registers above still load at a capture when their clock
+``read_hold_n`` low, which opens every gate. On release 1.4's final netlist
+(run clean-7) the check found none, and its bad case 444, 1,900 and 1,236
+unknown flops (release 1.3, clean-5: none, and 748, 1,596 and 2,260). The
+registers above still load at a capture when their clock
 gate is enabled, and then take zeros. The scan-chain description lists them by
 macro in its header.
 
@@ -553,22 +554,22 @@ map dumps the same window from the gate-level workload run.
      - IR drop VSS
      - Limit
      - Run
-   * - functional, sustained workload
-     - 71.81 mW
+   * - functional, sustained workload's steady state
+     - 72.88 mW
      - 1.94% (at macro L1)
-     - 1.63% (at a clock buffer on the north edge)
+     - 1.65% (at a clock buffer on the north edge)
      - 2.4%
-     - sign-off run of clean-5
+     - sign-off run of clean-7
    * - scan shift
-     - 39.5 mW
+     - 39.7 mW
      - 0.83%
      - 0.73%
      - 3%
-     - clean-5, ``make check-ir-shift``
+     - clean-7, ``make check-ir-shift``
 
 Both powers are estimates, because the SRAM power rests on no measured model.
-Sign-off takes it from the macros' typical-only Liberty views, 49.92 mW of the
-functional 71.81 mW. The shift figure comes from the project's IR script,
+Sign-off takes it from the macros' typical-only Liberty views, 49.93 mW of the
+functional 72.88 mW. The shift figure comes from the project's IR script,
 which counts the specification's estimate of 2.5 mW for each 256x128 macro and
 0.4 mW for each 64x28 macro, read every cycle (23.3 mW for the eleven),
 although the macros are disabled in shift. The limit covers the block from its
@@ -635,33 +636,33 @@ uncertainty. It compares setup, hold and clock-to-output on
 shows the check failing on an abstract with a moved pin and a slow model
 that is the fast one.
 
-On clean-5's final database, ``make signoff`` wrote the views with ``make
+On clean-7's final database, ``make signoff`` wrote the views with ``make
 handoff`` and checked them with ``make check-views``: every one of the 311
 signal pins matches the block and its edge, and setup, hold and
-clock-to-output agree within 0.37 ps at both corners (release 1.2,
-x-bounding-2: 0.50 ps). Run views-1 made the same check on route-5.
+clock-to-output agree within 0.50 ps at SS and 0.51 ps at FF (release 1.3,
+clean-5: 0.37 ps). Run views-1 made the same check on route-5.
 
 
 Metal-only ECO
 ==============
 
-Release 1.3 has clusters of spare cells over the standard-cell area
+Releases 1.3 and 1.4 have clusters of spare cells over the standard-cell area
 (specification, Spare cells), so that a functional fix found after tape-out
 can be made in the metal layers alone. A fix of this kind changes M1 to M7
 and the vias V1 to V7. It keeps every cell, its place and orientation, the
 fill, and the M8 and M9 mesh with its V8 vias, so the base layers and the
 top supply layers of the masks stay as released.
 
-The spare cells of release 1.3 are listed below. Every cluster
+The spare cells of release 1.4, the same plan as release 1.3's, are listed below. Every cluster
 (``spare_000`` to ``spare_190``) holds one cell of each type, all RVT. The
 cluster's ``TIELOx1`` drives its tie net ``spare_NNN_tie``, which holds every
 input of the cluster low, the flop's clock included, and no other output is
 connected. The cells are fixed and don't-touch. The last column is the worst
 distance, in x plus y, from the centre of a standard cell of the final layout
-to the nearest spare of that type (run clean-5, ``make check-spares``),
+to the nearest spare of that type (run clean-7, ``make check-spares``),
 against the specification's limit of 24 um.
 
-.. list-table:: Spare cells (run clean-5)
+.. list-table:: Spare cells (run clean-7)
    :header-rows: 1
 
    * - Cell
@@ -673,17 +674,17 @@ against the specification's limit of 24 um.
      - 191
      - an inversion
      - ``A`` on the tie net, ``Y`` open
-     - 16.31 um
+     - 16.23 um
    * - ``BUFx4_ASAP7_75t_R``
      - 191
      - a buffer or a stronger driver
      - ``A`` on the tie net, ``Y`` open
-     - 16.31 um
+     - 16.15 um
    * - ``NAND2x1_ASAP7_75t_R``
      - 191
      - two-input logic
      - ``A``, ``B`` on the tie net, ``Y`` open
-     - 16.50 um
+     - 16.20 um
    * - ``NOR2x1_ASAP7_75t_R``
      - 191
      - two-input logic
@@ -693,42 +694,42 @@ against the specification's limit of 24 um.
      - 191
      - two-input logic
      - ``A``, ``B`` on the tie net, ``Y`` open
-     - 16.23 um
+     - 16.36 um
    * - ``OR2x2_ASAP7_75t_R``
      - 191
      - two-input logic
      - ``A``, ``B`` on the tie net, ``Y`` open
-     - 16.34 um
+     - 16.25 um
    * - ``AOI21x1_ASAP7_75t_R``
      - 191
      - three-input logic in one stage
      - ``A1``, ``A2``, ``B`` on the tie net, ``Y`` open
-     - 16.12 um
+     - 16.34 um
    * - ``OAI21x1_ASAP7_75t_R``
      - 191
      - three-input logic in one stage
      - ``A1``, ``A2``, ``B`` on the tie net, ``Y`` open
-     - 16.39 um
+     - 16.42 um
    * - ``XOR2x2_ASAP7_75t_R``
      - 191
      - a parity or compare bit
      - ``A``, ``B`` on the tie net, ``Y`` open
-     - 16.42 um
+     - 16.34 um
    * - ``DFFHQNx1_ASAP7_75t_R``
      - 191
      - a register without scan
      - ``D``, ``CLK`` on the tie net, ``QN`` open
-     - 16.44 um
+     - 16.39 um
    * - ``TIELOx1_ASAP7_75t_R``
      - 191
      - the cluster's tie
      - ``L`` drives ``spare_NNN_tie``
-     - 16.31 um
+     - 16.42 um
    * - ``TIEHIx1_ASAP7_75t_R``
      - 191
      - a high level for a fix
      - ``H`` open
-     - 16.20 um
+     - 16.12 um
 
 To find a spare, list the instances named ``spare_NNN_cell`` of the type
 that the fix needs (for example ``spare_*_nand2x1``) and take the one

@@ -8,7 +8,7 @@ macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
 Its ``nlm`` rows are written by ``signoff run signoff/nlm.toml --record`` (the
-sign-off run of ``make signoff`` in run clean-5, release 1.3), its
+sign-off run of ``make signoff`` in run clean-7, release 1.4), its
 ``nlm_x_bounding`` rows by ``signoff run signoff/nlm_x_bounding.toml --record``
 (run x-bounding-2, release 1.2), and neither is edited.
 
@@ -267,11 +267,11 @@ sign-off run of ``make signoff`` in run clean-5, release 1.3), its
      - 116,174 cells (route stage)
    * - clean-7
      - 1dd57b1, resumed at 0501245
-     - release 1.4's build, ``make signoff THREADS=14`` from a fresh clone with an empty build folder, in progress (runs/clean-7.rst)
-     - +16.0 (func, global routes, after repair); -3.6 on the final global routes; +15.7 after the ECO's repairs
+     - release 1.4's build, ``make signoff THREADS=14`` from a fresh clone with an empty build folder, resumed at the clock-tree stage after EST-0104 and at the touch-up after a stop by hand; SIGNOFF PASS with 27 checks and every own script (runs/clean-7.rst)
+     - +20.7
      - 0
-     - +6.2 (func, FF, global routes); -9.1 (capture, FF, route stage); +8.5 (func, FF) after the ECO's capture repair
+     - +9.8 (capture, FF); +12.0 other modes
      - 0
-     - 0 (router, ECO)
-     - 16,004 (global routes)
-     - 111,288 cells (global routes)
+     - 0 (router and sign-off drc)
+     - 16,438 (sign-off; flow 16,663)
+     - 120,188 cells and 156,038 fill

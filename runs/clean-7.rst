@@ -12,6 +12,15 @@ again. Two earlier starts of the day, with commits bab4308 and ee4a070, were
 stopped in synthesis and placement when the RTL and the scan-exit bench
 changed.
 
+It was stopped by hand at 06:03 UTC at the start of the touch-up and resumed
+there at 06:55 UTC with the same command and commit. It ended at 09:44 UTC
+with ``SIGNOFF PASS nlm: 27 passed`` and ``make signoff: every step passed``
+(section Sign-off). Pictures from its final database:
+runs/images/clean7_layout.png, clean7_clock.png, clean7_spares.png and the
+four IR maps clean7_ir_func_VDD.png, clean7_ir_func_VSS.png,
+clean7_ir_shift_VDD.png and clean7_ir_shift_VSS.png (``make final-image
+spare-image`` and the own IR checks).
+
 Stage times
 -----------
 
@@ -50,6 +59,15 @@ flow of a check in development, up to about 8 cores.
    * - ECO (extraction 149, repair 403, capture 438, setup 407, route 1,636)
      - 3,033
      - 2,125
+   * - touch-up (three rounds: timing 667, 746, 601; routing 1,926, 1,722)
+     - 5,662
+     - 1,630
+   * - final stage and GDS
+     - 320 and 19
+     - 294 and 19
+   * - sign-off command beside the own scripts
+     - about 4,020
+     - about 2,700
 
 Clock-tree stage
 ----------------
@@ -216,17 +234,185 @@ Touch-up
 --------
 
 Round 1 of the touch-up started at 06:03 UTC and was stopped by hand a
-minute later, to rehearse CI on an idle machine before the session ended; a
-resumed run starts the interrupted stage over, so nothing of it was lost. The
-touch-up, the final stage, the sign-off command and the own scripts have not
-run. ``make signoff`` in the same clone and build folder resumes at the
-touch-up.
+minute later, to rehearse CI on an idle machine. ``make signoff`` in the same
+clone and build folder, with the same commit, started it over at 06:55 UTC;
+make kept every earlier stage. The touch-up ran three rounds in 5,662 s
+(``touchup_summary``, the first round's ``eco_summary.rpt``):
 
-The ECO's extraction reads 714 nodes of the four driver copies' nets
-(``clock_slew0`` to ``clock_slew3``) as pins of the instances of the same
-names (``[WARNING STA-1652] ... pin clock_slew0:18 not found``), so the ECO's
-and the touch-up's own timing see those four leaf nets with part of their
-parasitics. The copies and their nets share names until the final stage
-renames every net that shares its name with a cell; the final SPEF and the
-sign-off's extraction are not affected. The clock-tree stage should name the
-nets apart, which is not in the release commit.
+.. code-block:: text
+
+   touch-up round 1 on the routed layout, extracted
+   before: func mode: slow setup WNS 19.9 ps, slow hold WNS 23.7 ps, fast hold WNS 2.0 ps
+   after hold repair: func mode: slow setup WNS 19.9 ps, slow hold WNS 30.9 ps, fast hold WNS 11.0 ps
+   before: capture mode: slow setup WNS 509.0 ps, slow hold WNS 30.9 ps, fast hold WNS -14.6 ps
+   after hold repair: capture mode: slow setup WNS 509.0 ps, slow hold WNS 32.4 ps, fast hold WNS 12.0 ps
+   nets to route again 3671
+   routing 3711 nets, 0 of them for pins without access point or broken, 40 ending on a pin at a cell edge
+   router violations 0
+   touch-up round 2 on the routed layout, extracted
+   before: func mode: slow setup WNS 20.7 ps, slow hold WNS 32.3 ps, fast hold WNS 11.0 ps
+   before: capture mode: slow setup WNS 509.0 ps, slow hold WNS 32.3 ps, fast hold WNS 1.2 ps
+   after hold repair: capture mode: slow setup WNS 509.0 ps, slow hold WNS 32.3 ps, fast hold WNS 12.0 ps
+   nets to route again 85
+   routing 118 nets, 0 of them for pins without access point or broken, 33 ending on a pin at a cell edge
+   router violations 0
+   touch-up round 3 on the routed layout, extracted
+   before: func mode: slow setup WNS 20.7 ps, slow hold WNS 32.3 ps, fast hold WNS 11.0 ps
+   before: capture mode: slow setup WNS 509.0 ps, slow hold WNS 32.3 ps, fast hold WNS 9.8 ps
+   nets to route again 0
+
+Round times: timing 667 s and routing 1,926 s; timing 746 s and routing
+1,722 s; timing 601 s. Round 1 added 400 hold buffers in mission mode and
+1,353 in capture mode, round 2 44 in capture mode. Round 2's capture-mode
+figure after its repair (12.0 ps, with placement estimates on the changed
+nets) read 1.2 ps once routed, which is why the rounds time the routed
+result again. Round 3's figures are those of the routed, extracted layout
+that the final stage takes: setup +20.7 ps at SS, hold +11.0 ps at FF in
+mission mode and +9.8 ps in capture mode. Sign-off read +20.702 ps, +11.965 ps
+and +9.845 ps on the same layout (below): within 0.1 ps of the touch-up's
+last figures, against the 1 ps asked.
+
+The ECO's and the touch-up's extraction read 714 nodes of the four driver
+copies' nets (``clock_slew0`` to ``clock_slew3``) as pins of the instances of
+the same names (``[WARNING STA-1652] ... pin clock_slew0:18 not found``), so
+their own timing sees those four leaf nets with part of their parasitics. The
+copies and their nets share names until the final stage renames every net
+that shares its name with a cell; the final SPEF and the sign-off's
+extraction are not affected. The clock-tree stage should name the nets
+apart, which is not in the release commit.
+
+Final stage
+-----------
+
+The final stage took 320 s and the GDS 19 s (``final_summary.rpt``):
+
+.. code-block:: text
+
+   stage final
+   instances 276237, cells 120188 without fill, fill cells 156038
+   cell area 16663.0 um2, macro area 12815.9 um2, core 50356.1 um2, utilization 58.5%
+   slow setup WNS 20.7 ps, TNS 0.0 ps; hold WNS 32.3 ps, TNS 0.0 ps
+   fast setup WNS 381.8 ps, TNS 0.0 ps; hold WNS 11.0 ps, TNS 0.0 ps
+   group 0: 4225 sinks, latency 306.9 to 357.0 ps (mean 325.4), skew 50.1 ps
+   group 1: 4225 sinks, latency 299.3 to 340.2 ps (mean 322.0), skew 40.9 ps
+   group 2: 4228 sinks, latency 314.7 to 360.6 ps (mean 340.0), skew 45.8 ps
+   group 3: 4226 sinks, latency 302.4 to 335.2 ps (mean 320.5), skew 32.7 ps
+   clk: 16904 sinks, insertion delay 360.6 ps, skew 61.3 ps (slow corner, with derates)
+
+The 120,188 cells without fill hold the 2,292 spare cells (117,896 without
+them; clean-5: 118,523 and 116,231).
+
+Clock on the final layout
+-------------------------
+
+Groups 0, 1 and 3 ended within 1 ps of the ECO balancing's figures (325.2,
+321.0 and 320.1 ps, from the port with its driver), but group 2 ended at
+340.0 ps against the 322.6 ps that the balancing predicted for its two
+changes (``clock_root2`` to ``BUFx6f``, ``clock_trunk2_2`` to ``BUFx16f``). The
+balancing times a change on the wires extracted before the ECO; the ECO then
+legalizes the smaller root buffer (it moved by 0.1 um) and routes the nets of
+both changed buffers again. The 17.4 ps between the prediction and the result
+were not traced further in this run. ``make check-clock-tree`` on the final
+layout (SS derated, from the port buffer's input):
+
+.. code-block:: text
+
+   derated: latest 336.4 ps at front.slot_b.row[5].value[83]_reg/CLK, earliest 275.1 ps at loader.tile_w[2]_reg/CLK
+   group 0: 4225 sinks, mean 301.3 ps derated, 286.9 ps nominal
+   group 1: 4225 sinks, mean 297.9 ps derated, 283.7 ps nominal
+   group 2: 4228 sinks, mean 315.8 ps derated, 300.8 ps nominal
+   group 3: 4226 sinks, mean 296.4 ps derated, 282.3 ps nominal
+   PASS clk_insertion: 336.4 ps derated at front.slot_b.row[5].value[83]_reg/CLK, at most 350 ps (nominal 320.4 ps)
+   PASS clk_skew: 61.3 ps derated, at most 80 ps (nominal 58.4 ps)
+   PASS scan_clk0_insertion: 329.9 ps derated at loader.ready_reg/CLK, at most 350 ps (nominal 314.2 ps)
+   PASS scan_clk0_skew: 50.1 ps derated, at most 80 ps (nominal 47.7 ps)
+   PASS scan_clk1_insertion: 313.3 ps derated at front.window.frame[0].pair[2].even_staging[6]_reg/CLK, at most 350 ps (nominal 298.4 ps)
+   PASS scan_clk1_skew: 40.9 ps derated, at most 80 ps (nominal 39.0 ps)
+   PASS scan_clk2_insertion: 333.3 ps derated at front.slot_b.row[5].value[83]_reg/CLK, at most 350 ps (nominal 317.5 ps)
+   PASS scan_clk2_skew: 45.8 ps derated, at most 80 ps (nominal 43.7 ps)
+   PASS scan_clk3_insertion: 308.2 ps derated at mbist.bank[7].collar.word[42]_reg/CLK, at most 350 ps (nominal 293.5 ps)
+   PASS scan_clk3_skew: 32.7 ps derated, at most 80 ps (nominal 31.2 ps)
+   FF: clk 239.1 ps, skew 53.0 ps; scan groups 214.1 to 236.6 ps, skew 22.4 to 41.7 ps
+
+The group means lie 19.4 ps apart (budget 10 ps), and ``clk`` misses release
+1.4's goals of 335 ps insertion by 1.4 ps and 60 ps skew by 1.3 ps, both
+through group 2. The scan groups meet the 335 ps goal (308.2 to 333.3 ps).
+Against the model of the clock-tree stage (``make check-clock-tree-cts``,
+324.2 ps at ``loader.ready_reg``, group means 294.5, 299.9, 295.0 and
+297.0 ps), the final layout reads groups 0, 1 and 3 within 7 ps
+(+6.8, -2.0, -0.6 ps) and group 2 20.8 ps later, after the ECO's changes.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/nlm.toml -j 8 --record`` from
+08:36 to 09:43 UTC beside the own scripts, five at a time. It ended with
+``SIGNOFF PASS nlm: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record`` and ``make signoff: every step passed``. The lock is
+not applicable there because the clone is not beside the locked files; the
+release run below was made from a checkout that is, and its lock check
+passed. The goals were then release 1.1's (10 and 5 ps); the release commit
+raises them to release 1.4's 15 and 8 ps.
+
+.. code-block:: text
+
+   figures: bench_target_cycles=38.087 bench_cycles=7633 bench_busy_from_ns=3119.3 bench_busy_to_ns=9300.4 synth_cells=97915 cell_area_um2=16438 power_mw=72.883 setup_slack_ns=0.020702 hold_slack_ns=0.009845
+   setup/func/SS | 0.020702 ns, front.control.advance_ready_reg/QN to front.slot_b.row[2].value[10]_reg/D
+   hold/func/FF | 0.011965 ns, front.window.frame[2].pair[2].even_staging[4]_reg/QN to front.window.frame[2].pair[2].even_row[84]_reg/D
+   hold/shift/FF | 0.012003 ns
+   hold/capture/FF | 0.009845 ns, front.window.bank[3].value[103]_reg/QN to front.window.frame[1].pair[2].odd_row[103]_reg/D
+   hold/func/SS | 0.032278 ns
+   power total | 72.88 mW on the run test=workload, mode func, corner SS; activity counted from 3119.3 to 9300.4 ns of the run's 9329.8
+   drop/VDD | 1.9429 % (at most 2.4), 12.2 mV at L1.macro (194.641, 89.52)
+   drop/VSS | 1.6484 % (at most 2.4), 10.4 mV at clock_C1 (185.598, 198.18)
+   mutants all | 96.667 %, 29 of 30 caught (1 others proved equivalent); control 90 %, 18 of 20
+   coverage lines | 100 %, branches 99.835 %
+   drc | 0 violations, 258 rules; lvs 7 of 7; gatesim 24 of 24
+
+``loader.ready_reg/D``, release 1.3's worst setup endpoint, is not the worst
+one here; the worst runs into the window staging of slot B.
+
+Own scripts on the final layout
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make check-reset-rtl check-reset-netlist``
+     - PASS, no control output or control register unknown after reset
+   * - ``make check-slvt``
+     - PASS, 1.76% of 112,468 instances SLVT (at most 28%)
+   * - ``make check-start-chains``
+     - PASS, 53.16% starting utilization, 16 chains of 1,055 to 1,056 flops
+   * - ``make check-shift-exceptions``
+     - PASS, 16,890 scan flop SE pins and 484 clock gate SE pins at 1, 11 macro CE pins at 0
+   * - ``make check-clock-tree`` (func and shift, SS and FF)
+     - PASS, figures above
+   * - ``make handoff check-views``
+     - PASS, 311 signal pins on their edges and layers; stream arcs within 0.50 ps at SS and 0.51 ps at FF
+   * - ``make scan-exit`` (RTL and final netlist) and ``make scan-exit-bad``
+     - PASS (5 cases each); the bad cases fail as they must
+   * - ``make mbist-sim``
+     - PASS (23 cases, final netlist)
+   * - ``make scan-sim`` and ``make scan-x`` / ``scan-x-bad``
+     - PASS, 51,482 bits checked, 0 unknown after each capture; with the hold opened 444, 1,900 and 1,236 unknown flops (bad case fails as it must)
+   * - ``make check-spares`` / ``check-spares-bad``
+     - PASS, 191 clusters, 12 types, worst distance 16.12 to 16.42 um against 24 um; the bad case fails on 13 items
+   * - ``make check-ir-func``
+     - VDD 1.82% (11.4 mV at L1.macro), VSS 1.47%, on the steady-state window of the workload run
+   * - ``make check-ir-shift``
+     - PASS, VDD 0.83%, VSS 0.73% (at most 3%)
+   * - ``make scan-chains``
+     - doc/scan_chains.txt written from the final layout
+
+Time
+----
+
+Stages 19,453 s (5 h 24 min) with the two supply checks, of them route
+4,970 s and touch-up 5,662 s; the sign-off command 67 minutes beside the own
+scripts; 6 h 31 min in all without the stops. From the first start to the
+end it took 7 h 05 min of machine time, with the failed clock-tree stage
+(about 20 min) and a touch-up minute run twice. Release 1.3's clean-5 took
+4 h 23 min of stages and about 45 minutes of sign-off on a faster machine.
