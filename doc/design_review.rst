@@ -21,7 +21,9 @@ covers it. Bench runs are ``+test=NAME`` runs of the top-level testbench,
 which pass in the function sign-off run of ``make ci-function``. A case is
 covered when its test exists and passes. A sign-off check or script that
 exists but has not yet passed on the final layout is marked so, and a case
-whose run has not been made is marked planned.
+whose run has not been made is marked planned. A case that its run measured
+and found short of its figure is marked missed, with the figure and its known
+cause, and a case that the run did not measure is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +224,7 @@ whose run has not been made is marked planned.
        each clock.
      - source latency of -25 ps and +25 ps in the capture SDC, and hold
        repair and sign-off in capture at the fast corner
-     - SDC done, hold not yet passed on the final layout
+     - covered: clean-7, capture hold +9.845 ps at FF in sign-off
    * - S4
      - ``scan_en`` is constant in the shift SDC and was timed nowhere. With
        edges 1 ns apart, a change between the groups' last shift edges, or
@@ -235,7 +237,9 @@ whose run has not been made is marked planned.
      - the shift SDC, the scan shift simulation of ``make scan-sim`` on the
        netlist of stage ``dft`` (two loads around one capture, with the
        ``scan_en`` changes), and the ``scan_en`` timing in the capture SDC
-     - simulation passes, timing not yet passed on the final layout
+     - covered: clean-7, simulation passes, shift and capture setup
+       +518.0 ps at SS and hold +12.003 ps (shift) and +9.845 ps (capture)
+       at FF in sign-off
    * - S5
      - After a core reset with the TAP request still high, the request
        synchronizer could show a low that the TAP no longer held for its
@@ -641,7 +645,10 @@ whose run has not been made is marked planned.
        328 ps, the goal is stated as release 1.4's, and the margins are
        called predictions until the new tree is extracted.
      - ``make check-clock-tree`` on the final layout
-     - planned: release 1.4's run
+     - missed: clean-7, ``clk`` insertion 336.4 ps at SS with the derate,
+       8.4 ps over the budget of 328 ps and 1.4 ps over the goal of 335 ps
+       (limit 350 ps met). The latest sink is in group 2, which ended
+       17.4 ps above the ECO balancing's prediction, cause not traced.
    * - K2
      - The 15 ps allowance came from a group that extracted faster than the
        model, the wrong side for a late budget, and from the run that the
@@ -650,8 +657,11 @@ whose run has not been made is marked planned.
      - The allowance covers clean-5's latest sink, 10.8 ps later on the
        extraction than on the model, and is checked on a run that the fit
        did not use.
-     - ``make check-clock-tree`` on balance-1's extracted layout
-     - planned: balance-1
+     - ``make check-clock-tree-cts`` and ``make check-clock-tree`` on
+       clean-7, a run that the fit did not use
+     - covered: clean-7, latest sink 336.4 ps on the final layout against
+       324.2 ps on the model, 12.2 ps later, within the 15 ps allowance;
+       group 2's mean read 20.8 ps later, after the ECO's swaps (K4)
    * - K3
      - The SRAM clock pins have no line in the budget.
      - minor
@@ -660,7 +670,8 @@ whose run has not been made is marked planned.
        pin (clean-5: ``A0.macro/clk`` at 320.4 ps, 28.7 ps before the latest
        sink).
      - ``make check-clock-tree``
-     - covered: clean-5
+     - covered: clean-7, ``A2.macro/clk`` at 311.5 ps, 24.9 ps before the
+       latest sink
    * - K4
      - "Balancing never raises the latest sink" holds on the model only: a
        group delayed on the model can come out later on the extraction.
@@ -668,7 +679,13 @@ whose run has not been made is marked planned.
      - Reworded. The allowance must cover every group, and the ECO's
        balancing works on the extracted wires.
      - ``make check-clock-tree`` on the final layout
-     - planned: release 1.4's run
+     - missed: clean-7, group 2, delayed by two of the ECO's swaps, ended
+       17.4 ps above the balancing's prediction (340.0 ps in the final
+       stage's summary against 322.6 ps) and holds the latest sink at
+       336.4 ps. The
+       balancing times a change on the wires extracted before the ECO,
+       which then legalizes and routes the changed nets again. The cause
+       was not traced.
    * - K5
      - In capture mode a group that balancing delays by 26.5 ps turns a
        crossing from an untouched group from -25 ps to +1.5 ps of clock
@@ -679,14 +696,18 @@ whose run has not been made is marked planned.
        route stage reports the capture-mode hold endpoints by launch and
        capture group.
      - ``reports/route_hold_crossings.rpt``, capture hold at sign-off
-     - planned: release 1.4's run
+     - covered: clean-7, 2,568 capture-mode endpoints under 10 ps before the
+       route stage's repair, all between groups and none within a group.
+       Each of the ECO's four swaps added delay (2.5 to 8.1 ps). Sign-off
+       capture hold +9.845 ps at FF.
    * - K6
      - Shift with the 1 ns offsets: the largest change moves a group by
        26.5 ps against 1,000 ps, and chains stay inside a group.
      - note
      - None needed.
      - shift sign-off and ``make scan-sim``
-     - planned: release 1.4's run
+     - covered: clean-7, shift setup +518.0 ps at SS and hold +12.003 ps at
+       FF in sign-off, scan shift simulation of 51,482 bits with 0 unknown
    * - K7
      - The section bounds nothing at FF, where a balance made with cell
        delay at SS against a wire mismatch leaves part of it.
@@ -694,7 +715,9 @@ whose run has not been made is marked planned.
      - Measured figures give each group's mean and the skew at FF from the
        clock check's FF sessions.
      - ``make check-clock-tree`` at FF
-     - planned: release 1.4's run
+     - covered: clean-7, ``clk`` 239.1 ps and 53.0 ps of skew at FF, scan
+       groups 214.1 to 236.6 ps and 22.4 to 41.7 ps of skew; open: the
+       groups' means at FF, not measured in clean-7
    * - K8
      - The levels table gave the subtap as a ``BUFx16f`` split above eight
        loads, the text a ``BUFx24`` above six loads, split above twelve.
@@ -713,7 +736,10 @@ whose run has not been made is marked planned.
        groups on the extracted wires to a 5 ps tolerance, and the skew
        budget allows 10 ps.
      - ``reports/eco_balance.rpt``, ``make check-clock-tree``
-     - planned: release 1.4's run
+     - missed: clean-7, the ECO's four swaps predicted the means within
+       5.1 ps, but the final stage's summary gives them 19.5 ps apart against
+       the budget's 10 ps, because group 2 ended 17.4 ps above its
+       prediction. The cause was not traced.
    * - K10
      - With one delay buffer in the early group and only swaps left, two
        groups can stay 24 ps apart, and 45 + 24.4 + 20 = 89.4 ps exceeds the
@@ -723,7 +749,10 @@ whose run has not been made is marked planned.
        group's root or last trunk buffer to the drive that speeds it up
        most without passing the next group. The spread left is reported.
      - ``reports/eco_balance.rpt``, ``make check-clock-tree``
-     - planned: release 1.4's run
+     - covered: clean-7, ``clk`` skew 61.3 ps at SS against the 80 ps limit
+       with the means 19.5 ps apart (K9). The ECO reported 5.1 ps of spread
+       left, and the latest group took no swap. The skew misses release
+       1.4's goal of 60 ps by 1.3 ps, through group 2.
    * - K11
      - A delay buffer that the ECO puts in without a trial leaves the trunk
        net that ends on it without parasitics during the ECO's repairs,
@@ -734,7 +763,8 @@ whose run has not been made is marked planned.
        extracted), so the ECO's repairs see the group a few ps late. The
        touch-up's extraction times it from its wires.
      - ``reports/eco_balance.rpt``, touch-up round figures
-     - covered on clean-5's routed layout, planned: release 1.4's run
+     - covered on clean-5's routed layout; open: not measured in clean-7,
+       whose balancing made swaps only and put in no delay buffer
    * - K12
      - The leaf argument was wrong: the model's lower resistance and lower
        capacitance both make a leaf faster, by 2.7 ps at 10 um and 5.4 ps at
@@ -743,7 +773,9 @@ whose run has not been made is marked planned.
      - The text gives the leaf error and lets the fit and the allowance take
        it.
      - ``make check-clock-tree-cts`` against the extraction
-     - covered: clean-5
+     - covered: clean-5; clean-7, groups 0, 1 and 3 within 6.8 ps of the
+       model on the final layout, group 2 20.8 ps later after two of the
+       ECO's swaps
    * - K13
      - "19 to 42 ps before calibration" named no comparison; the stage's own
        summary differs from the extraction by 45 to 68 ps.

@@ -610,8 +610,8 @@ scan flops could capture an unknown value: the MBIST collar words (9 x 128 and
 project's scan X check, which loads zeros, ones and random bits and captures
 after each load, found 1,180, 1,164 and 748 of them unknown on release 1.1's
 final netlist (run x-bounding-2, ``make scan-x-bad``), 2,316 different flops
-in all. On the final netlists of release 1.2 and of release 1.3 (run clean-5)
-it found none.
+in all. On every final netlist from release 1.2 on it found none (release
+1.4: run clean-7).
 
 Two methods were measured on release 1.1's final database (run clean-3b,
 the read-path script of release 1.2). Gating the read data at the wrapper puts
@@ -733,10 +733,9 @@ After the macros are placed, the stage inserts 7,720 taps and end cells
 52.83%, as ``make check-start-chains`` measured in run clean-1. Release 1.3's
 RTL, with the read-data gates, starts at 53.15% (13,724.6 um2 of cells, run
 clean-5). Placement, its repair and the clock tree raise the utilization to
-58.3% on the final layout of release 1.3 (run clean-5, 16,528.3 um2 of cells
-without fill, the spare cells included; release 1.2, run x-bounding-2: 57.8%
-and 16,281.4 um2). The first plan, with about 7,000 um2 of cells, had foreseen
-a core of about 221 by 170 um.
+58.5% on the final layout of release 1.4 (run clean-7, 16,663 um2 of cells
+without fill, the spare cells included). The first plan, with about 7,000 um2
+of cells, had foreseen a core of about 221 by 170 um.
 
 Macro row and channels
 ----------------------
@@ -788,9 +787,10 @@ The two small macros, L0 and L1, are 6 um high, so only one core M6 strap of
 each rail crosses them. Their own grid adds M5 straps every 1.08 um over the
 macro, joined to its M4 supply pins, and M6 straps every 1.08 um, joined to
 the core's M7 straps. With the single M6 strap of release 1.0, L1 had the
-worst functional drop of the die (2.39% on VDD, run clean-1); with the M6
-straps it reads 1.94% there (run clean-5, release 1.3). The IR script
-reports the worst drop in each corner of the die.
+worst functional drop of the die (2.39% on VDD, run clean-1). With the M6
+straps it is still the worst point of VDD, but within the limit (see Figures
+from the runs). The IR script reports the worst drop in each corner of the
+die.
 
 The functional case is the specification's peak: 1.25 times the power of the
 sustained workload's steady state, with every lane busy, judged as 2.4% at
@@ -983,8 +983,8 @@ latency.
      - about 300
 
 Every cell of the clock path is SLVT. The tree has about 1,900 cells of some
-118,500 (release 1.3's final layout without fill), which stays far below the
-28% SLVT share. The trunks, the
+120,200 on the final layout without fill (run clean-7), which stays far below
+the 28% SLVT share. The trunks, the
 nets from the roots to the taps and the nets from the taps to the subtaps use
 a non-default rule (``clock_trunk``) of double spacing at the default width
 on M4 to M7. Double width is no legal width on these layers, because the width
@@ -1028,13 +1028,16 @@ trunk net that now ends on it with the clock wire model until the touch-up
 extracts it. Each swap is timed before it is kept and judged by the change
 that it makes to the group's arrivals. The stages write their figures to
 ``reports/cts_balance.rpt`` and ``reports/eco_balance.rpt``, and the
-touch-up's extraction measures the ECO's result. The balancing neither
-speeds up the latest group nor removes a change, so a group that one stage
-made late stays late (see Measured figures).
+touch-up's extraction measures the ECO's result. The balancing removes no
+change. Where the groups still spread over the tolerance after the delays, it
+speeds up the latest group by the swap that moves it earliest without taking
+it ahead of the next group's mean. A group that one stage made late therefore
+stays late.
 
-Release 1.3's stage added a root delay buffer of 15.1 ps where group 0 arrived
-10.9 ps earlier than group 2 on the kit's M5 figures, and group 0 became the
-latest group on the extracted layout, 29 ps later than group 3.
+In release 1.4 both stages balanced the groups by swaps of root and trunk
+buffers, and no delay buffer went in. On the final layout of run clean-7
+group 2, which the ECO delayed with two swaps, is the latest group and holds
+the latest sink (see Measured figures).
 
 The taps of a stripe are placed symmetrically around the root. Each register
 belongs to the subtap of its quadrant's quadrant, and the subtap stands at the
@@ -1125,9 +1128,10 @@ buffer adds about 20 ps. The allowance is the model's largest error on one
 group's mean in clean-5 (14.2 ps, group 3, faster on the extracted layout)
 rounded up. Clean-5's latest sink read 10.8 ps later on the extracted layout
 than on the model. The total stays 22 ps under the specification's 350 ps and
-7 ps under the release goal of 335 ps. The ECO's balancing can add delay to
-an early group, but never past the latest sink, so it does not raise the
-total.
+7 ps under the release goal of 335 ps. The ECO's balancing adds delay to an
+early group only where its prediction keeps the group's latest sink behind the
+latest sink of all, so only an error in that prediction raises the total, as
+group 2's did in run clean-7.
 
 Skew is the spread of the late-derated arrivals over all sinks of a clock,
 which is what the clock check measures. It comes from the leaves' different
@@ -1149,57 +1153,101 @@ Measured figures
 and of each scan group at SS and FF, with the derates and without them, on the
 clock-tree stage's database (``make check-clock-tree-cts``, on the clock wire
 model), on the global routes (``make check-clock-tree-global``) and on the
-extracted final layout. The budget of 328 ps and the release goals of 335 ps
-for insertion and 60 ps for skew are predictions until a layout of the new
-tree is extracted and signed off.
+extracted final layout, from the input of the clock port buffer. The figures
+below are those of release 1.4, run clean-7. Its global routes were not
+measured per group.
 
-Each group's mean and latest sink at SS with the late derate, in ps:
+.. list-table:: Insertion delay and skew on the final layout, in ps
+   :header-rows: 1
 
-.. list-table::
+   * - Clock
+     - latest sink at SS, with the derate (nominal)
+     - skew at SS
+     - latest sink at FF
+     - skew at FF
+   * - ``clk``
+     - 336.4 (320.4)
+     - 61.3
+     - 239.1
+     - 53.0
+   * - ``scan_clk0``
+     - 329.9 (314.2)
+     - 50.1
+     - 236.6
+     - 41.7
+   * - ``scan_clk1``
+     - 313.3 (298.4)
+     - 40.9
+     - 214.1
+     - 30.2
+   * - ``scan_clk2``
+     - 333.3 (317.5)
+     - 45.8
+     - 232.5
+     - 31.5
+   * - ``scan_clk3``
+     - 308.2 (293.5)
+     - 32.7
+     - 215.0
+     - 22.4
+
+Every clock meets the specification's 350 ps and 80 ps, and the scan groups
+meet release 1.4's insertion goal of 335 ps. ``clk`` misses the goals of
+335 ps by 1.4 ps and of 60 ps of skew by 1.3 ps, both through group 2. Its
+latest sink at SS is ``front.slot_b.row[5].value[83]_reg`` in group 2, and at
+FF ``loader.ready_reg`` in group 0. The latest macro clock pin is
+``A2.macro/clk`` at 311.5 ps with the derate, and the clock pins see at most
+44.2 ps of slew at TT against the limit of 60 ps.
+
+.. list-table:: Mean ``clk`` arrival of each group at SS with the late derate, in ps
    :header-rows: 1
 
    * - Group
-     - clean-5, model
-     - clean-5, extracted final
-     - balance-2, model
-     - balance-2, extracted routed
+     - clock-tree stage, model
+     - final layout
+     - ECO balancing's prediction
+     - final stage's summary
    * - 0
-     - 324.7 / 338.3
-     - 328.3 / 349.1
-     - 294.1 / 307.8
-     - 302.1 / 325.3
+     - 294.5
+     - 301.3
+     - 325.2
+     - 325.4
    * - 1
-     - 313.0 / 328.4
-     - 320.8 / 340.9
-     - 297.6 / 312.9
-     - 300.7 / 321.3
+     - 299.9
+     - 297.9
+     - 321.0
+     - 322.0
    * - 2
-     - 310.7 / 323.2
-     - 306.2 / 326.3
-     - 294.7 / 307.2
-     - 292.0 / 310.3
+     - 295.0
+     - 315.8
+     - 322.6
+     - 340.0
    * - 3
-     - 313.5 / 326.0
-     - 299.3 / 314.0
-     - 298.4 / 310.9
-     - 288.1 / 302.7
+     - 297.0
+     - 296.4
+     - 320.1
+     - 320.5
 
-Run clean-5 is release 1.3, whose clock-tree stage added a root delay buffer
-of 15.1 ps ahead of group 0; its model figures are the fitted model on its
-clock-tree database. Trial balance-2 is the new tree without the stage's
-balancing, before the ECO's (runs/balance-1.rst). On its routed layout ``clk``
-has 325.3 ps of insertion and 57.0 ps of skew at SS, and 225.3 ps and 40.0 ps
-at FF (clean-5's final layout: 349.1 and 66.5 ps at SS). Both runs show the
-same pattern: groups 0 and 1 come out later than the model and groups 2 and 3
-earlier, by up to 14.2 ps on a mean. The ECO's balancing then brought
-balance-2's means to within 1.4 ps of each other, with swaps of the last trunk
-buffer and the root of groups 2 and 3. On balance-2's final layout, after the
-ECO routed those trunks again and the touch-up, ``clk`` has 325.5 ps of
-insertion and 48.3 ps of skew at SS, the scan groups 308.3 to 322.5 ps, and
-the means lie within 5.3 ps (302.3, 300.6, 303.2 and 297.9 ps). On the global routes every group reads
-31 to 60 ps later than on the extraction, in another order (clean-5: group 3
-among the latest there, the earliest on the extraction), so no step balances
-on them.
+The first two columns come from the clock check and start at the input of the
+clock port buffer. The ECO's balancing (``eco_balance.rpt``) and the final
+stage's summary time from the port with its driving cell, which adds about
+24 ps. On the model the latest sink read 324.2 ps (``loader.ready_reg``) and
+the skew 49.9 ps. The final layout reads groups 0, 1 and 3 within 7 ps of the
+model (+6.8, -2.0 and -0.6 ps) and group 2 20.8 ps later.
+
+The ECO's balancing made four swaps on the extracted routed layout:
+``clock_root2`` to ``BUFx6f`` (+8.1 ps) and ``clock_trunk2_2`` to
+``BUFx16f`` (+2.5 ps) in group 2, and ``clock_trunk3_2`` to ``BUFx24``
+(+7.5 ps) and ``clock_root3`` to ``BUFx24`` (+4.6 ps) in group 3. It
+predicted the means within 5.1 ps. Groups 0, 1 and 3 ended within 1 ps of the
+prediction, but group 2 ended 17.4 ps above it, so the means lie 19.5 ps
+apart against the budget's 10 ps. The balancing times a change on the wires
+extracted before the ECO, and the ECO then legalizes and routes the changed
+nets again. The cause of the 17.4 ps has not been traced.
+
+In earlier runs every group read 31 to 60 ps later on the global routes than
+on the extraction, in another order (run clean-5: group 3 among the latest
+there, the earliest on the extraction), so no step balances on them.
 
 Repair margins
 ==============
@@ -1252,26 +1300,32 @@ the D net of ``loader.ready_reg``, the end of the worst mission setup path
 before each capture-mode repair therefore lists the nets of every mission
 setup path under 60 ps at SS, the most that two hold buffers take, and the
 capture-mode repair may not buffer them. A hold fix then goes to the branch
-that only the hold path uses.
+that only the hold path uses. In run clean-7 ``loader.ready_reg/D`` is no
+longer the worst setup endpoint and had +57.3 ps on the final global routes.
 
 The route stage repairs capture-mode hold to 10 ps on the global routes, and
 then puts a ``BUFx2`` in front of each D pin that the repair left under
 10 ps where mission setup has 45 ps for it. Its margin at the end of the
 stage is 0 ps, not 10 ps, for this reason. The repair judges the new buffers
 at their unlegalized places, and legalization and the last global route then
-lengthen or shorten wires throughout the repaired paths. In run clean-5
-(release 1.3) capture-mode hold at FF read +2.7 ps after legalization and the
-last global route, and +1.5 ps after detailed routing. Capture-mode hold is
-judged again on the extracted layout, where the ECO repairs it to 10 ps.
+lengthen or shorten wires throughout the repaired paths. In run clean-7 the
+stage found 2,568 capture-mode endpoints under 10 ps before its repair, all
+between groups and none within a group, and the repair put in 425 hold
+buffers in 250 s. Capture-mode hold at FF read -9.1 ps after detailed routing,
+under the stage's margin. Capture-mode hold is judged again on the extracted
+layout, where the ECO repairs it to 10 ps.
 
 The touch-up runs in rounds. Each round extracts the layout that the last one
 routed, times it in both modes and repairs hold where it is under the
 threshold, then routes the nets that it changed in a folder of its own. A
 round that changes nothing ends the loop, and a third round only times, so
 the touch-up's last figures are always those of an extracted, routed layout.
-In release 1.3 a single round read +12.0 ps of capture hold after its repair,
-with placement estimates on the nets that it had changed, and the routed
-layout gave +5.7 ps, as sign-off did.
+The figures that a round reads right after its repair rest on placement
+estimates of the nets that it changed and can lie well above the routed
+result. In run clean-7 the touch-up took three rounds and put in 400 hold
+buffers in mission mode and 1,353 and 44 in capture mode. Its last figures,
+setup +20.7 ps at SS and hold +11.0 ps in mission mode and +9.8 ps in capture
+mode at FF, agree with sign-off within 1 ps.
 
 Figures from the runs
 =====================
@@ -1299,6 +1353,10 @@ of the same name, and its figures come from the stage summary.
      - 7,000 um2 of cells
      - 26,124 um2, including 12,534 um2 of macros at their Liberty area
      - synthesis after the timing pipelining
+   * - cells after synthesis, release 1.4
+     - 49,500
+     - 97,915 as sign-off counts them (97,926 by the count of Yosys)
+     - run clean-7, its sign-off run
    * - cells after synthesis at ``LANES`` = 12
      -
      - 92,455
@@ -1325,24 +1383,24 @@ of the same name, and its figures come from the stage summary.
      - stage ``cts`` of run clean-5 (release 1.2: clean-3)
    * - cells on the final layout, without fill
      - 150,000 at most
-     - 118,523 with the 2,292 spare cells, cell area 16,528.3 um2, utilization 58.3%, or 110,803 cells and 16,303 um2 in sign-off, which leaves out the 7,720 taps and end cells (release 1.2: 115,395, 16,281.4 um2, 57.8%)
-     - run clean-5, stage ``final`` and its sign-off run (release 1.2: x-bounding-2)
+     - 120,188 with the 2,292 spare cells (117,896 without them) and 156,038 fill cells, cell area 16,663 um2, utilization 58.5%, or 16,438 um2 in sign-off, which leaves out the taps and end cells
+     - run clean-7, stage ``final`` and its sign-off run
    * - insertion delay and skew, ``clk``, slow corner
      - 328 ps, 75 ps (limits 350 ps, 80 ps; release 1.4 goals 335 ps, 60 ps)
-     - 349.1 ps, 66.5 ps with the 5% derate, on the final layout (release 1.2: 330.3 ps, 49.8 ps); release 1.4's tree, trial balance-2, 325.3 ps and 57.0 ps on the routed layout before the ECO
-     - run clean-5, ``make check-clock-tree`` (release 1.2: x-bounding-2; balance-2)
+     - 336.4 ps, 61.3 ps with the 5% derate, on the final layout, 1.4 ps and 1.3 ps over the goals (Clocking, Measured figures)
+     - run clean-7, ``make check-clock-tree``
    * - worst setup and hold slack per mode and corner on the final layout
-     - 0 ps or more
-     - setup +14.1 ps (func and mbist, SS), hold +5.7 ps (capture, FF) and +11.6 ps (other modes, FF); release 1.2: +21.7 ps, +8.9 ps and +12.0 ps
-     - run clean-5, its sign-off run (release 1.2: x-bounding-2)
+     - 0 ps or more (release 1.4 goals 15 ps of setup, 8 ps of hold)
+     - setup +20.702 ps (func and mbist, SS) and +518.0 ps (shift and capture, SS), hold +9.845 ps (capture, FF), +11.965 ps (func and mbist, FF), +12.003 ps (shift, FF) and +32.3 ps (every mode, SS)
+     - run clean-7, its sign-off run
    * - SLVT share of instances
      - at most 28%
-     - 1.73% (release 1.2: 1.86%), the clock path
-     - run clean-5, ``make check-slvt`` on the final netlist
+     - 1.76% of 112,468 instances, the clock path
+     - run clean-7, ``make check-slvt`` on the final netlist
    * - static IR drop, workload and shift
-     - at most 2.4% and 3%
-     - 1.94% at 71.81 mW on the whole workload run, 0.83% in shift (release 1.2: 1.94% at 71.94 mW, 0.84%); from release 1.4 the functional case is the workload's steady state (Power grid)
-     - run clean-5, its sign-off run, ``make check-ir-shift`` (release 1.2: x-bounding-2)
+     - at most 2.4% and 3% (release 1.4 goal 2.30% in the functional case)
+     - 1.94% on VDD (12.2 mV at ``L1.macro``) and 1.65% on VSS at 72.88 mW on the workload's steady state (goal 73.0 mW), or 1.82% and 1.47% on the project's own functional maps, and 0.83% on VDD and 0.73% on VSS in shift
+     - run clean-7, its sign-off run, ``make check-ir-func`` and ``make check-ir-shift``
    * - cycles a target on the sustained workload
      - 38.35
      - 38.087

@@ -269,8 +269,8 @@ nets) read 1.2 ps once routed, which is why the rounds time the routed
 result again. Round 3's figures are those of the routed, extracted layout
 that the final stage takes: setup +20.7 ps at SS, hold +11.0 ps at FF in
 mission mode and +9.8 ps in capture mode. Sign-off read +20.702 ps, +11.965 ps
-and +9.845 ps on the same layout (below): within 0.1 ps of the touch-up's
-last figures, against the 1 ps asked.
+and +9.845 ps on the same layout (below), within 1 ps of the touch-up's last
+figures (mission hold 11.0 ps against 11.965 ps, the others within 0.1 ps).
 
 The ECO's and the touch-up's extraction read 714 nodes of the four driver
 copies' nets (``clock_slew0`` to ``clock_slew3``) as pins of the instances of
@@ -312,7 +312,12 @@ changes (``clock_root2`` to ``BUFx6f``, ``clock_trunk2_2`` to ``BUFx16f``). The
 balancing times a change on the wires extracted before the ECO; the ECO then
 legalizes the smaller root buffer (it moved by 0.1 um) and routes the nets of
 both changed buffers again. The 17.4 ps between the prediction and the result
-were not traced further in this run. ``make check-clock-tree`` on the final
+are not traced. A scratch probe (``report_dcalc`` at SS on the route stage's
+database with the ECO's extraction and on the final database with its SPEF,
+not kept) found the root buffer 3.6 ps slower on rising edges and the four
+taps behind it 3.8 to 4.4 ps slower, from the root's output slew of 27.4 ps
+against 21.6 ps, which is about the 8.1 ps predicted for that swap; the rest
+lies elsewhere on group 2's path. ``make check-clock-tree`` on the final
 layout (SS derated, from the port buffer's input):
 
 .. code-block:: text
