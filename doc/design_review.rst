@@ -648,7 +648,7 @@ cause, and a case that the run did not measure is marked open.
      - missed: clean-7, ``clk`` insertion 336.4 ps at SS with the derate,
        8.4 ps over the budget of 328 ps and 1.4 ps over the goal of 335 ps
        (limit 350 ps met). The latest sink is in group 2, which ended
-       17.4 ps above the ECO balancing's prediction, cause not traced.
+       17.4 ps above the ECO balancing's prediction (K4).
    * - K2
      - The 15 ps allowance came from a group that extracted faster than the
        model, the wrong side for a late budget, and from the run that the
@@ -683,9 +683,9 @@ cause, and a case that the run did not measure is marked open.
        17.4 ps above the balancing's prediction (340.0 ps in the final
        stage's summary against 322.6 ps) and holds the latest sink at
        336.4 ps. The
-       balancing times a change on the wires extracted before the ECO,
-       which then legalizes and routes the changed nets again. The cause
-       was not traced.
+       wire from ``clock_root2``, swapped to ``BUFx6f``, to its taps reads
+       18.1 ps on the final layout against 7.4 ps before the ECO, with the
+       slew at the taps 76 ps against 37 ps.
    * - K5
      - In capture mode a group that balancing delays by 26.5 ps turns a
        crossing from an untouched group from -25 ps to +1.5 ps of clock
@@ -739,7 +739,7 @@ cause, and a case that the run did not measure is marked open.
      - missed: clean-7, the ECO's four swaps predicted the means within
        5.1 ps, but the final stage's summary gives them 19.5 ps apart against
        the budget's 10 ps, because group 2 ended 17.4 ps above its
-       prediction. The cause was not traced.
+       prediction (K4).
    * - K10
      - With one delay buffer in the early group and only swaps left, two
        groups can stay 24 ps apart, and 45 + 24.4 + 20 = 89.4 ps exceeds the

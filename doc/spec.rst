@@ -1241,9 +1241,12 @@ The ECO's balancing made four swaps on the extracted routed layout:
 (+7.5 ps) and ``clock_root3`` to ``BUFx24`` (+4.6 ps) in group 3. It
 predicted the means within 5.1 ps. Groups 0, 1 and 3 ended within 1 ps of the
 prediction, but group 2 ended 17.4 ps above it, so the means lie 19.5 ps
-apart against the budget's 10 ps. The balancing times a change on the wires
-extracted before the ECO, and the ECO then legalizes and routes the changed
-nets again. The cause of the 17.4 ps has not been traced.
+apart against the budget's 10 ps. Most of the difference lies in the root net
+of group 2. With ``BUFx6f`` driving it after the ECO's routing, its wire to
+the four taps takes 18.1 ps at SS against 7.4 ps before, and the slew at the
+taps is 76 ps against 37 ps, which slows the taps by another 4 ps. A root or
+trunk driver must therefore keep its load slew near that of the other stages
+(about 40 ps), and a swap is only as good as the wires that it is timed on.
 
 In earlier runs every group read 31 to 60 ps later on the global routes than
 on the extraction, in another order (run clean-5: group 3 among the latest

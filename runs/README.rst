@@ -275,3 +275,13 @@ sign-off run of ``make signoff`` in run clean-7, release 1.4), its
      - 0 (router and sign-off drc)
      - 16,438 (sign-off; flow 16,663)
      - 120,188 cells and 156,038 fill
+   * - release-1.4
+     - be4e343
+     - ``signoff run signoff/nlm.toml --release`` on clean-7's build (SIGNOFF PASS, 29 checks, none open; runs/release-1.4.rst)
+     - +20.7 (func)
+     - 0
+     - +9.8 (capture, FF); +12.0 other modes
+     - 0
+     - 0 (sign-off drc)
+     - 16,438 (sign-off)
+     - 120,188 cells and 156,038 fill

@@ -311,13 +311,27 @@ Groups 0, 1 and 3 ended within 1 ps of the ECO balancing's figures (325.2,
 changes (``clock_root2`` to ``BUFx6f``, ``clock_trunk2_2`` to ``BUFx16f``). The
 balancing times a change on the wires extracted before the ECO; the ECO then
 legalizes the smaller root buffer (it moved by 0.1 um) and routes the nets of
-both changed buffers again. The 17.4 ps between the prediction and the result
-are not traced. A scratch probe (``report_dcalc`` at SS on the route stage's
-database with the ECO's extraction and on the final database with its SPEF,
-not kept) found the root buffer 3.6 ps slower on rising edges and the four
-taps behind it 3.8 to 4.4 ps slower, from the root's output slew of 27.4 ps
-against 21.6 ps, which is about the 8.1 ps predicted for that swap; the rest
-lies elsewhere on group 2's path. ``make check-clock-tree`` on the final
+both changed buffers again. Scratch probes (``report_checks -format
+full_clock_expanded`` at SS to ``front.slot_b.row[5].value[83]_reg/D``, on the
+route stage's database with the ECO's extraction and on the final database with
+its SPEF, not kept) trace the difference stage by stage. The sink's clock
+arrives 26.0 ps later than before the ECO:
+
+.. code-block:: text
+
+   stage (capture clock path at SS)           before ECO   final     change
+   wire clock_trunk2_1 -> clock_trunk2_2         8.35        9.90     +1.55
+   clock_trunk2_2 (BUFx12f -> BUFx16f)          18.02       21.14     +3.12
+   wire clock_trunk2_2 -> clock_root2           11.21       14.03     +2.82
+   clock_root2 (BUFx12f -> BUFx6f)              22.95       26.37     +3.42
+   wire clock_root2 -> clock_tap2_0              7.43       18.07    +10.64
+   clock_tap2_0 (input slew 37.4 -> 75.6 ps)    23.92       27.98     +4.06
+   sink clock pin                             1457.18     1483.19    +26.01
+
+The wire from the root to its taps carries most of it: its capacitance rose
+only from 15.9 to 17.1 fF, but the weaker driver's slow edge (51.6 ps at its
+output, 29.6 ps before) meets the wire's resistance, and the slew at the taps
+doubled. The balancing had accepted the root swap with a load slew of 58.7 ps. ``make check-clock-tree`` on the final
 layout (SS derated, from the port buffer's input):
 
 .. code-block:: text

@@ -9,17 +9,19 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Final routed layout](runs/images/layout_small.png)
 
-Release 1.3 is a full-layer revision of the released block. The read-data hold of release 1.2 is
-part of the RTL, 191 clusters of spare cells make a later fix possible in the metal layers alone,
-and the flow's power recovery and capture-mode hold repair are fixed at their cause (section
-Release 1.3). Its build is run clean-5 (runs/clean-5.rst): `make signoff THREADS=14` of commit
-ea2909c from a clean checkout with an empty build folder, resumed once after a stop in the route
-stage. Its sign-off gave **SIGNOFF PASS** with 28 checks, the lock included, and every own
-script passed. `signoff run signoff/nlm.toml --release` on that build gave **SIGNOFF PASS** with
-29 checks and none open (runs/release-1.3.rst, with the GDS's SHA-256). The table gives each
-target, its figure from clean-5 and the script that measured it. Run records are in `runs/`, and
-`runs/README.rst` holds the table of all runs. Release 1.4, with three RTL mends at the ports and
-clock groups balanced on the layout's latencies, is not signed off yet (section Release 1.4).
+Release 1.4 is a full-layer revision of release 1.3. It mends three RTL defects at the ports and
+in the MBIST result crossing, balances the clock groups on the latencies that the layout will
+have, and takes the functional power and IR drop on the sustained workload's steady state
+(section Release 1.4). Its build is run clean-7 (runs/clean-7.rst): `make signoff THREADS=14` in
+a fresh clone with an empty build folder, of commit 0501245 on stages up to DFT made by commit
+1dd57b1 with the same inputs, resumed once at the touch-up after a stop by hand. Its sign-off gave
+**SIGNOFF PASS** with 27 checks and every own script passed. `signoff run signoff/nlm.toml
+--release` on that build, at commit be4e343, gave **SIGNOFF PASS** with 29 checks and none
+open (runs/release-1.4.rst, with the GDS's SHA-256). The table gives each target, its figure from
+clean-7 and the script that measured it. Release 1.4 misses two of its own goals, `clk` insertion (336.4 ps against 335 ps) and `clk`
+skew (61.3 ps against 60 ps), both through scan group 2 (section Status, Open); the
+specification's limits of 350 ps and 80 ps are met. Run records are in `runs/`, and
+`runs/README.rst` holds the table of all runs.
 
 | Release | Commit | Command | Run | Sign-off |
 |---|---|---|---|---|
@@ -27,35 +29,36 @@ clock groups balanced on the layout's latencies, is not signed off yet (section 
 | 1.1 | 87b497a | `make signoff` on clean-3's stages (commit f68bdf3) | clean-3b | SIGNOFF PASS (signoff-10); `--release` at 814648b: 29 checks, none open |
 | 1.2 | 57dca2c | `make x-bounding` on a copy of clean-3b's stages, then `signoff run signoff/nlm_x_bounding.toml --record` | x-bounding-2 | SIGNOFF PASS, 29 checks; `--release` at efad63c: 30 checks, none open |
 | 1.3 | ea2909c | `make signoff THREADS=14` from a clean checkout | clean-5 | SIGNOFF PASS, 28 checks; `--release` at db094a5: 29 checks, none open |
+| 1.4 | 0501245 | `make signoff THREADS=14` from a clean clone, resumed at the clock-tree stage from commit 1dd57b1's stages and at the touch-up | clean-7 | SIGNOFF PASS, 27 checks (lock not applicable in that clone); `--release` at be4e343: 29 checks, none open |
 
 Each release builds from its own commit. `make x-bounding` and `signoff/nlm_x_bounding.toml`
 exist only up to release 1.2's commits, since release 1.3 has the hold in its RTL.
 
-| Target (the specification's) | Limit | Measured in clean-5 | Measured by |
+| Target (the specification's) | Limit | Measured in clean-7 | Measured by |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +14.1 ps on the final layout, extracted | clean-5 sign-off |
-| Hold at SS and FF | slack >= 0 | +11.6 ps at FF in func, shift and mbist, +5.7 ps in capture; +32.7 ps at SS | clean-5 sign-off |
-| Shift and capture timing | slack >= 0 | shift and capture setup +497.7 ps at SS, hold +5.7 ps at FF | clean-5 sign-off |
-| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, clean-5 sign-off |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +20.7 ps on the final layout, extracted | clean-7 sign-off |
+| Hold at SS and FF | slack >= 0 | +12.0 ps at FF in func, shift and mbist, +9.8 ps in capture; +32.3 ps at SS | clean-7 sign-off |
+| Shift and capture timing | slack >= 0 | shift and capture setup +518.0 ps at SS, hold +12.0 ps (shift) and +9.8 ps (capture) at FF | clean-7 sign-off |
+| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, clean-7 sign-off |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 97,744 synthesized; 118,523 placed without fill, 2,292 of them spare cells | clean-5 |
-| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 53.15%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, clean-5 |
-| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 349.1 ps (nominal 332.5); scan groups 311.3 to 346.4 ps; at FF clk 241.9 ps | `make check-clock-tree` |
-| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 66.5 ps; scan groups 31.3 to 42.6 ps; at FF clk 46.7 ps | `make check-clock-tree` |
-| Clock-pin slew | <= 60 ps at TT | 37.4 ps | clean-5 sign-off |
-| SLVT share | <= 28% of instances | 1.73% (the clock path) | `make check-slvt` |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops; shift simulation 51,481 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim`; in CI, `make check-chains` on the DFT result |
-| Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits; 748, 1,596 and 2,260 with the hold opened (bad case) | `make scan-x` |
-| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-5 |
-| Static IR drop, functional | <= 3% at 1.25 times the peak functional power, the sustained workload's steady state with every lane busy, judged as <= 2.4% at that power (0.03 / 1.25 = 2.4%) | 1.94% at 71.81 mW, taken on the whole workload run, reset and first tile included (own maps on 1,000 busy cycles: VDD 1.82%, VSS 1.47%); the steady state is first measured by release 1.4's build | clean-5 sign-off, `make check-ir-func` |
+| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 97,915 synthesized (sign-off's count); 120,188 placed without fill, 2,292 of them spare cells | clean-7 |
+| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 53.16%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, clean-7 |
+| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 336.4 ps (nominal 320.4); scan groups 308.2 to 333.3 ps; at FF clk 239.1 ps | `make check-clock-tree` |
+| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 61.3 ps; scan groups 32.7 to 50.1 ps; at FF clk 53.0 ps | `make check-clock-tree` |
+| Clock-pin slew | <= 60 ps at TT | 44.2 ps | clean-7 sign-off |
+| SLVT share | <= 28% of instances | 1.76% (the clock path) | `make check-slvt` |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops, four per group; shift simulation 51,482 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim`; in CI, `make check-chains` on the DFT result |
+| Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits; 444, 1,900 and 1,236 with the hold opened (bad case) | `make scan-x` |
+| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-7 |
+| Static IR drop, functional | <= 3% at 1.25 times the peak functional power, the sustained workload's steady state with every lane busy, judged as <= 2.4% at that power (0.03 / 1.25 = 2.4%) | 1.94% VDD, 1.65% VSS at 72.88 mW on the steady state (3,119.3 to 9,300.4 ns of the workload run); own maps on the same window: VDD 1.82%, VSS 1.47% | clean-7 sign-off, `make check-ir-func` |
 | Static IR drop, shift | <= 3% | 0.83% VDD, 0.73% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
-| Spare cells | 12 types, each within 24 um of every cell | 191 clusters, 2,292 cells, worst distance 16.12 to 16.50 um by type on the final layout | `make check-spares` |
-| Views | LEF and Liberty match the block | 311 signal pins on their edges and layers; stream arcs within 0.37 ps at SS and FF | `make check-views` |
-| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks, the lock included | clean-5 sign-off |
+| Spare cells | 12 types, each within 24 um of every cell | 191 clusters, 2,292 cells, worst distance 16.12 to 16.42 um by type on the final layout | `make check-spares` |
+| Views | LEF and Liberty match the block | 311 signal pins on their edges and layers; stream arcs within 0.51 ps at SS and FF | `make check-views` |
+| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 27 checks; the lock passes in the release run | clean-7 sign-off |
 
-## Release 1.4 (in work)
+## Release 1.4
 
 Release 1.4 is a full-layer revision of release 1.3. It mends three RTL defects seen at the
 ports, balances the clock groups on the latencies that the layout will have, to restore the
@@ -130,7 +133,11 @@ stage stopped with EST-0104, and the same command with commit 0501245 in the sam
 folder resumed it at 02:57 UTC: make kept synthesis to DFT, whose inputs the two commits share,
 and ran the clock-tree stage again. The release commit is therefore 0501245, built from a
 checkout whose stages up to DFT came from 1dd57b1 with the same inputs, as release 1.1's clean-3b
-was.
+was. The run was stopped by hand at the start of the touch-up and resumed there with the same
+command and commit. It ended with SIGNOFF PASS (27 checks; the lock is not applicable in that
+clone, which is not beside the locked files) and every own script passing. Commit be4e343 records
+its figures (`runs/signoff.csv`) and scan-chain description and raises the sign-off goals of setup
+and hold to release 1.4's 15 ps and 8 ps; the release run was made at that commit.
 
 Trials on release 1.3's placement (runs/balance-1.rst; balance-2 leaves out the clock-tree
 stage's balancing and went through the detailed route and the ECO):
@@ -147,6 +154,53 @@ stage's balancing and went through the detailed route and the ECO):
 | Route stage, capture-mode hold buffers and repair time | 2,110, about 63 min | 4,854, 94 s (balance-2) |
 | Route stage time | 6,466 s on 14 threads | 2,204 s on 12 threads (balance-2) |
 | ECO time (extraction, repairs, routing) | 2,125 s | 1,577 s (balance-2) |
+
+Release 1.4 against release 1.3 (figures of the sign-off command unless a script is named; the
+goals are release 1.4's, from the sign-off configuration where the command measures the figure,
+else judged here):
+
+| Figure | Release 1.3 (clean-5) | Release 1.4 goal | Release 1.4 (clean-7) |
+|---|---|---|---|
+| clk insertion at SS, derated (`make check-clock-tree`) | 349.1 ps | 335 ps | 336.4 ps, missed by 1.4 ps |
+| clk skew at SS, derated | 66.5 ps | 60 ps | 61.3 ps, missed by 1.3 ps |
+| Scan groups' insertion at SS, derated | 311.3 to 346.4 ps | 335 ps | 308.2 to 333.3 ps (group 0 329.9, 1 313.3, 2 333.3, 3 308.2) |
+| Scan groups' skew at SS, derated | 31.3 to 42.6 ps | | 32.7 to 50.1 ps |
+| clk at FF, insertion and skew | 241.9 ps, 46.7 ps | | 239.1 ps, 53.0 ps |
+| Group means, final layout (flow's final report, from the port with its driver) | 328.3, 320.8, 306.2, 299.3 ps, 29.0 ps apart | 10 ps apart (budget) | 325.4, 322.0, 340.0, 320.5 ps, 19.5 ps apart |
+| Group means, clock-tree stage model and final layout (`make check-clock-tree-cts`, `check-clock-tree`, SS derated) | | | model 294.5, 299.9, 295.0, 297.0 ps; final 301.3, 297.9, 315.8, 296.4 ps |
+| Setup at SS, func and mbist | +14.1 ps | +15 ps | +20.7 ps |
+| Setup at SS, shift and capture | +497.7 ps | | +518.0 ps |
+| Hold at FF, func and mbist | +11.6 ps | +8 ps | +12.0 ps |
+| Hold at FF, shift | +11.6 ps | +8 ps | +12.0 ps |
+| Hold at FF, capture | +5.7 ps | +8 ps | +9.8 ps |
+| Hold at SS, every mode | +32.7 ps | | +32.3 ps |
+| Capture-mode hold buffers of the route stage, repair time | 2,110, about 63 min | | 425, 250 s (then 44 in the ECO and 1,397 in the touch-up, on extracted wires) |
+| Touch-up's last figure against sign-off, capture hold at FF | 12.0 ps against 5.7 ps | within about 1 ps | 9.8 ps against 9.845 ps |
+| Cells, synthesized (sign-off's count) | 97,744 | | 97,915 |
+| Cells without fill, spares included | 118,523 | | 120,188 |
+| Cell area, spares included | 16,303 um2 | 17,000 um2 | 16,438 um2 |
+| Functional power | 71.81 mW on the whole workload run | 73.0 mW | 72.88 mW on the steady state |
+| Functional IR drop (sign-off; own maps) | 1.94% (whole run); 1.82% / 1.47% | 2.30% | 1.94% VDD, 1.65% VSS (steady state); 1.82% / 1.47% |
+| Shift IR drop, own maps | 0.83% / 0.73% | | 0.83% / 0.73% |
+| Scan X check, unknown flops | 0 / 0 / 0 | 0 | 0 / 0 / 0 |
+| Spare check | PASS, worst 16.12 to 16.50 um | PASS | PASS, worst 16.12 to 16.42 um |
+| Mutants (all, control) | 93.3%, 90.0% | | 96.7% (29 of 30, 1 proved equivalent), 90.0% |
+| Stages of `make signoff` | 15,772 s (4 h 23 min), sign-off about 45 min | 5 h in all | 19,453 s (5 h 24 min), sign-off 67 min, 6 h 31 min in all, on a slower machine |
+| Route stage, ECO, touch-up | 6,466 s, 2,125 s, 1,630 s | | 4,970 s, 3,033 s, 5,662 s (three rounds) |
+| CI (`.ci/run`, empty HOME) | 1,155 to 1,241 s in rehearsals | 18 min in rehearsals, 20 min | 890 s and 996 s in idle rehearsals; 887 s when commit 2ef6da9 landed |
+
+The setup, hold, area, power and IR goals are met and judged by the sign-off configuration's goal
+rows. The two `clk` goals are missed. Group 2's mean on the final layout is 17.4 ps later than the
+ECO's balancing predicted for its two changes (`clock_root2` to `BUFx6f`, `clock_trunk2_2` to
+`BUFx16f`, +10.6 ps on the wires extracted before the ECO), while the other three groups ended
+within 1 ps of their predictions. At the latest sink, group 2's clock arrives 26.0 ps later than
+before the ECO (timing at SS on both databases, runs/clean-7.rst), and 10.6 ps of that is the wire
+from `clock_root2` to its four taps, 7.4 ps before and 18.1 ps after, where the weaker `BUFx6f`
+drives the rerouted root net and the slew at the taps went from 37 to 76 ps. The taps then lose
+4.1 ps more to that slew. The balancing accepted that change with a load slew of 58.7 ps, and its
+prediction missed most of the wire's delay. This is one attempt at the goal, of the
+three that the goal asks before it is given up (section Status, Open). The group means lie
+19.5 ps apart on the final layout, against the budget's 10 ps.
 
 ## Release 1.3
 
@@ -373,10 +427,10 @@ and the early sign-off, which uses 12 cores.
 ## Hand-off views
 
 `make handoff` writes the views of the build's final layout into `build/flow/handoff`. They are
-built, never committed. The views of release 1.3 are those that `make signoff` wrote in run
-clean-5; those of release 1.2 come from its own commit, with `make handoff
-VIEW_BUILD=build/flow/x-bounding`. The scan-chain description in `doc/` is release 1.3's (run
-clean-5).
+built, never committed. The views of release 1.4 are those that `make signoff` wrote in run
+clean-7, and those of release 1.3 come from run clean-5; those of release 1.2 come from its own
+commit, with `make handoff VIEW_BUILD=build/flow/x-bounding`. The scan-chain description in
+`doc/` is release 1.4's (run clean-7, `make scan-chains` on its final layout).
 
 | View | File | Made by |
 |---|---|---|
@@ -395,8 +449,10 @@ TAP on the final netlist. `doc/integration.rst` describes how to use the views.
 Each stage saves a database under `build/flow/` and reruns only when the content of its inputs
 changes.
 
-A clean `make signoff` of release 1.3 took 4 h 23 min of stages in run clean-5, 1 h 48 min of
-them in the route stage, and about 45 minutes for the sign-off command beside the own scripts. For
+A clean `make signoff` of release 1.4 took 5 h 24 min of stages in run clean-7, 1 h 23 min of
+them in the route stage and 1 h 34 min in the touch-up, and 67 minutes for the sign-off command
+beside the own scripts, on a 2.0 GHz machine with 15 cores. Release 1.3 took 4 h 23 min of stages
+in run clean-5, 1 h 48 min of them in the route stage, and about 45 minutes of sign-off. For
 earlier releases it took 4 h 03 min in run clean-3, 3 h 42 min in run clean-2 and 2 h 45 min
 in run clean-1, all with THREADS=14 on 15 cores. Plan for more: a machine of the same kind took
 6 h 39 min for release 1.0, most of it in detailed routing and in the sign-off command, and
@@ -423,40 +479,36 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Release 1.3 is signed off on run clean-5 (runs/clean-5.rst): one `make signoff` of commit ea2909c
-from a clean checkout, resumed once after a stop, with SIGNOFF PASS and every own script passing.
-Release 1.2 is signed off on run x-bounding-2 (runs/x-bounding-2.rst), release 1.1 on run clean-3b
-(runs/clean-3b.rst), and release 1.0 on run clean-1 (runs/clean-1.rst). The clock distribution is
-the specification's (Clocking section): matched-length SLVT trunks from the test clock muxes at the
-southwest entry, a root, taps and subtaps in each group's stripe, clock gates copied at the gate
-level and leaves of up to 20 registers (run route-6, runs/route-6.rst, for its design and trials).
+Release 1.4 is signed off on run clean-7 (runs/clean-7.rst): `make signoff` of commit 0501245 in a
+fresh clone, on stages up to DFT that commit 1dd57b1 made with the same inputs, resumed once at the
+touch-up after a stop by hand, with SIGNOFF PASS and every own script passing. Release 1.3 is
+signed off on run clean-5 (runs/clean-5.rst), release 1.2 on run x-bounding-2
+(runs/x-bounding-2.rst), release 1.1 on run clean-3b (runs/clean-3b.rst), and release 1.0 on run
+clean-1 (runs/clean-1.rst). The clock distribution is the specification's (Clocking section):
+matched-length SLVT trunks from the test clock muxes at the southwest entry, a root, taps and
+subtaps in each group's stripe, clock gates copied at the gate level and leaves of up to 20
+registers (run route-6, runs/route-6.rst, for its design and trials).
 
 Open:
 
-- Release 1.4 is not signed off. Its build, run clean-7 (runs/clean-7.rst), `make signoff
-  THREADS=14` of commit 0501245 in a fresh clone whose stages up to DFT came from commit 1dd57b1
-  with the same inputs, finished the ECO (setup +15.7 ps at SS and hold +8.5 ps at FF in the
-  flow's own timing, 0 router violations) and was stopped at the start of the touch-up to
-  rehearse CI on an idle machine. `make signoff` in the same clone and build folder resumes it
-  at the touch-up. Its sign-off, the own scripts on its final layout, `signoff run --release`
-  and the hand-off views have not run, so none of release 1.4's goals (setup at SS +15 ps, hold
-  at FF +8 ps in every mode, clk and scan-group insertion 335 ps and clk skew 60 ps at SS, cell
-  area 17,000 um2, power 73.0 mW, functional IR drop 2.30%) is measured on a final layout yet.
-  The goals of setup and hold in `signoff/nlm.toml` are still release 1.1's (10 ps and 5 ps),
-  and the clock goals are in no check; the release table will judge them.
-- On this machine (2.0 GHz, 15 cores) the stages take longer than on the machine of clean-5 and
-  clean-6: placement 2,058 s, clock tree 1,199 s and global route 1,373 s in clean-7, against
-  1,092, 426 and 829 s in clean-6, whose build was lost with its machine. A clean `make signoff`
-  would take about 6 to 7 hours here, over the five hours planned.
-- At the clock-tree stage the latest clk sink is `loader.ready_reg` (the `s_axis_tready` pin
-  register), 324.2 ps on the model, 29.7 ps after group 0's mean. Trial balance-2 read 12.4 ps
-  more on its routed layout than on the model, which would take this build to about 337 ps
-  against the goal of 335 ps. The balancing left group 0 7.6 ps behind the latest group's mean,
-  since every change to group 0 moved that register past the latest sink of all.
-- The functional power and IR drop are now taken on the workload's steady state
-  (`busy_from_ns` to `busy_to_ns`), which leaves out the first tile's load with the lanes idle
-  and the drain. The power is expected to read higher than release 1.3's 71.81 mW on the whole
-  run, and it is not yet measured against the goal of 73.0 mW.
+- Release 1.4 misses two of its goals, judged by `make check-clock-tree` against release 1.4's
+  figures (the script's own bars are the specification's 350 ps and 80 ps, which pass): `clk`
+  insertion 336.4 ps at SS derated against 335 ps, and `clk` skew 61.3 ps against 60 ps, both at
+  `front.slot_b.row[5].value[83]_reg` in scan group 2. The four group means lie 19.5 ps apart on
+  the final layout against the budget's 10 ps. The ECO's balancing predicted group 2 at 322.6 ps
+  after its two changes and the final layout reads 340.0 ps (flow's final report); the other
+  groups came within 1 ps. Most of the difference is the wire from `clock_root2` to its taps,
+  7.4 ps before the ECO and 18.1 ps after it, with the swapped `BUFx6f` driving the rerouted root
+  net (slew at the taps 37 ps before, 76 ps after). This is the first of the three attempts that a
+  goal needs before it is given up, so the goals are not in the pending list. The next attempt
+  would keep the balancing from weakening a root or trunk driver past the 40 ps load slew of the
+  other stages, and time its changes on the routed wires before it keeps them.
+- A clean `make signoff` took 6 h 31 min on this machine (2.0 GHz, 15 cores): 5 h 24 min of
+  stages, of them route 4,970 s and a touch-up of three rounds 5,662 s, and 67 minutes of sign-off
+  beside the own scripts, against the five hours asked. The touch-up's first round repaired 1,353
+  capture-mode and 400 mission-mode hold endpoints on the extracted layout and routed 3,711 nets in
+  1,926 s; its second round routed 118 nets in 1,722 s, most of it the router's fixed passes over
+  the whole block.
 - The MBIST result crossing, as mended: after a TAP reset, a run that ended with the start level
   already 0 is loaded again (the interface specification's table says so), and where both
   resets come with the TAP released before the core reset takes effect, with tap_tck running,
@@ -468,13 +520,15 @@ Open:
   and GRT-0229 (an edge's usage below zero) in every trial. In clean-7 the route stage's
   capture-mode hold repair took 250 s for 2,568 endpoints under 10 ps, all between groups
   (clean-5: about 63 minutes), and capture-mode hold at FF read -8.0 ps after legalization and
-  the last global route, for the ECO to repair on the extracted layout.
+  the last global route. The ECO repaired 44 capture-mode endpoints and the touch-up 1,397 more on
+  the extracted layout, so most of the capture-mode repair now happens on extracted wires, and the
+  touch-up's routing of those buffers is the longest step after the route stage.
 - CI with the defect bench and the chain check: a rehearsal of `.ci/run` with an empty HOME at
   commit ee467bd passed in 890 s (14 min 50 s) on the idle machine (synthesis 428 s, CI placement
   99 s, early sign-off 276 s, mutants 270 s), a second one at 3ec739b in 996 s (16 min 36 s),
   both under the 18 minutes planned, and one at f31f971 passed in 1,281 s while the
-  release build's ECO ran beside it on 14 threads. CI passed in 454 s when the last stop landed
-  (commit b5539e5), on a faster machine.
+  release build's ECO ran beside it on 14 threads. CI passed in 887 s when the last stop landed
+  (commit 2ef6da9).
 - The clock-tree stage names each driver copy of its pin-slew repair and the copy's net alike
   (`clock_slew0` to `clock_slew3` in clean-7), so the ECO's and the touch-up's timing read part
   of those four leaf nets' parasitics as pins of the copies (714 STA-1652 warnings). The final
@@ -492,8 +546,11 @@ Open:
   the exit are not simulated.
 - The scan X check drives the inputs as the integration notes say. With `tap_trst_n` high in scan
   test the read data is not held, and `tap.start_level` is unknown as well (review case X3).
-- Mutants (run at commit 1dd57b1's tree): the locked testbench catches 28 of 30 (93.3%) and
-  90.0% of the control class, above both bars, with the same three survivors as at release 1.3.
+- Mutants: in clean-7's sign-off the locked testbench catches 29 of 30 (96.7%) of the whole draw,
+  with one more mutant (`entry_slot + 3'd1 == m[2:0]` stuck at 0 in `aggregate.entry_cover`)
+  proved equivalent by the command, and 18 of 20 (90.0%) of the control class, above both bars;
+  a run at commit 1dd57b1's tree read 28 of 30 (93.3%) and 90.0%. Three mutants survive, the same
+  as at release 1.3.
   The inverted clock at the CLK pin of `front.window.frame[0].pair[2].staging_gate.gate` loads
   that staging column half a cycle early, at least 29 cycles before any read in the locked
   bench's runs, so it is equivalent with `scan_en` low. `aggregate.pick_go` stuck at 1 in
