@@ -417,11 +417,49 @@ $(BUILD)/touchup/$(DESIGN).odb: $(BUILD)/touchup/inputs.sha
 	@cat $(BUILD)/touchup/reports/eco_summary.rpt
 touchup: $(BUILD)/touchup/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/touchup/$(DESIGN).odb FORCE
+# ---- Release 1.5: the MBIST result ECO on release 1.4's routed layout ----
+# ECO_BASE names release 1.4's touch-up database, build/flow/touchup/nlm.odb of a release 1.4
+# build (README, Releases). Given it, the final stage takes the ECO's layout instead of the
+# touch-up's, and only synthesis runs again in this build. The patch copies the new fan-in
+# cones of the registers below from the resynthesised netlist, and the count of finished runs
+# and the TAP's first result stages and seen count take over the flops of the old done path.
+ECO_BASE ?=
+ECO_BUILD := $(BUILD)/eco-result
+ECO_REGISTERS := mbist.result_count* mbist.tap_reset_sync.* tap.result_crossing.* tap.result_seen* \
+	tap.done_copy_reg tap.pass_copy*
+ECO_RENAME := mbist.result_count[0]_reg=mbist.request_prev_reg mbist.result_count[1]_reg=mbist.done_reg \
+	tap.result_crossing.stage1[0]_reg=tap.done_crossing.stage1_reg \
+	tap.result_crossing.stage2[0]_reg=tap.done_crossing.stage2_reg tap.result_seen[0]_reg=tap.done_prev_reg
+ECO_SCAN_AFTER := mbist.result_count[1]_reg
+ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef)
+.PHONY: eco-result
+$(ECO_BUILD)/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	@test -f "$(ECO_BASE)" || { echo "ECO_BASE must name release 1.4's touch-up database"; exit 1; }
+	$(call stamp,eco-result,$(COMMON) $(REPAIR_CONSTRAINTS) flow/summary.tcl flow/eco_patch.py flow/eco_result.tcl \
+		flow/eco_nets.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/touchup.sh flow/eco_touchup.tcl \
+		flow/mission_paths.tcl $(BUILD)/synth/$(DESIGN).v $(ECO_BASE))
+$(ECO_BUILD)/touchup/$(DESIGN).odb: $(ECO_BUILD)/inputs.sha
+	@mkdir -p $(ECO_BUILD)/eco
+	python3 flow/eco_patch.py --netlist $(BUILD)/synth/$(DESIGN).v --lef $(ECO_LEFS) \
+		--register $(foreach register,$(ECO_REGISTERS),'$(register)') --out $(ECO_BUILD)/eco/patch.tcl
+	$(call run,eco-patch,env BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_RENAME="$(ECO_RENAME)" \
+		ECO_SCAN_AFTER="$(ECO_SCAN_AFTER)" $(OPENROAD) flow/eco_result.tcl,$(ECO_BUILD))
+	@BUILD=$(ECO_BUILD) flow/eco_route.sh
+	@start=$$(date +%s); BUILD=$(ECO_BUILD) flow/touchup.sh || exit 1; \
+		echo "touchup $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/touchup/runtime.txt
+	@cat $(ECO_BUILD)/reports/eco_summary.rpt $(ECO_BUILD)/touchup/reports/eco_summary.rpt
+eco-result: $(ECO_BUILD)/touchup/$(DESIGN).odb
+
+ifeq ($(ECO_BASE),)
+FINAL_INPUT := $(BUILD)/touchup/$(DESIGN).odb
+else
+FINAL_INPUT := $(ECO_BUILD)/touchup/$(DESIGN).odb
+endif
+$(BUILD)/final/inputs.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,final,$(COMMON) $(FLOW_CONSTRAINTS) flow/summary.tcl flow/finish.tcl flow/stream.py \
-		$(BUILD)/touchup/$(DESIGN).odb)
+		$(FINAL_INPUT))
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	$(call run,final,$(OPENROAD) flow/finish.tcl)
+	$(call run,final,env FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/finish.tcl)
 	$(call run,gds,$(PYTHON_EXE) flow/stream.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds)
 	@cat $(BUILD)/reports/final_summary.rpt
 $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
@@ -452,10 +490,10 @@ scan-x-bad: $(SCAN_X_DESCRIPTION)
 	@grep -q "^scan shift simulation: FAIL (x check, [1-9][0-9]* captured bits unknown" $(SCAN_X_SIM)-bad/run.log
 	@echo "the X check failed on the netlist with the hold open, as it must"
 
-# Leave scan test after a capture that set the MBIST done and pass flags: the sequence of the
-# integration notes must give MBIST_STATUS its reset value, with stale synchronizer stages and
-# from random bits in every chain, and without the core reset the TAP reads a pass without a
-# run. Both on the RTL and on the final netlist.
+# Leave scan test with a count of finished runs and pass flags loaded by the last shift: the
+# sequence of the integration notes must give MBIST_STATUS its reset value, with stale
+# synchronizer stages and from random bits in every chain, and so must the TAP reset alone,
+# without the core reset. Both on the RTL and on the final netlist.
 SCAN_EXIT_NETLIST     ?= $(FINAL_NETLIST)
 SCAN_EXIT_DESCRIPTION ?= $(BUILD)/dft/scan_chains.txt
 SCAN_EXIT_SIM         ?= $(OWNCHECK)/scan-exit
@@ -470,7 +508,8 @@ scan-exit-bad:
 		echo "the scan exit simulation passed a sequence without the core reset"; exit 1; fi
 	@grep "^\[sequence\] FAIL\|^\[no_reset\] PASS\|^\[random\] FAIL\|^scan exit simulation" $(SCAN_EXIT_SIM)-bad/run.log
 	@grep -q "^\[sequence\] FAIL sequence" $(SCAN_EXIT_SIM)-bad/run.log && \
-		grep -q "^\[no_reset\] PASS no core reset: HAZARD shown" $(SCAN_EXIT_SIM)-bad/run.log && \
+		grep -q "^\[no_reset\] PASS no core reset: count" $(SCAN_EXIT_SIM)-bad/run.log && \
+		! grep -q "^\[no_reset\] FAIL" $(SCAN_EXIT_SIM)-bad/run.log && \
 		grep -q "^\[random\] FAIL random" $(SCAN_EXIT_SIM)-bad/run.log
 	@echo "the scan exit simulation failed without the core reset, as it must"
 	@mkdir -p $(SCAN_EXIT_SIM)-bad-pulses
@@ -627,10 +666,12 @@ SIGNOFF_STEPS = step-shift step-views check-reset-rtl check-reset-netlist check-
 	check-start-chains check-ir-func check-shift-exceptions mbist-sim scan-exit scan-exit-bad scan-x scan-x-bad \
 	check-spares check-spares-bad
 .PHONY: signoff signoff-steps step-shift step-views
+# SIGNOFF_FLAGS=--release applies the release bars instead of recording the figures
+SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL).odb
 	@mkdir -p $(OWNCHECK)
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 8 --record > $(OWNCHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > $(OWNCHECK)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) scan-chains SCAN_ODB=$(FINAL).odb || failed="$$failed scan-chains"; \
 	$(MAKE) -j 5 -k signoff-steps SCAN_ODB=$(FINAL).odb SCAN_NETLIST=$(FINAL).v 2>&1 | tee $(OWNCHECK)/steps.log; \
 	steps_failed=$$(grep -o "\*\*\* \[[^]]*\]" $(OWNCHECK)/steps.log | sed 's/.*\[//; s/\]//' | sort -u | tr '\n' ' '); \

@@ -42,7 +42,7 @@ set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 
 source constraints/tap.sdc
 
-# Signals between the TAP and the core pass two-flop synchronizers (start request, done) or are held data qualified by the synchronized done (pass flags, error flag). Each crossing is bounded to one clk period and has no hold check.
+# Signals between the TAP and the core pass two-flop synchronizers (start request, count of finished runs, error flag) or are held data qualified by the synchronized count (pass flags). Each crossing is bounded to one clk period and has no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]

@@ -58,7 +58,7 @@ for {set group 0} {$group < 4} {incr group} {
 
 source constraints/tap.sdc
 
-# Signals between the TAP and the core pass two-flop synchronizers or are held data qualified by the synchronized done. Each crossing keeps the mission bound of one clk period and has no hold check.
+# Signals between the TAP and the core pass two-flop synchronizers or are held data qualified by the synchronized count of finished runs. Each crossing keeps the mission bound of one clk period and has no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks scan_clk*]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks scan_clk*] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks scan_clk*]

@@ -5,7 +5,7 @@ set build $::env(BUILD)
 set reports $build/reports
 set final $build/final
 file mkdir $final $reports
-read_db $build/touchup/$::env(DESIGN).odb
+read_db $::env(FINAL_INPUT)
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

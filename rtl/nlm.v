@@ -291,7 +291,7 @@ module nlm #(
     // memory BIST
     wire          engine_idle = loader_idle & front_idle & back_idle;
     wire [10:0]   bist_select;
-    wire          mbist_done;
+    wire [1:0]    mbist_result;
     wire [10:0]   mbist_pass;
     wire          start_level;
     wire [8:0]    bist_bank_ce;
@@ -307,11 +307,12 @@ module nlm #(
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
+        .tap_trst_n  (tap_trst_n),
         .start_level (start_level),
         .engine_idle (engine_idle),
         .hold        (bist_hold),
         .bist_select (bist_select),
-        .done        (mbist_done),
+        .result_count (mbist_result),
         .pass        (mbist_pass),
         .bank_ce     (bist_bank_ce),
         .bank_we     (bist_bank_we),
@@ -334,7 +335,7 @@ module nlm #(
         .tap_tdo      (tap_tdo),
         .tap_tdo_en   (tap_tdo_en),
         .start_level  (start_level),
-        .mbist_done   (mbist_done),
+        .mbist_result (mbist_result),
         .mbist_pass   (mbist_pass),
         .config_error (config_error)
     );

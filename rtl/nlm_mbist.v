@@ -5,11 +5,12 @@ module nlm_mbist (
     input  wire          rst,
     input  wire          scan_en,
 
+    input  wire          tap_trst_n,
     input  wire          start_level,
     input  wire          engine_idle,
     output reg           hold,
     output wire [10:0]   bist_select,
-    output reg           done,
+    output reg  [1:0]    result_count,
     output reg  [10:0]   pass,
 
     output wire [8:0]    bank_ce,
@@ -68,18 +69,7 @@ module nlm_mbist (
     wire launch = (state == IDLE) & armed & request & engine_idle;
     wire commit = (state == QUIESCE) & (wait_count == 3'd0) & request & engine_idle;
     wire select_leave = (state == DRAIN) & (wait_count == 3'd0);
-
-    // watch for the request falling
-    reg request_prev;
-
-    always @(posedge clk) begin
-        if (rst)
-            request_prev <= 1'b0;
-        else
-            request_prev <= request;
-    end
-
-    wire request_fall = request_prev & ~request;
+    wire finish = ~rst & select_leave;
 
     always @(posedge clk) begin
         if (rst)
@@ -103,18 +93,12 @@ module nlm_mbist (
             state       <= IDLE;
             wait_count  <= 3'd0;
             hold        <= 1'b0;
-            done        <= 1'b0;
             clear       <= 1'b0;
             element     <= 3'd0;
             address     <= 8'd0;
             second      <= 1'b0;
         end else begin
             clear <= 1'b0;
-
-            // Done falls with the request, so the TAP sees it low before the next run can start,
-            // whether or not tap_tck runs during that run. A run that ends sets it again below.
-            if (request_fall)
-                done <= 1'b0;
 
             case (state)
                 IDLE: begin
@@ -129,7 +113,6 @@ module nlm_mbist (
                         wait_count <= wait_count - 3'd1;
                     end else if (commit) begin
                         state       <= RUN;
-                        done        <= 1'b0;
                         clear       <= 1'b1;
                         element     <= 3'd0;
                         address     <= 8'd0;
@@ -163,7 +146,6 @@ module nlm_mbist (
                     end else begin
                         state       <= IDLE;
                         hold        <= 1'b0;
-                        done        <= 1'b1;
                     end
                 end
             endcase
@@ -272,8 +254,29 @@ module nlm_mbist (
     always @(posedge clk) begin
         if (rst)
             pass <= 11'd0;
-        else if (state == DRAIN && wait_count == 3'd0)
+        else if (finish)
             pass <= ~fail;
+    end
+
+    // bring the TAP reset over
+    wire tap_active;
+
+    nlm_sync #(.WIDTH(1)) tap_reset_sync (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .d       (tap_trst_n),
+        .q       (tap_active)
+    );
+
+    // The TAP loads a result when this Gray count of finished runs changes, so it needs no
+    // tap_tck edge between two runs. A core reset keeps the count, so the TAP never loads
+    // again a result that it already holds. A TAP reset clears the count along with the
+    // TAP's own copies, well within the reset's 40 ns minimum.
+    always @(posedge clk) begin
+        if (!tap_active)
+            result_count <= 2'b00;
+        else if (finish)
+            result_count <= {result_count[0], ~result_count[1]};
     end
 
 endmodule

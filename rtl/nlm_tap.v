@@ -9,7 +9,7 @@ module nlm_tap (
     output reg         tap_tdo_en,
 
     output reg         start_level,
-    input  wire        mbist_done,
+    input  wire [1:0]  mbist_result,
     input  wire [10:0] mbist_pass,
     input  wire        config_error
 );
@@ -96,18 +96,17 @@ module nlm_tap (
     wire select_ctrl   = (instruction == MBIST_CTRL);
     wire select_status = (instruction == MBIST_STATUS);
 
-    // bring done and the error flag over from clk
-    wire done_sync;
-    wire error_sync;
+    // bring the count of finished runs and the error flag over from clk
+    wire [1:0] result_sync;
+    wire       error_sync;
 
-    // Clear both stages at the reset, so that no stale done left in them gives a rise, while a
-    // run that ends after the reset still does, whether or not tap_tck ran in between. The core
-    // drops done when a TAP reset takes the start level from 1 to 0.
-    nlm_sync #(.WIDTH(1), .RESET(1)) done_crossing (
+    // The count is Gray coded and steps once a run, so each bit is synchronized on its own. The
+    // core clears it along with these stages at a TAP reset.
+    nlm_sync #(.WIDTH(2), .RESET(1)) result_crossing (
         .clk     (tap_tck),
         .reset_n (tap_trst_n),
-        .d       (mbist_done),
-        .q       (done_sync)
+        .d       (mbist_result),
+        .q       (result_sync)
     );
 
     nlm_sync #(.WIDTH(1)) error_crossing (
@@ -118,26 +117,27 @@ module nlm_tap (
     );
 
     // own copies of done and the pass flags
-    reg        done_prev;
+    reg [1:0]  result_seen;
     reg        done_copy;
     reg [10:0] pass_copy;
     reg [31:0] dr_shift;
 
     reg  new_start;
-    wire done_rise = done_sync & ~done_prev;
+    wire result_new = (result_sync != result_seen);
 
-    // The pass flags are stable in clk once done is set, so they are sampled here without a synchronizer.
+    // The pass flags change only with the count and then stay through a whole run, so they are
+    // sampled here without a synchronizer.
     always @(posedge tap_tck or negedge tap_trst_n) begin
         if (!tap_trst_n) begin
-            done_prev <= 1'b1;
-            done_copy <= 1'b0;
-            pass_copy <= 11'd0;
+            result_seen <= 2'b00;
+            done_copy   <= 1'b0;
+            pass_copy   <= 11'd0;
         end else begin
-            done_prev <= done_sync;
+            result_seen <= result_sync;
             if (new_start) begin
                 done_copy <= 1'b0;
                 pass_copy <= 11'd0;
-            end else if (done_rise) begin
+            end else if (result_new) begin
                 done_copy <= 1'b1;
                 pass_copy <= mbist_pass;
             end

@@ -11,8 +11,17 @@ module scan_exit_tb;
     localparam logic [3:0]  IR_IDCODE        = 4'b0001;
     localparam logic [3:0]  IR_MBIST_STATUS  = 4'b0101;
     localparam logic [12:0] RESET_STATUS     = 13'h0000;
-    localparam logic [11:0] FALSE_PASS       = 12'hFFF;
-    localparam int          TARGETS          = 12;
+    localparam logic [10:0] EVERY_PASS       = 11'h7FF;
+    localparam logic [1:0]  STALE_INPUT      = 2'b11;
+    localparam int          TARGETS          = 13;
+
+    // A netlist case costs a chain load, so there each case that loads a count takes one of the
+    // three non-zero counts and the three cases cover them all. An RTL case takes all three.
+`ifdef NETLIST
+    localparam int          COUNTS_PER_CASE  = 1;
+`else
+    localparam int          COUNTS_PER_CASE  = 3;
+`endif
 
     // pins
     logic         clk = 1'b0;
@@ -83,6 +92,15 @@ module scan_exit_tb;
         void'($value$plusargs("stale=%s", stale));
         void'($value$plusargs("reset_pulses=%d", reset_pulses));
     end
+
+    // non-zero counts of finished runs in Gray order
+    function automatic logic [1:0] stale_count(input int index);
+        case (index % 3)
+            0: return 2'b01;
+            1: return 2'b11;
+            default: return 2'b10;
+        endcase
+    endfunction
 
     // A part runs the cases named in +case, separated by commas, or every case without it
     function automatic bit selected(input string name);
@@ -209,8 +227,17 @@ module scan_exit_tb;
 
     reg load_bit [0:CHAINS*(LONGEST+1)-1];
     int target [TARGETS];
+    bit target_found [TARGETS];
 
-    // Find the chain positions of mbist.done and every mbist.pass flop in the scan-chain description
+    // count bits in slots 0 and 1, pass flag i in slot i + 2
+    function automatic string target_name(input int slot);
+        if (slot < 2)
+            return $sformatf("mbist.result_count[%0d]_reg", slot);
+        return $sformatf("mbist.pass[%0d]_reg", slot - 2);
+    endfunction
+
+    // Find the chain positions of both mbist.result_count flops and every mbist.pass flop in the
+    // scan-chain description. Any other flop of those registers fails the search.
     task automatic find_targets(output bit found);
         string       file_name;
         string       polarity;
@@ -219,9 +246,14 @@ module scan_exit_tb;
         int          chain;
         int          position;
         int          count;
+        int          slot;
+        int          strays;
         reg [8*1024-1:0] line;
         count = 0;
+        strays = 0;
         found = 1'b0;
+        foreach (target_found[i])
+            target_found[i] = 1'b0;
         if (!$value$plusargs("description=%s", file_name)) begin
             note("no +description given");
             return;
@@ -235,17 +267,28 @@ module scan_exit_tb;
             line = 0;
             if ($fgets(line, description) > 0
                 && $sscanf(line, "flop %d %d %s %s", chain, position, polarity, name) == 4
-                && (name == "mbist.done_reg" || name.substr(0, 10) == "mbist.pass[")) begin
-                if (count < TARGETS)
-                    target[count] = chain * (LONGEST + 1) + position;
-                count++;
-                note($sformatf("%s at chain %0d position %0d (%s)", name, chain, position, polarity));
+                && (name.substr(0, 18) == "mbist.result_count[" || name.substr(0, 10) == "mbist.pass[")) begin
+                slot = -1;
+                for (int i = 0; i < TARGETS; i++)
+                    if (name == target_name(i))
+                        slot = i;
+                if (slot < 0 || target_found[slot]) begin
+                    strays++;
+                    note($sformatf("%s at chain %0d position %0d is not a count or pass flop of the RTL, or listed twice",
+                                   name, chain, position));
+                end else begin
+                    target[slot] = chain * (LONGEST + 1) + position;
+                    target_found[slot] = 1'b1;
+                    count++;
+                    note($sformatf("%s at chain %0d position %0d (%s)", name, chain, position, polarity));
+                end
             end
         end
         $fclose(description);
-        found = count == TARGETS;
+        found = count == TARGETS && strays == 0;
         if (!found)
-            note($sformatf("found %0d done and pass flops in the description, expected %0d", count, TARGETS));
+            note($sformatf("found %0d count and pass flops in the description and %0d others, expected %0d and none",
+                           count, strays, TARGETS));
     endtask
 
     // Shift one group's chains, rising at its offset in each period and taking the next bit at its falling edge
@@ -267,10 +310,11 @@ module scan_exit_tb;
         end
     endtask
 
-    // Load the state found at entry with mbist.done and the pass flags set, so that the rest of the
-    // engine holds a reachable state. A flop found unknown gets a 0 bit from its chain, which keeps
-    // the shift activity and the run time low. With random set, every other flop takes a random bit.
-    task automatic load_pattern(input bit random, output bit loaded);
+    // Load the state found at entry with the count of finished runs and the pass flags set, so that
+    // the rest of the engine holds a reachable state. A flop found unknown gets a 0 bit from its
+    // chain, which keeps the shift activity and the run time low. With random set, every other flop
+    // takes a random bit.
+    task automatic load_pattern(input bit random, input logic [1:0] count, output bit loaded);
         int unknown;
         int wrong;
         int index;
@@ -298,10 +342,10 @@ module scan_exit_tb;
                 end
             end
         foreach (target[i])
-            wanted[target[i]] = 1'b1;
+            wanted[target[i]] = i < 2 ? count[i] : 1'b1;
         if (random)
-            note($sformatf("random chain contents: %0d ones in %0d flops, then done and the pass flags set to 1",
-                           ones, flops));
+            note($sformatf("random chain contents: %0d ones in %0d flops, then the count set to %b and the pass flags to 1",
+                           ones, flops, count));
         for (int chain = 0; chain < CHAINS; chain++)
             for (int position = 1; position <= chain_length[chain]; position++)
                 load_bit[chain * (LONGEST + 1) + LONGEST - position] =
@@ -332,33 +376,40 @@ module scan_exit_tb;
         note($sformatf("load done, %0d flops differ from the pattern", wrong));
     endtask
 
-    // Read the core's done and pass flags, done in bit 0, and the TAP's done synchronizer
-    task automatic read_flags(output logic [11:0] flags, output logic synchronizer);
+    // Read the core's pass flags and count, the count in bits 1:0, and the TAP's result synchronizer
+    task automatic read_flags(output logic [12:0] flags, output logic [1:0] synchronizer);
         sample_state;
         foreach (target[i])
             flags[i] = flop_state[target[i]];
-        synchronizer = ~dut.\tap.done_crossing.stage2_reg .QN;
+        synchronizer = ~{dut.\tap.result_crossing.stage2[1]_reg .QN, dut.\tap.result_crossing.stage2[0]_reg .QN};
     endtask
 
-    // Read the TAP's done and error synchronizer stages, first stage in bit 1
-    task automatic read_stages(output logic [1:0] done_stages, output logic [1:0] error_stages);
-        done_stages = ~{dut.\tap.done_crossing.stage1_reg .QN, dut.\tap.done_crossing.stage2_reg .QN};
+    // Read the TAP's result synchronizer (first stage in bits 3:2), result_seen and error synchronizer
+    task automatic read_stages(output logic [3:0] result_stages, output logic [1:0] seen,
+                               output logic [1:0] error_stages);
+        result_stages = ~{dut.\tap.result_crossing.stage1[1]_reg .QN, dut.\tap.result_crossing.stage1[0]_reg .QN,
+                          dut.\tap.result_crossing.stage2[1]_reg .QN, dut.\tap.result_crossing.stage2[0]_reg .QN};
+        seen = ~{dut.\tap.result_seen[1]_reg .QN, dut.\tap.result_seen[0]_reg .QN};
         error_stages = ~{dut.\tap.error_crossing.stage1_reg .QN, dut.\tap.error_crossing.stage2_reg .QN};
     endtask
 
-    // Force the D pins of both first stages, or release them
+    // Force the D pins of the first stages and result_seen, or release them
     task force_stage_inputs(input logic value);
-        if (value) begin
-            force dut.\tap.done_crossing.stage1_reg .D = 1'b1;
+        force dut.\tap.result_crossing.stage1[0]_reg .D = STALE_INPUT[0];
+        force dut.\tap.result_crossing.stage1[1]_reg .D = STALE_INPUT[1];
+        force dut.\tap.result_seen[0]_reg .D = STALE_INPUT[0];
+        force dut.\tap.result_seen[1]_reg .D = STALE_INPUT[1];
+        if (value)
             force dut.\tap.error_crossing.stage1_reg .D = 1'b1;
-        end else begin
-            force dut.\tap.done_crossing.stage1_reg .D = 1'b0;
+        else
             force dut.\tap.error_crossing.stage1_reg .D = 1'b0;
-        end
     endtask
 
     task release_stage_inputs();
-        release dut.\tap.done_crossing.stage1_reg .D;
+        release dut.\tap.result_crossing.stage1[0]_reg .D;
+        release dut.\tap.result_crossing.stage1[1]_reg .D;
+        release dut.\tap.result_seen[0]_reg .D;
+        release dut.\tap.result_seen[1]_reg .D;
         release dut.\tap.error_crossing.stage1_reg .D;
     endtask
 
@@ -367,12 +418,12 @@ module scan_exit_tb;
         return ~dut.\reset_sync.stage2_reg .QN & ~dut.\reset_sync.stage3_reg .QN;
     endfunction
 
-    task automatic load_random(output bit loaded);
-        load_pattern(1'b1, loaded);
+    task automatic load_random(input logic [1:0] count, output bit loaded);
+        load_pattern(1'b1, count, loaded);
     endtask
 `else
-    // No chains in the RTL: run the core on a few shift periods, then deposit done and the pass flags
-    task automatic load_pattern(output bit loaded);
+    // No chains in the RTL: run the core on a few shift periods, then deposit the count and the pass flags
+    task automatic load_pattern(input logic [1:0] count, output bit loaded);
         scan_en = 1'b1;
         #(SCAN_PERIOD_NS);
         repeat (16) begin
@@ -383,37 +434,39 @@ module scan_exit_tb;
             clk = 1'b0;
             #(SCAN_PERIOD_NS - SCAN_PERIOD_NS / 2);
         end
-        dut.mbist.done = 1'b1;
-        dut.mbist.pass = 11'h7FF;
-        note("deposited 1 in mbist.done and mbist.pass");
+        dut.mbist.result_count = count;
+        dut.mbist.pass = EVERY_PASS;
+        note($sformatf("deposited %b in mbist.result_count and 1 in mbist.pass", count));
         loaded = 1'b1;
     endtask
 
-    // Read the core's done and pass flags, done in bit 0, and the TAP's done synchronizer
-    task automatic read_flags(output logic [11:0] flags, output logic synchronizer);
-        flags = {dut.mbist.pass, dut.mbist.done};
-        synchronizer = dut.tap.done_crossing.stage2;
+    // Read the core's pass flags and count, the count in bits 1:0, and the TAP's result synchronizer
+    task automatic read_flags(output logic [12:0] flags, output logic [1:0] synchronizer);
+        flags = {dut.mbist.pass, dut.mbist.result_count};
+        synchronizer = dut.tap.result_crossing.stage2;
     endtask
 
-    // Read the TAP's done and error synchronizer stages, first stage in bit 1
-    task automatic read_stages(output logic [1:0] done_stages, output logic [1:0] error_stages);
-        done_stages = {dut.tap.done_crossing.stage1, dut.tap.done_crossing.stage2};
+    // Read the TAP's result synchronizer (first stage in bits 3:2), result_seen and error synchronizer
+    task automatic read_stages(output logic [3:0] result_stages, output logic [1:0] seen,
+                               output logic [1:0] error_stages);
+        result_stages = {dut.tap.result_crossing.stage1, dut.tap.result_crossing.stage2};
+        seen = dut.tap.result_seen;
         error_stages = {dut.tap.error_crossing.stage1, dut.tap.error_crossing.stage2};
     endtask
 
-    // Force the inputs of both synchronizers, or release them
+    // Force the synchronizer inputs and the input of result_seen, or release them
     task force_stage_inputs(input logic value);
-        if (value) begin
-            force dut.tap.done_crossing.d = 1'b1;
+        force dut.tap.result_crossing.d = STALE_INPUT;
+        force dut.tap.result_sync = STALE_INPUT;
+        if (value)
             force dut.tap.error_crossing.d = 1'b1;
-        end else begin
-            force dut.tap.done_crossing.d = 1'b0;
+        else
             force dut.tap.error_crossing.d = 1'b0;
-        end
     endtask
 
     task release_stage_inputs();
-        release dut.tap.done_crossing.d;
+        release dut.tap.result_crossing.d;
+        release dut.tap.result_sync;
         release dut.tap.error_crossing.d;
     endtask
 
@@ -421,17 +474,19 @@ module scan_exit_tb;
         return dut.reset_sync.stage2 & dut.reset_sync.stage3;
     endfunction
 
-    // Put random bits into every MBIST register and collar, done and the pass flags at 1
+    // Put random bits into every MBIST register and collar, then the count and the pass flags
     `define SCRAMBLE(register) register = {$random(random_state), $random(random_state), $random(random_state), $random(random_state)};
     `define SCRAMBLE_COLLAR(collar) \
         `SCRAMBLE(collar.bist_select) `SCRAMBLE(collar.background) `SCRAMBLE(collar.background_delay) \
         `SCRAMBLE(collar.background_check) `SCRAMBLE(collar.word) `SCRAMBLE(collar.fail)
 
-    task automatic load_random(output bit loaded);
-        load_pattern(loaded);
+    task automatic load_random(input logic [1:0] count, output bit loaded);
+        load_pattern(count, loaded);
         note("the RTL has no scan chains, so random bits go into every MBIST register and collar instead");
         `SCRAMBLE(dut.mbist.start_sync.stage1)
         `SCRAMBLE(dut.mbist.start_sync.stage2)
+        `SCRAMBLE(dut.mbist.tap_reset_sync.stage1)
+        `SCRAMBLE(dut.mbist.tap_reset_sync.stage2)
         `SCRAMBLE(dut.mbist.settle)
         `SCRAMBLE(dut.mbist.armed)
         `SCRAMBLE(dut.mbist.state)
@@ -459,16 +514,16 @@ module scan_exit_tb;
         `SCRAMBLE_COLLAR(dut.mbist.bank[8].collar)
         `SCRAMBLE_COLLAR(dut.mbist.list[0].collar)
         `SCRAMBLE_COLLAR(dut.mbist.list[1].collar)
-        dut.mbist.done = 1'b1;
-        dut.mbist.pass = 11'h7FF;
-        note($sformatf("MBIST state %0d, element %0d, address %0d, wait %0d, armed %b, collar fails %b",
+        dut.mbist.result_count = count;
+        dut.mbist.pass = EVERY_PASS;
+        note($sformatf("MBIST state %0d, element %0d, address %0d, wait %0d, armed %b, TAP reset stages %b%b, collar fails %b",
                        dut.mbist.state, dut.mbist.element, dut.mbist.address, dut.mbist.wait_count,
-                       dut.mbist.armed, dut.mbist.fail));
+                       dut.mbist.armed, dut.mbist.tap_reset_sync.stage1, dut.mbist.tap_reset_sync.stage2,
+                       dut.mbist.fail));
     endtask
 `endif
 
-    // Power up in mission mode with both resets low and both clocks running. The TAP's done
-    // synchronizer has no reset and takes the core's cleared done here.
+    // Power up in mission mode with both resets low and both clocks running
     task automatic power_up();
         scan_mode = 1'b0;
         scan_en = 1'b0;
@@ -481,32 +536,35 @@ module scan_exit_tb;
         #(TCK_PERIOD_NS * 4);
     endtask
 
-    // Enter scan test with the TAP in reset and rst_n high, load done and the pass flags high and capture
-    task automatic scan_test(output bit ready);
+    // Enter scan test with the TAP in reset and rst_n high, capture, then load a non-zero count and
+    // the pass flags high. A capture with tap_trst_n low clears the count once the TAP reset has
+    // crossed to clk, so a stale count can only come from the last shift, the unload of the last
+    // pattern, and the load therefore comes after the capture.
+    task automatic scan_test(input logic [1:0] count, output bit ready);
         bit          loaded;
-        logic [11:0] flags;
-        logic        synchronizer;
+        logic [12:0] flags;
+        logic [1:0]  synchronizer;
         power_up();
         stop_clocks();
         rst_n = 1'b1;
         scan_mode = 1'b1;
         #(SCAN_PERIOD_NS);
         note("scan test: scan_mode high, tap_trst_n low, rst_n high, clk and tap_tck stopped");
-`ifdef NETLIST
-        load_pattern(1'b0, loaded);
-`else
-        load_pattern(loaded);
-`endif
         capture();
+`ifdef NETLIST
+        load_pattern(1'b0, count, loaded);
+`else
+        load_pattern(count, loaded);
+`endif
         read_flags(flags, synchronizer);
-        ready = loaded && flags === 12'hFFF;
-        note($sformatf("after the capture mbist.done and the pass flags are %b, the TAP's done synchronizer holds %b",
+        ready = loaded && flags === {EVERY_PASS, count};
+        note($sformatf("after the load the pass flags and mbist.result_count are %b, the TAP's result synchronizer holds %b",
                        flags, synchronizer));
     endtask
 
     // Leave scan test, with or without a core reset ahead of the TAP release
-    task automatic leave_scan(input bit core_reset, output logic [11:0] flags, output logic [12:0] status);
-        logic synchronizer;
+    task automatic leave_scan(input bit core_reset, output logic [12:0] flags, output logic [12:0] status);
+        logic [1:0] synchronizer;
         scan_mode = 1'b0;
         #(SCAN_PERIOD_NS);
         clk_on = 1'b1;
@@ -523,7 +581,7 @@ module scan_exit_tb;
         end
         repeat (8) @(posedge clk);
         read_flags(flags, synchronizer);
-        note($sformatf("before the TAP release mbist.done and the pass flags are %b", flags));
+        note($sformatf("before the TAP release the pass flags and mbist.result_count are %b", flags));
 
         // release tap_trst_n with TMS high and start tap_tck, after +tck_lead cycles with tap_trst_n low
         if (tck_lead > 0) begin
@@ -542,10 +600,12 @@ module scan_exit_tb;
     // Power up in mission mode with tap_tck stopped throughout. The error synchronizer has no reset,
     // so it is given the stages of a tap_tck that stopped one edge after the flag rose (+stale, first
     // stage first): two tap_tck pulses at the forced inputs, with tap_trst_n low and clk stopped.
-    // tap_trst_n holds both stages of the done synchronizer at 0 meanwhile.
+    // The result synchronizer and result_seen see a non-zero count at their inputs meanwhile, and
+    // tap_trst_n must hold them at 0.
     task automatic power_up_stale(output bit ready);
         logic [1:0] wanted;
-        logic [1:0] done_stages;
+        logic [3:0] result_stages;
+        logic [1:0] seen;
         logic [1:0] error_stages;
         scan_mode = 1'b0;
         scan_en = 1'b0;
@@ -572,32 +632,35 @@ module scan_exit_tb;
         end
         release_stage_inputs();
         #(TCK_PERIOD_NS / 2.0);
-        read_stages(done_stages, error_stages);
-        ready = done_stages === 2'b00 && error_stages === wanted;
-        note($sformatf("TAP synchronizer stages left at done %b (cleared by tap_trst_n), error %b (+stale=%s), tap_tck stopped from here",
-                       done_stages, error_stages, stale));
+        read_stages(result_stages, seen, error_stages);
+        ready = result_stages === 4'b0000 && seen === 2'b00 && error_stages === wanted;
+        note($sformatf("TAP stages left at result %b_%b and result_seen %b with %b at their inputs (cleared by tap_trst_n), error %b (+stale=%s), tap_tck stopped from here",
+                       result_stages[3:2], result_stages[1:0], seen, STALE_INPUT, error_stages, stale));
     endtask
 
-    // Enter scan test from that power-up and capture, with random chain contents or with none loaded
-    task automatic scan_test_stale(input bit random, output bit ready);
+    // Enter scan test from that power-up and capture, then load random chain contents with a non-zero
+    // count and the pass flags high, or load nothing
+    task automatic scan_test_stale(input bit random, input logic [1:0] count, output bit ready);
         bit          loaded;
-        logic [11:0] flags;
-        logic        synchronizer;
+        logic [12:0] flags;
+        logic [1:0]  synchronizer;
         power_up_stale(ready);
         rst_n = 1'b1;
         scan_mode = 1'b1;
         #(SCAN_PERIOD_NS);
         note("scan test: scan_mode high, tap_trst_n low, rst_n high, clk and tap_tck stopped");
+        capture();
         loaded = 1'b1;
         if (random) begin
             note($sformatf("random seed %0d (+seed)", seed));
             random_state = seed;
-            load_random(loaded);
+            load_random(count, loaded);
         end
-        capture();
         read_flags(flags, synchronizer);
+        if (random)
+            loaded &= flags === {EVERY_PASS, count};
         ready &= loaded;
-        note($sformatf("after the capture mbist.done and the pass flags are %b", flags));
+        note($sformatf("scan test ends with the pass flags and mbist.result_count at %b", flags));
     endtask
 
     // Count the clk edges after the fall of scan_mode at which the core is out of reset while rst_n is
@@ -615,9 +678,10 @@ module scan_exit_tb;
         end
 
     // Leave scan test as the integration notes give it, steps 1 to 4
-    task automatic leave_scan_notes(input int lead, output logic [11:0] flags, output logic [12:0] status);
-        logic       synchronizer;
-        logic [1:0] done_stages;
+    task automatic leave_scan_notes(input int lead, output logic [12:0] flags, output logic [12:0] status);
+        logic [1:0] synchronizer;
+        logic [3:0] result_stages;
+        logic [1:0] seen;
         logic [1:0] error_stages;
 
         // step 1: rst_n low, then the scan clocks pulsed together with scan_en low
@@ -644,7 +708,7 @@ module scan_exit_tb;
         rst_n = 1'b1;
         repeat (8) @(posedge clk);
         read_flags(flags, synchronizer);
-        note($sformatf("step 3: rst_n released after %0d clk cycles, core out of reset at %0d clk edges with rst_n low, mbist.done and the pass flags %b",
+        note($sformatf("step 3: rst_n released after %0d clk cycles, core out of reset at %0d clk edges with rst_n low, the pass flags and mbist.result_count %b",
                        RESET_MIN_CYCLES, free_edges, flags));
 
         // step 4: tap_tck with tap_trst_n low, then the release with tap_tms high
@@ -653,9 +717,9 @@ module scan_exit_tb;
             repeat (lead) @(posedge tap_tck);
             #(TCK_PERIOD_NS / 4.0);
         end
-        read_stages(done_stages, error_stages);
-        note($sformatf("step 4: %0d tap_tck cycles with tap_trst_n low, stages done %b, error %b", lead,
-                       done_stages, error_stages));
+        read_stages(result_stages, seen, error_stages);
+        note($sformatf("step 4: %0d tap_tck cycles with tap_trst_n low, stages result %b_%b, result_seen %b, error %b",
+                       lead, result_stages[3:2], result_stages[1:0], seen, error_stages));
         tap_trst_n = 1'b1;
         tck_on = 1'b1;
         note("tap_trst_n released");
@@ -668,68 +732,73 @@ module scan_exit_tb;
 
     // the cases
     initial begin : run
-        logic [11:0] flags;
+        logic [12:0] flags;
         logic [12:0] status;
+        logic [1:0]  count;
         bit          ready;
         bit          found;
 
 `ifdef NETLIST
         find_targets(found);
         if (!found) begin
-            $display("scan exit bench: FAIL (mbist done and pass flops not found)");
+            $display("scan exit bench: FAIL (mbist result count and pass flops not found)");
             $finish;
         end
 `endif
 
         // case sequence
-        if (selected("sequence")) begin
-            scan_test(ready);
-            if (skip_reset)
-                note("sequence: core reset left out (+skip_reset)");
-            leave_scan(!skip_reset, flags, status);
-            outcome(ready && flags === 12'd0 && status === RESET_STATUS,
-                    $sformatf("sequence: core flags %b after the core reset, MBIST_STATUS %s, expected 0 and the reset value %h",
-                              flags, status_text(status), RESET_STATUS));
-        end
+        if (selected("sequence"))
+            for (int i = 0; i < COUNTS_PER_CASE; i++) begin
+                count = stale_count(i);
+                scan_test(count, ready);
+                if (skip_reset)
+                    note("sequence: core reset left out (+skip_reset)");
+                leave_scan(!skip_reset, flags, status);
+                outcome(ready && flags === 13'd0 && status === RESET_STATUS,
+                        $sformatf("sequence: count %b loaded, core flags %b after the core reset, MBIST_STATUS %s, expected 0 and the reset value %h",
+                                  count, flags, status_text(status), RESET_STATUS));
+            end
 
-        // case no core reset
-        if (selected("no_reset")) begin
-            scan_test(ready);
-            leave_scan(1'b0, flags, status);
-            if (ready && status[11:0] === FALSE_PASS)
-                outcome(1'b1, $sformatf("no core reset: HAZARD shown, MBIST_STATUS %s without a run",
-                                        status_text(status)));
-            else
-                outcome(1'b0, $sformatf("no core reset: hazard not shown, MBIST_STATUS %s, expected done and every pass flag",
-                                        status_text(status)));
-        end
+        // case no core reset, in which the TAP reset alone must keep the stale result out
+        if (selected("no_reset"))
+            for (int i = 0; i < COUNTS_PER_CASE; i++) begin
+                count = stale_count(i + 1);
+                scan_test(count, ready);
+                leave_scan(1'b0, flags, status);
+                outcome(ready && flags === {EVERY_PASS, 2'b00} && status === RESET_STATUS,
+                        $sformatf("no core reset: count %b loaded, core flags %b before the TAP release, MBIST_STATUS %s, expected the pass flags still set with the count cleared (%b) and the reset value %h",
+                                  count, flags, status_text(status), {EVERY_PASS, 2'b00}, RESET_STATUS));
+            end
 
         // case stale synchronizer stages, the exit of the integration notes
         if (selected("stale")) begin
-            scan_test_stale(1'b0, ready);
+            scan_test_stale(1'b0, 2'b00, ready);
             leave_scan_notes(notes_lead, flags, status);
-            outcome(ready && free_edges == 0 && flags === 12'd0 && status === RESET_STATUS,
+            outcome(ready && free_edges == 0 && flags === 13'd0 && status === RESET_STATUS,
                     $sformatf("stale: stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
                               stale, reset_pulses, free_edges, notes_lead, flags, status_text(status), RESET_STATUS));
         end
 
         // case stale stages with two tap_tck cycles ahead of the TAP release
         if (selected("lead")) begin
-            scan_test_stale(1'b0, ready);
+            scan_test_stale(1'b0, 2'b00, ready);
             leave_scan_notes(2, flags, status);
-            outcome(ready && free_edges == 0 && flags === 12'd0 && status === RESET_STATUS,
+            outcome(ready && free_edges == 0 && flags === 13'd0 && status === RESET_STATUS,
                     $sformatf("lead: stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, 2 tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
                               stale, reset_pulses, free_edges, flags, status_text(status), RESET_STATUS));
         end
 
-        // case random chain contents with done and the pass flags at 1
-        if (selected("random")) begin
-            scan_test_stale(1'b1, ready);
-            leave_scan_notes(notes_lead, flags, status);
-            outcome(ready && free_edges == 0 && flags === 12'd0 && status === RESET_STATUS,
-                    $sformatf("random: seed %0d, stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
-                              seed, stale, reset_pulses, free_edges, notes_lead, flags, status_text(status), RESET_STATUS));
-        end
+        // case random chain contents with a non-zero count and the pass flags at 1
+        if (selected("random"))
+            for (int i = 0; i < COUNTS_PER_CASE; i++) begin
+                count = stale_count(i + 2);
+                scan_test_stale(1'b1, count, ready);
+                leave_scan_notes(notes_lead, flags, status);
+                outcome(ready && free_edges == 0 && flags === 13'd0 && status === RESET_STATUS,
+                        $sformatf("random: seed %0d, count %b loaded, stages %s, %0d reset pulses, core out of reset at %0d clk edges with rst_n low, %0d tap_tck cycles before the release, core flags %b, MBIST_STATUS %s, expected 0 edges, 0 and the reset value %h",
+                                  seed, count, stale, reset_pulses, free_edges, notes_lead, flags, status_text(status),
+                                  RESET_STATUS));
+            end
 
         if (cases == 0)
             misses++;
