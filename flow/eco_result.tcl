@@ -27,13 +27,6 @@ proc find_inst {name} {
     return $inst
 }
 
-# record the routed layout for the changed-net list
-source flow/eco_nets.tcl
-record_layout $block $eco/route_cells.txt $eco/route_nets.txt
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [$inst getPlacementStatus]
-}
-
 # rename the registers that the new RTL keeps under another name
 set renamed {}
 foreach pair $::env(ECO_RENAME) {
@@ -43,6 +36,11 @@ foreach pair $::env(ECO_RENAME) {
     lappend renamed $new
     puts "renamed $old to $new"
 }
+
+# record the routed layout for the changed-net list, with the new names, so that a renamed
+# register's unchanged nets keep their wires
+source flow/eco_nets.tcl
+record_layout $block $eco/route_cells.txt $eco/route_nets.txt
 
 # patch commands
 set kept_clock {}
@@ -81,7 +79,7 @@ proc resolve {kind args} {
         port {
             set net [[$::block findBTerm [db_name [lindex $args 0]]] getNet]
             set loads [$net getITerms]
-            if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
                 set net [[[lindex $loads 0] getInst] findITerm Y]
                 set net [$net getNet]
             }

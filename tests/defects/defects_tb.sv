@@ -869,6 +869,249 @@ module nlm_defects_tb;
         note($sformatf("MBIST_STATUS %h", status));
     endtask
 
+    // Run MBIST with the start level written back to 0 during the run, and read its result.
+    task automatic run_level_cleared(output real length_ns, input string what);
+        real         fell_ns;
+        logic [12:0] status;
+
+        start_mbist();
+        wait_ready(1'b0, 2000, {what, ": run did not start"});
+        fell_ns = ready_fell_ns;
+        tap_instruction(IR_MBIST_CTRL);
+        write_level(1'b0);
+        if (s_axis_tready !== 1'b0)
+            fail({what, ": run ended before MBIST_CTRL was written 0"});
+
+        wait_ready(1'b1, 4000, {what, ": run did not end"});
+        length_ns = ready_rose_ns - fell_ns;
+        wait_done(8000, status);
+        if (status !== STATUS_GOOD)
+            fail($sformatf("%s: MBIST_STATUS %h, expected %h", what, status, STATUS_GOOD));
+        note($sformatf("%s: %0.1f ns, 0 written during it, MBIST_STATUS %h", what, length_ns, status));
+    endtask
+
+    task automatic check_run_length(input real length_ns, input real first_ns, input string what);
+        if (length_ns < first_ns - 2.0 * period_ns || length_ns > first_ns + 2.0 * period_ns)
+            fail($sformatf("%s took %0.1f ns, run 1 %0.1f ns", what, length_ns, first_ns));
+    endtask
+
+    task automatic ten_captures(input string what);
+        logic [12:0] status;
+        for (int i = 0; i < 10; i++) begin
+            read_status(status);
+            if (status !== STATUS_GOOD)
+                fail($sformatf("%s: capture %0d after tck restarted: MBIST_STATUS %h, expected %h", what, i + 1,
+                               status, STATUS_GOOD));
+        end
+        note($sformatf("%s: ten captures read %h", what, STATUS_GOOD));
+    endtask
+
+    // Run 2 is asked for while two tiles load, and runs with tap_tck stopped after the edge into Run-Test/Idle.
+    task automatic restart_during_tiles();
+        real    first_ns;
+        real    length_ns;
+        int     widths [2];
+        int     first_beat;
+        int     taken;
+        longint start;
+        longint rises;
+
+        power_on();
+        run_level_cleared(first_ns, "(a) run 1");
+        tap_instruction(IR_MBIST_CTRL);
+
+        // queue two tiles
+        first_beat = beats.size() + 1;
+        foreach (widths[i]) begin
+            widths[i] = random_between(10, 16);
+            add_config(widths[i], 16, 0);
+            add_tile(widths[i], 0);
+            out_expected += 6 * widths[i] - 4;
+        end
+        sink_ready = 1'b1;
+        sending = 1'b1;
+        note($sformatf("(a) tiles of W = %0d and %0d, each after a configuration beat", widths[0], widths[1]));
+
+        // write 1 after 37 beats of the first tile
+        start = cycle;
+        while (send_position < first_beat + 37) begin
+            @(posedge clk);
+            if (cycle - start > 2000)
+                fail($sformatf("watchdog: input beat %0d of %0d not taken", send_position, beats.size()));
+        end
+        taken = send_position - first_beat;
+        write_level(1'b1);
+        tck_run = 1'b0;
+        rises = tck_rises;
+        note($sformatf("(a) 1 written by a DR scan from beat %0d to beat %0d of the first tile", taken,
+                       send_position - first_beat));
+        note("(a) tap_tck stops at 0 after the edge into Run-Test/Idle");
+
+        wait_output(40000);
+        wait_run(length_ns, "(a) run 2");
+        check_run_length(length_ns, first_ns, "(a) run 2");
+        note($sformatf("(a) run 2 from %0.1f ns to %0.1f ns", ready_fell_ns, ready_rose_ns));
+
+        wait_cycles(500);
+        if (tck_rises != rises || !tck_parked)
+            fail("(a) tap_tck did not stop");
+        tck_run = 1'b1;
+        note("(a) tap_tck runs again");
+        ten_captures("(a)");
+        sink_ready = 1'b0;
+    endtask
+
+    // Run 2 is asked for with the engine idle, and tap_tck stops at 0 after the falling edge in Update-DR.
+    task automatic restart_in_update_dr();
+        real    first_ns;
+        real    length_ns;
+        int     falls;
+        int     edges;
+        longint rises;
+        logic   tdo;
+
+        power_on();
+        run_level_cleared(first_ns, "(b) run 1");
+        tap_instruction(IR_MBIST_CTRL);
+        falls = ready_falls;
+
+        // shift 1 and stop in Update-DR
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tck_run = 1'b0;
+        wait (tck_parked);
+        rises = tck_rises;
+        if (tap_state != UPDATE_DR)
+            fail($sformatf("(b) TAP in %s, not Update-DR", tap_state.name()));
+        note("(b) 1 written, tap_tck stopped at 0 after the falling edge in Update-DR");
+
+        wait_run(length_ns, "(b) run 2");
+        edges = int'($ceil((ready_fell_ns - update_dr_fell_ns) / period_ns));
+        if (ready_falls != falls + 1 || edges > UPDATE_LIMIT)
+            fail($sformatf("(b) s_axis_tready fell %0d times, last %0d clk edges after the write in Update-DR",
+                           ready_falls - falls, edges));
+        check_run_length(length_ns, first_ns, "(b) run 2");
+        note($sformatf("(b) run 2 from %0.1f ns to %0.1f ns, s_axis_tready fell %0d clk edges after the write",
+                       ready_fell_ns, ready_rose_ns, edges));
+
+        // leave Update-DR at the first edge after the restart
+        wait_cycles(500);
+        if (tck_rises != rises || !tck_parked)
+            fail("(b) tap_tck did not stop");
+        fork
+            tap_step(1'b0, 1'b0, tdo);
+            begin
+                #2.0;
+                tck_run = 1'b1;
+            end
+        join
+        if (tap_state != RTI)
+            fail($sformatf("(b) TAP in %s, not Run-Test/Idle", tap_state.name()));
+        note("(b) tap_tck runs again");
+        ten_captures("(b)");
+    endtask
+
+    task automatic run_restart_stopped_tck();
+        restart_during_tiles();
+        restart_in_update_dr();
+    endtask
+
+    // A TAP reset alone well after a run's result has reached the TAP, with tap_tck running and stopped.
+    task automatic run_trst_after_result();
+        real         length_ns;
+        logic [12:0] status;
+        string       clock_text;
+
+        for (int stopped = 0; stopped < 2; stopped++) begin
+            clock_text = stopped ? "tck stopped from before the reset until 100 cycles after it" : "tck running";
+            power_on();
+            run_level_cleared(length_ns, "run");
+            wait_cycles(1000);
+            if (stopped) begin
+                tck_run = 1'b0;
+                wait (tck_parked);
+            end
+
+            tap_tms = 1'b1;
+            tap_trst_n = 1'b0;
+            #(TAP_RESET_MIN_NS);
+            tap_trst_n = 1'b1;
+            if (stopped) begin
+                wait_cycles(100);
+                tck_run = 1'b1;
+            end
+            tap_to_idle();
+
+            read_idcode();
+            read_status(status);
+            if (status !== 13'h0000)
+                fail($sformatf("TAP reset 1000 cycles after the run, %s: MBIST_STATUS %h, expected 0000", clock_text,
+                               status));
+            note($sformatf("TAP reset 1000 cycles after the run, %s: IDCODE, then MBIST_STATUS 0000", clock_text));
+        end
+    endtask
+
+    // Both resets at their minimum lengths after a run, the core reset falling lead_ns before the TAP reset rises,
+    // with tap_tck stopped before them and rising again 0.5 ns after the TAP reset.
+    task automatic resets_after_result(input real lead_ns);
+        real         length_ns;
+        logic [12:0] status;
+        string       text;
+
+        run_level_cleared(length_ns, "run");
+        tck_run = 1'b0;
+        wait (tck_parked);
+        tap_tms = 1'b1;
+        @(posedge clk);
+        #(0.3 * period_ns);
+
+        fork
+            begin
+                tap_trst_n = 1'b0;
+                #(TAP_RESET_MIN_NS);
+                tap_trst_n = 1'b1;
+            end
+            begin
+                #(TAP_RESET_MIN_NS - lead_ns);
+                rst_n = 1'b0;
+                #(period_ns * RESET_MIN_CYCLES);
+                rst_n = 1'b1;
+            end
+            begin
+                #(TAP_RESET_MIN_NS + 0.5);
+                tck_run = 1'b1;
+            end
+        join
+        tap_to_idle();
+
+        read_idcode();
+        read_status(status);
+        if (lead_ns < 0.0)
+            text = $sformatf("core reset falling %0.1f ns after the TAP reset rises", -lead_ns);
+        else
+            text = $sformatf("core reset falling %0.1f ns before the TAP reset rises", lead_ns);
+        if (status !== 13'h0000)
+            fail($sformatf("%s: MBIST_STATUS %h after both resets, expected 0000", text, status));
+        note($sformatf("%s: IDCODE, then MBIST_STATUS 0000", text));
+    endtask
+
+    task automatic run_resets_after_result();
+        real lead_ns;
+        power_on();
+        resets_after_result(3.0);
+        resets_after_result(4.0);
+
+        // sweep the core reset's fall around the TAP reset's release
+        for (int step = 0; step <= 16; step++) begin
+            lead_ns = 6.0 - 0.5 * step;
+            if (lead_ns != 3.0 && lead_ns != 4.0)
+                resets_after_result(lead_ns);
+        end
+    endtask
+
     // main
     initial begin
         read_settings();
@@ -898,6 +1141,12 @@ module nlm_defects_tb;
             run_trst_during_run();
         else if (test_name == "update_dr_edge")
             run_update_dr_edge();
+        else if (test_name == "restart_stopped_tck")
+            run_restart_stopped_tck();
+        else if (test_name == "trst_after_result")
+            run_trst_after_result();
+        else if (test_name == "resets_after_result")
+            run_resets_after_result();
         else
             fail($sformatf("unknown test %s", test_name));
 
