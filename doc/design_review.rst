@@ -134,7 +134,8 @@ cause, and a case that the run did not measure is marked open.
        and a TAP read within the next 80 ns saw done with no failure.
      - minor
      - The TAP keeps its own copies, loaded on the synchronized rise of
-       done (see also S2).
+       done (see also S2). The current RTL loads them when the synchronized
+       count of finished runs changes, and a core reset keeps that count.
      - bench run ``mbist`` (planted macro fault, core reset, immediate
        status read)
      - covered
@@ -384,7 +385,9 @@ cause, and a case that the run did not measure is marked open.
      - The integration notes give the exit: ``rst_n`` low before
        ``scan_mode`` falls, at least 4 ``clk`` cycles of it after the fall,
        then the release of ``tap_trst_n``. The case without the core reset
-       stays as a documented hazard.
+       stays as a documented hazard. In the current RTL ``tap_trst_n``, with
+       ``clk`` running, clears the core's count of finished runs, so the TAP
+       loads no stale result in either case.
      - ``make scan-exit`` on the RTL and the final netlist, each with the
        sequence (reset value read) and without the core reset (pass without
        a run shown); ``make scan-exit-bad`` fails without the reset
@@ -562,7 +565,9 @@ cause, and a case that the run did not measure is marked open.
      - minor
      - Both stages of the done synchronizer are cleared by ``tap_trst_n``,
        so no stale value gives a rise. The error synchronizer feeds bit 12
-       alone and is refreshed by every ``tap_tck`` edge.
+       alone and is refreshed by every ``tap_tck`` edge. In the current RTL
+       ``tap_trst_n`` clears the count synchronizers, the seen count and the
+       core's count alike.
      - ``make scan-exit``, stale part: ``tap_tck`` stopped from power-up
        with the error stages at 1 and 0, set by two ``tap_tck`` pulses at
        their forced inputs, then the notes' exit, with and without two

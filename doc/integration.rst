@@ -150,9 +150,11 @@ Resets
 ======
 
 ``rst_n`` is synchronized inside the block and needs no timing at the pin.
-``tap_trst_n`` resets the TAP asynchronously. Neither reset disturbs the
-other domain, so you can reset the TAP during mission traffic, and reset the
-core without losing the last MBIST result held in the TAP.
+``tap_trst_n`` resets the TAP asynchronously, and the core takes it through a
+synchronizer on ``clk`` to clear its count of finished MBIST runs. Neither
+reset disturbs the other domain otherwise, so you can reset the TAP during
+mission traffic, and reset the core without losing the last MBIST result held
+in the TAP.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +167,14 @@ core without losing the last MBIST result held in the TAP.
      - with ``clk`` running
    * - ``tap_trst_n``
      - 40 ns (one ``tap_tck`` period)
-     - released with ``tap_tms`` high
+     - with ``clk`` running, released with ``tap_tms`` high
 
 At power-up:
 
 1. Hold ``scan_mode`` and ``scan_en`` low, and ``rst_n`` and ``tap_trst_n``
    low.
 2. Start ``clk`` and keep ``rst_n`` low for at least 4 cycles. Keep
-   ``tap_trst_n`` low for at least 40 ns.
+   ``tap_trst_n`` low for at least 40 ns with ``clk`` running.
 3. Release both resets, in either order, with ``tap_tms`` high.
 4. Send the first tile no earlier than the fifth ``clk`` edge after the
    synchronizer takes ``rst_n`` high, which is when ``s_axis_tready`` can
@@ -443,14 +445,16 @@ To leave scan test:
    the reset, and then release it.
 4. Release ``tap_trst_n`` with ``tap_tms`` high.
 
-The last pattern can leave the MBIST done and pass flags high, and a TAP
-released before the core reset would copy them and report a pass without a
-run. ``tap_trst_n`` clears both stages of the TAP's done synchronizer, so no
-``tap_tck`` cycles are needed ahead of its release. With ``rst_n`` high when
-``scan_mode`` falls, the core runs for a few
-cycles from the state of the last capture. ``make scan-exit`` simulates this
-sequence, and the case without the core reset, on the RTL and on the final
-netlist. It also starts the sequence with ``tap_tck`` stopped since power-up
+The last pattern can leave the MBIST pass flags high and the count of
+finished runs at any value. With ``tap_trst_n`` low and ``clk`` running, the
+core clears the count within 3 cycles, so the TAP, released after step 3,
+finds the count at 00, as it last saw it, and loads no stale result. This
+holds without the core reset too. ``tap_trst_n`` also clears both stages of
+the TAP's count synchronizers, so no ``tap_tck`` cycles are needed ahead of
+its release. With ``rst_n`` high when ``scan_mode`` falls, the core runs for
+a few cycles from the state of the last capture. ``make scan-exit``
+simulates this sequence, and the case without the core reset, on the RTL and
+on the final netlist. It also starts the sequence with ``tap_tck`` stopped since power-up
 and a stale 1 in the first stage of the TAP's error synchronizer, with and
 without two ``tap_tck`` cycles ahead of the TAP release, and, on the netlist,
 from random bits in every chain.
@@ -500,8 +504,8 @@ starts only while the engine is idle. To run it:
 2. Load MBIST_CTRL. If the start level can be 1, shift in 0 and pass
    Update-DR. Then shift in 1 and pass Update-DR.
 3. Load MBIST_STATUS, and capture and shift it until bit 0 reads 1. A run
-   takes about 2,570 ``clk`` cycles (3.0 us) from the request, and done
-   reaches the TAP about two ``tap_tck`` periods later.
+   takes about 2,570 ``clk`` cycles (3.0 us) from the request, and its
+   result reaches MBIST_STATUS about two ``tap_tck`` periods later.
 4. Read the pass flags. A fault-free run with no configuration error reads
    ``13'h0FFF``.
 5. Shift 0 into MBIST_CTRL before you ask for another run.
@@ -527,8 +531,11 @@ tile.
      - configuration error flag, synchronized from ``clk``
 
 A pass flag is 1 only when a complete run found no error in that macro. The
-TAP keeps its own copies of done and the pass flags, so a core reset can turn
-a pass into a failure but never a failure into a pass.
+TAP keeps its own copies of done and the pass flags and loads them when the
+core's count of finished runs changes, so it needs no ``tap_tck`` edge
+between two runs. A core reset clears the core's pass flags but not the
+count, so a core reset just after the end of a run can turn a pass into a
+failure, but never a failure into a pass.
 
 
 Power

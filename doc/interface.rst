@@ -388,13 +388,21 @@ EXTEST and SAMPLE/PRELOAD are not provided. Capture-IR loads ``0001``.
      - configuration error flag, synchronized from ``clk``
 
 A pass flag is 1 only when a complete run found no error in that macro. The
-TAP loads its copies of done and the pass flags when the synchronized done
-rises, and clears them at ``tap_trst_n`` and at the rising edge that leaves
-Update-DR of MBIST_CTRL after a write of 1 over 0. The core's done falls when
-the core sees the start level fall or a run start, so the TAP sees it low
-before the next run can end, and a run's result reaches MBIST_STATUS within
-about two ``tap_tck`` periods of ``tap_tck`` running after the run has ended,
-even where ``tap_tck`` was stopped through the run.
+core counts finished runs in a 2-bit Gray code (00, 01, 11, 10), which steps
+at the end of every run, at the edge that sets the core's pass flags. The TAP
+synchronizes the count and compares it with the count it last saw. When they
+differ, it loads its copies, with done set to 1, at the third rising
+``tap_tck`` edge after the count changed. The copies are cleared at
+``tap_trst_n`` and at the rising edge that leaves Update-DR of MBIST_CTRL
+after a write of 1 over 0.
+
+Because the TAP compares counts, it needs no ``tap_tck`` edge between two
+runs. A run's result reaches MBIST_STATUS within about two ``tap_tck``
+periods of ``tap_tck`` running after the run has ended, even where
+``tap_tck`` was stopped through the run. Where two runs
+end while ``tap_tck`` is stopped, the copies take the result of the later
+one. The one case in which they can hold bits of both runs' pass flags is
+given in the Solingen-NLM specification, section Clocks, resets and modes.
 
 
 MBIST sequence
@@ -411,8 +419,8 @@ TAP:
    1 and pass Update-DR. The core arms on the low level and starts on the
    high one.
 4. Load MBIST_STATUS, and capture and shift it until bit 0 reads 1. A run
-   takes about 2,570 ``clk`` cycles (3.0 us) from the request, and done
-   reaches the TAP about two ``tap_tck`` periods later.
+   takes about 2,570 ``clk`` cycles (3.0 us) from the request, and its
+   result reaches MBIST_STATUS about two ``tap_tck`` periods later.
 5. Read the pass flags. A fault-free run with no configuration error reads
    ``13'h0FFF``.
 6. Shift 0 into MBIST_CTRL before you ask for another run.
@@ -460,7 +468,8 @@ A core reset alone:
   taken at edges 1 to 3, and releases both bank halves,
 * returns the pending set to its reset values and clears the configuration
   error flag,
-* stops a running MBIST and clears the core's done and pass flags,
+* stops a running MBIST and clears the core's pass flags. It keeps the
+  count of finished runs, so it never makes the TAP load a result by itself,
 * never starts MBIST. For 3 cycles after the reset the core ignores the start
   request, and then it arms only when it sees the request low,
 * leaves the TAP as it is, with its instruction, start level and copies of
@@ -475,22 +484,30 @@ values suit it.
 TAP reset
 ---------
 
-``tap_trst_n`` resets the TAP-domain flops asynchronously. It must stay low
-for at least 40 ns (one ``tap_tck`` period), and you should release it with
-``tap_tms`` high, so that the controller stays in Test-Logic-Reset whatever
-the first ``tap_tck`` edge samples. A TAP reset alone:
+``tap_trst_n`` resets the TAP-domain flops asynchronously. The core also
+takes it through a two-flop synchronizer on ``clk`` and holds its count of
+finished runs at 00 while the synchronizer reads 0, that is from 2 to 3
+``clk`` cycles after ``tap_trst_n`` falls until 2 to 3 cycles after it rises.
+``tap_trst_n`` must therefore stay low for at least 40 ns (one ``tap_tck``
+period) with ``clk`` running. You should release it with ``tap_tms`` high, so
+that the controller stays in Test-Logic-Reset whatever the first ``tap_tck``
+edge samples. A TAP reset alone:
 
 * puts the controller in Test-Logic-Reset with IDCODE selected,
 * sets the start level to 0 and clears the TAP's copies of done and the pass
-  flags,
+  flags, its count synchronizers and the count it last saw,
+* clears the core's count of finished runs, so a result that reached the TAP
+  before the reset is never loaded again,
 * never starts MBIST and does not disturb mission traffic. A running MBIST
-  goes on to its end.
+  goes on to its end, and its result is loaded.
 
 Test-Logic-Reset entered with ``tap_tms`` keeps the start level and the
 copies.
 
 Both resets together leave the engine and the TAP as after power-up. Their
-order is free.
+order and overlap are free, and MBIST_STATUS bits 11:0 read 0 until a run
+ends. At power-up, hold ``tap_trst_n`` low for at least 40 ns with ``clk``
+running, as for a TAP reset alone.
 
 
 Requests that meet
@@ -540,27 +557,30 @@ buffer or register, or states that their order is free.
        level low during the run, a high level then starts a new run. Until
        the new run ends, MBIST_STATUS bits 11:0 read 0 or the result of the
        run before it.
-   * - Update-DR writing 1 over 0 and the synchronized rise of done, at one
+   * - Update-DR writing 1 over 0 and a load of the TAP's copies, at one
        ``tap_tck`` edge
-     - The clear wins, and the copies keep done and the pass flags at 0.
+     - The clear wins, and the copies keep done and the pass flags at 0. The
+       TAP takes the new count as seen, so that result is not loaded later.
    * - Capture-DR of MBIST_STATUS and a load of the TAP's copies, at one
        ``tap_tck`` edge
      - Capture takes the copies as they were before the edge.
    * - core reset while MBIST runs
-     - The run stops. The TAP's copies stay cleared, so done reads 0 until
-       a new run ends.
-   * - core reset between done and the TAP's copy
-     - The copies hold either the run's pass flags or 0 for some macros. A
-       core reset can turn a pass into a failure, never a failure into a
-       pass.
+     - The run stops, and the count of finished runs does not step, so the
+       TAP loads nothing for that run.
+   * - core reset between the end of a run and the TAP's load
+     - The TAP loads done, and its copies hold either the run's pass flags
+       or 0 for some or all macros. A core reset can turn a pass into a
+       failure, never a failure into a pass.
    * - core reset with the start level held high
      - MBIST does not start. Write 0 and then 1 to start it.
    * - TAP reset while MBIST runs
-     - The run goes on, and the TAP loads its copies when done rises at the
-       end of the run.
+     - The run goes on. The reset clears the count, the end of the run steps
+       it from 00, and the TAP loads the run's result. This holds also where
+       ``tap_tck`` stops from the reset until after the end.
    * - TAP reset around the end of a run
-     - The order is free. MBIST_STATUS bits 11:0 read 0 if done reached the
-       TAP before the reset, and the run's result if it arrives after it. A
-       reset held low across the end gives 0 or the run's result. If the
-       start level was already 0 when the run ended, the TAP loads the
-       result again after the reset.
+     - The order is free. MBIST_STATUS bits 11:0 read 0 if the run ends
+       before the reset, whether or not its result has reached the TAP, and
+       the run's result if the run ends after the core has seen the reset
+       released. If the run ends while the reset, as seen in ``clk``, is low
+       or within the 3 ``clk`` cycles of its synchronizer, they read 0 or
+       the run's result.

@@ -473,11 +473,13 @@ Clocks, resets and modes
 
 Each mode has its own SDC. Four signals cross between ``clk`` and
 ``tap_tck``, each through a two-flop synchronizer (``nlm_sync``) or qualified
-by one. ``tap_tck`` is not put in a clock group with the core clocks.
-Instead, every crossing between the TAP and the core is bounded by a
-``set_max_delay`` of one ``clk`` period (1,176 ps) without clock latency, and
-has no hold check. The same bound applies in shift and capture, to the scan
-clocks.
+by one, and ``tap_trst_n`` enters the core through a synchronizer of its own.
+``tap_tck`` is not put in a clock group with the core clocks. Instead, every
+crossing between the TAP and the core is bounded by a ``set_max_delay`` of
+one ``clk`` period (1,176 ps) without clock latency, and has no hold check.
+The same bound applies in shift and capture, to the scan clocks.
+``tap_trst_n`` keeps the bound of its port, half a ``tap_tck`` period, into
+the core as well.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -490,21 +492,39 @@ clocks.
      - ``tap_tck``
      - ``clk``
      - two-flop synchronizer, arm rule after a core reset
-   * - MBIST done
+   * - MBIST count of finished runs
      - ``clk``
      - ``tap_tck``
-     - two-flop synchronizer, both stages cleared by ``tap_trst_n``. Done
-       falls when the core sees the start level fall or a run start, so the
-       TAP sees it low before the next run can end
+     - 2-bit Gray count, stepped at the end of every run. One two-flop
+       synchronizer per bit, both stages cleared by ``tap_trst_n``. The TAP
+       loads its copies when the synchronized count differs from the count
+       it last saw, so no ``tap_tck`` edge is needed between two runs. At
+       most two runs can end while ``tap_tck`` is stopped, because a new run
+       needs the start level seen low during the run before, and the count
+       tells two steps from none
    * - MBIST pass flags
      - ``clk``
      - ``tap_tck``
-     - data, loaded on the synchronized rise of done. They change only at
-       the edge at which done rises and are kept through the next run
+     - data, sampled without a synchronizer when the TAP loads. They change
+       only at the edge at which the count steps and are kept through the
+       next run, so they are stable for a whole run (about 2,570 ``clk``
+       cycles) after the count steps. A load can meet a change of the flags
+       in one case only: ``tap_tck`` stops, or runs slower than a run,
+       between the count's change reaching the TAP and the load edge, and
+       the next run ends exactly at the load edge. The copies then hold bits
+       of two complete runs' flags. This is a known limitation of sampling
+       without a handshake
    * - configuration error flag
      - ``clk``
      - ``tap_tck``
      - two-flop synchronizer
+   * - TAP reset
+     - ``tap_trst_n``
+     - ``clk``
+     - two-flop synchronizer without reset (``mbist.tap_reset_sync``). The
+       core clears its count of finished runs while the synchronizer reads
+       0. The 40 ns minimum of the TAP reset (34 ``clk`` cycles) covers the
+       synchronizer's 3 cycles, provided ``clk`` runs during the reset
 
 ``rst_n`` is synchronized on both edges by ``nlm_reset_sync`` on ``clk``. The
 synchronized reset clears the ``s_axis_tready`` and ``m_axis_tvalid`` pin
@@ -514,7 +534,9 @@ a transfer while the logic behind it is in reset. There is no asynchronous
 path from ``rst_n``, and core flops use the reset synchronously, because no
 ASAP7 scan flop has an asynchronous reset. In ``scan_mode`` the synchronizer
 is bypassed and ``rst_n`` drives the core reset directly. ``tap_trst_n``
-resets the TAP-domain flops asynchronously and nothing else. The cycle-level
+resets the TAP-domain flops asynchronously. In the core it clears only the
+count of finished runs, through its synchronizer, and in scan test it also
+holds the SRAM read data (section Read data in scan test). The cycle-level
 behaviour and the minimum lengths are given in the interface specification,
 section Resets.
 
@@ -667,10 +689,11 @@ r1 w0; up r0) on all eleven macros in parallel at 850 MHz, one operation a
 cycle on whole 128-bit or 28-bit words, with all-0 and all-1 backgrounds. A
 run takes 2,560 cycles, and the 64-word macros take their 640 operations at
 the first 64 addresses of each element. It
-keeps one pass flag per macro, cleared at reset and at the start and set only
-when a complete run found no error in that macro, and a done flag. Mission
-traffic is held off while MBIST runs, and MBIST leaves every macro cleared
-and the engine empty.
+keeps one pass flag per macro, cleared by a core reset and written at the end
+of every run, 1 only when the complete run found no error in that macro. At
+the same edge it steps a 2-bit Gray count of finished runs, which a core
+reset keeps and a TAP reset clears. Mission traffic is held off while MBIST
+runs, and MBIST leaves every macro cleared and the engine empty.
 
 The start request is a level in the TAP that crosses to ``clk`` through a
 two-flop synchronizer. After a core reset the core ignores the synchronizer
@@ -678,9 +701,11 @@ output for 3 cycles, until it has refilled from the TAP level, and then arms
 only when it sees the request low. It starts MBIST on a high request while
 armed and while the engine is idle, after a short check with the input held
 off, and disarms at the start. A reset of
-either domain therefore never starts MBIST. Done and the pass flags cross
-back to ``tap_tck``, where the TAP keeps its own copies, so a core reset
-cannot make a run read as a pass that it did not find.
+either domain therefore never starts MBIST. The count and the pass flags
+cross back to ``tap_tck``, where the TAP keeps its own copies of done and the
+pass flags and loads them when the count changes. A core reset clears the
+core's pass flags but not the count, so it never makes the TAP load a result
+by itself and cannot make a run read as a pass that it did not find.
 
 TAP
 ---
@@ -1417,7 +1442,7 @@ of the same name, and its figures come from the stage summary.
 Changes from the reviewed plan
 ==============================
 
-Four points differ from the plan as first reviewed. The cases behind them are
+Five points differ from the plan as first reviewed. The cases behind them are
 listed in the Solingen-NLM design review.
 
 Resets
@@ -1440,6 +1465,13 @@ Arm rule
    longer holds, so a request held high would start MBIST in mid-traffic. The
    core now ignores the synchronizer for 3 cycles after a core reset (case
    S5).
+
+MBIST result crossing
+   The reviewed plan loaded the TAP's copies on the synchronized rise of a
+   done flag. A rise needs the TAP to see done low between two runs, which
+   it cannot while ``tap_tck`` is stopped. The TAP loads its copies when a
+   2-bit Gray count of finished runs changes (section Clocks, resets and
+   modes).
 
 Latency worst case
    The reviewed plan budgeted all eight matches on rows 6 to 9. That case
