@@ -423,6 +423,8 @@ touchup: $(BUILD)/touchup/$(DESIGN).odb
 # touch-up's, and only synthesis runs again in this build. The patch copies the new fan-in
 # cones of the registers below from the resynthesised netlist, and the count of finished runs
 # and the TAP's first result stages and seen count take over the flops of the old done path.
+# The two stages of the new tap_trst_n synchronizer join chains 11 and 10, which were one flop
+# short of the others.
 ECO_BASE ?=
 ECO_BUILD := $(BUILD)/eco-result
 ECO_REGISTERS := mbist.result_count* mbist.tap_reset_sync.* tap.result_crossing.* tap.result_seen* \
@@ -430,7 +432,7 @@ ECO_REGISTERS := mbist.result_count* mbist.tap_reset_sync.* tap.result_crossing.
 ECO_RENAME := mbist.result_count[0]_reg=mbist.request_prev_reg mbist.result_count[1]_reg=mbist.done_reg \
 	tap.result_crossing.stage1[0]_reg=tap.done_crossing.stage1_reg \
 	tap.result_crossing.stage2[0]_reg=tap.done_crossing.stage2_reg tap.result_seen[0]_reg=tap.done_prev_reg
-ECO_SCAN_AFTER := mbist.result_count[1]_reg
+ECO_SCAN_AFTER := mbist.result_count[1]_reg mbist.settle[1]_reg
 ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef)
 .PHONY: eco-result
 $(ECO_BUILD)/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE

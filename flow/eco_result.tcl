@@ -3,8 +3,8 @@
 # Applies the patch that flow/eco_patch.py wrote from the resynthesised netlist to the
 # touch-up database named by ECO_BASE: renames the registers that the new RTL keeps under
 # new names, rewires the patched registers to copies of their new fan-in cones, removes the
-# logic left without loads, stitches new core flops into the scan chain after ECO_SCAN_AFTER
-# and legalizes the new cells alone. flow/eco_route.sh then routes the changed nets.
+# logic left without loads, stitches new core flops into the scan chains after the flops that
+# ECO_SCAN_AFTER names and legalizes the new cells alone. flow/eco_route.sh then routes the changed nets.
 source flow/kit.tcl
 set build $::env(BUILD)
 set eco $build/eco
@@ -140,9 +140,13 @@ proc eco_pin {name pin kind args} {
 source $eco/patch.tcl
 puts "patch: [llength $created] cells created, [llength $renamed] registers renamed, [llength $scan_new] new scan flops"
 
-# Stitch the new scan flops into the chain after ECO_SCAN_AFTER, in the order of the patch
-if {[llength $scan_new]} {
-    set after [find_inst $::env(ECO_SCAN_AFTER)]
+# Stitch each new scan flop into a chain after the flop that ECO_SCAN_AFTER names for it, in
+# the order of the patch. One flop a chain keeps the chains within one flop of each other.
+if {[llength $scan_new] != [llength $::env(ECO_SCAN_AFTER)]} {
+    error "[llength $scan_new] new scan flops, [llength $::env(ECO_SCAN_AFTER)] places in the chains"
+}
+foreach name $scan_new anchor $::env(ECO_SCAN_AFTER) {
+    set after [find_inst $anchor]
     set chain_net [[$after findITerm QN] getNet]
     set next {}
     foreach iterm [$chain_net getITerms] {
@@ -151,19 +155,15 @@ if {[llength $scan_new]} {
         }
     }
     if {[llength $next] != 1} {
-        error "$::env(ECO_SCAN_AFTER) feeds [llength $next] scan inputs, not one"
+        error "$anchor feeds [llength $next] scan inputs, not one"
     }
     set next [lindex $next 0]
-    set scan_en [[$after findITerm SE] getNet]
-    foreach name $scan_new {
-        set inst [find_inst $name]
-        [$inst findITerm SE] connect $scan_en
-        [$inst findITerm SI] connect $chain_net
-        set chain_net [resolve reg $name QN]
-    }
-    puts "scan: [join $scan_new {, }] after $::env(ECO_SCAN_AFTER), ahead of [[$next getInst] getName]"
+    set inst [find_inst $name]
+    [$inst findITerm SE] connect [[$after findITerm SE] getNet]
+    [$inst findITerm SI] connect $chain_net
     $next disconnect
-    $next connect $chain_net
+    $next connect [resolve reg $name QN]
+    puts "scan: $name after $anchor, ahead of [[$next getInst] getName]"
 }
 
 # Remove the logic that no longer has a load, working back from the detached nets
