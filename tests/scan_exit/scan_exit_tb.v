@@ -364,6 +364,7 @@ module scan_exit_tb;
             shift_group(3);
         join
         #(SCAN_PERIOD_NS);
+        scan_en = 1'b0;
 
         // check every chain flop against its bit
         sample_state;
