@@ -4,19 +4,19 @@ nlm,bench_busy_to_ns,9300.4
 nlm,bench_cycles,7633
 nlm,bench_latency_bound_cycles,69
 nlm,bench_target_cycles,38.087
-nlm,cell_area_um2,16437.9
+nlm,cell_area_um2,16440
 nlm,core_area_um2,50356.1
 nlm,die_area_um2,52330.9
-nlm,excepted_endpoints,59174
+nlm,excepted_endpoints,59230
 nlm,exceptions,33
-nlm,hold_slack_ns,0.009845
+nlm,hold_slack_ns,0.01051
 nlm,max_delays_ns,25.176
 nlm,period_ns,1.176
-nlm,power_mw,72.8834
-nlm,setup_slack_ns,0.020702
-nlm,synth_cells,97915
-nlm,timed_endpoints,160675
-nlm,wire_length_um,857042
+nlm,power_mw,72.8877
+nlm,setup_slack_ns,0.020755
+nlm,synth_cells,97750
+nlm,timed_endpoints,160719
+nlm,wire_length_um,858209
 nlm_x_bounding,bench_cycles,7633
 nlm_x_bounding,bench_latency_bound_cycles,69
 nlm_x_bounding,bench_target_cycles,38.087
