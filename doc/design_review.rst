@@ -384,13 +384,12 @@ cause, and a case that the run did not measure is marked open.
      - minor
      - The integration notes give the exit: ``rst_n`` low before
        ``scan_mode`` falls, at least 4 ``clk`` cycles of it after the fall,
-       then the release of ``tap_trst_n``. The case without the core reset
-       stays as a documented hazard. In the current RTL ``tap_trst_n``, with
+       then the release of ``tap_trst_n``. In the current RTL ``tap_trst_n``, with
        ``clk`` running, clears the core's count of finished runs, so the TAP
        loads no stale result in either case.
      - ``make scan-exit`` on the RTL and the final netlist, each with the
-       sequence (reset value read) and without the core reset (pass without
-       a run shown); ``make scan-exit-bad`` fails without the reset
+       sequence and without the core reset (reset value read in both);
+       ``make scan-exit-bad`` fails without the reset
      - covered: RTL in CI; the final netlist in ``make signoff``
    * - X7
      - Read-path timing: the worst read path had 788 ps of setup slack at SS,

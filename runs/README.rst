@@ -8,7 +8,7 @@ macros (12,816 um2).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run.
 Its ``nlm`` rows are written by ``signoff run signoff/nlm.toml --record`` (the
-sign-off run of ``make signoff`` in run clean-7, release 1.4), its
+sign-off run of run eco-result-1, release 1.5), its
 ``nlm_x_bounding`` rows by ``signoff run signoff/nlm_x_bounding.toml --record``
 (run x-bounding-2, release 1.2), and neither is edited.
 
@@ -285,3 +285,13 @@ sign-off run of ``make signoff`` in run clean-7, release 1.4), its
      - 0 (sign-off drc)
      - 16,438 (sign-off)
      - 120,188 cells and 156,038 fill
+   * - eco-result-1
+     - 63e0fed (ECO), 15bdac1 (final stage and own scripts)
+     - release 1.5's layout: the MBIST result ECO on clean-7's touch-up database, ``make eco-result`` and ``make signoff`` with ``ECO_BASE``; sign-off ``--record`` SIGNOFF PASS with 28 checks; every own script passed but the scan-exit simulation of the final netlist, which passed after the bench's mend (ffca45b) (runs/eco-result-1.rst)
+     - +20.8
+     - 0
+     - +10.5 (capture, FF); +11.7 other modes
+     - 0
+     - 0 (router and sign-off drc)
+     - 16,440 (sign-off; flow 16,665)
+     - 120,187 cells and 156,007 fill
