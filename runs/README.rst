@@ -295,3 +295,13 @@ sign-off run of run eco-result-1, release 1.5), its
      - 0 (router and sign-off drc)
      - 16,440 (sign-off; flow 16,665)
      - 120,187 cells and 156,007 fill
+   * - release-1.5
+     - caa9418
+     - ``signoff run signoff/nlm.toml --release`` on eco-result-1's build (SIGNOFF PASS, 29 checks, none open; runs/release-1.5.rst)
+     - +20.8 (func)
+     - 0
+     - +10.5 (capture, FF); +11.7 other modes
+     - 0
+     - 0 (sign-off drc)
+     - 16,440 (sign-off)
+     - 120,187 cells and 156,007 fill

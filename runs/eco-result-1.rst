@@ -188,3 +188,7 @@ difference that the own scripts read).
 CI rehearsal: ``.ci/run`` with an empty HOME in a clean clone of commit
 ffca45b passed in 1,306 s (21 min 46 s), beside this sign-off run on 12
 cores.
+
+Pictures of the final layout (``make final-image``) and the own IR maps are
+in ``runs/images/eco_result1_*.png``; ``runs/images/layout_small.png`` is this
+layout, and release 1.4's is kept as ``release14_layout_small.png``.

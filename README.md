@@ -9,17 +9,17 @@ returns the weighted 4x4 centre block on a second AXI4-Stream. The block is flat
 
 ![Final routed layout](runs/images/layout_small.png)
 
-Release 1.4 is a full-layer revision of release 1.3. It mends three RTL defects at the ports and
-in the MBIST result crossing, balances the clock groups on the latencies that the layout will
-have, and takes the functional power and IR drop on the sustained workload's steady state
-(section Release 1.4). Its build is run clean-7 (runs/clean-7.rst): `make signoff THREADS=14` in
-a fresh clone with an empty build folder, of commit 0501245 on stages up to DFT made by commit
-1dd57b1 with the same inputs, resumed once at the touch-up after a stop by hand. Its sign-off gave
-**SIGNOFF PASS** with 27 checks and every own script passed. `signoff run signoff/nlm.toml
---release` on that build, at commit be4e343, gave **SIGNOFF PASS** with 29 checks and none
-open (runs/release-1.4.rst, with the GDS's SHA-256). The table gives each target, its figure from
-clean-7 and the script that measured it. Release 1.4 misses two of its own goals, `clk` insertion (336.4 ps against 335 ps) and `clk`
-skew (61.3 ps against 60 ps), both through scan group 2 (section Status, Open); the
+Release 1.5 mends the MBIST result crossing and changes nothing else (section Release 1.5). Its
+layout is a functional ECO on release 1.4's routed layout, run eco-result-1
+(runs/eco-result-1.rst): `make signoff ECO_BASE=...` with release 1.4's touch-up database as
+`ECO_BASE`, in a copy of release 1.4's build folder. Its sign-off gave **SIGNOFF PASS** with 28 checks, and
+every own script passed, the scan-exit simulation of the final netlist after a mend of its bench
+(runs/eco-result-1.rst). `signoff run signoff/nlm.toml --release` on that build, at commit
+caa9418, gave **SIGNOFF PASS** with 29 checks and none open (runs/release-1.5.rst, with the GDS's
+SHA-256). The table gives each
+target, its figure from eco-result-1 and the script that measured it. Like release 1.4, release
+1.5 misses two of release 1.4's own goals, `clk` insertion (335.8 ps against 335 ps) and `clk`
+skew (60.5 ps against 60 ps), both through scan group 2 (section Status, Open); the
 specification's limits of 350 ps and 80 ps are met. Run records are in `runs/`, and
 `runs/README.rst` holds the table of all runs.
 
@@ -30,33 +30,94 @@ specification's limits of 350 ps and 80 ps are met. Run records are in `runs/`, 
 | 1.2 | 57dca2c | `make x-bounding` on a copy of clean-3b's stages, then `signoff run signoff/nlm_x_bounding.toml --record` | x-bounding-2 | SIGNOFF PASS, 29 checks; `--release` at efad63c: 30 checks, none open |
 | 1.3 | ea2909c | `make signoff THREADS=14` from a clean checkout | clean-5 | SIGNOFF PASS, 28 checks; `--release` at db094a5: 29 checks, none open |
 | 1.4 | 0501245 | `make signoff THREADS=14` from a clean clone, resumed at the clock-tree stage from commit 1dd57b1's stages and at the touch-up | clean-7 | SIGNOFF PASS, 27 checks (lock not applicable in that clone); `--release` at be4e343: 29 checks, none open |
+| 1.5 | 63e0fed (ECO), 15bdac1 (final stage) | `make eco-result` and `make signoff` with `ECO_BASE` naming release 1.4's touch-up database (clean-7's), in a copy of clean-7's build folder | eco-result-1 | SIGNOFF PASS, 28 checks; `--release` at caa9418: 29 checks, none open |
 
-Each release builds from its own commit. `make x-bounding` and `signoff/nlm_x_bounding.toml`
-exist only up to release 1.2's commits, since release 1.3 has the hold in its RTL.
+Each release builds from its own commit. Release 1.5 needs release 1.4's build first: `make
+touchup` (or `make signoff`) at commit 0501245 in a build folder of its own, then, in a copy of
+that folder at release 1.5's commit, `make signoff ECO_BASE=<release 1.4 folder>/flow/touchup/nlm.odb`,
+which synthesizes the new RTL, applies the ECO and runs the final stage. Without `ECO_BASE`,
+`make signoff` builds release 1.5's RTL from scratch, a layout that has not been signed off.
+Release 1.2's X-bounding ECO (`eco/x_bounding/`, `signoff/nlm_x_bounding.toml`) stays in the
+tree outside the build and CI; it runs at commit 57dca2c with `make x-bounding`, since release
+1.3 and later have the hold in their RTL.
 
-| Target (the specification's) | Limit | Measured in clean-7 | Measured by |
+| Target (the specification's) | Limit | Measured in eco-result-1 | Measured by |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +20.7 ps on the final layout, extracted | clean-7 sign-off |
-| Hold at SS and FF | slack >= 0 | +12.0 ps at FF in func, shift and mbist, +9.8 ps in capture; +32.3 ps at SS | clean-7 sign-off |
-| Shift and capture timing | slack >= 0 | shift and capture setup +518.0 ps at SS, hold +12.0 ps (shift) and +9.8 ps (capture) at FF | clean-7 sign-off |
-| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, clean-7 sign-off |
+| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +20.8 ps on the final layout, extracted | eco-result-1 sign-off |
+| Hold at SS and FF | slack >= 0 | +11.7 ps at FF in func, shift and mbist, +10.5 ps in capture; +32.3 ps at SS | eco-result-1 sign-off |
+| Shift and capture timing | slack >= 0 | shift and capture setup +518.0 ps at SS, hold +11.7 ps (shift) and +10.5 ps (capture) at FF | eco-result-1 sign-off |
+| Sustained throughput | <= 38.5 cycles a target | 38.087 | bench run `workload`, eco-result-1 sign-off |
 | Latency, last distance to last beat | <= 48 cycles | 45 worst case, assertion in every bench run | bench, unit simulation |
-| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 97,915 synthesized (sign-off's count); 120,188 placed without fill, 2,292 of them spare cells | clean-7 |
-| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 53.16%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, clean-7 |
-| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 336.4 ps (nominal 320.4); scan groups 308.2 to 333.3 ps; at FF clk 239.1 ps | `make check-clock-tree` |
-| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 61.3 ps; scan groups 32.7 to 50.1 ps; at FF clk 53.0 ps | `make check-clock-tree` |
-| Clock-pin slew | <= 60 ps at TT | 44.2 ps | clean-7 sign-off |
+| Cells | about 96,000 synthesized (planned size), 150,000 ceiling | 97,750 synthesized (sign-off's count); 120,187 placed without fill, 2,292 of them spare cells | eco-result-1 |
+| Starting utilization, outline | 53%, 1.3:1, die 260.82 x 200.64 um | 53.16%, core 256.5 x 196.32 um, die 52,330.9 um2 | `make check-start-chains`, eco-result-1 |
+| Clock insertion delay at SS, derated, clk and each group | <= 350 ps | clk 335.8 ps (nominal 319.8); scan groups 308.3 to 332.7 ps; at FF clk 238.5 ps | `make check-clock-tree` |
+| Clock skew at SS, derated, clk and each group | <= 80 ps | clk 60.5 ps; scan groups 32.7 to 50.1 ps; at FF clk 52.4 ps | `make check-clock-tree` |
+| Clock-pin slew | <= 60 ps at TT | 44.2 ps | eco-result-1 sign-off |
 | SLVT share | <= 28% of instances | 1.76% (the clock path) | `make check-slvt` |
-| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops, four per group; shift simulation 51,482 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim`; in CI, `make check-chains` on the DFT result |
+| Scan chains | 16, four per group, balanced | 16 chains of 1,055 and 1,056 flops, four per group; shift simulation 51,484 bits, none unknown after its capture | `make check-start-chains`, `make scan-sim`; in CI, `make check-chains` on the DFT result |
 | Unknown values in scan capture | none after any load, tester drive as the integration notes say | 0 flops unknown after loads of zeros, ones and random bits; 444, 1,900 and 1,236 with the hold opened (bad case) | `make scan-x` |
-| Global-route overflow, DRC, LVS | none | no overflow; sign-off drc and lvs pass, 0 router violations | clean-7 |
-| Static IR drop, functional | <= 3% at 1.25 times the peak functional power, the sustained workload's steady state with every lane busy, judged as <= 2.4% at that power (0.03 / 1.25 = 2.4%) | 1.94% VDD, 1.65% VSS at 72.88 mW on the steady state (3,119.3 to 9,300.4 ns of the workload run); own maps on the same window: VDD 1.82%, VSS 1.47% | clean-7 sign-off, `make check-ir-func` |
+| Global-route overflow, DRC, LVS | none | sign-off drc and lvs pass, 0 router violations (release 1.4's global routes had no overflow) | eco-result-1 |
+| Static IR drop, functional | <= 3% at 1.25 times the peak functional power, the sustained workload's steady state with every lane busy, judged as <= 2.4% at that power (0.03 / 1.25 = 2.4%) | 1.94% VDD, 1.65% VSS at 72.89 mW on the steady state (3,119.3 to 9,300.4 ns of the workload run); own maps on the same window: VDD 1.82%, VSS 1.47% | eco-result-1 sign-off, `make check-ir-func` |
 | Static IR drop, shift | <= 3% | 0.83% VDD, 0.73% VSS with the shift simulation's activity | `make check-ir-shift` |
 | Reset | no control output unknown after reset | none unknown, RTL and final netlist | `make check-reset-rtl check-reset-netlist` |
 | MBIST on the final netlist | every macro passes clean, each planted fault fails its macro | pass, zero-delay (23 cases) | `make mbist-sim` |
 | Spare cells | 12 types, each within 24 um of every cell | 191 clusters, 2,292 cells, worst distance 16.12 to 16.42 um by type on the final layout | `make check-spares` |
 | Views | LEF and Liberty match the block | 311 signal pins on their edges and layers; stream arcs within 0.51 ps at SS and FF | `make check-views` |
-| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 27 checks; the lock passes in the release run | clean-7 sign-off |
+| Sign-off | SIGNOFF PASS from a clean `make signoff` | SIGNOFF PASS, 28 checks with the lock; `--release` at caa9418: 29 checks, none open | eco-result-1 sign-off, runs/release-1.5.rst |
+
+## Release 1.5
+
+Release 1.5 mends the MBIST result crossing and changes nothing else. Its layout is a functional
+ECO on release 1.4's routed layout, run eco-result-1 (runs/eco-result-1.rst).
+
+RTL change (commit 407a7f3):
+
+- `nlm_mbist` keeps a 2-bit Gray count of finished runs in place of the done level. The count
+  steps at the end of each run, at the edge that sets the pass flags, and a core reset keeps it.
+  A two-flop synchronizer of `tap_trst_n` on `clk` (`mbist.tap_reset_sync`) clears it while it
+  reads low.
+- `nlm_tap` synchronizes each bit of the count (both stages cleared by `tap_trst_n`) and loads
+  its copies of done and the pass flags when the synchronized count differs from the count it saw
+  last (`tap.result_seen`). No `tap_tck` edge is needed between two runs, and a TAP reset never
+  loads a result again that reached the TAP before it (interface specification, MBIST_STATUS,
+  TAP reset and Requests that meet; specification, Clock-domain crossings).
+- Synthesis gives 97,761 cells in Yosys's count (release 1.4: 97,926), 26,251.1 um2 with the
+  macros.
+
+`tests/defects/defects_tb.sv` has three more cases: `restart_stopped_tck` (a restart with
+`tap_tck` stopped after Update-DR, with the engine busy and idle), `trst_after_result` (a TAP
+reset 1,000 cycles after a result, with `tap_tck` running and stopped) and `resets_after_result`
+(both resets after a result, the core reset falling from 6 ns before to 2 ns after the TAP
+reset's release in 0.5 ns steps). Each fails on release 1.4's RTL (MBIST_STATUS 0000 for ever,
+0FFF after the TAP reset, 0001 after both resets) and passes on release 1.5's. The bench's ten
+runs pass.
+
+The scan-exit simulation loads a non-zero count and the pass flags with the last shift of scan
+test and checks that MBIST_STATUS reads its reset value after the exit, with the core reset and,
+in its `no_reset` case, with the TAP reset alone, which now clears the count as well. The reset
+simulation counts `mbist.result_count` and `tap.result_seen` as control state.
+
+The ECO (`make eco-result`, `flow/eco_patch.py`, `flow/eco_result.tcl`) copies the fan-in cones
+of the registers that the change touches from the resynthesised netlist into release 1.4's
+touch-up database. The old done path's flops carry the new count and the TAP's bit 0 stages
+under their new names, the logic left without loads is removed, the two stages of the
+`tap_trst_n` synchronizer are stitched into chains 11 and 10 (one flop each, so every chain keeps
+1,055 or 1,056 flops), and only the changed nets are routed again (`flow/eco_route.sh`). The
+touch-up rounds (`flow/touchup.sh`) then run on the ECO's routed layout, and the final stage
+reads it in place of the touch-up's (`FINAL_INPUT`). In eco-result-1 the patch added 60 cells,
+removed 61 and routed 143 nets with no router violation in 2,237 s, and the touch-up found
+nothing to repair. `make signoff SIGNOFF_FLAGS=--release` applies the release bars instead of
+recording the figures.
+
+| Figure | Release 1.4 (clean-7) | Release 1.5 (eco-result-1) |
+|---|---|---|
+| Setup at SS | +20.7 ps | +20.8 ps |
+| Hold at FF: capture; other modes | +9.8 ps; +12.0 ps | +10.5 ps; +11.7 ps |
+| Power on the steady state, IR drop VDD / VSS | 72.88 mW, 1.94% / 1.65% | 72.89 mW, 1.94% / 1.65% |
+| Cell area (sign-off), cells without fill | 16,438 um2, 120,188 | 16,440 um2, 120,187 |
+| `clk` insertion and skew at SS, derated | 336.4 ps, 61.3 ps | 335.8 ps, 60.5 ps |
+| Mutants: all, control | 96.7%, 90.0% | 96.7%, 90.0% |
+| Time to the final layout | 5 h 24 min of stages | 66 min (synthesis, ECO, touch-up, final stage) |
 
 ## Release 1.4
 
@@ -416,6 +477,7 @@ and the early sign-off, which uses 12 cores.
 | `make route` | hold repair in capture mode on the global routes, a buffer at each D pin still under the 10 ps margin where mission setup has 45 ps, detailed routing | flow/route.tcl |
 | `make eco` | extraction; mission mode: clock pins over 60 ps at SS split into clusters (normally none), hold repair, slew drivers sized up, setup repair by sizing; capture mode: hold repair; mission mode again: setup repair by sizing; then routing of every net whose pins changed, repeated with the net of any pin that has no access point | flow/extract.tcl, flow/eco.tcl, flow/eco_nets.tcl, flow/clock_slew.tcl, flow/eco_capture.tcl, flow/eco_setup.tcl, flow/eco_route.tcl, flow/eco_route.sh |
 | `make touchup` | extraction of the ECO's routed layout, hold repair where under 6 ps in mission mode (to 8 ps) and under 10 ps in capture mode (to 12 ps), routing of the changed nets | flow/eco_touchup.tcl |
+| `make eco-result` | with `ECO_BASE` set: release 1.5's functional ECO on release 1.4's touch-up database, routing of the changed nets and the touch-up rounds, in `build/flow/eco-result`; the final stage then reads its layout | flow/eco_patch.py, flow/eco_result.tcl, flow/eco_route.sh, flow/touchup.sh |
 | `make final` | fill, final database, netlist, SPEF, GDS | flow/finish.tcl, flow/stream.py |
 | `make final-image` | pictures of the final routed layout (full and small) and of its clock nets | flow/final_image.tcl |
 | `make check-spares` | spare cells by type and region, their ties and open outputs, and the worst distance from a cell to a spare of each type | scripts/check_spares.tcl, scripts/break_spares.tcl |
@@ -427,10 +489,11 @@ and the early sign-off, which uses 12 cores.
 ## Hand-off views
 
 `make handoff` writes the views of the build's final layout into `build/flow/handoff`. They are
-built, never committed. The views of release 1.4 are those that `make signoff` wrote in run
-clean-7, and those of release 1.3 come from run clean-5; those of release 1.2 come from its own
-commit, with `make handoff VIEW_BUILD=build/flow/x-bounding`. The scan-chain description in
-`doc/` is release 1.4's (run clean-7, `make scan-chains` on its final layout).
+built, never committed. The views of release 1.5 are those that `make signoff` wrote in run
+eco-result-1, those of release 1.4 come from run clean-7 and those of release 1.3 from run
+clean-5; those of release 1.2 come from its own commit, with `make handoff
+VIEW_BUILD=build/flow/x-bounding`. The scan-chain description in `doc/` is release 1.5's (run
+eco-result-1, `make scan-chains` on its final layout).
 
 | View | File | Made by |
 |---|---|---|
@@ -479,9 +542,11 @@ Closed: the specification, the reference model, the full RTL at 16 lanes, the te
 twelve runs and its mutants and coverage, the constraints of the four modes, and placement within
 5% of the period at the slow corner.
 
-Release 1.4 is signed off on run clean-7 (runs/clean-7.rst): `make signoff` of commit 0501245 in a
-fresh clone, on stages up to DFT that commit 1dd57b1 made with the same inputs, resumed once at the
-touch-up after a stop by hand, with SIGNOFF PASS and every own script passing. Release 1.3 is
+Release 1.5 is signed off on run eco-result-1 (runs/eco-result-1.rst), the MBIST result ECO on
+release 1.4's routed layout. Release 1.4 is signed off on run clean-7 (runs/clean-7.rst): `make
+signoff` of commit 0501245 in a fresh clone, on stages up to DFT that commit 1dd57b1 made with
+the same inputs, resumed once at the touch-up after a stop by hand, with SIGNOFF PASS and every
+own script passing. Release 1.3 is
 signed off on run clean-5 (runs/clean-5.rst), release 1.2 on run x-bounding-2
 (runs/x-bounding-2.rst), release 1.1 on run clean-3b (runs/clean-3b.rst), and release 1.0 on run
 clean-1 (runs/clean-1.rst). The clock distribution is the specification's (Clocking section):
@@ -491,7 +556,9 @@ registers (run route-6, runs/route-6.rst, for its design and trials).
 
 Open:
 
-- Release 1.4 misses two of its goals, judged by `make check-clock-tree` against release 1.4's
+- Release 1.5 reads `clk` insertion 335.8 ps and skew 60.5 ps at SS derated (eco-result-1), so
+  it misses release 1.4's goals of 335 ps and 60 ps as release 1.4 did. Release 1.4 misses two of
+  its goals, judged by `make check-clock-tree` against release 1.4's
   figures (the script's own bars are the specification's 350 ps and 80 ps, which pass): `clk`
   insertion 336.4 ps at SS derated against 335 ps, and `clk` skew 61.3 ps against 60 ps, both at
   `front.slot_b.row[5].value[83]_reg` in scan group 2. The four group means lie 19.5 ps apart on
@@ -509,13 +576,19 @@ Open:
   capture-mode and 400 mission-mode hold endpoints on the extracted layout and routed 3,711 nets in
   1,926 s; its second round routed 118 nets in 1,722 s, most of it the router's fixed passes over
   the whole block.
-- The MBIST result crossing, as mended: after a TAP reset, a run that ended with the start level
-  already 0 is loaded again (the interface specification's table says so), and where both
-  resets come with the TAP released before the core reset takes effect, with tap_tck running,
-  such a result can reach the copies before the core reset clears it. The defect bench runs at
-  16 lanes only, with all flops at 0 from power-up (Verilator), so power-ups from random states
-  are not simulated, and its `quick_restart` case cannot place its write at a `tap_tck` of
-  400 ns or slower.
+- The MBIST result crossing: the pass flags cross without a synchronizer. A load by the TAP can
+  meet a change of the flags only where `tap_tck` stops, or runs slower than a run, between the
+  count's change reaching the TAP and the load edge, and the next run ends exactly at that edge;
+  the copies then hold bits of two complete runs' flags (specification, Clock-domain crossings).
+  Neither this case nor power-up from random states is simulated: the defect bench starts every
+  flop at 0 (Verilator). The defect bench runs at 16 lanes in the sign-off; its ten runs were
+  also run at 12 lanes on a scratch copy of the RTL with the default changed, and passed. Its
+  `quick_restart` case cannot place its write at a `tap_tck` of 400 ns or slower.
+- Release 1.5 is an ECO, and no clean `make signoff` of release 1.5's RTL without `ECO_BASE`
+  has been run. In eco-result-1 the scan-exit simulation of the final netlist first failed in its
+  `sequence` and `no_reset` cases, because the bench left `scan_en` high after its last shift;
+  with the bench mended (commit ffca45b) it passed on the same netlist. The own scripts other
+  than the scan-exit simulation ran at commit 15bdac1 and are not run again at ffca45b.
 - The repairs on the global routes no longer use incremental global routing, which met GRT-0228
   and GRT-0229 (an edge's usage below zero) in every trial. In clean-7 the route stage's
   capture-mode hold repair took 250 s for 2,568 endpoints under 10 ps, all between groups
@@ -528,7 +601,8 @@ Open:
   99 s, early sign-off 276 s, mutants 270 s), a second one at 3ec739b in 996 s (16 min 36 s),
   both under the 18 minutes planned, and one at f31f971 passed in 1,281 s while the
   release build's ECO ran beside it on 14 threads. CI passed in 887 s when the last stop landed
-  (commit 2ef6da9).
+  (commit 2ef6da9). A rehearsal at commit ffca45b, with the three new defect cases,
+  passed in 1,306 s beside release 1.5's sign-off run on 12 cores.
 - The clock-tree stage names each driver copy of its pin-slew repair and the copy's net alike
   (`clock_slew0` to `clock_slew3` in clean-7), so the ECO's and the touch-up's timing read part
   of those four leaf nets' parasitics as pins of the copies (714 STA-1652 warnings). The final
