@@ -499,7 +499,8 @@ edge samples. A TAP reset alone:
 * clears the core's count of finished runs, so a result that reached the TAP
   before the reset is never loaded again,
 * never starts MBIST and does not disturb mission traffic. A running MBIST
-  goes on to its end, and its result is loaded.
+  goes on to its end, and its result is loaded if the run ends after the
+  reset (Requests that meet).
 
 Test-Logic-Reset entered with ``tap_tms`` keeps the start level and the
 copies.
@@ -574,9 +575,11 @@ buffer or register, or states that their order is free.
    * - core reset with the start level held high
      - MBIST does not start. Write 0 and then 1 to start it.
    * - TAP reset while MBIST runs
-     - The run goes on. The reset clears the count, the end of the run steps
-       it from 00, and the TAP loads the run's result. This holds also where
-       ``tap_tck`` stops from the reset until after the end.
+     - The run goes on, and the reset clears the count. If the run ends
+       after the core has seen the reset released, the end of the run steps
+       the count from 00 and the TAP loads the run's result, also where
+       ``tap_tck`` stops from the reset until after the end. A reset still
+       low at the end is the case of the next row.
    * - TAP reset around the end of a run
      - The order is free. MBIST_STATUS bits 11:0 read 0 if the run ends
        before the reset, whether or not its result has reached the TAP, and
